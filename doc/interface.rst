@@ -52,39 +52,39 @@ to 3. The edge is the side of the outline on which the pins are placed.
 
 .. table:: ``dedup_top`` ports
 
-   =================== ===== ====== =========================================
-   Port                Dir   Edge   Function
-   =================== ===== ====== =========================================
-   ``clk``             in    south  Core clock, 900 MHz in ``func``
-   ``rst_n``           in    south  Core reset, active low, asynchronous
-   ``ring_clk``        in    south  Register ring clock, 100 MHz
-   ``ring_rst_n``      in    south  Ring reset, active low, asynchronous
-   ``wrN_valid``       in    west   Write beat valid, lane N
-   ``wrN_ready``       out   west   Write beat accepted, lane N
-   ``wrN_data[127:0]`` in    west   Write beat, 16 bytes
-   ``wrN_ctx[1:0]``    in    west   Context of the beat
-   ``wrN_last``        in    west   Last beat of the context's stream
-   ``dec_valid``       in    east   Decrement valid
-   ``dec_ready``       out   east   Decrement accepted
-   ``dec_data[287:0]`` in    east   Decrement record (section 3.3)
-   ``vd_valid``        out   east   Verdict valid
-   ``vd_ready``        in    east   Verdict taken
-   ``vd_data[319:0]``  out   east   Verdict record (section 3.2)
-   ``im_req_valid``    out   north  Index request valid
-   ``im_req_ready``    in    north  Index request taken
-   ``im_req_data[511:0]`` out north Index request (section 4.1)
-   ``im_fill_valid``   in    north  Index fill valid
-   ``im_fill_ready``   out   north  Index fill accepted
-   ``im_fill_data[511:0]`` in north Index fill (section 4.2)
-   ``ring_in_data``    in    south  Ring serial data in
-   ``ring_in_frame``   in    south  Ring frame marker in
-   ``ring_out_data``   out   south  Ring serial data out
-   ``ring_out_frame``  out   south  Ring frame marker out
-   ``scan_en``         in    south  Scan shift enable
-   ``test_mode``       in    south  Test mode
-   ``scan_in[19:0]``   in    south  Scan chain inputs
-   ``scan_out[19:0]``  out   south  Scan chain outputs
-   =================== ===== ====== =========================================
+   ======================= === ===== ====================================
+   Port                    Dir Edge  Function
+   ======================= === ===== ====================================
+   ``clk``                 in  south Core clock, 900 MHz in ``func``
+   ``rst_n``               in  south Core reset, active low, asynchronous
+   ``ring_clk``            in  south Register ring clock, 100 MHz
+   ``ring_rst_n``          in  south Ring reset, active low, asynchronous
+   ``wrN_valid``           in  west  Write beat valid, lane N
+   ``wrN_ready``           out west  Write beat accepted, lane N
+   ``wrN_data[127:0]``     in  west  Write beat, 16 bytes
+   ``wrN_ctx[1:0]``        in  west  Context of the beat
+   ``wrN_last``            in  west  Last beat of the context's stream
+   ``dec_valid``           in  east  Decrement valid
+   ``dec_ready``           out east  Decrement accepted
+   ``dec_data[287:0]``     in  east  Decrement record (section 3.3)
+   ``vd_valid``            out east  Verdict valid
+   ``vd_ready``            in  east  Verdict taken
+   ``vd_data[319:0]``      out east  Verdict record (section 3.2)
+   ``im_req_valid``        out north Index request valid
+   ``im_req_ready``        in  north Index request taken
+   ``im_req_data[511:0]``  out north Index request (section 4.1)
+   ``im_fill_valid``       in  north Index fill valid
+   ``im_fill_ready``       out north Index fill accepted
+   ``im_fill_data[511:0]`` in  north Index fill (section 4.2)
+   ``ring_in_data``        in  south Ring serial data in
+   ``ring_in_frame``       in  south Ring frame marker in
+   ``ring_out_data``       out south Ring serial data out
+   ``ring_out_frame``      out south Ring frame marker out
+   ``scan_en``             in  south Scan shift enable
+   ``test_mode``           in  south Test mode
+   ``scan_in[19:0]``       in  south Scan chain inputs
+   ``scan_out[19:0]``      out south Scan chain outputs
+   ======================= === ===== ====================================
 
 Scan chains 4N to 4N+3 run through lane N (its chains 0 to 3), chains 16 to
 18 through the top's ``clk`` registers and chain 19 through the top's
@@ -98,32 +98,32 @@ ports follow.
 
 .. table:: ``dedup_lane`` ports
 
-   =================== ===== ====== =========================================
-   Port                Dir   Edge   Function
-   =================== ===== ====== =========================================
-   ``clk``             in    south  Core clock
-   ``rst_n``           in    south  Core reset from the top, synchronous
-   ``ring_clk``        in    south  Ring clock
-   ``ring_rst_n``      in    south  Ring reset from the top, synchronous
-   ``lane_id[1:0]``    in    east   Lane number, tied at the top
-   ``wr_valid``        in    west   Write beat valid
-   ``wr_ready``        out   west   Write beat accepted
-   ``wr_data[127:0]``  in    west   Write beat
-   ``wr_ctx[1:0]``     in    west   Context of the beat
-   ``wr_last``         in    west   Last beat of the stream
-   ``fp_valid``        out   east   Fingerprint record valid
-   ``fp_ready``        in    east   Fingerprint record taken
-   ``fp_data[283:0]``  out   east   Fingerprint record (section 3.1)
-   ``ring_in_data``    in    south  Ring data from the previous node
-   ``ring_in_frame``   in    south  Ring frame from the previous node
-   ``ring_out_data``   out   south  Ring data to the next node
-   ``ring_out_frame``  out   south  Ring frame to the next node
-   ``scan_en``         in    south  Scan shift enable
-   ``test_mode``       in    south  Test mode
-   ``scan_in[3:0]``    in    south  Scan inputs, chains 0 to 2 on ``clk``,
-                                    chain 3 on ``ring_clk``
-   ``scan_out[3:0]``   out   south  Scan outputs
-   =================== ===== ====== =========================================
+   ================== === ===== ======================================
+   Port               Dir Edge  Function
+   ================== === ===== ======================================
+   ``clk``            in  south Core clock
+   ``rst_n``          in  south Core reset from the top, synchronous
+   ``ring_clk``       in  south Ring clock
+   ``ring_rst_n``     in  south Ring reset from the top, synchronous
+   ``lane_id[1:0]``   in  east  Lane number, tied at the top
+   ``wr_valid``       in  west  Write beat valid
+   ``wr_ready``       out west  Write beat accepted
+   ``wr_data[127:0]`` in  west  Write beat
+   ``wr_ctx[1:0]``    in  west  Context of the beat
+   ``wr_last``        in  west  Last beat of the stream
+   ``fp_valid``       out east  Fingerprint record valid
+   ``fp_ready``       in  east  Fingerprint record taken
+   ``fp_data[283:0]`` out east  Fingerprint record (section 3.1)
+   ``ring_in_data``   in  south Ring data from the previous node
+   ``ring_in_frame``  in  south Ring frame from the previous node
+   ``ring_out_data``  out south Ring data to the next node
+   ``ring_out_frame`` out south Ring frame to the next node
+   ``scan_en``        in  south Scan shift enable
+   ``test_mode``      in  south Test mode
+   ``scan_in[3:0]``   in  south Scan inputs, chains 0 to 2 on ``clk``,
+                                chain 3 on ``ring_clk``
+   ``scan_out[3:0]``  out south Scan outputs
+   ================== === ===== ======================================
 
 The lane's ``rst_n`` and ``ring_rst_n`` come from the top's reset registers
 and are registered again at the lane's input. Every lane output is driven
@@ -140,15 +140,15 @@ A lane sends one fingerprint record for each chunk on ``fp_data``.
 
 .. table:: Fingerprint record, 284 bits
 
-   ============ ======= ==================================================
-   Bits         Field   Content
-   ============ ======= ==================================================
-   ``[255:0]``  digest  SHA-256 of the chunk's bytes
+   ============= ========================================= ====================================
+   Bits          Field                                     Content
+   ============= ========================================= ====================================
+   ``[255:0]``   digest                                    SHA-256 of the chunk's bytes
    ``[271:256]`` length Chunk length in bytes, 1 to 32,768
-   ``[273:272]`` ctx    Context that received the stream
-   ``[275:274]`` lane   Lane number (``lane_id``)
-   ``[283:276]`` seq    Chunk sequence number of the context
-   ============ ======= ==================================================
+   ``[273:272]`` ctx                                       Context that received the stream
+   ``[275:274]`` lane                                      Lane number (``lane_id``)
+   ``[283:276]`` seq                                       Chunk sequence number of the context
+   ============= ========================================= ====================================
 
 The sequence number of each context is 0 for the first chunk after a core
 reset and increases by one, modulo 256, with each chunk of that context.
@@ -158,34 +158,34 @@ reset and increases by one, modulo 256, with each chunk of that context.
 
 .. table:: Verdict record, 320 bits
 
-   ============= ========= ===============================================
-   Bits          Field     Content
-   ============= ========= ===============================================
-   ``[255:0]``   digest    Digest of the operation
-   ``[287:256]`` locator   Chunk locator (section 4.4)
-   ``[303:288]`` length    Chunk length, 0 for a decrement
-   ``[305:304]`` ctx       Context, 0 for a decrement
-   ``[307:306]`` lane      Lane, 0 for a decrement
-   ``[315:308]`` seq       Sequence number, 0 for a decrement
-   ``[319:316]`` code      Outcome, table below
-   ============= ========= ===============================================
+   ============= ======= ==================================
+   Bits          Field   Content
+   ============= ======= ==================================
+   ``[255:0]``   digest  Digest of the operation
+   ``[287:256]`` locator Chunk locator (section 4.4)
+   ``[303:288]`` length  Chunk length, 0 for a decrement
+   ``[305:304]`` ctx     Context, 0 for a decrement
+   ``[307:306]`` lane    Lane, 0 for a decrement
+   ``[315:308]`` seq     Sequence number, 0 for a decrement
+   ``[319:316]`` code    Outcome, table below
+   ============= ======= ==================================
 
 The verdict codes are listed below.
 
 .. table:: Verdict codes
 
-   ==== ============= ================================================
-   Code Name          Meaning
-   ==== ============= ================================================
-   1    NEW           Chunk not in the index. Stored under the locator,
-                      with a reference count of 1.
-   2    DUPLICATE     Candidate duplicate of the chunk at the locator,
-                      whose count was incremented.
-   3    DECREMENTED   Count of the entry decremented, still above 0.
-   4    FREED         Count reached 0. The locator is free.
-   5    NOT_FOUND     The index holds no entry with this digest and
-                      locator. Nothing changed.
-   ==== ============= ================================================
+   ========= =========== =================================================
+   Code Name Meaning
+   ========= =========== =================================================
+   1         NEW         Chunk not in the index. Stored under the locator,
+                         with a reference count of 1.
+   2         DUPLICATE   Candidate duplicate of the chunk at the locator,
+                         whose count was incremented.
+   3         DECREMENTED Count of the entry decremented, still above 0.
+   4         FREED       Count reached 0. The locator is free.
+   5         NOT_FOUND   The index holds no entry with this digest and
+                         locator. Nothing changed.
+   ========= =========== =================================================
 
 Codes 0 and 6 to 15 are never sent.
 
@@ -194,12 +194,12 @@ Codes 0 and 6 to 15 are never sent.
 
 .. table:: Decrement record, 288 bits
 
-   ============= ======== ===========================================
-   Bits          Field    Content
-   ============= ======== ===========================================
-   ``[255:0]``   digest   Digest of the stored chunk
-   ``[287:256]`` locator  Locator of the stored chunk
-   ============= ======== ===========================================
+   ============= ======= ===========================
+   Bits          Field   Content
+   ============= ======= ===========================
+   ``[255:0]``   digest  Digest of the stored chunk
+   ``[287:256]`` locator Locator of the stored chunk
+   ============= ======= ===========================
 
 3.4 Duplicate confirmation
 --------------------------
@@ -229,14 +229,14 @@ Bits ``[511:508]`` give the request type. Unused bits are 0.
 
 .. table:: Index requests
 
-   ==== ======== ======================================================
-   Type Name     Fields
-   ==== ======== ======================================================
-   1    MISS     ``[255:0]`` digest, ``[257:256]`` miss tag
-   2    UPDATE   ``[255:0]`` digest, ``[287:256]`` locator,
-                 ``[291:288]`` action
-   3    RANGE    none
-   ==== ======== ======================================================
+   ========= ====== ==========================================
+   Type Name Fields
+   ========= ====== ==========================================
+   1         MISS   ``[255:0]`` digest, ``[257:256]`` miss tag
+   2         UPDATE ``[255:0]`` digest, ``[287:256]`` locator,
+                    ``[291:288]`` action
+   3         RANGE  none
+   ========= ====== ==========================================
 
 The update actions are listed below. The index manager files updates by
 locator. Every update carries the operation's digest, which the index manager
@@ -244,14 +244,14 @@ uses only for ``INSERT``.
 
 .. table:: Update actions
 
-   ====== ========= ============================================================
-   Action Name      Effect in the index
-   ====== ========= ============================================================
-   1      INSERT    New entry {digest, locator} with a count of 1
-   2      INCREMENT Count of the entry at the locator plus 1
-   3      DECREMENT Count of the entry at the locator minus 1. At 0 the entry
-                    and the locator are freed.
-   ====== ========= ============================================================
+   =========== =================================================================== =============================================
+   Action Name Effect in the index
+   =========== =================================================================== =============================================
+   1           INSERT                                                              New entry {digest, locator} with a count of 1
+   2           INCREMENT Count of the entry at the locator plus 1
+   3           DECREMENT Count of the entry at the locator minus 1. At 0 the entry
+                                                                                   and the locator are freed.
+   =========== =================================================================== =============================================
 
 Every change of a cached entry is sent as exactly one update, so the index
 manager always holds the true counts. An entry that is evicted from the cache
@@ -264,17 +264,17 @@ Bits ``[511:508]`` give the fill type. Unused bits are 0.
 
 .. table:: Index fills
 
-   ==== ========== ======================================================
-   Type Name       Fields
-   ==== ========== ======================================================
-   1    FILL       ``[1:0]`` miss tag, ``[4]`` found, ``[63:32]``
-                   locator, ``[95:64]`` count (the true count, at least 1)
-   2    GRANT      ``[31:0]`` first locator, ``[63:32]`` number of
-                   locators, at least 1
-   3    BLOOM_ROW  ``[63:0]`` bloom word, ``[71:64]`` row,
-                   ``[73:72]`` partition
-   4    BLOOM_END  none
-   ==== ========== ======================================================
+   ========= ========= =======================================================
+   Type Name Fields
+   ========= ========= =======================================================
+   1         FILL      ``[1:0]`` miss tag, ``[4]`` found, ``[63:32]``
+                       locator, ``[95:64]`` count (the true count, at least 1)
+   2         GRANT     ``[31:0]`` first locator, ``[63:32]`` number of
+                       locators, at least 1
+   3         BLOOM_ROW ``[63:0]`` bloom word, ``[71:64]`` row,
+                       ``[73:72]`` partition
+   4         BLOOM_END none
+   ========= ========= =======================================================
 
 A FILL gives the index manager's entry for the digest of the miss with that
 tag, or ``found`` = 0 when it holds none. The index manager must send exactly
@@ -384,14 +384,14 @@ The engine uses digest bits directly as hash values.
 
 .. table:: Digest fields
 
-   ===================== ===============================================
-   Bits                  Use
-   ===================== ===============================================
-   ``[14p+7:14p]``       Bloom partition ``p`` (0 to 3), row
-   ``[14p+13:14p+8]``    Bloom partition ``p``, bit within the 64-bit word
-   ``[63:56]``           Bucket row
-   ``[87:64]``           Tag
-   ===================== ===============================================
+   ================== =================================================
+   Bits               Use
+   ================== =================================================
+   ``[14p+7:14p]``    Bloom partition ``p`` (0 to 3), row
+   ``[14p+13:14p+8]`` Bloom partition ``p``, bit within the 64-bit word
+   ``[63:56]``        Bucket row
+   ``[87:64]``        Tag
+   ================== =================================================
 
 A lookup is bloom positive when all four partition bits are 1. A bucket row
 holds eight entries. Entry ``e`` lies in bits ``[64e+63:64e]`` of the row,
@@ -410,48 +410,48 @@ and each change of an entry is sent as one UPDATE.
 
 .. table:: Outcomes of a lookup
 
-   ==================================== ===================================
-   Case                                 Outcome
-   ==================================== ===================================
-   Bloom negative                       ``NEW``. The four bloom bits are
-                                        set. An entry {tag, next locator,
-                                        count 1} replaces the matching
-                                        entry, else the first free entry,
-                                        else the victim. UPDATE INSERT.
-   Bloom positive, match                ``DUPLICATE`` with the entry's
-                                        locator. Count plus 1, held at 255.
-                                        UPDATE INCREMENT.
-   Bloom positive, no match             MISS, then replay after the fill
-   Replay, fill found                   The fill's entry is installed as
-                                        for an insert, with its count held
-                                        at 255, then treated as a match:
-                                        ``DUPLICATE``, count plus 1, UPDATE
-                                        INCREMENT.
-   Replay, fill not found               As bloom negative: ``NEW``
-   ==================================== ===================================
+   ======================== ===================================
+   Case                     Outcome
+   ======================== ===================================
+   Bloom negative           ``NEW``. The four bloom bits are
+                            set. An entry {tag, next locator,
+                            count 1} replaces the matching
+                            entry, else the first free entry,
+                            else the victim. UPDATE INSERT.
+   Bloom positive, match    ``DUPLICATE`` with the entry's
+                            locator. Count plus 1, held at 255.
+                            UPDATE INCREMENT.
+   Bloom positive, no match MISS, then replay after the fill
+   Replay, fill found       The fill's entry is installed as
+                            for an insert, with its count held
+                            at 255, then treated as a match:
+                            ``DUPLICATE``, count plus 1, UPDATE
+                            INCREMENT.
+   Replay, fill not found   As bloom negative: ``NEW``
+   ======================== ===================================
 
 .. table:: Outcomes of a decrement
 
-   ==================================== ===================================
-   Case                                 Outcome
-   ==================================== ===================================
-   Match, same locator, count 2 to 254  ``DECREMENTED``. Count minus 1.
-                                        UPDATE DECREMENT.
-   Match, same locator, count 1         ``FREED``. Entry freed. UPDATE
-                                        DECREMENT.
-   Match with count 255, match with     MISS, then replay after the fill
+   =================================== ==================================
+   Case                                Outcome
+   =================================== ==================================
+   Match, same locator, count 2 to 254 ``DECREMENTED``. Count minus 1.
+                                       UPDATE DECREMENT.
+   Match, same locator, count 1        ``FREED``. Entry freed. UPDATE
+                                       DECREMENT.
+   Match with count 255, match with    MISS, then replay after the fill
    another locator, or no match
-   Replay, found, same locator          The fill's count ``c`` is used.
-                                        ``FREED`` if ``c`` = 1 and the
-                                        entry is freed, else
-                                        ``DECREMENTED`` and the entry is
-                                        installed with ``min(c-1, 255)``.
-                                        UPDATE DECREMENT.
-   Replay, found, other locator         ``NOT_FOUND`` with the operation's
-                                        locator. The fill's entry is
-                                        installed. No update.
-   Replay, not found                    ``NOT_FOUND``. No update.
-   ==================================== ===================================
+   Replay, found, same locator         The fill's count ``c`` is used.
+                                       ``FREED`` if ``c`` = 1 and the
+                                       entry is freed, else
+                                       ``DECREMENTED`` and the entry is
+                                       installed with ``min(c-1, 255)``.
+                                       UPDATE DECREMENT.
+   Replay, found, other locator        ``NOT_FOUND`` with the operation's
+                                       locator. The fill's entry is
+                                       installed. No update.
+   Replay, not found                   ``NOT_FOUND``. No update.
+   =================================== ==================================
 
 The bloom is not read for a decrement. Bloom bits are set only by inserts and
 by the image, and are never cleared in operation. The victim of a full row is
@@ -509,15 +509,15 @@ its bits. At least one cycle with ``ring_in_frame`` = 0 must separate frames.
 
 .. table:: Ring frame
 
-   =========== ======== ==================================================
-   Bits        Field    Content
-   =========== ======== ==================================================
-   ``[47:45]`` node     0 to 3 for lanes 0 to 3, 4 for the top
-   ``[44]``    write    1 for a write, 0 for a read
+   =========== ==================================== =====================================================
+   Bits        Field                                Content
+   =========== ==================================== =====================================================
+   ``[47:45]`` node                                 0 to 3 for lanes 0 to 3, 4 for the top
+   ``[44]``    write                                1 for a write, 0 for a read
    ``[43:40]`` register Register number in the node
-   ``[39:32]`` gap      Passed unchanged, gives time for a read
-   ``[31:0]``  data     Read data as the frame leaves the node, or write data
-   =========== ======== ==================================================
+   ``[39:32]`` gap                                  Passed unchanged, gives time for a read
+   ``[31:0]``  data                                 Read data as the frame leaves the node, or write data
+   =========== ==================================== =====================================================
 
 The addressed node replaces the data field of a read with the register's
 value. If the value has not crossed from the ``clk`` domain by the time the
@@ -535,26 +535,26 @@ Counters stop at ``0xFFFFFFFF``.
 
 .. table:: Lane registers (node = lane number)
 
-   ======== =================== ============================================
-   Register Name                Content
-   ======== =================== ============================================
-   0        ``chunks``          Fingerprint records sent
-   1        ``dropped_beats``   Beats dropped for context 3
-   2        ``beats``           Beats accepted on contexts 0 to 2
-   ======== =================== ============================================
+   ============= ================= =================================
+   Register Name Content
+   ============= ================= =================================
+   0             ``chunks``        Fingerprint records sent
+   1             ``dropped_beats`` Beats dropped for context 3
+   2             ``beats``         Beats accepted on contexts 0 to 2
+   ============= ================= =================================
 
 .. table:: Top registers (node = 4)
 
-   ======== =================== ============================================
-   Register Name                Content
-   ======== =================== ============================================
-   0        ``status``          Bit 0 rows initialized, bit 1 two ranges
-                                held, bit 2 BLOOM_END taken, bit 3 ports
-                                open (read only)
-   1        ``verdicts``        Verdicts sent
-   2        ``misses``          MISS requests sent
-   3        ``fill_errors``     Fills ignored (section 4.2)
-   ======== =================== ============================================
+   ============= =============== ========================================
+   Register Name Content
+   ============= =============== ========================================
+   0             ``status``      Bit 0 rows initialized, bit 1 two ranges
+                                 held, bit 2 BLOOM_END taken, bit 3 ports
+                                 open (read only)
+   1             ``verdicts``    Verdicts sent
+   2             ``misses``      MISS requests sent
+   3             ``fill_errors`` Fills ignored (section 4.2)
+   ============= =============== ========================================
 
 8. Resets
 =========
@@ -562,11 +562,13 @@ Counters stop at ``0xFFFFFFFF``.
 8.1 Core reset
 --------------
 
-``rst_n`` must be held low for at least 16 ``clk`` cycles. It is taken
-through a two-stage synchronizer, so it takes effect two to three cycles
-after it falls and ends two to three cycles after it rises. While it is in
-effect, and during the start-up of section 4.3, every ``*_ready`` and
-``*_valid`` output in the ``clk`` domain is 0. A core reset clears every
+``rst_n`` must be held low for at least 16 ``clk`` cycles. It passes a
+two-stage synchronizer and two distribution registers, so it takes effect
+within six cycles after it falls and ends within six cycles after it rises.
+While it is in effect every ``*_ready`` and ``*_valid`` output in the ``clk``
+domain is 0. During the start-up that follows, ``fp_ready``, ``dec_ready``
+and ``im_fill_ready`` stay 0 as section 4.3 states, and write data may
+already be accepted and hashed. A core reset clears every
 stream in progress, every staged byte, every record and verdict in flight,
 the miss table, the locator ranges and all counters, and restarts the
 sequence numbers. The cache and the bloom are rewritten by the start-up.
@@ -598,5 +600,5 @@ cycle in which the port is ready again.
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. While ``test_mode`` is 1 the chip enable and write enable of every
 SRAM are held at 0, so scan cannot disturb their contents. In functional mode
-both inputs are 0. After test mode the engine must get a core reset before
+both inputs are 0. After test mode the engine must get a core reset and a ring reset before
 traffic.

@@ -1,0 +1,943 @@
+.. ==========================================================================
+.. specification.rst   Design specification, floorplan and clocking
+.. ==========================================================================
+
+=====================================
+Frostfish-DEDUP design specification
+=====================================
+
+Frostfish-DEDUP is the inline deduplication engine of the controller's write
+path. It cuts four streams of write data into content-defined chunks,
+fingerprints each chunk with SHA-256 and looks the fingerprint up in a cached
+part of the chunk index. Each chunk gets a verdict, and the engine applies
+reference-count decrements from the mapping layer as well. The full index is
+held by the index manager outside the block. The engine asks it for entries
+that the cache lacks and reports each change to it. The block is built in ASAP7
+and closes at 900 MHz at the SS corner (0.63 V, 100 C).
+
+Ports, records, registers and ordering rules are those of the interface
+specification and are not repeated here. Figures marked as estimates are
+planning figures until the first synthesis corrects them.
+
+1. Design
+=========
+
+The engine is built on two levels. ``dedup_lane`` is a hardened partition,
+placed four times as ``u_lane0`` to ``u_lane3``. A lane takes one 128-bit
+write stream, hashes it in three contexts and sends one fingerprint record
+for each chunk to the top. ``dedup_top`` holds the four lanes, the bloom
+prefilter, the bucket cache and the lookup pipeline that turns fingerprint
+records and decrements into verdicts.
+
+The main figures of the engine are listed below.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Figure
+   * - Process and macros
+     - ASAP7, ``fakeram_256x128`` and ``fakeram_256x64``
+   * - Core clock
+     - 900 MHz (1,111 ps), setup at SS 0.63 V 100 C, hold at FF
+   * - Ring clock and scan shift
+     - 100 MHz
+   * - Lanes and contexts
+     - 4 lanes of 3 contexts
+   * - Hashing rate of one context
+     - one 64-byte block in 65 cycles
+   * - Peak hashing rate
+     - 12 x 64 / 65 bytes a cycle, 10.6 GB/s
+   * - Lookup rate
+     - one operation every second cycle
+   * - Verdict latency without a fetch
+     - 5 cycles
+   * - Macros
+     - 12 staging buffers in the lanes, 4 bucket and 4 bloom macros in the top
+   * - Cells (estimate)
+     - 27,000 a lane and 15,000 in the top, about 123,000 in all
+   * - Outlines (estimate)
+     - lane 95 x 190 um, top 284 x 398 um
+
+The number of contexts is the lane parameter ``CONTEXTS``. It is 3, and it may
+be reduced to 2 after the first synthesis. With two contexts the peak falls to
+7.1 GB/s, which is below the throughput target of section 11.
+
+The specification's limits stand in ``signoff/dedup_lane.limits.toml`` and
+``signoff/dedup_top.limits.toml``, which the sign-off configurations
+``signoff/dedup_lane.toml`` and ``signoff/dedup_top.toml`` include. Section 11
+lists the targets that these files do not carry.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+Two clocks enter at the south edge, and the SDC clock names equal the port
+names. Their figures in each mode are listed below.
+
+.. table:: Clocks
+
+   ============ ====== ========= ================= ================
+   Clock        Mode   Period    Setup uncertainty Hold uncertainty
+   ============ ====== ========= ================= ================
+   ``clk``      func   1.111 ns  33 ps             8 ps
+   ``ring_clk`` func   10 ns     300 ps (3%)       8 ps
+   ``clk``      shift  10 ns     300 ps            8 ps
+   ``ring_clk`` shift  10 ns     300 ps            8 ps
+   ============ ====== ========= ================= ================
+
+The two clocks are asynchronous in both modes. The mode is set by case
+analysis on ``scan_en`` and ``test_mode``, which are 0 in ``func`` and 1 in
+``shift``. In ``shift`` the tester drives both clocks at 100 MHz. Each scan
+chain holds registers of one clock only, so no lockup latch is needed.
+
+The only paths between the clocks are the crossings of section 2.3. They are
+bounded by a maximum delay of 1.111 ns that ignores clock latency, in both
+modes, and are not checked for hold. One core period is enough because each
+crossing holds its data steady until its synchronized request or acknowledge
+arrives.
+
+2.2 Resets
+----------
+
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``ring_rst_n``
+for ``ring_clk``, which is asynchronous at the pin. The top takes each one
+through a two-stage synchronizer and distributes it as a registered
+synchronous reset, which each lane registers once more at its input.
+Registers use a synchronous reset because the ASAP7 scan flop has no
+asynchronous reset. A reset therefore acts only while its clock runs.
+
+A clock-gate enable is forced on while its domain is in reset, so a gated
+register still gets the edge that clears it. A reset pulse is seen once it
+spans two edges of the synchronizer. It then reaches the lane registers two
+edges later, and one edge in reset clears a register. The minimum lengths of
+the interface specification, section 8, leave a wide margin over these
+figures.
+
+A core reset clears the ``clk`` domain and starts the sweep of section 4.5. A
+ring reset clears the ring nodes and the ring side of each crossing. Neither
+reset disturbs the other domain. What each reset clears at the ports, and when
+the ports open again, is given in the interface specification, section 8.
+
+2.3 Crossings
+-------------
+
+The register ring is the only logic on ``ring_clk``. Each of its five nodes
+exchanges requests and read data with the ``clk`` domain through four-phase
+request and acknowledge handshakes. The request and the acknowledge each pass
+a two-stage synchronizer, and the data is held in a register from the request
+until the acknowledge falls.
+
+The data registers of the crossings have no reset. A reset on one side can
+then break off a handshake without changing data that the other side may be
+sampling. A request that is still raised when the core leaves reset is served
+again, which repeats a ring write. This is harmless because a ring write only
+clears a counter. A read whose acknowledge has not arrived when the data field
+reaches the node returns ``0xFFFFFFFF``, which is the case while the core is in
+reset.
+
+3. Lane
+=======
+
+A lane holds three contexts, each with its staging buffer, chunker, block
+buffer and SHA-256 engine. The units are listed below in the order of the data
+flow.
+
+.. list-table:: Lane units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Ingress (``lane_ingress``)
+     - Skid buffer on the write stream. Writes each beat into the staging
+       buffer of its context and lowers ``wr_ready`` when that buffer cannot
+       take the beat. Beats for context 3 are accepted, dropped and counted.
+   * - Staging buffer
+     - One ``sram_256x128`` a context, used as a 4 KiB ring of 16-byte rows.
+   * - Chunker (``lane_chunker``)
+     - Gear rolling hash over one byte a cycle, with the boundary rule of the
+       interface specification, section 5.2.
+   * - Block buffer
+     - Assembles a 64-byte block while SHA-256 works on the previous one, and
+       appends the padding at a boundary.
+   * - SHA-256 (``lane_sha256``)
+     - One round a cycle, 64 rounds and one cycle of final addition.
+   * - Egress (``lane_egress``)
+     - Round-robin over the finished digests of the contexts onto ``fp_*``.
+   * - Ring node (``ring_node``)
+     - The node of the lane in the register ring, with its crossings.
+
+3.1 Ingress and staging
+-----------------------
+
+A staging macro has a single port, which serves both ingress writes and
+context reads. A read is granted whenever the read buffer of the context has
+room, and writes take the other cycles, so hashing does not starve. A context
+reads at most one row every 16 cycles, while ingress can deliver a beat every
+cycle, so ``wr_ready`` carries the back-pressure. A beat for a full context
+waits in the skid buffer and also holds back the beats behind it for other
+contexts.
+
+3.2 Chunker
+-----------
+
+The chunker keeps a 64-bit hash and takes one byte a cycle. Its 256-entry
+table of 64-bit constants is generated by ``model/gear_table.py`` into
+``rtl/lane_gear_table.sv``. The table is indexed with the byte a cycle ahead
+and its output is registered, so the one-cycle recurrence holds only the
+shift, the 64-bit add and the masked zero test.
+
+3.3 Block buffer and SHA-256
+----------------------------
+
+The block buffer fills the next block while the SHA-256 engine works on the
+previous one from its schedule registers. The schedule is a 16-word shift
+register. A block takes 64 rounds and one cycle of final addition, 65 cycles
+in all. The chunker can deliver a byte every cycle, a little faster than the
+engine takes them, and it waits when the block buffer is full. A chunk of
+``n`` bytes occupies ``ceil((n + 9) / 64)`` blocks with its padding.
+
+3.4 Egress and ring node
+------------------------
+
+Egress serves the contexts in round-robin order and registers the record at
+the east pins. Records of one context leave in chunk order. The ring node
+delays data and frame by one ``ring_clk`` cycle and serves the lane registers
+of the interface specification, section 7.2, under the node number
+``lane_id``.
+
+4. Top
+======
+
+The top holds the registers at its ports, the lookup pipeline with its
+tables, and the top node of the ring. Its units are listed below.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Port registers
+     - Registers of all top ports but write data, placed next to the pins.
+   * - Write-data buffers
+     - Port buffers in the west band. Write data is registered in the lane
+       ingress.
+   * - Lane arbiter
+     - Round-robin over the registered fingerprint records of lanes 0 to 3.
+   * - Issue
+     - Starts at most one operation every second cycle and applies the wait
+       rules of section 4.1.
+   * - Lookup pipeline
+     - Stages L0 to L3 over the four bucket and four bloom macros.
+   * - Forwarding
+     - Five row-equal bits and a forwarding register for the words written
+       last.
+   * - Miss table
+     - Four entries, each with a place for one held operation.
+   * - Fill buffer
+     - One place for each miss-table entry and one for a grant or bloom row.
+   * - Locator ranges
+     - Current and next range of locators.
+   * - Start-up sweep
+     - Row counter that clears the cache and sets the bloom after a core
+       reset.
+   * - Request and verdict queues
+     - Queues in front of the ``im_req`` and ``vd`` pin registers.
+   * - Ring node
+     - Node 4 with the top registers and the ring input register.
+
+4.1 Issue
+---------
+
+An operation reads its rows at the edge after it issues and writes them four
+edges after it issues. It may issue at any edge at which its read does not
+meet the write of an earlier operation. The next issue can therefore come two
+edges after the last one, or four or more, and an idle pipeline issues at
+once. A fill replay or a held operation goes first, then the decrement port
+and the lane arbiter take turns.
+
+An operation waits at issue in the following cases:
+
+- its bucket row equals the row of a listed miss,
+- it is a lookup whose lane, context and sequence number equal those of a
+  listed operation,
+- it is a lookup and the locators left do not cover the lookups in flight
+  (interface specification, section 4.4),
+- the miss table has no free entry for it and for each operation ahead of it
+  in the pipeline,
+- the request queue or the verdict queue has no place for it.
+
+Operations on other rows go ahead of a waiting operation. The rules at the
+ports are given in the interface specification, section 6.4.
+
+4.2 Lookup pipeline
+-------------------
+
+The work of each stage is listed below.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - Operation register. The row addresses go to the eight macros, which
+       read at the next edge. The row-equal bits of section 4.3 are
+       registered with the operation.
+   * - L1
+     - The read data is registered (512 bucket bits and 4 x 64 bloom bits).
+   * - L2
+     - Forwarding muxes, bloom bit test, eight-way tag compare and victim
+       choice, registered. A miss is listed in the miss table at this edge.
+   * - L3
+     - Count update or insert drives the new row and bloom words to the
+       macros, which write at the end of L3. The same words load the
+       forwarding register, the verdict loads the east pin register and an
+       update request enters the request queue, all at that edge.
+
+The table below follows an operation A that was registered at its input at
+edge 0 and issues at once, and an operation B on the same row in the next
+slot. The input register is the ``dec_data`` pin register or the top's
+register of the lane's ``fp_data``.
+
+.. list-table:: Edges of two operations on one row in consecutive slots
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Operation A
+     - Operation B
+   * - 0
+     - Registered at the input
+     -
+   * - 1
+     - Issues into L0
+     -
+   * - 2
+     - Macros read the rows of A
+     -
+   * - 3
+     - L1 holds the data of A
+     - Issues into L0, row-equal bits against A registered
+   * - 4
+     - L2 holds compare and victim, a miss is listed
+     - Macros read the rows of B, before the write of A
+   * - 5
+     - Macros write, forwarding register and verdict loaded
+     - L1 holds the data of B
+   * - 6
+     -
+     - L2 holds the result, taken with the forwarded words of A
+   * - 7
+     -
+     - Macros write, verdict loaded
+
+The verdict of A is valid after edge 5, five cycles after its input was
+registered.
+
+4.3 Forwarding
+--------------
+
+An operation in the slot right after another reads its rows before the write
+of the one ahead, and takes the new words from the forwarding register
+instead. Five row-equal bits are computed at issue against the operation one
+slot ahead: one for the bucket row and one for each bloom partition row. Each
+selects its own word in L2, because two operations can share a bloom word
+without sharing a bucket row and the reverse. An operation that issues four or
+more edges after the one ahead reads the written rows from the macros and
+needs no forwarding.
+
+4.4 Misses and fills
+--------------------
+
+A lookup that is bloom positive without a match, and a decrement that does not
+find its entry, take a free entry of the miss table and send one MISS with the
+entry number as its tag. The miss is listed at the L2 edge, so the next
+operation that could read the row from the macros already sees it. The
+operation in the slot right after the miss has passed the issue check too
+early to see it. If it is on the same row it sends no MISS, takes the held
+place of the entry and is replayed right after the missing operation, with
+forwarding between the two.
+
+A fill is taken into the fill buffer, which has one place for each miss-table
+entry and one for a grant or bloom row. A FILL always has its place, so
+``im_fill_ready`` depends only on the last place and does not wait for
+``im_req_ready``. A replay re-enters L0 with the entry of the fill, which is
+installed as for an insert. Any new lookup or decrement can miss, so none
+issues without a free entry in reserve. Replays go on while the table is full,
+and a held operation that misses again takes the entry freed by the replay
+ahead of it.
+
+4.5 Locator ranges and start-up
+-------------------------------
+
+The top holds a current and a next range of locators, and each NEW verdict
+takes the next locator of the current range. The rules of the interface
+specification, section 4.4, decide when a RANGE request is sent and when
+lookups wait.
+
+After a core reset the sweep writes zeros into all bucket rows and ones into
+all bloom words, one row of all eight macros a cycle, for 256 cycles. It then
+raises ``im_fill_ready`` and queues two RANGE requests. The ports open once two
+GRANTs and the BLOOM_END have been taken (interface specification, section
+4.3). The progress can be read in the top ``status`` register.
+
+4.6 Request and verdict queues
+------------------------------
+
+Each queue ends in the pin register of its port. A verdict or request enters
+the pin register at once when the queue behind it is empty, which keeps the
+five-cycle latency. Each queue is deep enough for all operations in the
+pipeline, and an operation issues only when its place in both queues is
+assured. Back-pressure on ``vd_ready`` or ``im_req_ready`` therefore stops
+issue and drops nothing.
+
+5. Memories
+===========
+
+All 20 macros are listed below. Each is instantiated through a wrapper, as are
+the clock gates and the synchronizers.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 18 16 18 10 16 22
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Content
+   * - Staging buffer
+     - ``sram_256x128``
+     - ``fakeram_256x128``
+     - 12, 3 a lane
+     - 16.72 x 84.0
+     - 4 KiB ring of one context
+   * - Bucket cache
+     - ``sram_256x128``
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - entries 2k and 2k+1 of each row in macro k
+   * - Bloom prefilter
+     - ``sram_256x64``
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - partition p in macro p
+
+The macros have a typical timing view only, so timing paths through them
+carry a 10% derate at all corners, late and early. Read data arrives 218 ps
+after the clock edge, setup and hold are 50 ps, and with the derate these
+become 240 ps and 55 ps. Figures that rest on these views are estimates.
+The pins lie on the west edge of the macro on M4. The macro
+obstructs M1 to M4, so M5 and higher layers cross it.
+
+The behavioural model shipped with the kit ORs each write into the stored row
+and starts unknown, which would hide count updates and staging-ring wraps.
+Simulation therefore uses a model of each macro with the same ports and a plain
+write. It is named as the macro model in both sign-off configurations.
+
+While ``test_mode`` is 1 each wrapper holds the chip enable and write enable
+of its macro at 0, so scan shift leaves the contents unchanged.
+
+6. Floorplan
+============
+
+6.1 Outlines
+------------
+
+Aspect ratios are height over width, as the flow's ``CORE_ASPECT_RATIO``
+counts them, and utilization counts cells and macros against the core area, as
+OpenROAD reports it. The outlines are derived below from the estimates and are
+corrected from the first synthesis.
+
+.. list-table:: Outline derivation (estimate)
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Level
+     - Content
+     - Outline
+   * - ``dedup_lane``
+     - 27,000 cells with about 7,000 scan flops at 0.3645 um2, about
+       5,500 um2. Three macros, 4,213 um2. At 54% this needs 17,990 um2.
+     - 95 x 190 um, 2:1
+   * - ``dedup_top``
+     - Width 5 (west band) + 95 + 12 + 95 + 12 (channels) + 65 (logic
+       strip) um. Height 1.4 x 284 um, which holds 190 + 12 + 190 um of
+       lanes and channel with 3 um to spare at each end.
+     - 284 x 398 um, 1.4:1
+
+The long side of a lane is vertical because of its 84 um macros. A lane only
+90 um tall would be cut by full-height macro walls, and M1 to M5 cannot cross
+them horizontally. In a 190 um lane each macro leaves at least 106 um of
+height for M2 and M4.
+
+The logic strip of the top is 65 x 398 um, 25,870 um2. It holds the eight
+macros (8,427 um2) and about 3,100 um2 of cells, taking 15,000 cells at the
+mean cell area of a lane. It is therefore filled to about 45%.
+
+6.2 Placement
+-------------
+
+The lanes form a 2 x 2 array on the west side of the top, all in R0 so that
+one abstract serves the four. ``u_lane0`` is placed south-west, ``u_lane1``
+north-west, ``u_lane2`` north-east and ``u_lane3`` south-east. The ring runs
+from the south edge up the west column, down the east column and back to the
+south edge. A band of rows about 5 um wide along the west edge holds the
+write-data port buffers. Each lane has its write-data pins on its west edge
+and ``fp_*`` on its east edge. The write data of the east column and the
+fingerprints of the west column cross the neighbouring lane on M6 and M7,
+which the lanes leave free.
+
+A channel is a gap between two lanes, or between a lane and the logic strip.
+It holds only routing, repeaters, taps and boundary registers, and it is at
+most 12 um wide. The top's register of the fingerprint record of each lane
+stands in the channel at the east edge of that lane. The stock tap step leaves
+rows under 14 um beside a macro without taps, which would leave the channels
+without taps. The floorplan script therefore places the taps of the channels
+itself. Rows beside a macro are at least 14 um high or are removed.
+
+In the logic strip the eight macros stand in two columns, about 30 um apart,
+with their pin edges facing the pipeline between them. The west column is
+mirrored (MY) and the east column is in R0. The bucket macros stand at mid
+height and the bloom macros south of them. The gap between the columns is the
+logic region of the top, not a channel. The index-manager registers sit at the
+north end of the strip and the verdict and decrement registers along its east
+side.
+
+Inside a lane the three staging macros face the logic of their contexts, with
+ingress at the west edge and egress at the east edge.
+
+6.3 Pins
+--------
+
+The pins of the top and of a lane are listed below by edge.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 14 10 36 10 14 16
+
+   * - Level
+     - Edge
+     - Interface
+     - Pins
+     - Edge (um)
+     - Layers
+   * - top
+     - west
+     - write data of lanes 0 to 3
+     - 532
+     - 398
+     - M4, M6
+   * - top
+     - east
+     - decrement and verdict
+     - 612
+     - 398
+     - M4, M6
+   * - top
+     - north
+     - index request and fill
+     - 1,028
+     - 284
+     - M5, M7
+   * - top
+     - south
+     - clocks, resets, ring, scan and test
+     - 50
+     - 284
+     - M5, M7
+   * - lane
+     - west
+     - write data
+     - 133
+     - 190
+     - M4
+   * - lane
+     - east
+     - fingerprint record and ``lane_id``
+     - 288
+     - 190
+     - M4
+   * - lane
+     - south
+     - clocks, resets, ring, scan and test
+     - 18
+     - 95
+     - M3, M5
+
+The north edge is the densest, at one pin every 0.28 um. Its pins are spread
+over the whole edge and run east to the strip on M6 above the northern lanes.
+
+6.4 Routing layers
+------------------
+
+The layers of each level are listed below.
+
+.. table:: Routing layers
+
+   ============== ============ ==========================================
+   Level          Signals      Power
+   ============== ============ ==========================================
+   ``dedup_lane`` M1 to M5     Grid up to M5, power pins on M5
+   ``dedup_top``  M2 to M7     Mesh on M8 and M9, joined to the lane
+                               pins through M6 and M7
+   ============== ============ ==========================================
+
+7. Clock distribution
+=====================
+
+A lane has no clock gate at its root, because a root gate would add insertion
+delay against the skew budget at the lane ports. Gates sit at register groups.
+Every register that loads only on a valid or an enable is behind a gate, in
+lanes and top alike, and so are the macro clocks. At least 92% of flops must
+be gated. The test enable of the gates is driven by ``scan_en``, so all
+registers shift in ``shift``.
+
+Skew across the hierarchy must stay within 100 ps. The lane abstract carries
+the insertion delay from its ``clk`` pin to its registers, and the tree of the
+top is balanced against it. The registers on both sides of each lane port are
+then clocked within the budget. The ``ring_clk`` tree is built in the same way.
+
+8. Timing budget
+================
+
+8.1 Cycle
+---------
+
+At the slow corner the period is 1,111 ps. The uncertainty takes 33 ps, and
+the 5% derates take about 50 ps of a full-cycle path, which leaves about
+1,028 ps for logic, clock-to-output and setup.
+
+8.2 Long paths
+--------------
+
+The known long paths and their plan are listed below.
+
+.. list-table:: Long paths
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Plan
+   * - Bucket read, eight-way compare, count update, forwarding mux
+     - Split over L1 to L3, with registers at the macro outputs. Each
+       forwarding mux selects whole words with a registered row-equal bit.
+   * - Bloom read-modify-write
+     - Bit test in L2 and bit set in L3, beside the bucket path.
+   * - L3 to the macros
+     - Count update and entry replacement into the macro inputs, which need
+       55 ps of setup with the derate.
+   * - SHA-256 round
+     - One cycle. Carry-save addition of the five terms of T1, then one
+       carry-propagate adder each for the new ``a`` and ``e``.
+   * - Chunker
+     - One cycle of shift, 64-bit add and masked zero test, with the table
+       output registered a cycle ahead.
+   * - Lane and top ports
+     - Registered at the pin on both sides.
+
+Before routing starts, the placed design at SS, with scan flops, clock gates,
+5% OCV and uncertainty, must be no more than 5% of the period (56 ps) short of
+meeting setup.
+
+8.3 Port budgets
+----------------
+
+The budgets of the top's ports in ``func`` are listed below with the time left
+inside the block after the budget and the uncertainty. A ``ready`` signal
+takes the budget of its interface.
+
+.. table:: Port budgets of the top
+
+   ================= ============ ============ ===========
+   Interface         Input delay  Output delay Left inside
+   ================= ============ ============ ===========
+   ``wrN_*``         500 ps       500 ps       578 ps
+   ``dec_*``         444 ps       444 ps       634 ps
+   ``vd_*``          444 ps       444 ps       634 ps
+   ``im_req_*``      611 ps       611 ps       467 ps
+   ``im_fill_*``     611 ps       611 ps       467 ps
+   ``ring_*``        5 ns         5 ns         4.7 ns
+   ``scan_in/out``   5 ns         5 ns         4.7 ns
+   ================= ============ ============ ===========
+
+The scan budget applies in ``shift``. With 467 to 634 ps left, each port of
+the top's logic is registered next to its pin. Write data passes the top
+through a port buffer and is registered in the lane ingress.
+
+8.4 Lane budgets
+----------------
+
+A lane port budget is the budget of the top plus what the top spends between
+its pin or register and the lane. Write data passes a port buffer and up to
+120 um of M6 and M7 to the far lane column, about 55 ps at SS with the derate,
+and 100 ps is allowed for it. The top registers the fingerprint record of each
+lane in the channel at the east edge of that lane. The register, one repeater
+and at most 12 um of wire take about 90 ps, and 150 ps is left to the top. The
+core reset comes from one top register that serves all four lanes over up to
+300 um of buffered wire, about 400 ps with its clock-to-output. The lane
+budgets are listed below.
+
+.. table:: Port budgets of a lane
+
+   ======================== ========== ============ ======================
+   Interface                Top        Top share    Lane
+   ======================== ========== ============ ======================
+   ``wr_*``                 500 ps     100 ps       600 ps
+   ``fp_*``, ``fp_ready``   none       150 ps       150 ps
+   ``rst_n``                none       400 ps       400 ps
+   ``ring_*``               5 ns       none         5 ns
+   ``scan_in/out``          5 ns       200 ps       half period + 200 ps
+   ======================== ========== ============ ======================
+
+The scan ports of a lane take half the period of their clock, as at the top's
+pins, plus 200 ps for the port buffer and up to 300 um of route in the top.
+The flat timing across the hierarchy, checked by a project script, decides
+whether the split holds.
+
+9. Power and IR drop
+====================
+
+For static IR analysis each ``fakeram_256x128`` counts 1.6 mW and each
+``fakeram_256x64`` 0.9 mW, 29.2 mW for the 20 macros. A lane carries 4.8 mW of
+macros and the top 10.0 mW.
+
+The static drop of 2% a rail is split between the levels, since their drops
+add. A lane may drop 0.5% from its M5 pins, and the top 1.5% from the bumps to
+the lane pins and its cells. Each rail is fed from bumps 50 um apart, and
+each bump is modelled as the points of the M9 straps under its 16 um pad. A
+single point for each bump would overstate the drop in the top by about a
+factor of two.
+
+With the clock running and no traffic, the standard cells may draw at most
+15% of their power at full load. The clock gating of section 7 serves this
+target.
+
+10. Verification
+================
+
+10.1 Reference model and model checking
+---------------------------------------
+
+The reference model in ``model/`` gives the chunk boundaries, digests and
+verdicts of the interface specification. The testbench compares each record
+and verdict against it.
+
+The exchange with the index manager and the row ordering of the pipeline are
+model-checked in Murphi with two models, which ``make model`` runs outside CI
+with ``rumur``. The message model holds the engine and the index manager with
+MISS, FILL, UPDATE, RANGE, GRANT, BLOOM_ROW and BLOOM_END, and treats any
+message that a state does not expect as an error. The pipeline model follows
+L0 to L3 cycle by cycle with the miss table, the forwarding register, the
+row-equal bits, the held operations and the issue rules, with no other stall
+or bypass. Both run at two rows, two outstanding misses and two sources, the
+smallest size at which requests collide. They check that a row holds one
+entry for a tag, that counts equal those of the index, that operations on one
+row complete in order, and that no state deadlocks.
+
+The models leave out the full sizes (256 rows, four misses, five sources),
+reduce digests, counts and locators to a few values each, and leave out the
+chunker and SHA-256 datapaths. A model
+that runs for more than five minutes is cut down further, and its cut is
+recorded in this section. Each counterexample becomes a bench case in
+``tests/cases/``.
+
+10.2 Testbench
+--------------
+
+The top-level testbench is self-checking and is written from this
+specification and the interface specification, independently of the RTL. It
+drives the ports of ``dedup_top`` with models of the controller write path,
+the mapping layer, the index manager and the ring master. Each lane is tested
+where it stands, through its ``fp_*`` record stream inside the top. Test
+inputs that the project writes are kept in ``tests/cases/`` and files from
+elsewhere in ``tests/fixtures/``. A run is selected with ``test=NAME``.
+
+The workload run measures throughput as the sum of the ``length`` fields of
+the verdicts that leave during its measuring window, divided by the window at
+1.111 ns a cycle, in units of 10\ :sup:`6` bytes a second. It prints
+``FIGURE throughput_mbps`` and gives the activity for power analysis. The
+padding costs about 0.6 block a chunk, about 0.5% of the peak at an average
+chunk of 8 KiB, so the expected figure is about 10,580 MB/s.
+
+10.3 Other checks
+-----------------
+
+Besides the bench, the following are run:
+
+- a four-state simulation in Icarus, in which no control output is unknown
+  after reset,
+- a scan shift simulation through all 20 chains of the scan-inserted
+  netlist,
+- the installed ``signoff`` command on both levels, with
+  ``signoff run --only lock,design,bench`` and ``signoff run --early`` in CI,
+- the project scripts for the targets of section 11 that ``signoff`` does not
+  measure, and for flat timing across the hierarchy.
+
+10.4 Test plan
+--------------
+
+The bench runs are listed below with what they drive and check, and the
+findings of the design-review record that they cover.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Stimulus and checks
+     - Review findings
+   * - ``test=workload``
+     - Sustained random traffic on all twelve contexts with repeated chunks.
+       Throughput and power activity.
+     -
+   * - ``test=chunking``
+     - Interleaved streams of all length classes on all contexts, beats for
+       context 3, wrapped staging rings. Boundaries, digests, sequence
+       numbers and ring counters against the model.
+     - 3
+   * - ``test=lookup``
+     - All outcomes of the interface specification, section 6.3,
+       back-to-back operations on one row and on one bloom word, two
+       digests equal in row and tag, the undo decrement, a decrement with
+       another locator.
+     - 2, 3, 5, 13, 15
+   * - ``test=misses``
+     - Fills found and not found, four misses outstanding, held operations,
+       one absent digest from two lanes in consecutive slots, fills for tags
+       not outstanding, ranges used up and entries freed.
+     - 1, 6
+   * - ``test=startup``
+     - Sweep, RANGE requests, grants, bloom rows before and after
+       BLOOM_END, an index manager that serves one request at a time.
+     - 4, 16, 17
+   * - ``test=reset_core``
+     - Core reset alone at its minimum length in mid-traffic, an access in
+       the first cycle that a port is ready again, ring traffic during the
+       reset.
+     - 4
+   * - ``test=reset_ring``
+     - Ring reset alone at its minimum length in mid-frame, core traffic
+       during the reset, a frame at the first allowed cycle.
+     - 4
+   * - ``test=reset_both``
+     - Both resets at minimum length, overlapping in either order, from a
+       random start state and at each cycle of a ring crossing.
+     - 4
+   * - ``test=ring``
+     - Reads and clears of all registers of all nodes during traffic,
+       frame spacing, unknown registers.
+     -
+   * - ``test=seqwrap``
+     - More than 256 chunks of one context while an older chunk waits on a
+       miss. No two outstanding verdicts share a sequence number.
+     - 12, 14
+   * - ``test=latency``
+     - Five-cycle verdicts without fetch or contention, back-pressure on
+       ``vd_ready`` and ``im_req_ready``.
+     - 7
+   * - ``test=testmode``
+     - Entry to and exit from ``shift``, macro enables held at 0, resets,
+       then traffic.
+     - 4
+
+Each run checks the fields of all records and verdicts. The requirements and
+the checks that cover them are listed below.
+
+.. list-table:: Coverage of the requirements
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requirement
+     - Covered by
+   * - Four lanes of three contexts, write streams, staging
+     - ``test=chunking``, ``test=workload``
+   * - Chunk boundaries at 2, 8 and 32 KiB, SHA-256 fingerprints
+     - ``test=chunking``
+   * - Peak hashing rate, throughput at least 10,300 MB/s
+     - ``test=workload``, goal in the top limits
+   * - Bloom prefilter and bucket cache outcomes
+     - ``test=lookup``
+   * - One operation every two cycles, also on one bucket
+     - ``test=lookup``, pipeline model
+   * - Misses and fills with the index manager
+     - ``test=misses``, ``test=startup``, message model
+   * - Verdict within 5 cycles without a fetch
+     - ``test=latency``
+   * - Chunker hash update and boundary test in one cycle
+     - ``signoff`` slack at SS
+   * - Register ring at 100 MHz, asynchronous
+     - ``test=ring``, ``signoff`` crossings
+   * - Resets of each domain
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``,
+       four-state run
+   * - Scan shift mode
+     - ``test=testmode``, scan shift simulation, ``signoff`` slack in
+       ``shift``
+   * - Clocks, uncertainties and port budgets
+     - ``signoff`` sdc and slack
+   * - Edges, outlines, macro orientation, routing layers, chains
+     - floorplan check in CI
+   * - Cell estimates
+     - ``signoff`` size at first synthesis
+   * - Static IR drop and macro powers
+     - ``signoff`` ir
+   * - Technology set-up from the kit, RC fit, stage margins
+     - project RC and stage-margin scripts on the final databases
+
+11. Targets
+===========
+
+The limits files hold the clocks, uncertainties, port budgets, drivers and
+loads, routing layers and macro powers. The remaining targets are listed below
+with the check that measures them. The IR shares and the throughput goal among
+them also stand in the limits files.
+
+.. list-table:: Targets and checks
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Value
+     - Measured by
+   * - Lane utilization
+     - 54%
+     - floorplan check on the placed lane
+   * - Channel width in the top
+     - at most 12 um
+     - floorplan check
+   * - Skew across the hierarchy
+     - 100 ps
+     - ``signoff`` clocks, flat timing script
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - idle-power script
+   * - Flops behind clock gates
+     - at least 92%
+     - clock-gating count
+   * - SLVT cells
+     - at most 32%
+     - SLVT count script
+   * - Static IR drop
+     - 2% a rail, 0.5% lane and 1.5% top
+     - ``signoff`` ir
+   * - Global-route net capacitance
+     - within 10% of extraction for 90% of nets over 20 um
+     - RC correlation script
+   * - Stage margins
+     - slack lost from each stage to sign-off within its margin, for 95%
+       of the 1,000 worst endpoints
+     - stage-margin script
+   * - Throughput
+     - at least 10,300 MB/s
+     - ``test=workload``
