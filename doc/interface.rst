@@ -564,7 +564,8 @@ Counters stop at ``0xFFFFFFFF``.
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles. It passes a
 two-stage synchronizer and two distribution registers, so it takes effect
-within six cycles after it falls and ends within six cycles after it rises.
+within eight cycles after it falls and ends within eight cycles after it
+rises.
 While it is in effect every ``*_ready`` and ``*_valid`` output in the ``clk``
 domain is 0. During the start-up that follows, ``fp_ready``, ``dec_ready``
 and ``im_fill_ready`` stay 0 as section 4.3 states, and write data may

@@ -1,0 +1,18 @@
+// ==========================================================================
+// sync_2ff.sv   Two-stage synchronizer
+// ==========================================================================
+
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
