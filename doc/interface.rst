@@ -276,8 +276,10 @@ Bits ``[511:508]`` give the fill type. Unused bits are 0.
    4         BLOOM_END none
    ========= ========= =======================================================
 
-A FILL gives the index manager's entry for the digest of the miss with that
-tag, or ``found`` = 0 when it holds none. The index manager must send exactly
+The index manager must answer every RANGE request without waiting for a
+later request, because a RANGE that waits stops the DECREMENTs behind it
+that would free locators. A FILL gives the index manager's entry for the
+digest of the miss with that tag, or ``found`` = 0 when it holds none. The index manager must send exactly
 one FILL for each MISS, and only for a tag that is outstanding. A fill for a
 tag that is not outstanding, any other type, and a BLOOM_ROW after BLOOM_END
 are ignored and counted in the ring register ``fill_errors``.
@@ -473,6 +475,26 @@ arrives. While an entry is listed:
   same row, sends no MISS. It is listed behind the miss and replayed after it,
   and may then miss on its own.
 
+The pipeline and message models (section 10) fixed the details below, and
+the RTL follows them. Edges count from the edge at which an operation enters
+L0.
+
+- A miss is listed from the edge at which its compare result is registered,
+  so an operation that enters L0 three edges later sees it. Only the
+  operation that entered L0 two edges after it can be a follower.
+- A follower writes nothing, sends nothing and gives no verdict, even when it
+  would hit, and is replayed in the slot after its leader's replay.
+- An entry stays listed until the last replay that it holds has passed the
+  compare stage. A follower whose replay misses keeps the entry and sends its
+  own MISS. A replay after a fill never misses.
+- A new operation issues only while the free miss-table entries outnumber the
+  new operations in L0 to L2, and a lookup only while the locators held
+  exceed the lookups in L0 to L2 plus the listed lookups not yet replayed.
+- No operation enters L0 at an edge at which L0 or L2 holds one, which gives
+  the spacing of two or at least four cycles.
+- A forwarded word is used only if the operation in L3 writes that word.
+- Order on a row is the order of entry into L0.
+
 Operations on one bucket row therefore complete in the order in which they
 were accepted. Operations on different rows may overtake each other, so
 verdicts can leave out of order, and each carries its lane, context and
@@ -603,3 +625,15 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 SRAM are held at 0, so scan cannot disturb their contents. In functional mode
 both inputs are 0. After test mode the engine must get a core reset and a ring reset before
 traffic.
+
+10. Protocol models
+===================
+
+The exchange with the index manager and the lookup pipeline are checked with
+Murphi models (``make model``). The message model covers start-up, misses,
+fills, updates, locator ranges and the bloom image, with an index manager
+that serves one request at a time or queues them. The pipeline model follows
+L0 to L3 edge by edge at two rows, two miss-table entries and two sources.
+Both check ownership, counts and locators against an atomic reference,
+per-row order and deadlock. Their sizes and what they leave out are given
+beside the models.

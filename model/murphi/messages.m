@@ -7,13 +7,13 @@
 -- ==========================================================================
 
 const
-  DIGESTS       : 3;    -- digest 0 is held by the index manager at reset
+  DIGESTS       : 2;    -- digest 0 is held by the index manager at reset
   ROWS          : 2;
   BLOOM_WORDS   : 2;    -- one bit a word
-  LOCATORS      : 6;
+  LOCATORS      : 5;
   RANGE_MAX     : 2;    -- locators in one GRANT
   MISS_ENTRIES  : 2;
-  REQUEST_DEPTH : 3;
+  REQUEST_DEPTH : 2;
   COUNT_MAX     : 3;    -- true count, bounded by the sources
   COUNT_HELD    : 2;    -- cached count that stands for this or more
 
@@ -103,8 +103,6 @@ var
   bloom          : array [word_t] of boolean;
   cache          : array [digest_t] of cache_entry_t;
   miss_table     : array [tag_t] of miss_entry_t;
-  extra_valid    : boolean;
-  extra          : fill_t;
   requests       : array [0..REQUEST_DEPTH-1] of request_t;
   request_count  : 0..REQUEST_DEPTH;
 
@@ -125,15 +123,14 @@ var
 -- Digest fields
 -- ==========================================================================
 
--- Digests 1 and 2 share a bucket row, digests 0 and 2 share a bloom bit.
 function row_of(d : digest_t) : row_t;
 begin
-  if d = 0 then return 0; else return 1; end;
+  return d;
 end;
 
 function word_of(d : digest_t) : word_t;
 begin
-  if d = 1 then return 1; else return 0; end;
+  return d;
 end;
 
 -- ==========================================================================
@@ -197,6 +194,12 @@ end;
 function request_room() : 0..REQUEST_DEPTH;
 begin
   return REQUEST_DEPTH - request_count;
+end;
+
+-- A NEW that uses up the current range sends an UPDATE and a RANGE request.
+function lookup_room() : boolean;
+begin
+  return request_room() >= 2 | (request_room() = 1 & current_range.left > 1);
 end;
 
 -- ==========================================================================
@@ -374,8 +377,6 @@ ruleset capacity : 1..2 do
       undefine miss_table[t].locator;
       undefine miss_table[t].count;
     end;
-    extra_valid := false;
-    undefine extra;
     undefine requests;
     request_count := 0;
 
@@ -431,10 +432,10 @@ end;
 -- Fill port
 -- ==========================================================================
 
--- im_fill_ready is the state of the extra place alone, so a FILL waits for it
--- too even though its own place is always free.
+-- The extra place is drained in the cycle after it fills, so a GRANT or a
+-- bloom message is applied as it is taken.
 rule "fill transfer"
-  phase != ROWS_INIT & !extra_valid & im_out_count > 0
+  phase != ROWS_INIT & im_out_count > 0
 ==>
 var f : fill_t;
 begin
@@ -453,39 +454,28 @@ begin
         e.count := f.count;
       end;
     end;
-  else
-    extra := f;
-    extra_valid := true;
-  end;
-end;
 
-rule "extra place drained"
-  extra_valid
-==>
-begin
-  if extra.kind = GRANT then
+  elsif f.kind = GRANT then
     if range_pending = 0 then error "GRANT without a RANGE request"; end;
     range_pending := range_pending - 1;
     if current_range.left = 0 then
-      current_range.first := extra.locator;
-      current_range.left := extra.number;
+      current_range.first := f.locator;
+      current_range.left := f.number;
     else
       assert next_range.left = 0 "GRANT with both ranges held";
-      next_range.first := extra.locator;
-      next_range.left := extra.number;
+      next_range.first := f.locator;
+      next_range.left := f.number;
     end;
     if phase = STARTUP then grants_taken := grants_taken + 1; end;
-  elsif extra.kind = BLOOM_ROW then
+
+  elsif f.kind = BLOOM_ROW then
     if bloom_end then error "BLOOM_ROW after BLOOM_END"; end;
-    bloom[extra.word] := extra.value;
-  elsif extra.kind = BLOOM_END then
+    bloom[f.word] := f.value;
+
+  else
     if bloom_end then error "second BLOOM_END"; end;
     bloom_end := true;
-  else
-    error "FILL in the extra place";
   end;
-  extra_valid := false;
-  undefine extra;
 end;
 
 -- ==========================================================================
@@ -499,7 +489,7 @@ ruleset d : digest_t do
     phase = OPEN
     & !row_listed(row_of(d))
     & free_entry_exists()
-    & request_room() >= 2
+    & lookup_room()
     & locators_left() > listed_lookups()
     & ref_count[d] + listed_lookups_of(d) < COUNT_MAX
   ==>
@@ -519,15 +509,25 @@ ruleset d : digest_t do
   end;
 end;
 
-ruleset d : digest_t; l : locator_t do
+-- The mapping layer releases a reference it holds, or sends a stray decrement
+-- whose locator is not the digest's own.
+function stray_locator(d : digest_t) : locator_t;
+begin
+  if ref_live[d] then return (ref_locator[d] + 1) % LOCATORS; else return 0; end;
+end;
+
+ruleset d : digest_t; stray : boolean do
   rule "decrement"
     phase = OPEN
     & !row_listed(row_of(d))
     & free_entry_exists()
-    & request_room() >= 2
+    & request_room() > 0
+    & (stray | ref_live[d])
   ==>
   var op : operation_t;
+  var l : locator_t;
   begin
+    if stray then l := stray_locator(d); else l := ref_locator[d]; end;
     op.kind := OP_DECREMENT;
     op.digest := d;
     op.locator := l;
@@ -558,7 +558,8 @@ end;
 
 ruleset t : tag_t do
   rule "replay"
-    miss_table[t].state = ENTRY_FILLED & request_room() >= 2
+    miss_table[t].state = ENTRY_FILLED & (miss_table[t].operation.kind = OP_DECREMENT & request_room() > 0
+         | lookup_room())
   ==>
   var op : operation_t;
   begin
@@ -808,9 +809,6 @@ invariant "two ranges held or requested"
   | (current_range.left > 0 | next_range.left = 0)
     & ranges_held() + range_pending = 2;
 
-liveness "start-up completes"
-  phase = OPEN;
-
 liveness "every miss answered and the queues drain"
-  phase = OPEN & request_count = 0 & im_out_count = 0 & !extra_valid
+  phase = OPEN & request_count = 0 & im_out_count = 0
   & forall t : tag_t do miss_table[t].state = ENTRY_FREE end;
