@@ -282,7 +282,9 @@ that would free locators. A FILL gives the index manager's entry for the
 digest of the miss with that tag, or ``found`` = 0 when it holds none. The index manager must send exactly
 one FILL for each MISS, and only for a tag that is outstanding. A fill for a
 tag that is not outstanding, any other type, and a BLOOM_ROW after BLOOM_END
-are ignored and counted in the ring register ``fill_errors``.
+are ignored and counted in the ring register ``fill_errors``. A GRANT while
+two ranges are held, a GRANT of 0 locators and a second BLOOM_END are
+ignored without a count.
 
 4.3 Start-up
 ------------
@@ -308,8 +310,9 @@ a chunk inserted after the image was built.
 
 The engine holds a current and a next range. Each NEW verdict takes the next
 locator of the current range. When the NEW verdict that takes the last locator
-of the current range is registered, the next range becomes current and one
-RANGE request enters the request queue behind that verdict's INSERT. An operation that could
+of the current range is registered, the next range becomes current, and one
+RANGE request enters the request queue in the next cycle that carries no
+other request. An operation that could
 end as NEW issues only while enough locators remain for every operation in
 flight, so a NEW verdict always has a locator. When both ranges are used up,
 lookups wait until a GRANT arrives, and decrements go on.
@@ -589,9 +592,9 @@ two-stage synchronizer and two distribution registers, so it takes effect
 within eight cycles after it falls and ends within eight cycles after it
 rises.
 While it is in effect every ``*_ready`` and ``*_valid`` output in the ``clk``
-domain is 0. During the start-up that follows, ``fp_ready``, ``dec_ready``
-and ``im_fill_ready`` stay 0 as section 4.3 states, and write data may
-already be accepted and hashed. A core reset clears every
+domain is 0. The lanes are held in reset until the 256 rows are written, so
+``wrN_ready`` rises about 260 cycles after the reset ends. ``dec_ready`` and
+the lanes' records wait for the rest of the start-up of section 4.3. A core reset clears every
 stream in progress, every staged byte, every record and verdict in flight,
 the miss table, the locator ranges and all counters, and restarts the
 sequence numbers. The cache and the bloom are rewritten by the start-up.

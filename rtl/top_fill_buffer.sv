@@ -1,0 +1,167 @@
+// ==========================================================================
+// top_fill_buffer.sv   Index fill pin registers and fill places
+// ==========================================================================
+
+module top_fill_buffer (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             rows_done,
+
+  input  logic             im_fill_valid,
+  output logic             im_fill_ready,
+  input  logic [3:0]       fill_type,
+  input  logic [95:0]      fill_fields,
+
+  input  logic [3:0]       outstanding,
+  input  logic [3:0]       replay_take,
+  output logic [3:0]       place_full,
+  output logic [3:0]       place_found,
+  output logic [3:0][31:0] place_locator,
+  output logic [3:0][7:0]  place_count,
+  output logic [3:0]       place_count_big,
+
+  output logic             grant_valid,
+  output logic [31:0]      grant_first,
+  output logic [31:0]      grant_count,
+
+  output logic             bloom_row_valid,
+  output logic [63:0]      bloom_row_word,
+  output logic [7:0]       bloom_row_index,
+  output logic [1:0]       bloom_row_partition,
+  output logic             bloom_end_seen,
+
+  output logic             fill_error
+);
+
+  localparam logic [3:0] TYPE_FILL      = 4'd1;
+  localparam logic [3:0] TYPE_GRANT     = 4'd2;
+  localparam logic [3:0] TYPE_BLOOM_ROW = 4'd3;
+  localparam logic [3:0] TYPE_BLOOM_END = 4'd4;
+
+  logic [1:0] fill_tag;
+
+  assign fill_tag = fill_fields[1:0];
+
+  // ========================================================================
+  // Decode at the pin
+  // ========================================================================
+
+  logic       fire;
+  logic       is_fill;
+  logic       fill_ok;
+  logic       other_load;
+  logic       end_load;
+  logic       error_next;
+  logic [3:0] place_load;
+
+  assign fire       = im_fill_valid & im_fill_ready;
+  assign is_fill    = fire & (fill_type == TYPE_FILL);
+  assign fill_ok    = is_fill & outstanding[fill_tag] & ~place_full[fill_tag];
+  assign end_load   = fire & (fill_type == TYPE_BLOOM_END);
+  assign other_load = fire & ((fill_type == TYPE_GRANT) | ((fill_type == TYPE_BLOOM_ROW) & ~bloom_end_seen));
+  assign error_next = (is_fill & ~fill_ok) | (fire & ~is_fill & ~other_load & ~end_load);
+
+  for (genvar tag = 0; tag < 4; tag++) begin : g_decode
+    assign place_load[tag] = fill_ok & (fill_tag == 2'(tag));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      im_fill_ready  <= 1'b0;
+      bloom_end_seen <= 1'b0;
+      fill_error     <= 1'b0;
+    end else begin
+      im_fill_ready  <= rows_done;
+      bloom_end_seen <= bloom_end_seen | end_load;
+      fill_error     <= error_next;
+    end
+  end
+
+  // ========================================================================
+  // Fill places, one per miss-table entry
+  // ========================================================================
+
+  logic [7:0] count_saturated;
+  logic       count_big;
+
+  assign count_big       = (fill_fields[95:72] != 24'd0);
+  assign count_saturated = count_big ? 8'd255 : fill_fields[71:64];
+
+  for (genvar tag = 0; tag < 4; tag++) begin : g_place
+    logic        place_clk;
+    logic        found;
+    logic [31:0] locator;
+    logic [7:0]  count;
+    logic        big;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        place_full[tag] <= 1'b0;
+      end else if (place_load[tag]) begin
+        place_full[tag] <= 1'b1;
+      end else if (replay_take[tag]) begin
+        place_full[tag] <= 1'b0;
+      end
+    end
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (place_load[tag]),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      found   <= fill_fields[4];
+      locator <= fill_fields[63:32];
+      count   <= count_saturated;
+      big     <= count_big;
+    end
+
+    assign place_found[tag]     = found;
+    assign place_locator[tag]   = locator;
+    assign place_count[tag]     = count;
+    assign place_count_big[tag] = big;
+  end
+
+  // ========================================================================
+  // Grant and bloom row place
+  // ========================================================================
+  // This place is emptied in the cycle after it is loaded, so im_fill_ready
+  // never has to fall after start-up.
+
+  logic        other_valid;
+  logic        other_is_grant;
+  logic [73:0] other_fields;
+  logic        other_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      other_valid <= 1'b0;
+    end else begin
+      other_valid <= other_load;
+    end
+  end
+
+  clock_gate u_other_gate (
+    .clk         (clk),
+    .enable      (other_load),
+    .test_enable (scan_en),
+    .gated_clk   (other_clk)
+  );
+
+  always_ff @(posedge other_clk) begin
+    other_is_grant <= (fill_type == TYPE_GRANT);
+    other_fields   <= fill_fields[73:0];
+  end
+
+  assign grant_valid         = other_valid & other_is_grant;
+  assign grant_first         = other_fields[31:0];
+  assign grant_count         = other_fields[63:32];
+  assign bloom_row_valid     = other_valid & ~other_is_grant;
+  assign bloom_row_word      = other_fields[63:0];
+  assign bloom_row_index     = other_fields[71:64];
+  assign bloom_row_partition = other_fields[73:72];
+
+endmodule
