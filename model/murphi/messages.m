@@ -98,8 +98,8 @@ var
   grants_taken   : 0..2;
   range_pending  : 0..2;
   bloom_end      : boolean;
-  current_range        : range_t;
-  next_range           : range_t;
+  current_range  : range_t;
+  next_range     : range_t;
   bloom          : array [word_t] of boolean;
   cache          : array [digest_t] of cache_entry_t;
   miss_table     : array [tag_t] of miss_entry_t;

@@ -6,18 +6,19 @@
 
 ## 1. Models
 
-Two models are checked with `rumur` by `make model` in this folder. The
-verifiers are built and run in `build/murphi`, on 4 threads, and each must
-finish within 300 s. `build/murphi/RESULT` begins with `PASS` only when both
-report no error. `make faults` runs seeded faults that each model must catch.
-
 `messages.m` follows the messages between the top and the index manager from
 reset to traffic. The engine side applies each operation at once and keeps
-the exchange that matters: its cache, bloom, locator ranges, miss table and
-request queue. `pipeline.m` follows the lookup pipeline clock edge by clock
-edge, with the SRAM read at the edge after L0 and the write at the end of L3,
-the forwarding register, the row-equal bits, the miss table, the fill buffer
-and the holds and replays of the interface specification, section 6.4.
+what the exchange depends on, namely its cache, bloom, locator ranges, miss
+table and request queue. `pipeline.m` follows the lookup pipeline clock edge
+by clock edge, with the SRAM read at the edge after L0 and the write at the
+end of L3, the forwarding register, the row-equal bits, the miss table, the
+fill buffer and the holds and replays of the interface specification,
+section 6.4.
+
+Both are checked with `rumur` by `make model` in this folder. The verifiers
+are built and run in `build/murphi` on 4 threads, and each must finish within
+300 s. `build/murphi/RESULT` begins with `PASS` only when both report no
+error. `make faults` runs seeded faults that the models must catch.
 
 ## 2. Message model
 
@@ -88,7 +89,7 @@ covered. Verdict back-pressure and a core reset during traffic are left out.
 Each step of the model is one rising edge of `clk`. At every edge the L3
 operation commits, L2 compares, L1 registers its read data and the
 forwarding words, L0 reads the SRAMs and one operation may issue. A
-fill replay goes first, then a follower's replay, then the decrement port and
+follower's replay goes first, then a fill replay, then the decrement port and
 the lookup source in turn. At the same edge the fill port can deliver one
 FILL and the lookup source can register one record. The decrement source and
 the GRANTs act between edges.
@@ -229,5 +230,9 @@ The runs give the following results on 4 threads.
 
 | Model | Result | States | Rules fired | Time (s) |
 |---|---|---|---|---|
-| `messages` | pass | 14,738,700 | 41,277,076 | 163 |
-| `pipeline` | pass | | | |
+| `messages` | pass | 14,738,700 | 41,277,076 | 187 |
+| `pipeline` | pass | 6,221,370 | 26,362,814 | 173 |
+
+The message model spends about two thirds of its time on the liveness
+property. The machine was shared during the runs, and repeated runs took 160
+to 190 s for each model, so the margin to the 300 s limit is about a third.
