@@ -1,0 +1,54 @@
+# ==========================================================================
+# Makefile   Frostfish-DEDUP build targets
+# ==========================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+
+.PHONY: tech lane-synth lane-floorplan lane-place lane-check lane-clean
+
+# ==========================================================================
+# Technology set-up
+# ==========================================================================
+
+TECH_MK := build/tech/tech.mk
+
+tech: $(TECH_MK)
+
+$(TECH_MK): flow/tech/make_tech.py
+	python3 flow/tech/make_tech.py --platform $(FLOW_HOME)/platforms/asap7 --out build/tech
+
+-include $(TECH_MK)
+
+# ==========================================================================
+# Lane partition
+# ==========================================================================
+
+# The platform overwrites DONT_USE_CELLS, so it must come from the command line
+LANE_WORK    = $(CURDIR)/build/flow/dedup_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/dedup_lane/base
+LANE_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/dedup_lane/config.mk \
+               WORK_HOME=$(LANE_WORK) \
+               NUM_CORES=$(NUM_CORES) \
+               DONT_USE_CELLS='$(TECH_DONT_USE)'
+
+lane-synth: $(TECH_MK)
+	$(LANE_ORFS) synth
+
+lane-floorplan: $(TECH_MK)
+	$(LANE_ORFS) floorplan
+
+lane-place: $(TECH_MK)
+	$(LANE_ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory lane-check
+
+lane-check: $(TECH_MK)
+	LIBERTY_TCL=$(TECH_LIBERTY_TCL) \
+	DATABASE=$(LANE_RESULTS)/3_3_place_gp.odb \
+	SDC=constraints/dedup_lane_flow.sdc \
+	REPORT=$(LANE_WORK)/reports/check_placed.rpt \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/check_placed.tcl
+
+lane-clean:
+	rm -rf $(LANE_WORK)

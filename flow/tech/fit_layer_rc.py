@@ -1,0 +1,347 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# fit_layer_rc.py   Layer RC fitted to OpenRCX on a routed database
+# ==========================================================================
+
+import argparse
+import gzip
+import os
+import re
+import subprocess
+import sys
+
+import numpy
+
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+VIAS = ["V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+# Layers that carry less than this share of the routed length keep their
+# old values, since the fit has nothing to go on
+MIN_LENGTH_SHARE = 0.01
+
+# The specification's population: nets longer than 20 um, within 10%
+REPORT_LENGTH_UM = 20.0
+REPORT_TOLERANCE = 0.10
+
+
+def fail(message):
+    sys.exit(f"fit_layer_rc: {message}")
+
+
+# ==========================================================================
+# OpenROAD sessions
+# ==========================================================================
+
+
+def run_openroad(script, log, threads):
+    with open(log, "w") as handle:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script],
+                                stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        fail(f"OpenROAD failed, see {log}")
+
+
+def extract(arguments, work):
+    script = os.path.join(work, "extract.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"source {arguments.liberty_tcl}\n")
+        handle.write(f"read_db {arguments.database}\n")
+        handle.write(f"write_def {work}/routed.def\n")
+        handle.write(f"extract_parasitics -ext_model_file {arguments.rules}\n")
+        handle.write(f"write_spef {work}/extracted.spef\n")
+    run_openroad(script, os.path.join(work, "extract.log"), arguments.threads)
+
+
+def estimate(arguments, work, table, name):
+    script = os.path.join(work, f"estimate_{name}.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"source {arguments.liberty_tcl}\n")
+        handle.write(f"read_db {arguments.database}\n")
+        handle.write(f"source {table}\n")
+        handle.write(f"read_guides {arguments.guides}\n")
+        handle.write(f"estimate_parasitics -global_routing -spef_file {work}/estimated_{name}.spef\n")
+    run_openroad(script, os.path.join(work, f"estimate_{name}.log"), arguments.threads)
+
+    # One file a corner, all alike since the layer RC has no corner
+    found = sorted(f for f in os.listdir(work) if f.startswith(f"estimated_{name}") and f.endswith(".spef"))
+    if not found:
+        fail(f"estimate_parasitics wrote no SPEF for {name}")
+    slow = [f for f in found if "_slow" in f]
+    return os.path.join(work, (slow or found)[0])
+
+
+# ==========================================================================
+# Readers
+# ==========================================================================
+
+
+def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def via_cuts(lef_text, def_text):
+    # Each via name maps to its cut layer, from the LEF's and the DEF's own vias
+    lef_vias = re.finditer(r"^VIA\s+(\S+).*?^END\s+\1", lef_text, re.M | re.S)
+    bodies = [(match.group(1), match.group(0)) for match in lef_vias]
+    if "\nVIAS " in def_text:
+        section = def_text[def_text.index("\nVIAS "): def_text.index("END VIAS")]
+        bodies += [(m.group(1), m.group(0)) for m in re.finditer(r"^\s*-\s+(\S+)[^;]*;", section, re.M)]
+    cuts = {}
+    for name, body in bodies:
+        for cut in VIAS:
+            if re.search(rf"\b{cut}\b", body):
+                cuts[name] = cut
+                break
+    return cuts
+
+
+def routed_lengths(def_text, cuts):
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
+    section = def_text[def_text.index("\nNETS "):]
+    section = section[: section.index("END NETS")]
+    nets = {}
+    for entry in section.split(";"):
+        words = entry.replace("(", " ( ").replace(")", " ) ").split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1].replace("\\", "")
+        lengths = dict.fromkeys(LAYERS, 0.0)
+        vias = dict.fromkeys(VIAS, 0)
+        clock = "CLOCK" in words
+        layer = None
+        last = None
+        index = 2
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layer = words[index + 1] if index + 1 < len(words) else None
+                last = None
+                index += 2
+                continue
+            if word == "(" and layer in lengths:
+                x, y = words[index + 1], words[index + 2]
+                point = (float(x) if x != "*" else last[0], float(y) if y != "*" else last[1])
+                if last is not None:
+                    lengths[layer] += (abs(point[0] - last[0]) + abs(point[1] - last[1])) / scale
+                last = point
+                index = words.index(")", index) + 1
+                continue
+            if word in cuts and layer is not None:
+                vias[cuts[word]] += 1
+            if word == "RECT":
+                index = words.index(")", index) + 1
+                continue
+            index += 1
+        if sum(lengths.values()) > 0:
+            nets[name] = {"lengths": lengths, "vias": vias, "clock": clock}
+    return nets
+
+
+def spef_totals(path):
+    text = read_text(path)
+    units = {"FF": 1.0, "PF": 1000.0, "NF": 1.0e6}
+    cap_match = re.search(r"\*C_UNIT\s+([\d.]+)\s+(\w+)", text)
+    res_match = re.search(r"\*R_UNIT\s+([\d.]+)\s+(\w+)", text)
+    cap_scale = float(cap_match.group(1)) * units[cap_match.group(2).upper()]
+    res_scale = float(res_match.group(1)) * (1.0 if res_match.group(2).upper() == "OHM" else 1000.0)
+    names = dict(re.findall(r"^(\*\d+)\s+(\S+)", text[text.find("*NAME_MAP"): text.find("*D_NET")], re.M))
+    totals = {}
+    for block in text.split("*D_NET")[1:]:
+        header = block.split(None, 2)
+        name = names.get(header[0], header[0]).replace("\\", "")
+        cap = float(header[1]) * cap_scale
+        resistance = 0.0
+        if "*RES" in block:
+            res_section = block[block.index("*RES"): block.index("*END")]
+            for line in res_section.splitlines()[1:]:
+                fields = line.split()
+                if len(fields) >= 4:
+                    resistance += float(fields[3]) * res_scale
+        totals[name] = (cap, resistance)
+    return totals
+
+
+def read_table(path):
+    layers = {}
+    vias = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if match:
+            layers[match.group(1)] = [float(match.group(2)), float(match.group(3))]
+        match = re.match(r"set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)", line)
+        if match:
+            vias[match.group(1)] = float(match.group(2))
+    return layers, vias
+
+
+# ==========================================================================
+# Fit
+# ==========================================================================
+
+
+def nonnegative_fit(matrix, target, weights):
+    # Least squares in relative error, dropping columns that come out
+    # negative until every coefficient is positive
+    active = list(range(matrix.shape[1]))
+    while active:
+        weighted = matrix[:, active] * weights[:, None]
+        solution, *_ = numpy.linalg.lstsq(weighted, target * weights, rcond=None)
+        if (solution > 0).all():
+            result = numpy.zeros(matrix.shape[1])
+            result[active] = solution
+            return result
+        active = [column for column, value in zip(active, solution) if value > 0]
+    return numpy.zeros(matrix.shape[1])
+
+
+def fit(nets, extracted, old_layers, old_vias):
+    names = [n for n in nets if n in extracted and extracted[n][0] > 0]
+    lengths = numpy.array([[nets[n]["lengths"][l] for l in LAYERS] for n in names])
+    vias = numpy.array([[nets[n]["vias"][v] for v in VIAS] for n in names], dtype=float)
+    caps = numpy.array([extracted[n][0] for n in names])
+    resistances = numpy.array([extracted[n][1] for n in names])
+
+    share = lengths.sum(axis=0) / lengths.sum()
+    fitted = [l for l, s in zip(LAYERS, share) if s >= MIN_LENGTH_SHARE]
+    columns = [LAYERS.index(l) for l in fitted]
+    used_vias = [v for i, v in enumerate(VIAS) if vias[:, i].sum() > 0]
+    via_columns = [VIAS.index(v) for v in used_vias]
+
+    # Capacitance (fF) against length (um), less the layers that keep their value
+    fixed_cap = sum(lengths[:, LAYERS.index(l)] * old_layers[l][1] for l in LAYERS if l not in fitted and l in old_layers)
+    cap_fit = nonnegative_fit(lengths[:, columns], caps - fixed_cap, 1.0 / caps)
+
+    # Resistance (kohm) against length and via count
+    fixed_res = sum(lengths[:, LAYERS.index(l)] * old_layers[l][0] for l in LAYERS if l not in fitted and l in old_layers)
+    res_matrix = numpy.hstack([lengths[:, columns], vias[:, via_columns]])
+    has_res = resistances > 0
+    res_fit = nonnegative_fit(res_matrix[has_res], (resistances - fixed_res * 1000.0)[has_res] / 1000.0,
+                              1.0 / resistances[has_res] * 1000.0)
+
+    layers = {l: list(v) for l, v in old_layers.items()}
+    for index, layer in enumerate(fitted):
+        if cap_fit[index] > 0:
+            layers[layer][1] = cap_fit[index]
+        if res_fit[index] > 0:
+            layers[layer][0] = res_fit[index]
+    new_vias = dict(old_vias)
+    for index, via in enumerate(used_vias):
+        if res_fit[len(fitted) + index] > 0:
+            new_vias[via] = res_fit[len(fitted) + index]
+
+    # Wires without a layer take the length-weighted mean of their net kind
+    wire = {}
+    for kind, flag in (("signal", False), ("clock", True)):
+        rows = [i for i, n in enumerate(names) if nets[n]["clock"] == flag]
+        if not rows:
+            rows = list(range(len(names)))
+        total = lengths[rows].sum(axis=0)
+        weights = total / total.sum()
+        wire[kind] = [sum(w * layers[l][0] for w, l in zip(weights, LAYERS) if l in layers),
+                      sum(w * layers[l][1] for w, l in zip(weights, LAYERS) if l in layers)]
+    return layers, new_vias, wire, fitted
+
+
+def agreement(nets, extracted, estimated):
+    # Share of long nets whose estimated capacitance is within tolerance
+    inside = 0
+    count = 0
+    ratios = []
+    for name, data in nets.items():
+        if sum(data["lengths"].values()) < REPORT_LENGTH_UM or name not in extracted or name not in estimated:
+            continue
+        if extracted[name][0] <= 0:
+            continue
+        ratio = estimated[name][0] / extracted[name][0]
+        ratios.append(ratio)
+        count += 1
+        inside += abs(ratio - 1.0) <= REPORT_TOLERANCE
+    if not count:
+        fail("no net longer than 20 um has both an estimate and an extraction")
+    return 100.0 * inside / count, float(numpy.median(ratios)), count
+
+
+# ==========================================================================
+# Table
+# ==========================================================================
+
+
+def write_table(path, run, layers, vias, wire):
+    rule = "# " + "=" * 74
+    lines = [rule, f"# layer_rc.tcl   Layer RC, fitted by fit_layer_rc.py from {run}", rule, "",
+             "# Fitted to OpenRCX extraction of that run's routed database, and",
+             "# checked against its global-route estimate. Units are the Liberty's:",
+             "# kohm and fF per um.", "",
+             rule, "# Signal layers", rule, ""]
+    for layer in LAYERS[:7]:
+        resistance, capacitance = layers[layer]
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+    lines += ["", "# M8 and M9 carry power only. The platform gives them no resistance, which",
+              "# stops the flow's drop analysis (PSM-0021), so they take the extraction",
+              "# rules' values. No signal uses them, and M7's capacitance stands in."]
+    for layer in LAYERS[7:]:
+        resistance, capacitance = layers[layer]
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+    lines += ["", rule, "# Wires without a layer", rule, ""]
+    lines.append(f"set_wire_rc -signal -resistance {wire['signal'][0]:.5E} -capacitance {wire['signal'][1]:.5E}")
+    lines.append(f"set_wire_rc -clock  -resistance {wire['clock'][0]:.5E} -capacitance {wire['clock'][1]:.5E}")
+    lines += ["", rule, "# Vias", rule, ""]
+    for via in VIAS:
+        lines.append(f"set_layer_rc -via {via} -resistance {vias[via]:.5E}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ==========================================================================
+# Main
+# ==========================================================================
+
+
+def main():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    parser = argparse.ArgumentParser(description="Fit the pre-route layer RC to OpenRCX on a routed database.")
+    parser.add_argument("--database", required=True, help="routed database (5_route.odb or 6_final.odb)")
+    parser.add_argument("--guides", required=True, help="global-route guides of the same run (route.guide)")
+    parser.add_argument("--run", required=True, help="run name for the table's banner, one word")
+    parser.add_argument("--liberty-tcl", default="build/tech/liberty.tcl")
+    parser.add_argument("--rules", default=os.path.join(flow_home, "platforms", "asap7", "rcx_patterns.rules"))
+    parser.add_argument("--lef", default=os.path.join(flow_home, "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef"))
+    parser.add_argument("--table", default="flow/tech/layer_rc.tcl")
+    parser.add_argument("--work", default="build/tech/rc_fit")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+    for name in ("database", "guides", "liberty_tcl", "rules", "lef", "table"):
+        setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
+        if not os.path.isfile(getattr(arguments, name)):
+            fail(f"missing {getattr(arguments, name)}")
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+
+    extract(arguments, work)
+    def_text = read_text(os.path.join(work, "routed.def"))
+    nets = routed_lengths(def_text, via_cuts(read_text(arguments.lef), def_text))
+    extracted = spef_totals(os.path.join(work, "extracted.spef"))
+    old_layers, old_vias = read_table(arguments.table)
+
+    layers, vias, wire, fitted = fit(nets, extracted, old_layers, old_vias)
+    candidate = os.path.join(work, "layer_rc.tcl")
+    write_table(candidate, arguments.run, layers, vias, wire)
+
+    before = agreement(nets, extracted, spef_totals(estimate(arguments, work, arguments.table, "before")))
+    after = agreement(nets, extracted, spef_totals(estimate(arguments, work, candidate, "after")))
+
+    print(f"fit_layer_rc: {len(nets)} routed nets, layers fitted: {' '.join(fitted)}")
+    print(f"{'Table':<10}{'Nets':>8}{'Within 10%':>12}{'Median est/ext':>16}")
+    for label, (share, median, count) in (("before", before), ("after", after)):
+        print(f"{label:<10}{count:>8}{share:>11.1f}%{median:>16.3f}")
+
+    if after[0] < before[0]:
+        fail(f"the fit is worse than the present table; it stays at {arguments.table}, the candidate is {candidate}")
+    write_table(arguments.table, arguments.run, layers, vias, wire)
+    print(f"fit_layer_rc: written {arguments.table}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,114 @@
+# ==========================================================================
+# dedup_lane.toml   Sign-off configuration of the lane partition
+# ==========================================================================
+
+include = "signoff/dedup_lane.limits.toml"
+design  = "designs/dedup_lane.json"
+
+# ==========================================================================
+# Built files
+# ==========================================================================
+
+[files]
+synth = "build/flow/dedup_lane/results/asap7/dedup_lane/base/1_2_yosys.v"
+odb   = "build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.odb"
+gds   = "build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dedup_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dedup_lane_shift.sdc"]
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+# The kit's model ORs each write into the row and starts as X
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after placement"
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+
+# The top's budgets plus its own wire to the lane, as derived in the lane SDC
+[[timing.port]]
+name      = "wr_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "fp_*"
+input_ns  = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name      = "lane_id*"
+input_ns  = [0.0, 0.100]
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "ring_in_*"
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "ring_rst_n"
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_in[3]"
+input_ns  = [0.0, 5.2]
+
+[[timing.port]]
+name      = "scan_out[3]"
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.7555]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.7555]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.2]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0

@@ -1,0 +1,59 @@
+# ==========================================================================
+# dedup_top.toml   Sign-off configuration of the engine top level
+# ==========================================================================
+
+include = "signoff/dedup_top.limits.toml"
+design  = "designs/dedup_top.json"
+
+patience = 4
+
+# ==========================================================================
+# Built files
+# ==========================================================================
+
+[files]
+synth = "build/flow/dedup_top/results/asap7/dedup_top/base/1_2_yosys.v"
+odb   = "build/flow/dedup_top/results/asap7/dedup_top/base/6_final.odb"
+gds   = "build/flow/dedup_top/results/asap7/dedup_top/base/6_final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dedup_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dedup_top_shift.sdc"]
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+# The kit's model ORs each write into the row and starts as X
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The lane partition, hardened on its own and placed four times
+[[macro]]
+name = "dedup_lane"
+lef  = "build/views/dedup_lane/dedup_lane.lef"
+gds  = "build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds"
+lib  = { slow = "build/views/dedup_lane/dedup_lane_slow.lib", fast = "build/views/dedup_lane/dedup_lane_fast.lib", typical = "build/views/dedup_lane/dedup_lane_typical.lib" }
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and chained after placement"
