@@ -5,7 +5,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
 
-.PHONY: tech lane-synth lane-floorplan lane-place lane-check lane-clean
+.PHONY: tech lane-synth lane-floorplan lane-place lane-check lane-cts lane-route \
+        lane-gds lane-final lane-clean
 
 # ==========================================================================
 # Technology set-up
@@ -42,6 +43,7 @@ lane-floorplan: $(TECH_MK)
 lane-place: $(TECH_MK)
 	$(LANE_ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory lane-check
+	$(MAKE) --no-print-directory lane-floorplan-check
 
 lane-check: $(TECH_MK)
 	LIBERTY_TCL=$(TECH_LIBERTY_TCL) \
@@ -49,6 +51,37 @@ lane-check: $(TECH_MK)
 	SDC=constraints/dedup_lane_flow.sdc \
 	REPORT=$(LANE_WORK)/reports/check_placed.rpt \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/check_placed.tcl
+
+# Settings come from the flow's print targets, as the stage scripts see them
+.PHONY: lane-floorplan-check
+lane-floorplan-check: $(TECH_MK)
+	mkdir -p $(LANE_WORK)/reports
+	$(LANE_ORFS) print-SCAN_CHAINS print-SCAN_SYNC_FIRST_STAGE \
+	  print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y \
+	  print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-TECH_LANE_SUPPLY_LAYER \
+	  print-DIE_AREA print-CORE_AREA > $(LANE_WORK)/reports/floorplan_lane.settings
+	DATABASE=$(LANE_RESULTS)/3_3_place_gp.odb \
+	SETTINGS=$(LANE_WORK)/reports/floorplan_lane.settings \
+	REPORT=$(LANE_WORK)/reports/floorplan_lane.rpt \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/floorplan_lane.tcl
+
+lane-cts: $(TECH_MK)
+	$(LANE_ORFS) cts
+
+# Detailed routing takes 8 threads, every other step 4
+ROUTE_CORES = 8
+LANE_ROUTE  = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(LANE_ORFS))
+
+lane-route: $(TECH_MK)
+	$(LANE_ORFS) grt
+	$(LANE_ROUTE) $(LANE_RESULTS)/5_2_route.odb
+	$(LANE_ORFS) route
+
+lane-gds: $(TECH_MK)
+	$(LANE_ORFS) gds
+
+lane-final: $(TECH_MK)
+	$(LANE_ORFS) finish
 
 lane-clean:
 	rm -rf $(LANE_WORK)
