@@ -35,6 +35,11 @@ sdc  = ["constraints/dedup_lane_shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# The lane is tested where it stands, so the top's bloom macros need a model
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 # ==========================================================================
 # Scan
 # ==========================================================================
