@@ -85,3 +85,53 @@ lane-final: $(TECH_MK)
 
 lane-clean:
 	rm -rf $(LANE_WORK)
+
+# ==========================================================================
+# Top level
+# ==========================================================================
+
+include flow/dedup_top/top.mk
+
+# ==========================================================================
+# Protocol models
+# ==========================================================================
+
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model/murphi model
+
+# ==========================================================================
+# Sign-off checks of CI
+# ==========================================================================
+
+SIGNOFF_CORES := 8
+SIGNOFF_OUT   := build/signoff
+
+.PHONY: ci function-lane function-top early-lane early-top
+
+function-lane:
+	signoff run signoff/dedup_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_function_lane
+
+function-top:
+	signoff run signoff/dedup_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_function_top
+
+early-lane: lane-place
+	signoff run signoff/dedup_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_lane
+
+early-top: top-views top-synth
+	signoff run signoff/dedup_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_top
+
+# Each step stops the run on its first failure, so the closing line only
+# appears when every step has passed
+CI_STEPS = function-lane function-top lane-place lane-floorplan-check early-lane early-top four-state
+
+ci: tech
+	@for step in $(CI_STEPS); do \
+	  echo "=== ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+.PHONY: four-state
+four-state:
+	bash checks/four_state.sh
