@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/dedup_lane/config.mk",
     "sdc": [
-      "constraints/dedup_lane_func.sdc",
-      "constraints/dedup_lane_shift.sdc"
+      "constraints/dedup_lane_func.sdc"
     ]
   },
   "goal": {

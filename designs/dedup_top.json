@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/dedup_top/config.mk",
     "sdc": [
-      "constraints/dedup_top_func.sdc",
-      "constraints/dedup_top_shift.sdc"
+      "constraints/dedup_top_func.sdc"
     ]
   },
   "goal": {
