@@ -135,3 +135,21 @@ ci: tech
 .PHONY: four-state
 four-state:
 	bash checks/four_state.sh
+
+# ==========================================================================
+# Layout pictures for runs/
+# ==========================================================================
+
+.PHONY: images
+IMAGE_DIR = build/images
+
+images:
+	mkdir -p $(IMAGE_DIR) runs/images
+	DATABASE=$(LANE_RESULTS)/3_place.odb BOXES=$(IMAGE_DIR)/dedup_lane_placed.boxes \
+	  openroad -no_init -no_splash -exit flow/scripts/placement_boxes.tcl
+	klayout -zz -r flow/scripts/placement_image.py -rd boxes=$(IMAGE_DIR)/dedup_lane_placed.boxes \
+	  -rd image=runs/images/dedup_lane_placed.png -rd width=300
+	DATABASE=$(TOP_RESULTS)/3_place.odb BOXES=$(IMAGE_DIR)/dedup_top_placed.boxes \
+	  openroad -no_init -no_splash -exit flow/scripts/placement_boxes.tcl
+	klayout -zz -r flow/scripts/placement_image.py -rd boxes=$(IMAGE_DIR)/dedup_top_placed.boxes \
+	  -rd image=runs/images/dedup_top_placed.png -rd width=400
