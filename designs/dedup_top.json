@@ -77,12 +77,14 @@
       "+test=directed",
       "+test=order",
       "+test=ranges",
-      "+test=stress",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=scan"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dedup_model.py",

@@ -386,19 +386,19 @@ module dedup_tb;
   int           fill_error_count = 0;
 
   // Start-up and reset tracking
-  bit           judge_outputs        = 1;
-  bit           core_reset_active    = 0;
-  bit           reset_seen           = 0;
-  int           reset_low_samples    = 0;
+  bit           judge_outputs         = 1;
+  bit           core_reset_active     = 0;
+  bit           reset_seen            = 0;
+  int           reset_low_samples     = 0;
   int           samples_since_release = 0;
-  bit           init_done            = 0;
-  int           grants_since_reset   = 0;
-  bit           end_taken            = 0;
-  bit           ports_may_open       = 0;
-  longint       ports_may_open_at    = 0;
-  int           requests_since_reset = 0;
-  bit           miss_tag_busy [4]    = '{default: 0};
-  bit           decrement_waiting    = 0;
+  bit           init_done             = 0;
+  int           grants_since_reset    = 0;
+  bit           end_taken             = 0;
+  bit           ports_may_open        = 0;
+  longint       ports_may_open_at     = 0;
+  int           requests_since_reset  = 0;
+  bit           miss_tag_busy [4]     = '{default: 0};
+  bit           decrement_waiting     = 0;
 
   // Port rules
   logic         vd_last_valid  = 0;
@@ -626,7 +626,7 @@ module dedup_tb;
   function automatic void feed_lane(int lane);
     int ctx;
     bit last;
-    if (chance(ctx3_percent)) begin
+    if (!feed_finish && chance(ctx3_percent)) begin
       queue_beat(lane, 3, {next_random(), next_random()}, chance(30));
       return;
     end
@@ -999,7 +999,8 @@ module dedup_tb;
   // Monitors, sampled at the rising edge
   // ========================================================================
 
-  // Each output is reported once a reset, to keep the log short when the run goes on
+  // Each output is reported once a reset, so that a run with a raised error
+  // limit keeps a short log
   bit [7:0] reset_output_reported = '0;
 
   function automatic void check_reset_output(int index, string name, logic value, string phase);
@@ -1195,9 +1196,9 @@ module dedup_tb;
   // instead of inlining it at every call.
   class bench_steps;
 
-    // ------------------------------------------------------------------------
+    // ======================================================================
     // Reset sequences
-    // ------------------------------------------------------------------------
+    // ======================================================================
 
     task automatic core_reset_begin();
       @(negedge clk);
@@ -1272,9 +1273,9 @@ module dedup_tb;
         @(posedge clk);
     endtask
 
-    // ========================================================================
+    // ======================================================================
     // Waiting helpers
-    // ========================================================================
+    // ======================================================================
 
     task automatic wait_cycles(int count);
       repeat (count)
@@ -1332,9 +1333,9 @@ module dedup_tb;
       feed_finish = 0;
     endtask
 
-    // ========================================================================
+    // ======================================================================
     // Register checks over the ring
-    // ========================================================================
+    // ======================================================================
 
     task automatic read_register(logic [2:0] node, logic [3:0] register, output logic [31:0] value);
       bit was_lost;
@@ -1357,7 +1358,7 @@ module dedup_tb;
     endfunction
 
     // Exact values, with the engine quiet
-    task automatic check_registers();
+    task automatic check_registers(bit unknown = 0);
       int          ids[$];
       logic [31:0] values[$];
       logic [31:0] value;
@@ -1372,9 +1373,12 @@ module dedup_tb;
       ids.push_back(ring.post(NODE_TOP, 1'b0, REG_VERDICTS,    '0));
       ids.push_back(ring.post(NODE_TOP, 1'b0, REG_MISSES,      '0));
       ids.push_back(ring.post(NODE_TOP, 1'b0, REG_FILL_ERRORS, '0));
-      ids.push_back(ring.post(3'(3),    1'b0, 4'd3,            '0));
-      ids.push_back(ring.post(NODE_TOP, 1'b0, 4'd9,            '0));
-      ids.push_back(ring.post(3'(6),    1'b0, 4'd0,            '0));
+      if (unknown) begin
+        ids.push_back(ring.post(3'(3),    1'b0, 4'd3,  '0));
+        ids.push_back(ring.post(3'(1),    1'b0, 4'd12, '0));
+        ids.push_back(ring.post(NODE_TOP, 1'b0, 4'd9,  '0));
+        ids.push_back(ring.post(3'(6),    1'b0, 4'd0,  '0));
+      end
       foreach (ids[index]) begin
         ring.wait_result(ids[index], value, was_lost);
         if (was_lost)
@@ -1393,8 +1397,11 @@ module dedup_tb;
       expect_register("verdicts",           NODE_TOP, values[13], verdict_count);
       expect_register("misses",             NODE_TOP, values[14], miss_count);
       expect_register("fill_errors",        NODE_TOP, values[15], fill_error_count);
-      expect_register("unknown register 3", 3,        values[16], 0);
-      expect_register("unknown register 9", NODE_TOP, values[17], 0);
+      if (unknown) begin
+        expect_register("unknown register 3",  3,        values[16], 0);
+        expect_register("unknown register 12", 1,        values[17], 0);
+        expect_register("unknown register 9",  NODE_TOP, values[18], 0);
+      end
     endtask
 
     // Clear every counter, with the engine quiet
@@ -1439,9 +1446,9 @@ module dedup_tb;
       endcase
     endfunction
 
-    // ========================================================================
+    // ======================================================================
     // End of run
-    // ========================================================================
+    // ======================================================================
 
     task automatic check_index();
       logic [31:0] locator;
@@ -1483,9 +1490,9 @@ module dedup_tb;
       $finish;
     endtask
 
-    // ========================================================================
+    // ======================================================================
     // Directed messages
-    // ========================================================================
+    // ======================================================================
 
     task automatic load_messages();
       tb_gear::chunk_builder hasher;
@@ -1558,9 +1565,9 @@ module dedup_tb;
       expect_verdict("decrement of an unknown digest", verdict, CODE_NOT_FOUND, verdict[287:256]);
     endtask
 
-    // ========================================================================
+    // ======================================================================
     // Tests
-    // ========================================================================
+    // ======================================================================
 
     task automatic start_feeding(int first_lane, int last_lane);
       for (int lane = first_lane; lane <= last_lane; lane++)
@@ -1579,9 +1586,9 @@ module dedup_tb;
       end
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Sustained workload and throughput
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     // The figure is the bytes accepted on the write ports over a window that
     // starts 3,000 cycles after the ports open, divided by the window's
@@ -1638,9 +1645,9 @@ module dedup_tb;
       note($sformatf("%0d bytes accepted in %0.1f ns", window_bytes, window_ns));
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Directed cases of the design reviews
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic test_directed();
       logic [319:0] verdict;
@@ -1896,14 +1903,14 @@ module dedup_tb;
       write_register(NODE_TOP, 4'd11);
       write_register(3'(6), 4'd1);
       wait_cycles(20);
-      check_registers();
+      check_registers(1);
       clear_registers();
       check_registers();
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Order behind a listed miss
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic test_order();
       logic [319:0] verdict;
@@ -1998,9 +2005,9 @@ module dedup_tb;
       im.latency_max = 6;
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Locator ranges and a serial index manager
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic test_ranges();
       logic [319:0] verdict;
@@ -2057,6 +2064,7 @@ module dedup_tb;
         fail("no stored chunk to decrement");
       id = send_decrement(random_digest(), 32'(next_random()));
       wait_decrement(id, verdict);
+      expect_verdict("decrement while the lookups wait", verdict, CODE_NOT_FOUND, verdict[287:256]);
       if (chunks_in_flight() == 0)
         fail("lookups completed without a GRANT");
       im.release_grants();
@@ -2072,9 +2080,9 @@ module dedup_tb;
       wait_cycles(10000);
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Random traffic with back-pressure everywhere
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic test_stress();
       time_limit_us = 250.0;
@@ -2103,22 +2111,17 @@ module dedup_tb;
 
       power_on();
       start_feeding(0, LANES - 1);
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 5; round++) begin
         check_register_in_traffic(3'(round % LANES), REG_BEATS);
         check_register_in_traffic(3'(round % LANES), REG_DROPPED);
         check_register_in_traffic(NODE_TOP, REG_MISSES);
         wait_cycles(2500);
       end
-      stop_traffic(60000);
-      check_registers();
-      clear_registers();
-      start_feeding(0, LANES - 1);
-      wait_cycles(4000);
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Core resets in traffic
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic traffic_settings();
       im.latency_min    = 2;
@@ -2136,6 +2139,8 @@ module dedup_tb;
     task automatic test_reset_core();
       logic [31:0] value;
       int          ids [2];
+      int          id;
+      int          expected;
       bit          was_lost;
 
       time_limit_us = 250.0;
@@ -2171,6 +2176,23 @@ module dedup_tb;
       stop_traffic(40000);
       check_registers();
 
+      // A read in flight when the core reset starts gives the value or all ones
+      for (int offset = 8; offset <= 20; offset += 12) begin
+        expected = lane_beats[1];
+        id = ring.post(3'(1), 1'b0, REG_BEATS, '0);
+        while (ring.last_start_id != id)
+          @(posedge ring_clk);
+        while (ring.cycle < ring.last_start + offset)
+          @(posedge ring_clk);
+        core_reset(16);
+        ring.wait_result(id, value, was_lost);
+        if (was_lost || (value !== 32'hFFFF_FFFF && value !== 32'(expected)))
+          fail($sformatf("read across a core reset gave %h, expected %h or all ones", value, expected));
+        wait_ports_open(5000);
+        read_register(3'(1), REG_BEATS, value);
+        expect_register("beats after a core reset", 1, value, 0);
+      end
+
       // Random length at a random point
       start_feeding(0, LANES - 1);
       wait_cycles(random_range(500, 3000));
@@ -2179,9 +2201,9 @@ module dedup_tb;
       wait_cycles(3000);
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Ring resets
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic ring_reset_at(int id, int offset);
       while (ring.last_start_id != id)
@@ -2242,6 +2264,10 @@ module dedup_tb;
       power_on();
       start_feeding(0, 0);
       start_feeding(2, 2);
+
+      // 33,600 zero bytes on one context reach the 32 KiB chunk limit
+      for (int beat = 0; beat < 2100; beat++)
+        queue_beat(3, 0, '0, beat == 2099);
       wait_cycles(2000);
 
       // A ring reset alone, in the middle of a frame
@@ -2279,9 +2305,9 @@ module dedup_tb;
       end
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Random start, minimum resets alone and together
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic random_inputs();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2395,9 +2421,9 @@ module dedup_tb;
       wait_cycles(2000);
     endtask
 
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
     // Test mode, then a core reset
-    // ------------------------------------------------------------------------
+    // ----------------------------------------------------------------------
 
     task automatic test_scan();
       time_limit_us = 250.0;

@@ -40,23 +40,23 @@ module tb_index_manager (
   // Settings, written by the testbench
   // ========================================================================
 
-  int           ready_percent    = 100;
-  bit           serial           = 0;
-  int           fill_gap_percent = 0;
-  int           latency_min      = 2;
-  int           latency_max      = 6;
-  int           range_size       = 64;
-  int           range_size_max   = 0;
-  int           grant_latency    = 4;
+  int           ready_percent     = 100;
+  bit           serial            = 0;
+  int           fill_gap_percent  = 0;
+  int           latency_min       = 2;
+  int           latency_max       = 6;
+  int           range_size        = 64;
+  int           range_size_max    = 0;
+  int           grant_latency     = 4;
   int           grant_latency_max = 0;
-  bit           suspended        = 0;
-  bit           hold_grants      = 0;
-  bit           hold_end         = 0;
-  int           image_mode       = IMAGE_INDEX;
-  bit           random_start     = 0;
+  bit           suspended         = 0;
+  bit           hold_grants       = 0;
+  bit           hold_end          = 0;
+  int           image_mode        = IMAGE_INDEX;
+  bit           random_start      = 0;
   logic [255:0] decoys[$];
   logic [255:0] slow_digest;
-  bit           slow_armed       = 0;
+  bit           slow_armed        = 0;
 
   // ========================================================================
   // Index, filed by locator

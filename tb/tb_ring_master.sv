@@ -35,27 +35,27 @@ module tb_ring_master (
   // Settings and state
   // ========================================================================
 
-  bit          judge        = 0;
-  int          gap_min      = 1;
-  int          gap_extra    = 0;
-  int          gap_needed   = 1;
-  bit          random_start = 0;
+  bit          judge          = 0;
+  int          gap_min        = 1;
+  int          gap_extra      = 0;
+  int          gap_needed     = 1;
+  bit          random_start   = 0;
 
   frame_t      send_queue[$];
   frame_t      in_flight[$];
   frame_t      current;
-  bit          sending      = 0;
-  int          bit_index    = 0;
-  int          idle_count   = 100;
-  longint      resume_cycle = 0;
-  longint      last_start   = -1;
-  int          last_start_id = 0;
-  longint      cycle        = 0;
-  longint      skip_until   = 0;
-  bit          reset_seen   = 0;
-  int          next_id      = 1;
+  bit          sending        = 0;
+  int          bit_index      = 0;
+  int          idle_count     = 100;
+  longint      resume_cycle   = 0;
+  longint      last_start     = -1;
+  int          last_start_id  = 0;
+  longint      cycle          = 0;
+  longint      skip_until     = 0;
+  bit          reset_seen     = 0;
+  int          next_id        = 1;
   int          frames_checked = 0;
-  logic [63:0] random_state = 64'h0000_2196_F00D_0001;
+  logic [63:0] random_state   = 64'h0000_2196_F00D_0001;
 
   logic        driven_data  [HISTORY];
   logic        driven_frame [HISTORY];
@@ -65,7 +65,6 @@ module tb_ring_master (
   bit          lost    [int];
 
   initial begin
-    void'($value$plusargs("ring_gap=%d", gap_min));
     for (int index = 0; index < HISTORY; index++) begin
       driven_data[index]  = 1'b0;
       driven_frame[index] = 1'b0;
@@ -117,10 +116,6 @@ module tb_ring_master (
     id = post(node, write, register, data);
     wait_result(id, value, was_lost);
   endtask
-
-  function automatic bit busy();
-    return sending || send_queue.size() > 0 || in_flight.size() > 0;
-  endfunction
 
   // ========================================================================
   // Frame checker
