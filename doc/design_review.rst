@@ -6,19 +6,20 @@
 Frostfish-DEDUP design review
 =================================
 
-The implementation plan of the engine was reviewed before design work began.
-The reviewers were given only the requirements and the plan. They worked
-concrete cases through it step by step: area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the hazards of the design itself. They recomputed its budgets and
-reported only faults that they could show with a failing case. Every finding
-was accepted and the plan was changed. The design specification and the
-interface specification carry the result.
+The implementation plan of the engine was reviewed before design work,
+against the requirements alone. Each finding is a failing case worked through
+the plan step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design itself. Every finding was accepted and the plan was
+changed. The design specification and the interface specification carry the
+result.
 
 The last column of each table names the bench run, model, ``signoff`` check
-or project script that must cover the case. Edge numbers follow the design
-specification, section 4.2. Operation A is registered at its input at edge 0
-and enters L0 at edge 1, and operation B follows in the next slot.
+or project script that covers the case. Every bench run named there passes
+the ``signoff`` bench check at both levels, and both Murphi models pass
+(``make model``). Edge numbers follow the design specification, section 4.2.
+Operation A is registered at its input at edge 0 and enters L0 at edge 1,
+and operation B follows in the next slot.
 
 1. Review of the plan
 =====================
@@ -42,7 +43,7 @@ The findings of the review are listed below.
      - serious
      - An operation on the same row in the slot right after a miss sends no
        MISS. It is held behind that miss and replayed after it.
-     - pipeline model, ``test=misses``
+     - pipeline model, ``test=directed``
    * - 2
      - New chunks A and B share a partition-0 bloom row but not a bucket row.
        B reads the bloom word at edge 4, before the write of A at edge 5, and
@@ -51,7 +52,7 @@ The findings of the review are listed below.
      - serious
      - Five registered row-equal bits, one for the bucket row and one for
        each bloom partition, each selecting its own forwarded word.
-     - ``test=lookup``, both pairings and a repeated lookup of each digest
+     - ``test=directed``, both pairings and a repeated lookup of each digest
    * - 3
      - The kit model of the macro stores the OR of the write data and the old
        row, and starts unknown. The first beat into a staging row leaves its
@@ -59,7 +60,7 @@ The findings of the review are listed below.
      - serious
      - A model of each macro with the same ports and a plain write, named as
        the macro model in both sign-off configurations.
-     - ``test=chunking`` (staging ring wrapped), ``test=lookup`` (count
+     - ``test=workload`` (staging rings wrapped), ``test=directed`` (count
        incremented and decremented)
    * - 4
      - After power-on the bucket rows hold random counts, so the first insert
@@ -73,7 +74,7 @@ The findings of the review are listed below.
        reset. ``test_mode`` holds the macro enables at 0. The index manager
        is reset with the engine.
      - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``,
-       ``test=startup``, ``test=testmode``, four-state run
+       ``test=directed`` (start-up), ``test=scan``, four-state run
    * - 5
      - A hit compares 32 bits of the digest. Once the bloom has filled, a
        full row matches a new digest with a probability of 8 / 2\ :sup:`24`,
@@ -83,7 +84,7 @@ The findings of the review are listed below.
      - DUPLICATE is a candidate. The verdict carries the full digest and the
        locator, and the mapping layer confirms the match against the digest
        it stored (interface specification, section 3.4).
-     - ``test=lookup``, two digests equal in row and tag
+     - ``test=directed``, two digests equal in row and tag
    * - 6
      - A 32-bit locator counter wraps after about 55 minutes of new data at
        full rate and reissues live locators, and a core reset restarts it at
@@ -93,7 +94,7 @@ The findings of the review are listed below.
      - Write-through cache with one UPDATE for each change. Locators are
        granted by the index manager in ranges, and the top holds a current
        and a next range.
-     - message model, ``test=misses`` (range used up, entries freed)
+     - message model, ``test=ranges`` (range used up, entries freed)
    * - 7
      - A lone lookup registered at its pin at edge 0 enters L0 at edge 2 when
        issue is allowed only at even edges. Its verdict is registered at
@@ -101,7 +102,7 @@ The findings of the review are listed below.
      - serious
      - Issue at any edge whose read does not meet a write. The L3 verdict
        register is the east pin register.
-     - ``test=latency``
+     - ``test=directed``, ``test=ranges`` (latency assertion)
    * - 8
      - The lane units hold 7,000 to 8,500 flops, which as scan flops
        (0.3645 um2) take 2,600 to 3,100 um2 of the 4,600 um2 first allowed
@@ -144,7 +145,7 @@ The findings of the review are listed below.
      - moderate
      - An 8-bit sequence number, which covers the chunks that one context
        can have in flight. The verdict is 320 bits.
-     - field checks of all runs, ``test=seqwrap``
+     - field checks of all runs, ``test=order``
 
 2. Later review of the plan
 ===========================
@@ -169,7 +170,7 @@ accepted, and the fixes are in the interface specification.
      - Updates name the entry by locator. The mapping layer undoes a
        rejected DUPLICATE with a decrement that carries the digest and
        locator of the stored chunk (sections 3.4 and 4.1).
-     - ``test=lookup``
+     - ``test=directed``
    * - 14
      - The 8-bit sequence number of a context wraps while an older chunk of
        that context waits on a miss, so two outstanding verdicts carry one
@@ -177,7 +178,7 @@ accepted, and the fixes are in the interface specification.
      - serious
      - A lookup whose lane, context and sequence number equal those of a
        listed operation waits at issue (section 6.4).
-     - ``test=seqwrap``, pipeline model
+     - ``test=order``, pipeline model
    * - 15
      - An insert or fill can leave two entries with one tag in a row, and a
        decrement that matches the tag with another locator has no outcome.
@@ -185,7 +186,7 @@ accepted, and the fixes are in the interface specification.
      - Inserts and fills replace the entry with the same tag. A locator
        mismatch is a miss, and its fill gives NOT_FOUND unless the index
        holds the digest under that locator (section 6.3).
-     - ``test=lookup``, pipeline model
+     - ``test=directed``, pipeline model
    * - 16
      - A bloom image row loaded during traffic clears the bit of a chunk
        inserted after the image was built, so that chunk is later reported
@@ -193,7 +194,7 @@ accepted, and the fixes are in the interface specification.
      - serious
      - Image rows are accepted only before BLOOM_END, and ``fp_ready`` and
        ``dec_ready`` stay 0 until then (section 4.3).
-     - ``test=startup``, message model
+     - ``test=directed`` and ``test=ranges``, message model
    * - 17
      - An index manager that serves one request at a time takes the first
        RANGE request and offers its GRANT before it takes the second. The
@@ -202,4 +203,4 @@ accepted, and the fixes are in the interface specification.
      - serious
      - ``im_fill_ready`` rises as soon as the rows are initialized and does
        not wait for ``im_req_ready`` (section 4.3).
-     - ``test=startup``, message model
+     - ``test=directed`` and ``test=ranges``, message model

@@ -763,12 +763,14 @@ where it stands, through its ``fp_*`` record stream inside the top. Test
 inputs that the project writes are kept in ``tests/cases/`` and files from
 elsewhere in ``tests/fixtures/``. A run is selected with ``test=NAME``.
 
-The workload run measures throughput as the sum of the ``length`` fields of
-the verdicts that leave during its measuring window, divided by the window at
-1.111 ns a cycle, in units of 10\ :sup:`6` bytes a second. It prints
-``FIGURE throughput_mbps`` and gives the activity for power analysis. The
-padding costs about 0.6 block a chunk, about 0.5% of the peak at an average
-chunk of 8 KiB, so the expected figure is about 10,580 MB/s.
+The workload run measures throughput as the bytes accepted on the write
+ports over a window that starts 3,000 cycles after the ports open, divided by
+the window's simulated time at 1.111 ns a cycle, in units of 10\ :sup:`6`
+bytes a second. Every lane offers a beat in every cycle of the window, so the
+staging buffers stay full and the accepted bytes equal the bytes hashed, to
+within one staging ring a context. The run prints ``FIGURE throughput_mbps``
+and gives the activity for power analysis. The padding costs about 0.6 block
+a chunk, about 0.5% of the peak at an average chunk of 8 KiB.
 
 10.3 Other checks
 -----------------
@@ -798,61 +800,55 @@ findings of the design-review record that they cover.
      - Stimulus and checks
      - Review findings
    * - ``test=workload``
-     - Sustained random traffic on all twelve contexts with repeated chunks.
-       Throughput and power activity.
-     -
-   * - ``test=chunking``
-     - Interleaved streams of all length classes on all contexts, beats for
-       context 3, wrapped staging rings. Boundaries, digests, sequence
-       numbers and ring counters against the model.
+     - All twelve contexts busy with long random streams, a quarter of them
+       repeated, an empty bloom image and a prompt index manager.
+       Throughput, power activity and register reads under load.
      - 3
-   * - ``test=lookup``
-     - All outcomes of the interface specification, section 6.3,
-       back-to-back operations on one row and on one bloom word, two
-       digests equal in row and tag, the undo decrement, a decrement with
-       another locator.
-     - 2, 3, 5, 13, 15
-   * - ``test=misses``
-     - Fills found and not found, four misses outstanding, held operations,
-       one absent digest from two lanes in consecutive slots, fills for tags
-       not outstanding, ranges used up and entries freed.
+   * - ``test=directed``
+     - Start-up held back until BLOOM_END, ignored fills, every outcome of
+       the interface specification, section 6.3, one absent digest from two
+       lanes in consecutive slots, both bloom pairings, two digests equal in
+       row and tag, the undo decrement, a decrement with another locator,
+       victim choice, count saturation, beats for context 3, unknown
+       registers, the five-cycle latency.
+     - 1, 2, 3, 5, 7, 13, 15, 16
+   * - ``test=order``
+     - One miss held while 256 further chunks of its context pass,
+       decrements waiting on the held row, all four miss-table entries in
+       use.
+     - 14
+   * - ``test=ranges``
+     - An index manager that serves one request at a time, ranges of two
+       locators used up (lookups wait, decrements go on), random range sizes
+       with many frees.
+     - 6, 7, 17
+   * - ``test=stress``
+     - Random back-pressure on every port, random fill order, short
+       streams, wrong decrements, with (seed 2) and without (seed 1) a bloom
+       image.
      - 1, 6
-   * - ``test=startup``
-     - Sweep, RANGE requests, grants, bloom rows before and after
-       BLOOM_END, an index manager that serves one request at a time.
-     - 4, 16, 17
    * - ``test=reset_core``
-     - Core reset alone at its minimum length in mid-traffic, an access in
-       the first cycle that a port is ready again, ring traffic during the
-       reset.
+     - Core resets at minimum, random and long length in traffic, an access
+       in the first ready cycle, ring reads during the reset.
      - 4
    * - ``test=reset_ring``
-     - Ring reset alone at its minimum length in mid-frame, core traffic
-       during the reset, a frame at the first allowed cycle.
+     - Ring resets at minimum length cutting frames, a reset in every cycle
+       of a crossing into ``clk``, a stream that reaches the 32 KiB limit.
      - 4
    * - ``test=reset_both``
-     - Both resets at minimum length, overlapping in either order, from a
-       random start state and at each cycle of a ring crossing.
+     - Random start, then both resets at minimum length alone and
+       overlapping in both orders.
      - 4
-   * - ``test=ring``
-     - Reads and clears of all registers of all nodes during traffic,
-       frame spacing, unknown registers.
-     -
-   * - ``test=seqwrap``
-     - More than 256 chunks of one context while an older chunk waits on a
-       miss. No two outstanding verdicts share a sequence number.
-     - 12, 14
-   * - ``test=latency``
-     - Five-cycle verdicts without fetch or contention, back-pressure on
-       ``vd_ready`` and ``im_req_ready``.
-     - 7
-   * - ``test=testmode``
-     - Entry to and exit from ``shift``, macro enables held at 0, resets,
-       then traffic.
+   * - ``test=scan``
+     - ``shift`` mode at 100 MHz with random scan data, then both resets,
+       then traffic that finds the stored chunks again.
      - 4
 
-Each run checks the fields of all records and verdicts. The requirements and
-the checks that cover them are listed below.
+Every run checks each verdict's digest, length, lane, context and sequence
+number against bench models of the chunker and SHA-256, every verdict and
+update against a reference index, the port rules of section 1.1 of the
+interface specification and the index manager's counts at the end. The
+requirements and the checks that cover them are listed below.
 
 .. list-table:: Coverage of the requirements
    :header-rows: 1
@@ -861,33 +857,32 @@ the checks that cover them are listed below.
    * - Requirement
      - Covered by
    * - Four lanes of three contexts, write streams, staging
-     - ``test=chunking``, ``test=workload``
+     - every run, ``test=workload``
    * - Chunk boundaries at 2, 8 and 32 KiB, SHA-256 fingerprints
-     - ``test=chunking``
+     - every run, ``test=reset_ring`` for the 32 KiB limit
    * - Peak hashing rate, throughput at least 10,300 MB/s
      - ``test=workload``, goal in the top limits
    * - Bloom prefilter and bucket cache outcomes
-     - ``test=lookup``
+     - ``test=directed``, ``test=stress``
    * - One operation every two cycles, also on one bucket
-     - ``test=lookup``, pipeline model
+     - ``test=directed``, pipeline model
    * - Misses and fills with the index manager
-     - ``test=misses``, ``test=startup``, message model
+     - ``test=directed``, ``test=order``, ``test=ranges``, message model
    * - Verdict within 5 cycles without a fetch
-     - ``test=latency``
+     - ``test=directed``, ``test=ranges``
    * - Chunker hash update and boundary test in one cycle
      - ``signoff`` slack at SS
    * - Register ring at 100 MHz, asynchronous
-     - ``test=ring``, ``signoff`` crossings
+     - every run, ``test=reset_ring``, ``signoff`` crossings
    * - Resets of each domain
      - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``,
        four-state run
    * - Scan shift mode
-     - ``test=testmode``, scan shift simulation, ``signoff`` slack in
-       ``shift``
+     - ``test=scan``, scan shift simulation, ``signoff`` slack in ``shift``
    * - Clocks, uncertainties and port budgets
      - ``signoff`` sdc and slack
    * - Edges, outlines, macro orientation, routing layers, chains
-     - floorplan check in CI
+     - floorplan checks in CI
    * - Cell estimates
      - ``signoff`` size at first synthesis
    * - Static IR drop and macro powers
