@@ -291,6 +291,14 @@ module dedup_top (
   logic [287:0]      decrement_data;
   logic              decrement_take;
 
+  logic [3:0]        boundary_valid;
+  logic [3:0][283:0] boundary_data;
+  logic [3:0]        boundary_take;
+  logic [3:0]        transport_ready;
+
+  // A lane's record crosses the die from the channel beside the lane to the
+  // issue logic in the east strip, so it is registered at both ends to keep
+  // that wire out of the issue path
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_port
     top_record_port #(
       .WIDTH (284)
@@ -302,6 +310,23 @@ module dedup_top (
       .in_valid     (fp_valid[lane]),
       .in_ready     (fp_ready[lane]),
       .in_data      (fp_data[lane]),
+      .record_valid (boundary_valid[lane]),
+      .record_data  (boundary_data[lane]),
+      .record_take  (boundary_take[lane])
+    );
+
+    assign boundary_take[lane] = boundary_valid[lane] & transport_ready[lane];
+
+    top_record_port #(
+      .WIDTH (284)
+    ) u_transport (
+      .clk          (clk),
+      .reset        (core_reset),
+      .scan_en      (scan_en),
+      .ports_open   (ports_open),
+      .in_valid     (boundary_valid[lane]),
+      .in_ready     (transport_ready[lane]),
+      .in_data      (boundary_data[lane]),
       .record_valid (lane_record_valid[lane]),
       .record_data  (lane_record_data[lane]),
       .record_take  (lane_record_take[lane])
