@@ -512,9 +512,13 @@ place.
 -----------
 
 An operation that finds the pipeline idle and needs no fetch gives its verdict
-at ``vd_data`` five cycles after its record was registered at the top's input
-(the ``dec_data`` pin register, or the top's register of the lane's
-``fp_data``). The update request of a change enters the request queue in the
+at ``vd_data`` five cycles after its record was registered at the input of
+the issue logic. For a decrement that register is the ``dec_data`` pin
+register, so the verdict is valid five cycles after the edge at which
+``dec_valid`` and ``dec_ready`` were both 1. A lane's record is registered
+first beside the lane and then, one cycle later, beside the issue logic,
+because it crosses the die between the two. Its verdict therefore leaves six
+cycles after the lane's ``fp_data`` was first registered in the top. The update request of a change enters the request queue in the
 same cycle as its verdict enters the verdict register. Back-pressure on
 ``vd_ready`` or ``im_req_ready`` stops new operations from issuing and never
 drops a verdict or a request.
