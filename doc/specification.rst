@@ -227,6 +227,10 @@ tables, and the top node of the ring. Its units are listed below.
    * - Write-data buffers
      - Port buffers in the west band. Write data is registered in the lane
        ingress.
+   * - Lane record registers
+     - Two registers for each lane's fingerprint record, one beside the
+       lane and one beside the issue logic, since the record crosses the
+       die between them.
    * - Lane arbiter
      - Round-robin over the registered fingerprint records of lanes 0 to 3.
    * - Issue
@@ -303,8 +307,8 @@ The work of each stage is listed below.
 
 The table below follows an operation A that was registered at its input at
 edge 0 and issues at once, and an operation B on the same row in the next
-slot. The input register is the ``dec_data`` pin register or the top's
-register of the lane's ``fp_data``.
+slot. The input register is the ``dec_data`` pin register or, for a lane's
+record, its second register beside the issue logic.
 
 .. list-table:: Edges of two operations on one row in consecutive slots
    :header-rows: 1
