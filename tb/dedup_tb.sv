@@ -661,6 +661,13 @@ module dedup_tb;
     return chunks_in_flight() == 0;
   endfunction
 
+  function automatic bit beats_sent();
+    for (int lane = 0; lane < LANES; lane++)
+      if (beat_queue[lane].size() > 0 || beat_offered[lane])
+        return 0;
+    return 1;
+  endfunction
+
   // ========================================================================
   // Decrements
   // ========================================================================
@@ -1419,6 +1426,29 @@ module dedup_tb;
       clear_register_counts();
     endtask
 
+    task automatic clear_one_register(logic [2:0] node, logic [3:0] register);
+      write_register(node, register);
+      wait_cycles(20);
+      if (node == NODE_TOP) begin
+        case (register)
+          REG_VERDICTS: verdict_count    = 0;
+          REG_MISSES:   miss_count       = 0;
+          default:      fill_error_count = 0;
+        endcase
+      end
+      else begin
+        case (register)
+          REG_CHUNKS: begin
+            lane_chunks_low[node]  = 0;
+            lane_chunks_high[node] = 0;
+          end
+          REG_DROPPED: lane_dropped[node] = 0;
+          default:     lane_beats[node]   = 0;
+        endcase
+      end
+      check_registers();
+    endtask
+
     // A value read in traffic lies between the counts at the start and the end of the read
     task automatic check_register_in_traffic(logic [2:0] node, logic [3:0] register);
       longint      low;
@@ -1658,6 +1688,7 @@ module dedup_tb;
       logic [31:0]  value;
       logic [31:0]  locators [MESSAGES];
       logic [511:0] fill;
+      logic [255:0] decoy;
       int           blocker;
       int           first_id;
       int           second_id;
@@ -1670,7 +1701,19 @@ module dedup_tb;
       load_messages();
       im.decoys.push_back(message_digest[MSG_X]);
       im.decoys.push_back(message_digest[MSG_A2]);
-      im.range_size  = 16;
+
+      // Decoys that set three of the four bloom bits of P and of Q, so that
+      // each of them is negative in one partition only
+      decoy = message_digest[MSG_P];
+      decoy[14*2 + 8 +: 6] = decoy[14*2 + 8 +: 6] ^ 6'd1;
+      im.decoys.push_back(decoy);
+      decoy = message_digest[MSG_Q];
+      decoy[8 +: 6] = decoy[8 +: 6] ^ 6'd1;
+      im.decoys.push_back(decoy);
+
+      // Locators with high bits set, so that a lost locator bit is seen
+      im.next_locator = 32'hA5A4_0000;
+      im.range_size   = 16;
       im.hold_grants = 1;
       im.hold_end    = 1;
 
@@ -1904,6 +1947,20 @@ module dedup_tb;
       write_register(3'(6), 4'd1);
       wait_cycles(20);
       check_registers(1);
+
+      // A write clears its own counter and leaves the others
+      queue_beat(0, 3, {next_random(), next_random()}, 0);
+      queue_beat(0, 3, {next_random(), next_random()}, 1);
+      while (beat_queue[0].size() > 0)
+        @(posedge clk);
+      wait_cycles(20);
+      clear_one_register(3'(0), REG_CHUNKS);
+      clear_one_register(3'(0), REG_DROPPED);
+      clear_one_register(3'(0), REG_BEATS);
+      clear_one_register(NODE_TOP, REG_VERDICTS);
+      clear_one_register(NODE_TOP, REG_MISSES);
+      clear_one_register(NODE_TOP, REG_FILL_ERRORS);
+
       clear_registers();
       check_registers();
     endtask
@@ -2192,6 +2249,23 @@ module dedup_tb;
         read_register(3'(1), REG_BEATS, value);
         expect_register("beats after a core reset", 1, value, 0);
       end
+
+      // Reset with every context idle in the middle of a chunk, its first
+      // blocks hashed, then one short chunk on each context
+      for (int lane = 0; lane < LANES; lane++)
+        for (int ctx = 0; ctx < CONTEXTS; ctx++)
+          for (int beat = 0; beat < 8; beat++)
+            queue_beat(lane, ctx, {next_random(), next_random()}, 0);
+      while (!beats_sent())
+        @(posedge clk);
+      wait_cycles(400);
+      core_reset(16);
+      wait_ports_open(5000);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int ctx = 0; ctx < CONTEXTS; ctx++)
+          for (int beat = 0; beat < 3; beat++)
+            queue_beat(lane, ctx, {next_random(), next_random()}, beat == 2);
+      drain(20000);
 
       // Random length at a random point
       start_feeding(0, LANES - 1);
