@@ -113,6 +113,7 @@ export MAKE_TRACKS           = $(TECH_LANE_TRACKS)
 export PLACE_DENSITY = 0.60
 
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place_lane.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/detail_place_post_lane.tcl
 
 # ==========================================================================
 # Scan
@@ -122,3 +123,24 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place_lane.tc
 # two-stage synchronizer is its meta register.
 export SCAN_CHAINS           = 0:clk 1:clk 2:clk 3:ring_clk
 export SCAN_SYNC_FIRST_STAGE = *sync/meta*
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# The root buffer is the largest of the list, which the stock step leaves
+# to the tree builder's choice
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {$(TECH_CTS_BUFFERS)} -root_buf $(TECH_CTS_ROOT_BUFFER)
+
+# Timing is repaired in the hook, after the SDC has placed the port budgets
+# on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre_lane.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_lane.tcl
+
+# ==========================================================================
+# Global route
+# ==========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre_lane.tcl

@@ -1,0 +1,81 @@
+# ==========================================================================
+# top.mk   dedup_top targets, included by the root Makefile
+# ==========================================================================
+
+.PHONY: top-views top-synth top-floorplan top-place top-detail top-check top-clean
+
+# ==========================================================================
+# Lane views
+# ==========================================================================
+
+# The views come from the lane's most advanced database. Each corner is
+# written in a session of its own, the abstract in the slow one.
+TOP_LANE_RESULTS = $(CURDIR)/build/flow/dedup_lane/results/asap7/dedup_lane/base
+TOP_LANE_STAGES  = 6_final 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp 2_floorplan
+TOP_LANE_DB     ?= $(firstword $(wildcard $(foreach stage,$(TOP_LANE_STAGES),$(TOP_LANE_RESULTS)/$(stage).odb)))
+TOP_VIEWS        = build/views/dedup_lane
+
+TOP_VIEW_LIBS_slow    = $(TECH_SLOW_LIBS) $(TECH_SRAM_256X128_LIB)
+TOP_VIEW_LIBS_fast    = $(TECH_FAST_LIBS) $(TECH_SRAM_256X128_LIB)
+TOP_VIEW_LIBS_typical = $(TECH_TYPICAL_LIBS) $(TECH_SRAM_256X128_LIB)
+
+top-views: top-view-slow top-view-fast top-view-typical
+
+top-view-%: $(TECH_MK)
+	@test -n "$(TOP_LANE_DB)" || { echo "top-views: no lane database in $(TOP_LANE_RESULTS)"; exit 1; }
+	@mkdir -p $(TOP_VIEWS)
+	@echo "lane view $* from $(notdir $(TOP_LANE_DB))"
+	@VIEW_CORNER=$* \
+	VIEW_LIBS='$(TOP_VIEW_LIBS_$*)' \
+	VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_LEF=$(if $(filter slow,$*),1) \
+	LANE_DB=$(TOP_LANE_DB) \
+	LANE_SDC=constraints/dedup_lane_flow.sdc \
+	LAYER_RC=flow/tech/layer_rc.tcl \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/lane_views.tcl \
+	  > $(TOP_VIEWS)/dedup_lane_$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/dedup_lane_$*.log; exit 1; }
+	@cat $(TOP_VIEWS)/dedup_lane_$*.source
+
+# ==========================================================================
+# Top flow
+# ==========================================================================
+
+TOP_WORK    = $(CURDIR)/build/flow/dedup_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/base
+TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/dedup_top/config.mk \
+              WORK_HOME=$(TOP_WORK) \
+              NUM_CORES=$(NUM_CORES) \
+              DONT_USE_CELLS='$(TECH_DONT_USE)'
+
+top-synth: $(TECH_MK)
+	$(TOP_ORFS) synth
+	DATABASE=$(TOP_RESULTS)/1_synth.odb REPORT=$(TOP_REPORTS)/synth_cells_top.rpt \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/cells_top.tcl
+
+top-floorplan: $(TECH_MK)
+	$(TOP_ORFS) floorplan
+
+top-place: $(TECH_MK)
+	$(TOP_ORFS) 3_3_place_gp
+	$(call top_check,$(TOP_RESULTS)/3_3_place_gp.odb)
+
+top-detail: $(TECH_MK)
+	$(TOP_ORFS) place
+	$(call top_check,$(TOP_RESULTS)/3_place.odb)
+
+# ==========================================================================
+# Floorplan rules
+# ==========================================================================
+
+top_check = DATABASE=$(1) REPORT=$(TOP_REPORTS)/floorplan_top.rpt \
+            openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/floorplan_top.tcl
+
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-check:
+	$(call top_check,$(TOP_CHECK_DB))
+
+top-clean:
+	rm -rf $(TOP_WORK)

@@ -1,0 +1,36 @@
+# ==========================================================================
+# layout_image_lane.py   Routed lane picture from the GDS
+# ==========================================================================
+
+# Run as: klayout -zz -r layout_image_lane.py -rd gds=FILE -rd image=FILE
+
+import pya
+
+# ASAP7 stream layers: M1 to M5, drawn from the bottom up
+LAYERS = [
+    (19, 0, "#0000ff"),
+    (20, 0, "#ff0000"),
+    (30, 0, "#00c000"),
+    (40, 0, "#ffa000"),
+    (50, 0, "#c000ff"),
+]
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(gds, True)
+view.max_hier()
+view.clear_layers()
+
+for layer, datatype, color in LAYERS:
+    node = pya.LayerPropertiesNode()
+    node.source = f"{layer}/{datatype}@1"
+    node.fill_color = int(color[1:], 16)
+    node.frame_color = int(color[1:], 16)
+    node.dither_pattern = 1
+    node.transparent = True
+    view.insert_layer(view.end_layers(), node)
+
+view.zoom_fit()
+view.save_image(image, 600, 1200)
