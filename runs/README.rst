@@ -18,6 +18,8 @@ stage did not produce the figure.
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
    lane_synth_01   lane   synthesis        -         -         -         -          -     11,628         lane_synth_01.rst
    lane_place_01   lane   detailed place   +158.9    0         -         0 (trial)  -     11,976         lane_place_01.rst
+   top_place_01a   top    global place     -900.9    -         -         -          -     -              top_place_01.rst
+   top_place_01b   top    detailed place   -19.8     -19.8     -         -          -     108,528        top_place_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 Areas are cells and macros as the flow reports them.

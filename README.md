@@ -14,10 +14,11 @@ count decrements, and returns one verdict a chunk. The full index lives in
 an index manager outside the block, which the engine keeps informed of every
 change.
 
-<img src="runs/images/dedup_lane_placed.png" alt="Placed dedup_lane" width="160">
+<img src="runs/images/dedup_top_placed.png" alt="Placed dedup_top" width="240">
 
-The placed lane (`dedup_lane`, 107.6 x 216.0 um): three staging SRAMs in
-grey, each context's logic in its own colour.
+The placed top (`dedup_top`, 317.1 x 445.0 um): the four lanes in grey on the
+west, the eight cache and bloom macros in the east strip with the lookup
+pipeline between them. The placed lane is in `runs/images/dedup_lane_placed.png`.
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size at 900 MHz. Routing, GDS and the full `signoff` runs are the next work.
@@ -30,15 +31,17 @@ branch unless a run record says otherwise. `runs/README.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 900 MHz at SS | placed WNS +168.8 ps (lane), see top row below | `runs/lane_place_01.rst` |
-| Top placed timing | within 5% of 1,111 ps | pending | `runs/top_place_01.rst` |
+| Lane placed timing | within 5% of 1,111 ps (-56 ps) | WNS +158.9 ps at SS after detailed placement | `runs/lane_place_01.rst` |
+| Top placed timing | within 5% of 1,111 ps (-56 ps) | WNS -19.8 ps at SS after detailed placement | `runs/top_place_01.rst` |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `signoff --only bench`, workload run |
 | Lane cells | 54,000 planned (1.5 x allowed) | 58,988 | `runs/lane_synth_01.rst` |
+| Top cells (own logic) | 30,000 planned (1.5 x allowed) | 36,035 | `runs/top_place_01.rst` |
+| Top outline | 1.4:1 | 317.1 x 445.0 um (1.403) | `runs/top_place_01.rst` |
 | Lane utilization | 54% | 53.6% floorplan, 52.5% placed | `runs/lane_place_01.rst` |
 | Bench, both levels | every run passes | 10 of 10 runs | `signoff --only lock,design,bench` |
-| Mutants | 26 of 30, 14 of 20 control | see `signoff/pending` | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 29 and 20 | `signoff --only mutants` in `make ci` |
 | Protocol models | pass | both pass | `make model` |
-| Top channels | at most 12 um | not measured yet | |
+| Top channels | at most 12 um | 10.4 um widest (floorplan check) | `runs/top_place_01.rst` |
 | Skew across hierarchy | 100 ps | not measured yet | |
 | Idle power, gated flops | at most 15%, at least 92% | not measured yet | |
 | SLVT share | at most 32% | not measured yet | |
