@@ -62,7 +62,7 @@ Each staging SRAM is clocked by its own ICG, and its one-sink net is skipped
 by the builder (CTS-0041). With the synthesized ICGx1 the macro's clk pin
 saw 385 ps of slew at SS, over the macro's 227 ps and the gate's 320 ps
 limits. ``cts_lane.tcl`` now sizes these gates to ICGx5 before repair, which
-clears the slew violations and moves the macro clock 120 ps ahead of the
+clears the slew violations and moves the macro clock about 135 ps ahead of the
 registers.
 
 5. Results
@@ -85,24 +85,27 @@ corners loaded, is given below.
    ==================== ============= ==============
 
 The insertion delay at each corner, from one-corner sessions
-(``clock_latency_lane.tcl``) on placement parasitics, follows. The top's tree
-is balanced against the register figures.
+(``clock_latency_lane.tcl``) on the routed and extracted ICGx5 database
+(``icg/6_final.odb`` and its SPEF), follows. The top's tree is balanced
+against the register figures.
 
-.. table:: Lane clock insertion delay (ps)
+.. table:: Lane clock insertion delay after routing (ps)
 
    ====== ========= ============ ====== ====== ====== ======
    Corner Clock     Sinks        Mean   Min    Max    Spread
    ====== ========= ============ ====== ====== ====== ======
-   SS     clk       8,042 flops  442.2  389.9  525.0  135.2
-   SS     clk       3 SRAMs      303.2  293.4  310.4  17.0
-   SS     ring_clk  58 flops     247.4  225.3  259.4  34.1
-   FF     clk       8,042 flops  273.0  230.3  359.0  128.6
-   FF     clk       3 SRAMs      181.4  174.6  185.1  10.6
-   FF     ring_clk  58 flops     155.4  140.8  163.4  22.6
+   SS     clk       8,042 flops  397.7  360.1  472.6  112.5
+   SS     clk       3 SRAMs      262.8  260.8  264.5  3.7
+   SS     ring_clk  58 flops     198.7  188.4  207.8  19.4
+   FF     clk       8,042 flops  232.1  203.9  305.4  101.5
+   FF     clk       3 SRAMs      145.8  144.1  147.4  3.2
+   FF     ring_clk  58 flops     116.7  112.0  122.6  10.7
    ====== ========= ============ ====== ====== ====== ======
 
-With ICGx1 gates the SRAMs read 419.4 ps at SS and 226.3 ps at FF, close to
-the register mean only because of their slow edge.
+The same script on placement parasitics reads 442.2 ps (spread 135.2) at SS
+and 273.0 ps (128.6) at FF for the registers, because it takes the clock
+wire value of the layer table (51 ohm a um) in place of M5. Figures for the
+top must come from the extracted database.
 
 6. Open items
 =============

@@ -96,10 +96,36 @@ The markers of each pass are listed below.
    Run                        Pass 0   Pass 1   Pass 0 time Pass 1 time
    ========================== ======== ======== =========== ==========
    ICGx1 gates, stopped       17,736   stopped  17 min 46 s over 8 min
-   ICGx5 gates, two passes    17,672   PASS1    12 min 38 s PASS1TIME
+   ICGx5 gates, two passes    17,672   2,306    12 min 38 s 18 min 43 s
    ========================== ======== ======== =========== ==========
 
-ROUTED_FIGURES
+The second pass cut the markers by a factor of 7.7, so the router does
+converge on this database, but at about 18 min a pass it needs more passes
+than the session allowed. Of the 2,306 markers left, 1,390 are on M2 (948
+end-of-line keep-out) and 555 on M3. They are spread over the lane, with a
+cluster between y = 180 and 200 um (607 markers in 9% of the height). The
+14 um strips west of the SRAMs, where their pins are, hold 464 markers, 20%
+of the total on 16% of the core, and the rows over and beside the SRAMs
+hardly any.
+
+Timing of the routed ICGx5 lane, from one-corner sessions on the flow's
+extracted SPEF (``clock_latency_lane.tcl``), is given below.
+
+.. table:: Routed lane, extracted
+
+   ==================== ======== ========
+   Figure               SS       FF
+   ==================== ======== ========
+   Setup WNS (ps)       +7.7     +190.7
+   Setup TNS (ps)       0        0
+   Hold WNS (ps)        +16.2    -0.1
+   Hold TNS (ps)        0        -0.1
+   Cell area (um2)      12,982 (57%)
+   ==================== ======== ========
+
+Fill, the final report and the GDS (``6_final.gds``) were written for this
+run in 4 min 56 s. The DRC figure of record is the router's 2,306 markers,
+because no KLayout deck was run on the GDS.
 
 4. Diagnosis
 ============
@@ -118,8 +144,8 @@ the crowding:
 * SDFHx1 and ICG cells have pins close together on M1, and every scan flop
   has four signal pins.
 
-The 14 um strips beside the SRAMs were not found to be a cause in the
-figures that were read. M4 and M5 carry only 22% and 13% of their capacity,
+The strips beside the SRAMs carry their share of markers and little more.
+M4 and M5 carry only 22% and 13% of their capacity,
 so the fix is to move demand off M2 and to spread the pins. Planned for the
 next attempt, in this order: cut the hold buffers at the source by a
 balanced tree (clock tree record, section 6), set
@@ -134,11 +160,12 @@ The lane is not clean. Its routed database has the markers of the last
 pass, and detailed routing must be repeated to convergence after the fixes
 of section 4.
 
-Hold at FF is read differently by the flow and by a session of our own. On
-the ICGx5 global-route database the flow reported +10.0 ps, while a session
-that reads the flow SDC on placement parasitics, with one corner or two,
-reads -53.0 ps and a total of -11,331 ps. The worst path runs from
-``block_q[467]`` in context 0's block buffer to ``schedule_q[467]`` in its
-SHA-256 schedule, whose clocks arrive 248 and 385 ps after the edge. Sign-off
-times one corner a session, so the lower figure should be expected there
-until the tree is balanced. The cause of the difference was not found.
+Hold at FF read -53.0 ps on placement parasitics in a session of our own,
+against +10.0 ps in the flow at global route and -0.1 ps after extraction.
+The low reading comes from the layer table's clock wire value (51 ohm a um),
+which that session used for the whole tree. The 0.1 ps miss after
+extraction is left for the next repair.
+
+The routed picture (``runs/images/dedup_lane_routed.png``) shows the SRAMs
+and the routing, but the cell areas print black, since the viewer's cell
+frames could not be turned off from the script.

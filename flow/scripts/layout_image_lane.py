@@ -19,8 +19,9 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds, True)
-view.max_hier()
+view.max_hier_levels = 30
 view.clear_layers()
 
 for layer, datatype, color in LAYERS:
@@ -28,7 +29,7 @@ for layer, datatype, color in LAYERS:
     node.source = f"{layer}/{datatype}@1"
     node.fill_color = int(color[1:], 16)
     node.frame_color = int(color[1:], 16)
-    node.dither_pattern = 1
+    node.dither_pattern = 0
     node.transparent = True
     view.insert_layer(view.end_layers(), node)
 
