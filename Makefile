@@ -119,7 +119,7 @@ early-lane: lane-place
 	signoff run signoff/dedup_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_lane
 
 early-top: top-views top-synth
-	signoff run signoff/dedup_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_top
+	signoff run signoff/dedup_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_top
 
 # Each step stops the run on its first failure, so the closing line only
 # appears when every step has passed

@@ -57,3 +57,95 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chained after placement"
+
+# ==========================================================================
+# Port budgets beside the specification's
+# ==========================================================================
+
+# In shift mode the functional ports keep their func budgets, which the
+# 10 ns shift clock meets with room to spare
+[[timing.port]]
+name      = "wr*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name      = "vd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name      = "im_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.611]
+output_ns = [0.0, 0.611]
+
+# In func mode the scan ports reach only held scan muxes. They take half
+# their chain clock's period, the ring_clk chains first.
+[[timing.port]]
+name      = "scan_in[3]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_in[7]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_in[11]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_in[15]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_in[19]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out[3]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out[7]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out[11]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out[15]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out[19]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5555]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5555]
