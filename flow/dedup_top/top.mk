@@ -50,6 +50,7 @@ TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(TECH_DONT_USE)'
 
 top-synth: $(TECH_MK)
+	@test -f $(TOP_VIEWS)/dedup_lane_slow.lib || { echo "top-synth: no lane views, run make top-views first"; exit 1; }
 	$(TOP_ORFS) synth
 	DATABASE=$(TOP_RESULTS)/1_synth.odb REPORT=$(TOP_REPORTS)/synth_cells_top.rpt \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/cells_top.tcl

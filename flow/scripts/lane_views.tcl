@@ -92,8 +92,15 @@ if {$clocked} {
 }
 read_sdc $view_sdc
 
-set spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : ""}]
-if {$routed && $spef ne "" && [file exists $spef]} {
+# A routed lane is read with its extraction of this corner, or with its
+# only one
+set spef ""
+foreach candidate [list [file rootname $::env(LANE_DB)]_$corner.spef [file rootname $::env(LANE_DB)].spef] {
+  if {$spef eq "" && [file exists $candidate]} {
+    set spef $candidate
+  }
+}
+if {$routed && $spef ne ""} {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
 } elseif {$placed} {

@@ -99,10 +99,10 @@ tapcell \
 # Taps in the channels
 # ==========================================================================
 
-# tapcell leaves row pieces under 14 um without taps, and every channel and
-# the port buffer band are made of such pieces. A point of a row counts as
-# tapped when a tap in its own row or in a row that shares a well lies
-# within the tap distance along the row and over the same piece.
+# tapcell may leave row pieces under 14 um without taps, and every channel
+# and the port buffer band are made of such pieces. Each row is walked here
+# and a tap is added wherever none lies within the tap distance, in its own
+# row or in a row that shares a well with it, over the same piece.
 set rows [$block getRows]
 set taps_by_row {}
 foreach row $rows {

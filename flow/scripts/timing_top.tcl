@@ -13,6 +13,5 @@ report_wns -max -digits 1 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 30 -format end >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -scenes slow -max_slew -max_capacitance -violators >> $report
-report_design_area >> $report
 
 utl::info FLW 990 "Slow-corner timing of $timing_stage written to $report."
