@@ -18,8 +18,14 @@ stage did not produce the figure.
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
    lane_synth_01   lane   synthesis        -         -         -         -          -     11,628         lane_synth_01.rst
    lane_place_01   lane   detailed place   +158.9    0         -         0 (trial)  -     11,976         lane_place_01.rst
+   lane_cts_01     lane   clock tree       +34.6     0         -7.6      -          -     12,982         lane_cts_01.rst
+   lane_route_01   lane   detailed route   +7.7      0         -0.1      0          2,306 12,982         lane_route_01.rst
+   lane_rc_fit_01  lane   RC fit           -         -         -         -          -     -              lane_rc_fit_01.rst
    top_place_01a   top    global place     -900.9    -         -         -          -     -              top_place_01.rst
    top_place_01b   top    detailed place   -19.8     -19.8     -         -          -     108,528        top_place_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
-Areas are cells and macros as the flow reports them.
+Areas are cells and macros as the flow reports them, except for the clock
+tree and route rows, which give standard-cell area. The clock-tree figures
+are on placement parasitics, the route figures extracted, and the DRC count
+of the route is the detailed router's.

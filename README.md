@@ -21,13 +21,16 @@ west, the eight cache and bloom macros in the east strip with the lookup
 pipeline between them. The placed lane is in `runs/images/dedup_lane_placed.png`.
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size at 900 MHz. Routing, GDS and the full `signoff` runs are the next work.
-RTL is not frozen.
+size at 900 MHz, within 5% of the period at the slow corner. The lane has a
+first clock tree and route with 2,306 router violations left, and the top has
+no clock tree yet. No `signoff` run beyond the function checks and the early
+constraint checks has been made, and RTL is not frozen.
 
 ## Targets and measured results
 
-Figures come from the runs named beside them, on commit `HEAD` of this
-branch unless a run record says otherwise. `runs/README.rst` lists every run.
+Figures come from the runs named beside them. Every figure was measured on
+the RTL of commit `597b7ba`, which is the current RTL. `runs/README.rst`
+lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,8 +49,20 @@ branch unless a run record says otherwise. `runs/README.rst` lists every run.
 | Idle power, gated flops | at most 15%, at least 92% | not measured yet | |
 | SLVT share | at most 32% | not measured yet | |
 | Static IR drop | 0.5% lane, 1.5% top | not measured yet | |
-| RC correlation | 90% of nets over 20 um within 10% | not measured yet | |
+| RC correlation | 90% of nets over 20 um within 10% | 48.2% with the platform table, on a route that is not clean; the fit did not improve it | `runs/lane_rc_fit_01.rst` |
 | Stage margins | 95% of 1,000 worst endpoints | not measured yet | |
+
+## Open work
+
+- The lane's detailed route converges slowly on M2 pin access
+  (`runs/lane_route_01.rst`), and its clock tree spreads 112 ps at SS
+  across the gated groups (`runs/lane_cts_01.rst`).
+- The layer RC table is still the platform's, because the first fit made the
+  correlation worse (`runs/lane_rc_fit_01.rst`).
+- The top's clock tree, routing, GDS, the full `signoff` runs at both levels,
+  flat timing and the project scripts for the targets that `signoff` does
+  not measure.
+- Coverage runs in CI from RTL freeze on.
 
 ## Building
 
