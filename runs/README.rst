@@ -23,6 +23,7 @@ stage did not produce the figure.
    lane_rc_fit_01  lane   RC fit           -         -         -         -          -     -              lane_rc_fit_01.rst
    top_place_01a   top    global place     -900.9    -         -         -          -     -              top_place_01.rst
    top_place_01b   top    detailed place   -19.8     -19.8     -         -          -     108,528        top_place_01.rst
+   top_place_01c   top    detailed place   -47.0     -47.0     -         0 (trial)  -     108,525        top_place_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 Areas are cells and macros as the flow reports them, except for the clock

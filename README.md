@@ -35,10 +35,10 @@ lists every run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane placed timing | within 5% of 1,111 ps (-56 ps) | WNS +158.9 ps at SS after detailed placement | `runs/lane_place_01.rst` |
-| Top placed timing | within 5% of 1,111 ps (-56 ps) | WNS -19.8 ps at SS after detailed placement | `runs/top_place_01.rst` |
+| Top placed timing | within 5% of 1,111 ps (-56 ps) | WNS -47.0 ps at SS after detailed placement, on a scan-input path; functional paths +47.9 ps | `runs/top_place_01.rst` |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `signoff --only bench`, workload run |
 | Lane cells | 54,000 planned (1.5 x allowed) | 58,988 | `runs/lane_synth_01.rst` |
-| Top cells (own logic) | 30,000 planned (1.5 x allowed) | 36,035 | `runs/top_place_01.rst` |
+| Top cells (own logic) | 30,000 planned (1.5 x allowed) | 38,375 | `runs/top_place_01.rst` |
 | Top outline | 1.4:1 | 317.1 x 445.0 um (1.403) | `runs/top_place_01.rst` |
 | Lane utilization | 54% | 53.6% floorplan, 52.5% placed | `runs/lane_place_01.rst` |
 | Bench, both levels | every run passes | 10 of 10 runs | `signoff --only lock,design,bench` |
