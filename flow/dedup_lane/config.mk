@@ -112,6 +112,12 @@ export MAKE_TRACKS           = $(TECH_LANE_TRACKS)
 
 export PLACE_DENSITY = 0.60
 
+# One free site each side of every cell in legalization, here and after
+# the tree and global route. The first routed lane had three M1 pins up to
+# M2 for every cell, and seven tenths of its router markers on M2 where the
+# pins of abutting cells met (end-of-line keep-out).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place_lane.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/detail_place_post_lane.tcl
 
@@ -136,8 +142,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Timing is repaired in the hook, after the SDC has placed the port budgets
 # on the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre_lane.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_lane.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
 
 # ==========================================================================
 # Global route

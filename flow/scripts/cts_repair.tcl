@@ -1,5 +1,5 @@
 # ==========================================================================
-# cts_lane.tcl   Lane timing repair on the built clock tree
+# cts_repair.tcl   Timing repair on the built clock tree
 # ==========================================================================
 
 # Hook scripts run inside a procedure, so the SDC's flag must be global
@@ -19,7 +19,7 @@ estimate_parasitics -placement
 # Macro clock gates
 # ==========================================================================
 
-# Each staging SRAM has a gate of its own, whose net the tree builder skips
+# Each SRAM has a gate of its own, whose net the tree builder skips
 # (CTS-0041, one sink). An ICGx1 gave 385 ps of slew at the macro's clk pin
 # at SS, over its 227 ps limit, so the gate is sized up in place.
 set macro_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]

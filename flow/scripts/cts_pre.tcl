@@ -1,5 +1,5 @@
 # ==========================================================================
-# cts_pre_lane.tcl   Clock wire estimate before the lane tree
+# cts_pre.tcl   Clock wire estimate before the tree
 # ==========================================================================
 
 # The tree is routed on M4 and M5, so its wires are estimated with M5's RC.
