@@ -125,3 +125,30 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/timing_top.tcl
 # its ring_clk registers. The lanes carry chains 0 to 15 themselves.
 export SCAN_CHAINS           = 16:clk 17:clk 18:clk 19:ring_clk
 export SCAN_SYNC_FIRST_STAGE = *sync/meta*
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# The lanes' clock pins are sinks with the insertion delay of their views
+# (min and max_clock_tree_path), which the builder balances against the
+# top's registers
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {$(TECH_CTS_BUFFERS)} -root_buf $(TECH_CTS_ROOT_BUFFER)
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
+
+# ==========================================================================
+# Global route
+# ==========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre_top.tcl
+
+# ==========================================================================
+# Final
+# ==========================================================================
+
+# The lanes' layout comes from their own run
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds

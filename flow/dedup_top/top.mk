@@ -80,3 +80,22 @@ top-check:
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# ==========================================================================
+# Clock tree, routing and final
+# ==========================================================================
+
+TOP_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(TOP_ORFS))
+
+.PHONY: top-cts top-route top-final
+
+top-cts: $(TECH_MK)
+	$(TOP_ORFS) cts
+
+top-route: $(TECH_MK)
+	$(TOP_ORFS) grt
+	$(TOP_ROUTE) $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) route
+
+top-final: $(TECH_MK)
+	$(TOP_ORFS) finish
