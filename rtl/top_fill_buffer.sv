@@ -39,15 +39,48 @@ module top_fill_buffer (
   localparam logic [3:0] TYPE_BLOOM_ROW = 4'd3;
   localparam logic [3:0] TYPE_BLOOM_END = 4'd4;
 
+  // ========================================================================
+  // Pin registers
+  // ========================================================================
+
+  logic        transfer;
+  logic        pin_valid;
+  logic [3:0]  pin_type;
+  logic [95:0] pin_fields;
+  logic        pin_clk;
+
+  assign transfer = im_fill_valid & im_fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= transfer;
+    end
+  end
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_type   <= fill_type;
+    pin_fields <= fill_fields;
+  end
+
+  // ========================================================================
+  // Decode
+  // ========================================================================
+  // The decode runs one cycle after the transfer. A FILL is taken only if its
+  // tag was outstanding at the transfer and still is, so a FILL at the edge
+  // that lists its tag, or at the edge whose replay empties its place, is
+  // still counted as an error.
+
   logic [1:0] fill_tag;
-
-  assign fill_tag = fill_fields[1:0];
-
-  // ========================================================================
-  // Decode at the pin
-  // ========================================================================
-
-  logic       fire;
+  logic [3:0] outstanding_last;
   logic       is_fill;
   logic       fill_ok;
   logic       other_load;
@@ -55,12 +88,13 @@ module top_fill_buffer (
   logic       error_next;
   logic [3:0] place_load;
 
-  assign fire       = im_fill_valid & im_fill_ready;
-  assign is_fill    = fire & (fill_type == TYPE_FILL);
-  assign fill_ok    = is_fill & outstanding[fill_tag] & ~place_full[fill_tag];
-  assign end_load   = fire & (fill_type == TYPE_BLOOM_END);
-  assign other_load = fire & ((fill_type == TYPE_GRANT) | ((fill_type == TYPE_BLOOM_ROW) & ~bloom_end_seen));
-  assign error_next = (is_fill & ~fill_ok) | (fire & ~is_fill & ~other_load & ~end_load);
+  assign fill_tag = pin_fields[1:0];
+
+  assign is_fill    = pin_valid & (pin_type == TYPE_FILL);
+  assign fill_ok    = is_fill & outstanding_last[fill_tag] & outstanding[fill_tag] & ~place_full[fill_tag];
+  assign end_load   = pin_valid & (pin_type == TYPE_BLOOM_END);
+  assign other_load = pin_valid & ((pin_type == TYPE_GRANT) | ((pin_type == TYPE_BLOOM_ROW) & ~bloom_end_seen));
+  assign error_next = (is_fill & ~fill_ok) | (pin_valid & ~is_fill & ~other_load & ~end_load);
 
   for (genvar tag = 0; tag < 4; tag++) begin : g_decode
     assign place_load[tag] = fill_ok & (fill_tag == 2'(tag));
@@ -68,13 +102,15 @@ module top_fill_buffer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      im_fill_ready  <= 1'b0;
-      bloom_end_seen <= 1'b0;
-      fill_error     <= 1'b0;
+      im_fill_ready    <= 1'b0;
+      outstanding_last <= 4'd0;
+      bloom_end_seen   <= 1'b0;
+      fill_error       <= 1'b0;
     end else begin
-      im_fill_ready  <= rows_done;
-      bloom_end_seen <= bloom_end_seen | end_load;
-      fill_error     <= error_next;
+      im_fill_ready    <= rows_done;
+      outstanding_last <= outstanding;
+      bloom_end_seen   <= bloom_end_seen | end_load;
+      fill_error       <= error_next;
     end
   end
 
@@ -85,8 +121,8 @@ module top_fill_buffer (
   logic [7:0] count_saturated;
   logic       count_big;
 
-  assign count_big       = (fill_fields[95:72] != 24'd0);
-  assign count_saturated = count_big ? 8'd255 : fill_fields[71:64];
+  assign count_big       = (pin_fields[95:72] != 24'd0);
+  assign count_saturated = count_big ? 8'd255 : pin_fields[71:64];
 
   for (genvar tag = 0; tag < 4; tag++) begin : g_place
     logic        place_clk;
@@ -113,8 +149,8 @@ module top_fill_buffer (
     );
 
     always_ff @(posedge place_clk) begin
-      found   <= fill_fields[4];
-      locator <= fill_fields[63:32];
+      found   <= pin_fields[4];
+      locator <= pin_fields[63:32];
       count   <= count_saturated;
       big     <= count_big;
     end
@@ -128,8 +164,8 @@ module top_fill_buffer (
   // ========================================================================
   // Grant and bloom row place
   // ========================================================================
-  // This place is emptied in the cycle after it is loaded, so im_fill_ready
-  // never has to fall after start-up.
+  // The pin registers and this place are emptied in the cycle after they are
+  // loaded, so im_fill_ready never has to fall after start-up.
 
   logic        other_valid;
   logic        other_is_grant;
@@ -152,8 +188,8 @@ module top_fill_buffer (
   );
 
   always_ff @(posedge other_clk) begin
-    other_is_grant <= (fill_type == TYPE_GRANT);
-    other_fields   <= fill_fields[73:0];
+    other_is_grant <= (pin_type == TYPE_GRANT);
+    other_fields   <= pin_fields[73:0];
   end
 
   assign grant_valid         = other_valid & other_is_grant;
