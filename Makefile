@@ -110,10 +110,10 @@ SIGNOFF_OUT   := build/signoff
 .PHONY: ci function-lane function-top early-lane early-top
 
 function-lane:
-	signoff run signoff/dedup_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_function_lane
+	signoff run signoff/dedup_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_function_lane
 
 function-top:
-	signoff run signoff/dedup_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_function_top
+	signoff run signoff/dedup_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_function_top
 
 early-lane: lane-place
 	signoff run signoff/dedup_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_lane

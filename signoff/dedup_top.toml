@@ -59,6 +59,25 @@ stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chained after placement"
 
 # ==========================================================================
+# Coverage exclusions
+# ==========================================================================
+
+[[coverage.exclude]]
+module = "dedup_lane"
+text   = ["register_read_data_q <= 32'h00000000;"]
+reason = "the ring node answers register numbers 3 and up itself and, in functional mode, strobes only known numbers to the clk side"
+
+[[coverage.exclude]]
+module = "top_ring_registers"
+text   = ["register_read_data <= 32'd0;"]
+reason = "the ring node answers register numbers 4 and up itself and, in functional mode, strobes only known numbers to the clk side"
+
+[[coverage.exclude]]
+module = "event_counter"
+text   = ["else if (count_q == 32'hFFFFFFFF) begin"]
+reason = "the hold at 0xFFFFFFFF needs 2^32 events after a reset or clear, about 4.8 s at 900 MHz, and the counter has no load"
+
+# ==========================================================================
 # Port budgets beside the specification's
 # ==========================================================================
 
