@@ -140,15 +140,15 @@ A lane sends one fingerprint record for each chunk on ``fp_data``.
 
 .. table:: Fingerprint record, 284 bits
 
-   ============= ========================================= ====================================
-   Bits          Field                                     Content
-   ============= ========================================= ====================================
-   ``[255:0]``   digest                                    SHA-256 of the chunk's bytes
+   ============= ====== ====================================
+   Bits          Field  Content
+   ============= ====== ====================================
+   ``[255:0]``   digest SHA-256 of the chunk's bytes
    ``[271:256]`` length Chunk length in bytes, 1 to 32,768
-   ``[273:272]`` ctx                                       Context that received the stream
-   ``[275:274]`` lane                                      Lane number (``lane_id``)
-   ``[283:276]`` seq                                       Chunk sequence number of the context
-   ============= ========================================= ====================================
+   ``[273:272]`` ctx    Context that received the stream
+   ``[275:274]`` lane   Lane number (``lane_id``)
+   ``[283:276]`` seq    Chunk sequence number of the context
+   ============= ====== ====================================
 
 The sequence number of each context is 0 for the first chunk after a core
 reset and increases by one, modulo 256, with each chunk of that context.
@@ -174,18 +174,18 @@ The verdict codes are listed below.
 
 .. table:: Verdict codes
 
-   ========= =========== =================================================
-   Code Name Meaning
-   ========= =========== =================================================
-   1         NEW         Chunk not in the index. Stored under the locator,
-                         with a reference count of 1.
-   2         DUPLICATE   Candidate duplicate of the chunk at the locator,
-                         whose count was incremented.
-   3         DECREMENTED Count of the entry decremented, still above 0.
-   4         FREED       Count reached 0. The locator is free.
-   5         NOT_FOUND   The index holds no entry with this digest and
-                         locator. Nothing changed.
-   ========= =========== =================================================
+   ==== =========== =================================================
+   Code Name        Meaning
+   ==== =========== =================================================
+   1    NEW         Chunk not in the index. Stored under the locator,
+                    with a reference count of 1.
+   2    DUPLICATE   Candidate duplicate of the chunk at the locator,
+                    whose count was incremented.
+   3    DECREMENTED Count of the entry decremented, still above 0.
+   4    FREED       Count reached 0. The locator is free.
+   5    NOT_FOUND   The index holds no entry with this digest and
+                    locator. Nothing changed.
+   ==== =========== =================================================
 
 Codes 0 and 6 to 15 are never sent.
 
@@ -229,14 +229,14 @@ Bits ``[511:508]`` give the request type. Unused bits are 0.
 
 .. table:: Index requests
 
-   ========= ====== ==========================================
-   Type Name Fields
-   ========= ====== ==========================================
-   1         MISS   ``[255:0]`` digest, ``[257:256]`` miss tag
-   2         UPDATE ``[255:0]`` digest, ``[287:256]`` locator,
-                    ``[291:288]`` action
-   3         RANGE  none
-   ========= ====== ==========================================
+   ==== ====== ==========================================
+   Type Name   Fields
+   ==== ====== ==========================================
+   1    MISS   ``[255:0]`` digest, ``[257:256]`` miss tag
+   2    UPDATE ``[255:0]`` digest, ``[287:256]`` locator,
+               ``[291:288]`` action
+   3    RANGE  none
+   ==== ====== ==========================================
 
 The update actions are listed below. The index manager files updates by
 locator. Every update carries the operation's digest, which the index manager
@@ -244,14 +244,15 @@ uses only for ``INSERT``.
 
 .. table:: Update actions
 
-   =========== =================================================================== =============================================
-   Action Name Effect in the index
-   =========== =================================================================== =============================================
-   1           INSERT                                                              New entry {digest, locator} with a count of 1
-   2           INCREMENT Count of the entry at the locator plus 1
-   3           DECREMENT Count of the entry at the locator minus 1. At 0 the entry
-                                                                                   and the locator are freed.
-   =========== =================================================================== =============================================
+   ====== ========= ===========================================
+   Action Name      Effect in the index
+   ====== ========= ===========================================
+   1      INSERT    New entry {digest, locator} with a count
+                    of 1
+   2      INCREMENT Count of the entry at the locator plus 1
+   3      DECREMENT Count of the entry at the locator minus 1.
+                    At 0 the entry and the locator are freed.
+   ====== ========= ===========================================
 
 Every change of a cached entry is sent as exactly one update, so the index
 manager always holds the true counts. An entry that is evicted from the cache
@@ -264,17 +265,17 @@ Bits ``[511:508]`` give the fill type. Unused bits are 0.
 
 .. table:: Index fills
 
-   ========= ========= =======================================================
-   Type Name Fields
-   ========= ========= =======================================================
-   1         FILL      ``[1:0]`` miss tag, ``[4]`` found, ``[63:32]``
-                       locator, ``[95:64]`` count (the true count, at least 1)
-   2         GRANT     ``[31:0]`` first locator, ``[63:32]`` number of
-                       locators, at least 1
-   3         BLOOM_ROW ``[63:0]`` bloom word, ``[71:64]`` row,
-                       ``[73:72]`` partition
-   4         BLOOM_END none
-   ========= ========= =======================================================
+   ==== ========= =======================================================
+   Type Name      Fields
+   ==== ========= =======================================================
+   1    FILL      ``[1:0]`` miss tag, ``[4]`` found, ``[63:32]``
+                  locator, ``[95:64]`` count (the true count, at least 1)
+   2    GRANT     ``[31:0]`` first locator, ``[63:32]`` number of
+                  locators, at least 1
+   3    BLOOM_ROW ``[63:0]`` bloom word, ``[71:64]`` row,
+                  ``[73:72]`` partition
+   4    BLOOM_END none
+   ==== ========= =======================================================
 
 The index manager must answer every RANGE request without waiting for a
 later request, because a RANGE that waits stops the DECREMENTs behind it

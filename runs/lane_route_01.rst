@@ -120,7 +120,7 @@ extracted SPEF (``clock_latency_lane.tcl``), is given below.
    Setup TNS (ps)       0        0
    Hold WNS (ps)        +16.2    -0.1
    Hold TNS (ps)        0        -0.1
-   Cell area (um2)      12,982 (57%)
+   Cell area (um2)      12,982   12,982
    ==================== ======== ========
 
 Fill, the final report and the GDS (``6_final.gds``) were written for this
