@@ -97,6 +97,7 @@ include flow/dedup_top/top.mk
 # ==========================================================================
 
 include checks/scan/scan.mk
+include checks/targets/targets.mk
 
 # ==========================================================================
 # Protocol models
