@@ -64,6 +64,9 @@ module dedup_tb;
   localparam int MSG_YB   = 22;
   localparam int MSG_P    = 23;
 
+  // Messages in tests/cases/bloom_cover.hex
+  localparam int COVER_MESSAGES = 65;
+
   // Samples after rst_n falls before every lane output must show the reset
   localparam int RESET_ACT_SAMPLES = 7;
 
@@ -428,6 +431,8 @@ module dedup_tb;
   // Directed messages
   logic [127:0] case_beats [0:3*MESSAGES-1];
   logic [255:0] message_digest [MESSAGES];
+  logic [127:0] cover_beats [0:3*COVER_MESSAGES-1];
+  logic [255:0] cover_digest [COVER_MESSAGES];
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -593,6 +598,12 @@ module dedup_tb;
   function automatic int send_message(int lane, int ctx, int message);
     for (int beat = 0; beat < 3; beat++)
       queue_beat(lane, ctx, case_beats[3*message + beat], beat == 2);
+    return last_chunk_id(lane, ctx);
+  endfunction
+
+  function automatic int send_cover(int lane, int ctx, int message);
+    for (int beat = 0; beat < 3; beat++)
+      queue_beat(lane, ctx, cover_beats[3*message + beat], beat == 2);
     return last_chunk_id(lane, ctx);
   endfunction
 
@@ -1542,6 +1553,28 @@ module dedup_tb;
         fail("tests/cases/collisions.hex does not hold the colliding messages");
     endtask
 
+    task automatic load_cover();
+      tb_gear::chunk_builder hasher;
+      int                    length;
+      bit                    covered [4][64];
+      hasher  = new();
+      covered = '{default: '{default: 0}};
+      $readmemh("tests/cases/bloom_cover.hex", cover_beats);
+      for (int message = 0; message < COVER_MESSAGES; message++) begin
+        hasher.start_stream();
+        for (int index = 0; index < 48; index++)
+          void'(hasher.add(cover_beats[3*message + index / 16][8*(index % 16) +: 8], index == 47));
+        hasher.take(cover_digest[message], length);
+        for (int partition = 0; partition < 4; partition++)
+          covered[partition][cover_digest[message][14*partition + 8 +: 6]] = 1;
+      end
+      for (int partition = 0; partition < 4; partition++)
+        for (int position = 0; position < 64; position++)
+          if (!covered[partition][position])
+            fail($sformatf("tests/cases/bloom_cover.hex leaves bit %0d of bloom partition %0d unused",
+                           position, partition));
+    endtask
+
     task automatic lookup(int lane, int ctx, int message, output logic [319:0] verdict);
       wait_chunk(send_message(lane, ctx, message), verdict);
     endtask
@@ -1696,6 +1729,9 @@ module dedup_tb;
       int           waiting_id;
       int           slot;
       int           ids[$];
+      int           cover_ids[$];
+      logic [31:0]  cover_locators[$];
+      int           cover_misses[$];
 
       time_limit_us = 300.0;
       load_messages();
@@ -1911,6 +1947,27 @@ module dedup_tb;
       for (int victim = 2; victim < 8; victim++)
         expect_misses("entries of the full row", MSG_V0 + victim, 0);
 
+      // Stored chunks that between them read every bloom bit. The second
+      // lookup of each must hit its own entry without a MISS.
+      load_cover();
+      for (int message = 0; message < COVER_MESSAGES; message++)
+        cover_ids.push_back(send_cover(message % LANES, message % CONTEXTS, message));
+      foreach (cover_ids[message]) begin
+        wait_chunk(cover_ids[message], verdict);
+        expect_verdict("first lookup of a bloom cover message", verdict, CODE_NEW, verdict[287:256]);
+        cover_locators.push_back(verdict[287:256]);
+        cover_misses.push_back(im.misses_for(cover_digest[message]));
+      end
+      cover_ids.delete();
+      for (int message = 0; message < COVER_MESSAGES; message++)
+        cover_ids.push_back(send_cover((message + 1) % LANES, message % CONTEXTS, message));
+      foreach (cover_ids[message]) begin
+        wait_chunk(cover_ids[message], verdict);
+        expect_verdict("second lookup of a bloom cover message", verdict, CODE_DUPLICATE, cover_locators[message]);
+        if (im.misses_for(cover_digest[message]) != cover_misses[message])
+          fail($sformatf("second lookup of bloom cover message %0d sent a MISS", message));
+      end
+
       // Count saturation at 255
       for (int round = 0; round < 22; round++)
         for (int lane = 0; lane < LANES; lane++)
@@ -1936,6 +1993,22 @@ module dedup_tb;
       queue_beat(1, 0, {next_random(), next_random()}, 1);
       wait_chunk(last_chunk_id(1, 0), verdict);
       expect_verdict("stream with context 3 beats dropped", verdict, CODE_NEW, verdict[287:256]);
+
+      // Streams that reach an idle context while the previous chunk is still
+      // being padded, at gaps that place the first new bytes along the padding
+      for (int gap = 0; gap <= 64; gap += 8) begin
+        for (int lane = 0; lane < LANES; lane++)
+          for (int ctx = 0; ctx < CONTEXTS; ctx++)
+            queue_beat(lane, ctx, {next_random(), next_random()}, 1);
+        while (!beats_sent())
+          @(posedge clk);
+        wait_cycles(gap);
+        for (int lane = 0; lane < LANES; lane++)
+          for (int ctx = 0; ctx < CONTEXTS; ctx++)
+            for (int beat = 0; beat < 2; beat++)
+              queue_beat(lane, ctx, {next_random(), next_random()}, beat == 1);
+        drain(20000);
+      end
 
       drain(20000);
       if (latency_checks < 5)
@@ -2073,6 +2146,7 @@ module dedup_tb;
       int           new_count;
       int           quiet_cycles;
       int           waited;
+      int           most_listed;
 
       time_limit_us = 250.0;
       im.serial        = 1;
@@ -2135,6 +2209,36 @@ module dedup_tb;
       decrement_rate       = 400;
       start_feeding(0, LANES - 1);
       wait_cycles(10000);
+      stop_traffic(40000);
+
+      // Two ranges of one locator each, an all-ones bloom and slow fills.
+      // Every lookup misses, and no more than two may be listed at once.
+      im.image_mode        = IMAGE_NONE;
+      im.range_size        = 1;
+      im.range_size_max    = 0;
+      im.grant_latency     = 5;
+      im.grant_latency_max = 0;
+      im.latency_min       = 300;
+      im.latency_max       = 300;
+      core_reset(16);
+      wait_ports_open(5000);
+      im.hold_grants = 1;
+      for (int index = 0; index < 12; index++)
+        queue_beat(index % LANES, index % CONTEXTS, {next_random(), next_random()}, 1);
+      most_listed = 0;
+      repeat (250) begin
+        @(posedge clk);
+        if (im.outstanding_misses() > most_listed)
+          most_listed = im.outstanding_misses();
+      end
+      if (most_listed == 0)
+        fail("no lookup under an all-ones bloom reached the index manager");
+      else if (most_listed > 2)
+        fail($sformatf("%0d lookups listed as misses with two locators held", most_listed));
+      im.latency_min = 2;
+      im.latency_max = 6;
+      im.range_size  = 4;
+      im.release_grants();
     endtask
 
     // ----------------------------------------------------------------------
