@@ -59,6 +59,29 @@ stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and chained after placement"
 
 # ==========================================================================
+# Clock-domain crossings
+# ==========================================================================
+
+# The register ring node passes one access at a time between ring_clk and
+# clk by a four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_registers.u_ring_node.request_q", "u_ring_registers.u_ring_node.ack_q"]
+reason = "request and acknowledge of the ring node, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_registers.u_ring_node.request_write_q", "u_ring_registers.u_ring_node.request_number_q"]
+to     = ["u_ring_registers.u_ring_node.write_q", "u_ring_registers.u_ring_node.number_q"]
+reason = "held on the ring side while request_q is high, and loaded on the clk side only once request_q has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_registers.u_ring_node.held_data_q"]
+to     = ["u_ring_registers.u_ring_node.reply_q"]
+reason = "held on the clk side while ack_q is high, and loaded on the ring side only once ack_q has crossed"
+
+# ==========================================================================
 # Coverage exclusions
 # ==========================================================================
 

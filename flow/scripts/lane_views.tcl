@@ -129,6 +129,37 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir dedup_lane.lef]
 }
 
+# ==========================================================================
+# Insertion delay
+# ==========================================================================
+
+# The top balances its own registers against the mean late arrival at the
+# lane's registers, which the Liberty's clock_tree_path arcs (earliest and
+# latest register) do not give
+set clock_insertion {}
+foreach clock {clk ring_clk} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    puts stderr "lane_views: no $clock registers found"
+    exit 2
+  }
+  lappend clock_insertion $clock [expr {$total / $count}]
+}
+set channel [open [file join $view_dir dedup_lane_$corner.insertion] w]
+foreach {clock mean} $clock_insertion {
+  puts $channel [format "%-9s %.1f" $clock $mean]
+}
+close $channel
+
 set record [open [file join $view_dir dedup_lane_$corner.source] w]
 puts $record "Database    $::env(LANE_DB)"
 puts $record "SDC         $::env(LANE_SDC) (set_driving_cell removed)"
