@@ -83,6 +83,38 @@ lane-gds: $(TECH_MK)
 lane-final: $(TECH_MK)
 	$(LANE_ORFS) finish
 
+# ==========================================================================
+# Lane ECO on the routed database
+# ==========================================================================
+
+# The last clock-slew, port-skew and hold misses are mended on the routed
+# lane. The result is the ORFS variant eco, finished by the stock report
+# and GDS steps.
+LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/dedup_lane/eco
+LANE_ECO_REPORTS = $(LANE_WORK)/reports/asap7/dedup_lane/eco
+LANE_ECO_ENV     = LIBERTY_TCL=$(TECH_LIBERTY_TCL) \
+                   ECO_DB=$(LANE_RESULTS)/6_final.odb \
+                   ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
+                   ECO_SDC=constraints/dedup_lane_flow.sdc \
+                   LAYER_RC=flow/tech/layer_rc.tcl \
+                   SINKS=$(LANE_ECO_REPORTS)/clock_slew_sinks.txt
+
+.PHONY: lane-eco
+lane-eco: $(TECH_MK)
+	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_REPORTS)
+	$(LANE_ECO_ENV) SLEW_LIMIT=55 \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/eco_clock_slew.tcl \
+	  > $(LANE_ECO_REPORTS)/eco_clock_slew.log 2>&1
+	$(LANE_ECO_ENV) ECO_OUT=$(LANE_ECO_RESULTS)/6_1_fill.odb REPORT=$(LANE_ECO_REPORTS)/eco.rpt \
+	HOLD_CELLS='$(TECH_HOLD_CELLS)' HOLD_MARGIN=6 FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(ROUTE_CORES) \
+	MIN_ROUTING_LAYER=$(TECH_LANE_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_LANE_MAX_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(TECH_LANE_MIN_CLOCK_LAYER) \
+	openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/scripts/eco_lane.tcl \
+	  > $(LANE_ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(LANE_ECO_REPORTS)/eco.log; exit 1; }
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/5_route.sdc
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
+	$(LANE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 lane-clean:
 	rm -rf $(LANE_WORK)
 
@@ -98,6 +130,7 @@ include flow/dedup_top/top.mk
 
 include checks/scan/scan.mk
 include checks/targets/targets.mk
+include checks/flat/flat.mk
 
 # ==========================================================================
 # Protocol models
@@ -142,6 +175,39 @@ ci: tech
 .PHONY: four-state
 four-state:
 	bash checks/four_state.sh
+
+# ==========================================================================
+# Full build and sign-off
+# ==========================================================================
+
+# Every level from a clean checkout to GDS, then sign-off, lane first, and
+# the project's own checks of the final databases. A build step that fails
+# stops the run. Every check runs, a sign-off verdict of FAIL counts as a
+# failure, and the run fails if any check did.
+SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco \
+                 top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final
+SIGNOFF_CHECKS = signoff-lane signoff-top targets-lane targets-top targets-selftest \
+                 scan-lane scan-top scan-selftest flat-timing flat-selftest four-state
+
+.PHONY: signoff signoff-lane signoff-top
+signoff: tech
+	@for step in $(SIGNOFF_BUILD); do \
+	  echo "=== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; exit 1; }; \
+	done
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "=== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@echo "signoff: every step passed"
+
+signoff-lane:
+	signoff run signoff/dedup_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	signoff run signoff/dedup_top.toml -j $(SIGNOFF_CORES)
 
 # ==========================================================================
 # Layout pictures for runs/
