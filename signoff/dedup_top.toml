@@ -45,7 +45,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "dedup_lane"
 lef  = "build/views/dedup_lane/dedup_lane.lef"
-gds  = "build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds"
+gds  = "build/flow/dedup_lane/results/asap7/dedup_lane/eco/6_final.gds"
 lib  = { slow = "build/views/dedup_lane/dedup_lane_slow.lib", fast = "build/views/dedup_lane/dedup_lane_fast.lib", typical = "build/views/dedup_lane/dedup_lane_typical.lib" }
 
 # ==========================================================================
@@ -61,6 +61,14 @@ reason = "scan flops are swapped in at the floorplan and chained after placement
 # ==========================================================================
 # Clock-domain crossings
 # ==========================================================================
+
+# Both resets are asynchronous at the pins and pass a two-stage synchronizer
+# before they are registered and distributed
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each through a two-stage synchronizer in its own domain"
 
 # The register ring node passes one access at a time between ring_clk and
 # clk by a four-phase request and acknowledge

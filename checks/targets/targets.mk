@@ -19,6 +19,10 @@ TARGET_STAGES   := synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts g
 # ==========================================================================
 
 LANE_TARGET_RESULTS = build/flow/dedup_lane/results/asap7/dedup_lane/$(TARGET_VARIANT)
+
+# The lane's final database comes from its ECO, the stages before it from
+# the flow's own variant
+LANE_TARGET_FINAL  ?= build/flow/dedup_lane/results/asap7/dedup_lane/eco
 LANE_TARGET_OUT     = build/targets/lane/$(TARGET_VARIANT)
 LANE_TARGET_SDC     = constraints/dedup_lane_func.sdc
 LANE_TARGET_SLOW    = $(TECH_SLOW_LIBS) $(TECH_SRAM_256X128_LIB)
@@ -80,29 +84,29 @@ targets-lane:
 
 targets-lane-utilization:
 	$(call target_run,lane_utilization,$(LANE_TARGET_OUT)/utilization.rpt, \
-	  DATABASE=$(LANE_TARGET_RESULTS)/6_final.odb PLACED_DATABASE=$(LANE_TARGET_RESULTS)/3_place.odb \
+	  DATABASE=$(LANE_TARGET_FINAL)/6_final.odb PLACED_DATABASE=$(LANE_TARGET_RESULTS)/3_place.odb \
 	  REPORT=$(LANE_TARGET_OUT)/utilization.rpt $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/lane_utilization.tcl)
 
 targets-lane-gating:
 	$(call target_run,gated_flops,$(LANE_TARGET_OUT)/gated_flops.rpt, \
-	  DATABASE=$(LANE_TARGET_RESULTS)/6_final.odb REPORT=$(LANE_TARGET_OUT)/gated_flops.rpt \
+	  DATABASE=$(LANE_TARGET_FINAL)/6_final.odb REPORT=$(LANE_TARGET_OUT)/gated_flops.rpt \
 	  $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/gated_flops.tcl)
 
 targets-lane-slvt:
 	$(call target_run,slvt_share,$(LANE_TARGET_OUT)/slvt_share.rpt, \
-	  DATABASE=$(LANE_TARGET_RESULTS)/6_final.odb REPORT=$(LANE_TARGET_OUT)/slvt_share.rpt \
+	  DATABASE=$(LANE_TARGET_FINAL)/6_final.odb REPORT=$(LANE_TARGET_OUT)/slvt_share.rpt \
 	  $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/slvt_share.tcl)
 
 targets-lane-idle:
 	$(call target_run,idle_power,$(LANE_TARGET_OUT)/idle_power.rpt, \
-	  LIBERTY='$(LANE_TARGET_TYPICAL)' DATABASE=$(LANE_TARGET_RESULTS)/6_final.odb \
-	  SPEF=$(LANE_TARGET_RESULTS)/6_final.spef SDC=$(LANE_TARGET_SDC) \
+	  LIBERTY='$(LANE_TARGET_TYPICAL)' DATABASE=$(LANE_TARGET_FINAL)/6_final.odb \
+	  SPEF=$(LANE_TARGET_FINAL)/6_final.spef SDC=$(LANE_TARGET_SDC) \
 	  REPORT=$(LANE_TARGET_OUT)/idle_power.rpt $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/idle_power.tcl)
 
 targets-lane-rc:
 	$(call target_run,rc_correlation,$(LANE_TARGET_OUT)/rc_correlation.rpt, \
 	  LIBERTY='$(LANE_TARGET_SLOW)' GRT_DATABASE=$(LANE_TARGET_RESULTS)/5_1_grt.odb \
-	  FINAL_DATABASE=$(LANE_TARGET_RESULTS)/6_final.odb SPEF=$(LANE_TARGET_RESULTS)/6_final.spef \
+	  FINAL_DATABASE=$(LANE_TARGET_FINAL)/6_final.odb SPEF=$(LANE_TARGET_FINAL)/6_final.spef \
 	  LAYER_RC=flow/tech/layer_rc.tcl REPORT=$(LANE_TARGET_OUT)/rc_correlation.rpt \
 	  $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/rc_correlation.tcl)
 
@@ -110,7 +114,7 @@ targets-lane-margins:
 	$(call stage_slacks,$(LANE_TARGET_RESULTS),$(LANE_TARGET_OUT),$(LANE_TARGET_SLOW),$(LANE_TARGET_SDC))
 	$(call target_run,stage_margins,$(LANE_TARGET_OUT)/stage_margins.rpt, \
 	  rm -f $(LANE_TARGET_OUT)/slack_final.tsv; \
-	  STAGE=final DATABASE=$(LANE_TARGET_RESULTS)/6_final.odb SPEF=$(LANE_TARGET_RESULTS)/6_final.spef \
+	  STAGE=final DATABASE=$(LANE_TARGET_FINAL)/6_final.odb SPEF=$(LANE_TARGET_FINAL)/6_final.spef \
 	  LIBERTY='$(LANE_TARGET_SLOW)' SDC=$(LANE_TARGET_SDC) LAYER_RC=flow/tech/layer_rc.tcl \
 	  REPORT=$(LANE_TARGET_OUT)/slack_final.tsv $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/stage_slack.tcl \
 	    > $(LANE_TARGET_OUT)/slack_final.log 2>&1; \
@@ -169,8 +173,8 @@ targets-top-margins:
 # Every script must fail with a figure on its broken input. A run that
 # passes, or fails only for want of an input, fails the self-test.
 SELFTEST_OUT   = build/targets/selftest/$(TARGET_VARIANT)
-SELFTEST_LANE  = $(LANE_TARGET_RESULTS)/6_final.odb
-SELFTEST_SPEF  = $(LANE_TARGET_RESULTS)/6_final.spef
+SELFTEST_LANE  = $(LANE_TARGET_FINAL)/6_final.odb
+SELFTEST_SPEF  = $(LANE_TARGET_FINAL)/6_final.spef
 SELFTEST_SCALE = 1.5
 
 # $(1) name, $(2) report, $(3) command
