@@ -103,10 +103,12 @@ targets-lane-idle:
 	  SPEF=$(LANE_TARGET_FINAL)/6_final.spef SDC=$(LANE_TARGET_SDC) \
 	  REPORT=$(LANE_TARGET_OUT)/idle_power.rpt $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/idle_power.tcl)
 
+# The global route and the extraction come from the same run, before the
+# ECO reroutes some of its nets
 targets-lane-rc:
 	$(call target_run,rc_correlation,$(LANE_TARGET_OUT)/rc_correlation.rpt, \
 	  LIBERTY='$(LANE_TARGET_SLOW)' GRT_DATABASE=$(LANE_TARGET_RESULTS)/5_1_grt.odb \
-	  FINAL_DATABASE=$(LANE_TARGET_FINAL)/6_final.odb SPEF=$(LANE_TARGET_FINAL)/6_final.spef \
+	  FINAL_DATABASE=$(LANE_TARGET_RESULTS)/6_final.odb SPEF=$(LANE_TARGET_RESULTS)/6_final.spef \
 	  LAYER_RC=flow/tech/layer_rc.tcl REPORT=$(LANE_TARGET_OUT)/rc_correlation.rpt \
 	  $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/rc_correlation.tcl)
 

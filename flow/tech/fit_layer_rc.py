@@ -23,6 +23,12 @@ MIN_LENGTH_SHARE = 0.01
 REPORT_LENGTH_UM = 20.0
 REPORT_TOLERANCE = 0.10
 
+# Capacitance fit: nets further than this from extraction drop out of the
+# next pass. A plain fit is pulled down by the pin-dense nets, whose global
+# route carries extra M2 to each pin, and then misses the bulk of the nets.
+TRIM_BAND = 0.15
+TRIM_PASSES = 30
+
 
 def fail(message):
     sys.exit(f"fit_layer_rc: {message}")
@@ -47,18 +53,66 @@ def extract(arguments, work):
         handle.write(f"source {arguments.liberty_tcl}\n")
         handle.write(f"read_db {arguments.database}\n")
         handle.write(f"write_def {work}/routed.def\n")
-        handle.write(f"extract_parasitics -ext_model_file {arguments.rules}\n")
-        handle.write(f"write_spef {work}/extracted.spef\n")
+        if not arguments.spef:
+            handle.write(f"extract_parasitics -ext_model_file {arguments.rules}\n")
+            handle.write(f"write_spef {work}/extracted.spef\n")
     run_openroad(script, os.path.join(work, "extract.log"), arguments.threads)
+    return arguments.spef or os.path.join(work, "extracted.spef")
+
+
+def global_route(arguments):
+    # With guides read into a routed database (GRT-0008) the unit estimates
+    # do not add up to the full estimate, and the fit stops on the check in
+    # main. The global-route database and its own guides do not have this.
+    if arguments.grt_database:
+        return f"read_db {arguments.grt_database}"
+    return f"read_db {arguments.database}\nread_guides {arguments.guides}"
+
+
+def estimated_lengths(arguments, work):
+    # The estimate is linear in the layer capacitance, so a run with 1 fF/um
+    # on one layer and nothing on the others gives each net's estimated
+    # length on that layer
+    script = os.path.join(work, "estimate_lengths.tcl")
+    table = os.path.join(work, "estimated_lengths.tsv")
+    layers = " ".join(LAYERS)
+    with open(script, "w") as handle:
+        handle.write(f"""source {arguments.liberty_tcl}
+{global_route(arguments)}
+set out [open {table} w]
+foreach layer {{{layers}}} {{
+  foreach other {{{layers}}} {{
+    set_layer_rc -layer $other -resistance 1e-2 -capacitance [expr {{$other eq $layer ? 1.0 : 1e-10}}]
+  }}
+  estimate_parasitics -global_routing
+  set scene [sta::cmd_scene]
+  foreach net [get_nets *] {{
+    set length [expr {{1e15 * [$net wire_capacitance $scene max]}}]
+    if {{$length > 1e-3}} {{
+      puts $out "$layer\\t[get_full_name $net]\\t$length"
+    }}
+  }}
+}}
+close $out
+""")
+    run_openroad(script, os.path.join(work, "estimate_lengths.log"), arguments.threads)
+
+    lengths = {}
+    with open(table) as handle:
+        for line in handle:
+            layer, name, length = line.rstrip("\n").split("\t")
+            lengths.setdefault(name.replace("\\", ""), dict.fromkeys(LAYERS, 0.0))[layer] = float(length)
+    if not lengths:
+        fail("the unit estimates gave no net a length")
+    return lengths
 
 
 def estimate(arguments, work, table, name):
     script = os.path.join(work, f"estimate_{name}.tcl")
     with open(script, "w") as handle:
         handle.write(f"source {arguments.liberty_tcl}\n")
-        handle.write(f"read_db {arguments.database}\n")
+        handle.write(f"{global_route(arguments)}\n")
         handle.write(f"source {table}\n")
-        handle.write(f"read_guides {arguments.guides}\n")
         handle.write(f"estimate_parasitics -global_routing -spef_file {work}/estimated_{name}.spef\n")
     run_openroad(script, os.path.join(work, f"estimate_{name}.log"), arguments.threads)
 
@@ -196,26 +250,64 @@ def nonnegative_fit(matrix, target, weights):
     return numpy.zeros(matrix.shape[1])
 
 
-def fit(nets, extracted, old_layers, old_vias):
+def trimmed_fit(matrix, target, weights):
+    # The first pass keeps the nets near the median ratio, since a plain fit
+    # can sit well off the bulk of the nets
+    solution = nonnegative_fit(matrix, target, weights)
+    for index in range(TRIM_PASSES):
+        ratio = matrix @ solution / target - 1.0
+        centre = numpy.median(ratio) if index == 0 else 0.0
+        keep = numpy.abs(ratio - centre) <= TRIM_BAND
+        if keep.sum() < 2 * matrix.shape[1]:
+            break
+        update = nonnegative_fit(matrix[keep], target[keep], weights[keep])
+        if numpy.allclose(update, solution, rtol=1e-6, atol=0.0):
+            break
+        solution = update
+    return solution
+
+
+def within(matrix, solution, target):
+    return 100.0 * float(numpy.mean(numpy.abs(matrix @ solution / target - 1.0) <= REPORT_TOLERANCE))
+
+
+def fit(nets, estimated, extracted, old_layers, old_vias):
     names = [n for n in nets if n in extracted and extracted[n][0] > 0]
     lengths = numpy.array([[nets[n]["lengths"][l] for l in LAYERS] for n in names])
     vias = numpy.array([[nets[n]["vias"][v] for v in VIAS] for n in names], dtype=float)
-    caps = numpy.array([extracted[n][0] for n in names])
     resistances = numpy.array([extracted[n][1] for n in names])
 
-    share = lengths.sum(axis=0) / lengths.sum()
+    # Capacitance is fitted on the nets that the target counts, against the
+    # lengths that the estimate itself uses
+    counted = sorted(n for n in names if n in estimated and sum(nets[n]["lengths"].values()) > REPORT_LENGTH_UM)
+    if len(counted) < 2 * len(LAYERS):
+        fail(f"only {len(counted)} nets longer than {REPORT_LENGTH_UM:.0f} um have an estimate and an extraction")
+    guided = numpy.array([[estimated[n][l] for l in LAYERS] for n in counted])
+    caps = numpy.array([extracted[n][0] for n in counted])
+    share = guided.sum(axis=0) / guided.sum()
     fitted = [l for l, s in zip(LAYERS, share) if s >= MIN_LENGTH_SHARE]
     columns = [LAYERS.index(l) for l in fitted]
+
+    fixed_cap = sum(guided[:, LAYERS.index(l)] * old_layers[l][1] for l in LAYERS if l not in fitted and l in old_layers)
+    cap_target = caps - fixed_cap
+    cap_weights = numpy.sqrt(guided.sum(axis=1)) / caps
+    cap_matrix = guided[:, columns]
+    cap_fit = trimmed_fit(cap_matrix, cap_target, cap_weights)
+
+    # Out of sample: fitted on every other net by name, tested on the rest
+    train = numpy.arange(len(counted)) % 2 == 0
+    half_fit = trimmed_fit(cap_matrix[train], cap_target[train], cap_weights[train])
+    split = (within(cap_matrix[train], half_fit, cap_target[train]),
+             within(cap_matrix[~train], half_fit, cap_target[~train]))
+
+    # Resistance (kohm) against routed length and via count
     used_vias = [v for i, v in enumerate(VIAS) if vias[:, i].sum() > 0]
     via_columns = [VIAS.index(v) for v in used_vias]
-
-    # Capacitance (fF) against length (um), less the layers that keep their value
-    fixed_cap = sum(lengths[:, LAYERS.index(l)] * old_layers[l][1] for l in LAYERS if l not in fitted and l in old_layers)
-    cap_fit = nonnegative_fit(lengths[:, columns], caps - fixed_cap, 1.0 / caps)
-
-    # Resistance (kohm) against length and via count
-    fixed_res = sum(lengths[:, LAYERS.index(l)] * old_layers[l][0] for l in LAYERS if l not in fitted and l in old_layers)
-    res_matrix = numpy.hstack([lengths[:, columns], vias[:, via_columns]])
+    routed_share = lengths.sum(axis=0) / lengths.sum()
+    res_layers = [l for l, s in zip(LAYERS, routed_share) if s >= MIN_LENGTH_SHARE]
+    res_columns = [LAYERS.index(l) for l in res_layers]
+    fixed_res = sum(lengths[:, LAYERS.index(l)] * old_layers[l][0] for l in LAYERS if l not in res_layers and l in old_layers)
+    res_matrix = numpy.hstack([lengths[:, res_columns], vias[:, via_columns]])
     has_res = resistances > 0
     res_fit = nonnegative_fit(res_matrix[has_res], (resistances - fixed_res * 1000.0)[has_res] / 1000.0,
                               1.0 / resistances[has_res] * 1000.0)
@@ -224,12 +316,13 @@ def fit(nets, extracted, old_layers, old_vias):
     for index, layer in enumerate(fitted):
         if cap_fit[index] > 0:
             layers[layer][1] = cap_fit[index]
+    for index, layer in enumerate(res_layers):
         if res_fit[index] > 0:
             layers[layer][0] = res_fit[index]
     new_vias = dict(old_vias)
     for index, via in enumerate(used_vias):
-        if res_fit[len(fitted) + index] > 0:
-            new_vias[via] = res_fit[len(fitted) + index]
+        if res_fit[len(res_layers) + index] > 0:
+            new_vias[via] = res_fit[len(res_layers) + index]
 
     # Wires without a layer take the length-weighted mean of their net kind
     wire = {}
@@ -241,7 +334,21 @@ def fit(nets, extracted, old_layers, old_vias):
         weights = total / total.sum()
         wire[kind] = [sum(w * layers[l][0] for w, l in zip(weights, LAYERS) if l in layers),
                       sum(w * layers[l][1] for w, l in zip(weights, LAYERS) if l in layers)]
-    return layers, new_vias, wire, fitted
+    return layers, new_vias, wire, fitted, split
+
+
+def consistent(lengths, table, estimated):
+    # The table applied to the unit lengths must give the estimate's own
+    # figures, or the fit would rest on lengths that the check never sees
+    layers, _ = read_table(table)
+    worst = 0.0
+    for name, (capacitance, _) in estimated.items():
+        if capacitance < 0.1:
+            continue
+        length = lengths.get(name, dict.fromkeys(LAYERS, 0.0))
+        predicted = sum(length[l] * layers[l][1] for l in LAYERS if l in layers)
+        worst = max(worst, abs(predicted / capacitance - 1.0))
+    return worst
 
 
 def agreement(nets, extracted, estimated):
@@ -250,7 +357,7 @@ def agreement(nets, extracted, estimated):
     count = 0
     ratios = []
     for name, data in nets.items():
-        if sum(data["lengths"].values()) < REPORT_LENGTH_UM or name not in extracted or name not in estimated:
+        if sum(data["lengths"].values()) <= REPORT_LENGTH_UM or name not in extracted or name not in estimated:
             continue
         if extracted[name][0] <= 0:
             continue
@@ -271,9 +378,10 @@ def agreement(nets, extracted, estimated):
 def write_table(path, run, layers, vias, wire):
     rule = "# " + "=" * 74
     lines = [rule, f"# layer_rc.tcl   Layer RC, fitted by fit_layer_rc.py from {run}", rule, "",
-             "# Fitted to OpenRCX extraction of that run's routed database, and",
-             "# checked against its global-route estimate. Units are the Liberty's:",
-             "# kohm and fF per um.", "",
+             "# Capacitance is fitted to OpenRCX extraction of that run's routed",
+             "# database against the lengths of its global-route estimate, and",
+             "# resistance against the routed lengths and vias. Units are the",
+             "# Liberty's: kohm and fF per um.", "",
              rule, "# Signal layers", rule, ""]
     for layer in LAYERS[:7]:
         resistance, capacitance = layers[layer]
@@ -303,39 +411,51 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser(description="Fit the pre-route layer RC to OpenRCX on a routed database.")
     parser.add_argument("--database", required=True, help="routed database (5_route.odb or 6_final.odb)")
-    parser.add_argument("--guides", required=True, help="global-route guides of the same run (route.guide)")
+    parser.add_argument("--guides", help="global-route guides of the same run (route.guide)")
+    parser.add_argument("--grt-database", help="global-route database of the same run (5_1_grt.odb), used instead of the guides")
     parser.add_argument("--run", required=True, help="run name for the table's banner, one word")
     parser.add_argument("--liberty-tcl", default="build/tech/liberty.tcl")
     parser.add_argument("--rules", default=os.path.join(flow_home, "platforms", "asap7", "rcx_patterns.rules"))
+    parser.add_argument("--spef", help="the run's own OpenRCX SPEF, used instead of a new extraction")
     parser.add_argument("--lef", default=os.path.join(flow_home, "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef"))
     parser.add_argument("--table", default="flow/tech/layer_rc.tcl")
     parser.add_argument("--work", default="build/tech/rc_fit")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
-    for name in ("database", "guides", "liberty_tcl", "rules", "lef", "table"):
+    if not arguments.guides and not arguments.grt_database:
+        fail("give the global route, --guides or --grt-database")
+    names = ("database", "liberty_tcl", "rules", "lef", "table")
+    names += tuple(name for name in ("guides", "grt_database", "spef") if getattr(arguments, name))
+    for name in names:
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
         if not os.path.isfile(getattr(arguments, name)):
             fail(f"missing {getattr(arguments, name)}")
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
 
-    extract(arguments, work)
+    spef = extract(arguments, work)
     def_text = read_text(os.path.join(work, "routed.def"))
     nets = routed_lengths(def_text, via_cuts(read_text(arguments.lef), def_text))
-    extracted = spef_totals(os.path.join(work, "extracted.spef"))
+    extracted = spef_totals(spef)
+    estimated = estimated_lengths(arguments, work)
     old_layers, old_vias = read_table(arguments.table)
 
-    layers, vias, wire, fitted = fit(nets, extracted, old_layers, old_vias)
+    layers, vias, wire, fitted, split = fit(nets, estimated, extracted, old_layers, old_vias)
     candidate = os.path.join(work, "layer_rc.tcl")
     write_table(candidate, arguments.run, layers, vias, wire)
 
-    before = agreement(nets, extracted, spef_totals(estimate(arguments, work, arguments.table, "before")))
+    present = spef_totals(estimate(arguments, work, arguments.table, "before"))
+    mismatch = consistent(estimated, arguments.table, present)
+    if mismatch > 0.01:
+        fail(f"the unit estimates differ from the estimate by up to {100 * mismatch:.0f}%, try --grt-database")
+    before = agreement(nets, extracted, present)
     after = agreement(nets, extracted, spef_totals(estimate(arguments, work, candidate, "after")))
 
     print(f"fit_layer_rc: {len(nets)} routed nets, layers fitted: {' '.join(fitted)}")
     print(f"{'Table':<10}{'Nets':>8}{'Within 10%':>12}{'Median est/ext':>16}")
     for label, (share, median, count) in (("before", before), ("after", after)):
         print(f"{label:<10}{count:>8}{share:>11.1f}%{median:>16.3f}")
+    print(f"fit_layer_rc: fitted on half the nets {split[0]:.1f}% within 10%, the other half {split[1]:.1f}%")
 
     if after[0] < before[0]:
         fail(f"the fit is worse than the present table; it stays at {arguments.table}, the candidate is {candidate}")
