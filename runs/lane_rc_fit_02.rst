@@ -84,8 +84,8 @@ the pin-dense nets and sets M2 at 0.066 fF/um, which leaves 36% within 10%.
 ``fit_layer_rc.py`` now fits capacitance against each net's own estimated
 lengths, over the nets that the check counts, weighted by length. It drops
 nets more than 15% off from the next pass until the fit settles. The
-candidate table is written by the script and is not committed. Its layer values are compared with
-the present ones below (fF/um).
+candidate table is written by the script and is not committed. Its layer
+values are compared with the present ones below (fF/um).
 
 .. table:: Fitted capacitance
 
