@@ -610,7 +610,19 @@ registers shift in ``shift``.
 Skew across the hierarchy must stay within 100 ps. The lane abstract carries
 the insertion delay from its ``clk`` pin to its registers, and the tree of the
 top is balanced against it. The registers on both sides of each lane port are
-then clocked within the budget. The ``ring_clk`` tree is built in the same way.
+then clocked within the budget.
+
+The tree builder is given the top's own registers, gates and SRAM gates only.
+Left to itself it put the four lanes on one macro tree with the top's clock
+gates and delayed every top register to the latest lane register of the
+views, 1,071 ps after the port at SS. The lanes' ``clk`` pins are therefore
+taken off the net before the tree is built and get a trunk of their own once
+it stands: a root buffer at the centre of the four pins, in the channel
+between the lane columns, and one branch buffer for each lane row. The lane
+views record the mean late arrival at the lane's registers at each corner,
+and the side that arrives early then takes delay buffers at its root, beside
+the clock port, until the two means lie within 10 ps at SS. The ``ring_clk``
+tree, at 10 ns, is left to the builder with the lanes on it.
 
 8. Timing budget
 ================

@@ -113,6 +113,10 @@ export MAKE_TRACKS           = $(TECH_TOP_TRACKS)
 
 export PLACE_DENSITY = 0.50
 
+# One free site each side of every cell in legalization, as in the lane,
+# whose detailed route converged only with it
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/global_place_pre_top.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place_top.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/timing_top.tcl
@@ -130,15 +134,20 @@ export SCAN_SYNC_FIRST_STAGE = *sync/meta*
 # Clock tree
 # ==========================================================================
 
-# The lanes' clock pins are sinks with the insertion delay of their views
-# (min and max_clock_tree_path), which the builder balances against the
-# top's registers
+# The builder makes the top's own tree. The lanes get their trunk and the
+# balance against their insertion delay in the hooks.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {$(TECH_CTS_BUFFERS)} -root_buf $(TECH_CTS_ROOT_BUFFER)
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre_top.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_top.tcl
+export LANE_VIEW_DIR          = $(LANE_VIEWS)
+
+# im_req_ready reaches clock-gate enables in the request queue and the
+# counters from the pin, with 611 ps of its budget spent outside. Repair
+# after the tree made no progress on them in 700 iterations.
+export CTS_REPAIR_ARGS        = -max_iterations 300
 
 # ==========================================================================
 # Global route
@@ -146,9 +155,14 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre_top.tcl
 
+# The same im_req_ready paths held repair after global route at -121.9 ps
+# for 630 iterations. Setup repair takes the worst 5% of the endpoints, and
+# hold repair then runs in full.
+do-5_1_grt: export TNS_END_PERCENT = 5
+
 # ==========================================================================
 # Final
 # ==========================================================================
 
-# The lanes' layout comes from their own run
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds
+# The lanes' layout comes from their own run, after its ECO
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/dedup_lane/results/asap7/dedup_lane/eco/6_final.gds

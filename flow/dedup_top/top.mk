@@ -93,10 +93,18 @@ TOP_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(TOP_ORFS))
 top-cts: $(TECH_MK)
 	$(TOP_ORFS) cts
 
+# From the clock tree on, each step runs alone on the database of the step
+# before it. The flow's own targets go back to synthesis whenever the flow
+# SDC or a lane view is newer than the netlist, and neither changes what
+# synthesis makes of the top.
+top-cts-again: $(TECH_MK)
+	$(TOP_ORFS) do-cts
+
 top-route: $(TECH_MK)
-	$(TOP_ORFS) grt
-	$(TOP_ROUTE) $(TOP_RESULTS)/5_2_route.odb
-	$(TOP_ORFS) route
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ROUTE) do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TECH_MK)
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds

@@ -34,6 +34,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 
+set report $::env(REPORTS_DIR)/4_cts_before_repair.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 >> $report
+
 # ==========================================================================
 # Timing repair
 # ==========================================================================
@@ -44,7 +50,13 @@ foreach cell $::env(TECH_HOLD_CELLS) {
   unset_dont_use $cell
 }
 
-repair_timing_helper
+# A level whose setup misses lie on paths that sizing cannot mend caps the
+# setup passes (CTS_REPAIR_ARGS), so that hold repair still runs
+if {[info exists ::env(CTS_REPAIR_ARGS)]} {
+  repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
+} else {
+  repair_timing_helper
+}
 
 foreach cell $::env(TECH_HOLD_CELLS) {
   set_dont_use $cell

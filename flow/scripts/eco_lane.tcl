@@ -2,8 +2,8 @@
 # eco_lane.tcl   Routed lane ECO for clock slew, port skew and hold
 # ==========================================================================
 
-foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT LAYER_RC FILL_CELLS HOLD_CELLS HOLD_MARGIN
-              SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
+foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS
+              HOLD_MARGIN SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_lane: $name is not set"
     exit 2
@@ -235,23 +235,87 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# A changed cell can take the pin access of an unchanged neighbour, which
+# stops detailed routing with DRT-1231 on a net that was not touched. The
+# nets of every cell within a site or two of a changed cell are rerouted
+# too, and a pin that still has no access point has its net rerouted and
+# the route run again.
 set after [net_signatures]
-set rerouted 0
+set changed_nets {}
 dict for {name members} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $members} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $members} {
+    dict set changed_nets $name 1
+  }
+}
+set changed_boxes {}
+dict for {name flag} $changed_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend changed_boxes [[$iterm getInst] getBBox]
+  }
+}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(0.2 * $dbu)}]
+set neighbours 0
+foreach box [lsort -unique $changed_boxes] {
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  set near {}
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high inst
+    if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+      lappend near $inst
+    }
+  }
+  foreach inst $near {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+        dict set changed_nets [$net getName] 1
+        incr neighbours
+      }
+    }
+  }
+}
+foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-note "Nets rerouted: $rerouted"
+note "Nets rerouted: [dict size $changed_nets], of which $neighbours beside changed cells"
 
 global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1
+set attempt 0
+while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
+  incr attempt
+  set channel [open $::env(ECO_LOG)]
+  set log [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt > 4 || ![llength $pins]} {
+    error "eco_lane: detailed route failed: $message"
+  }
+  set pin_name [lindex $pins end]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_lane: detailed route failed at $pin_name, which has no net"
+  }
+  global_route -start_incremental
+  if {[[$iterm getNet] getWire] ne "NULL"} {
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  global_route -end_incremental
+  note "Detailed route stopped at $pin_name without access point: its net is rerouted (attempt $attempt)"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
