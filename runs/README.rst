@@ -24,6 +24,13 @@ stage did not produce the figure.
    top_place_01a   top    global place     -900.9    -         -         -          -     -              top_place_01.rst
    top_place_01b   top    detailed place   -19.8     -19.8     -         -          -     108,528        top_place_01.rst
    top_place_01c   top    detailed place   -47.0     -47.0     -         0 (trial)  -     108,525        top_place_01.rst
+   lane_cts_02     lane   clock tree       +27.7     0         +9.0      -          -     12,354         lane_route_02.rst
+   lane_route_02   lane   detailed route   +7.7      0         -8.4      0          0     12,943         lane_route_02.rst
+   lane_rc_fit_02  lane   RC fit           -         -         -         -          -     -              lane_rc_fit_02.rst
+   top_place_02    top    detailed place   -17.2     -102.9    -         -          -     108,556        top_cts_01.rst
+   top_cts_01a     top    clock tree       -525.7    stopped   -         -          -     -              top_cts_01.rst
+   top_cts_01b     top    clock tree       -148.1    -22,418   -39.2     -          -     109,017        top_cts_01.rst
+   top_grt_01      top    global route     -149.0    -28,964   0         0          -     -              top_cts_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 Areas are cells and macros as the flow reports them, except for the clock

@@ -156,9 +156,10 @@ export CTS_REPAIR_ARGS        = -max_iterations 300
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre_top.tcl
 
 # The same im_req_ready paths held repair after global route at -121.9 ps
-# for 630 iterations. Setup repair takes the worst 5% of the endpoints, and
-# hold repair then runs in full.
-do-5_1_grt: export TNS_END_PERCENT = 5
+# for 670 iterations, even with its reach cut to the worst 5% of the
+# endpoints. Setup repair at this stage takes only paths worse than -150 ps,
+# so that hold repair runs.
+do-5_1_grt: export SETUP_SLACK_MARGIN = -150
 
 # ==========================================================================
 # Final
