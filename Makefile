@@ -89,7 +89,8 @@ lane-final: $(TECH_MK)
 
 # The last clock-slew, port-skew and hold misses are mended on the routed
 # lane. The result is the ORFS variant eco, finished by the stock report
-# and GDS steps.
+# and GDS steps. Its first run left 832 router markers, so it is not part of
+# the build yet (lane ECO record).
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/dedup_lane/eco
 LANE_ECO_REPORTS = $(LANE_WORK)/reports/asap7/dedup_lane/eco
 LANE_ECO_ENV     = LIBERTY_TCL=$(TECH_LIBERTY_TCL) \
@@ -185,7 +186,7 @@ four-state:
 # the project's own checks of the final databases. A build step that fails
 # stops the run. Every check runs, a sign-off verdict of FAIL counts as a
 # failure, and the run fails if any check did.
-SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco \
+SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
                  top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final
 SIGNOFF_CHECKS = signoff-lane signoff-top targets-lane targets-top targets-selftest \
                  scan-lane scan-top scan-selftest flat-timing flat-selftest four-state

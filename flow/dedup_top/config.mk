@@ -165,5 +165,5 @@ do-5_1_grt: export SETUP_SLACK_MARGIN = -150
 # Final
 # ==========================================================================
 
-# The lanes' layout comes from their own run, after its ECO
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/dedup_lane/results/asap7/dedup_lane/eco/6_final.gds
+# The lanes' layout comes from their own run
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds
