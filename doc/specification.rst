@@ -952,3 +952,23 @@ them also stand in the limits files.
    * - Throughput
      - at least 10,300 MB/s
      - ``test=workload``
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit ``c139f45``, which registers the index fill port
+at its pin. Both levels were routed to GDS and signed off on it, with
+coverage of 100% of lines and branches at both levels and the mutant checks
+passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
+
+A later change of the RTL needs a reason from a report, a review or a failing
+test, and is recorded with it. One such reason stands already: the top's
+clock-tree and route reports show setup misses of about 150 ps on paths from
+the ``im_req_ready`` and ``vd_ready`` pins into the queue pointers and
+clock-gate enables, which are decoded before a register. Both inputs must be
+registered at their pins, with a skid register on the output of each queue,
+as section 8.3 asks of every top port.
+
+The arbiter's first lane after a core reset is not stated in section 4.1 of
+this specification or in the interface specification. The RTL starts at
+lane 0, and no test checks it.
