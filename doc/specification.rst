@@ -957,9 +957,9 @@ them also stand in the limits files.
 ==============
 
 The RTL is frozen at commit ``c139f45``, which registers the index fill port
-at its pin. Both levels were routed to GDS and signed off on it, with
-coverage of 100% of lines and branches at both levels and the mutant checks
-passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
+at its pin. Both levels were routed to GDS and run through ``signoff`` on
+it, with coverage of 100% of lines and branches at both levels and the mutant
+checks passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
 
 A later change of the RTL needs a reason from a report, a review or a failing
 test, and is recorded with it. One such reason stands already: the top's
