@@ -228,3 +228,7 @@ images:
 	  openroad -no_init -no_splash -exit flow/scripts/placement_boxes.tcl
 	klayout -zz -r flow/scripts/placement_image.py -rd boxes=$(IMAGE_DIR)/dedup_top_placed.boxes \
 	  -rd image=runs/images/dedup_top_placed.png -rd width=400
+	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(LANE_RESULTS)/6_final.gds \
+	  -rd image=runs/images/dedup_lane_routed.png -rd width=600 -rd height=1200
+	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	  -rd image=runs/images/dedup_top_routed.png -rd width=600 -rd height=842

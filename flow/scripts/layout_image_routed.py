@@ -1,8 +1,9 @@
 # ==========================================================================
-# layout_image_lane.py   Routed lane picture from the GDS
+# layout_image_routed.py   Routed layout picture from a GDS
 # ==========================================================================
 
-# Run as: klayout -zz -r layout_image_lane.py -rd gds=FILE -rd image=FILE
+# Run as: klayout -zz -r layout_image_routed.py -rd gds=FILE -rd image=FILE
+#         [-rd width=PIXELS -rd height=PIXELS]
 
 import pya
 
@@ -39,4 +40,6 @@ for layer, datatype, color in LAYERS:
     view.insert_layer(view.end_layers(), node)
 
 view.zoom_fit()
-view.save_image(image, 600, 1200)
+width = int(globals().get("width", 600))
+height = int(globals().get("height", 1200))
+view.save_image(image, width, height)
