@@ -119,7 +119,7 @@ while {$stages < 40} {
   }
   set chain_net [odb::dbNet_create $block clk_${chain_side}_delay_$stages]
   $chain_net setSigType CLOCK
-  set buffer [place_buffer $stage_master clk_${chain_side}_delay_$stages $chain_x $chain_y]
+  set buffer [place_buffer $stage_master clk_${chain_side}_delay_buffer_$stages $chain_x $chain_y]
   if {$chain_side eq "lanes"} {
     set head_input [$lane_head findITerm A]
     $head_input disconnect
