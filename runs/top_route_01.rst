@@ -1,0 +1,59 @@
+.. ==========================================================================
+.. top_route_01.rst   Top global and detailed route, final and GDS
+.. ==========================================================================
+
+==================================================
+Top route 01: clean route, setup open at the ports
+==================================================
+
+1. Global route
+===============
+
+The top was routed from the clock-tree database of top clock tree 01 with
+``make top-route``, whose steps run on the previous database alone, since
+the flow's own targets went back to synthesis after the flow SDC changed.
+``global_route_pre_top.tcl`` leaves 0.65 of M2, 0.45 of M3 and 0.15 to
+0.20 of M4 to M7 to the detailed router. The route had no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              453044        117599           25.96%             0 /  0 /  0
+   M3              924056        314628           34.05%             0 /  0 /  0
+   M4             1054566        141068           13.38%             0 /  0 /  0
+   M5             1226036        361364           29.47%             0 /  0 /  0
+   M6             1725133        250901           14.54%             0 /  0 /  0
+   M7             2661349        125572            4.72%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 850995 um
+
+The repair after global route first held at -121.9 ps for 630 iterations on
+the ``im_req_ready`` paths, and again for 670 iterations with its reach cut
+to the worst 5% of endpoints. Both runs were stopped. The third run takes
+setup repair only below -150 ps at this stage (``SETUP_SLACK_MARGIN``), so
+that hold repair runs: 501 hold buffers for 365 endpoints, after which the
+global-route report read setup -149.0 ps (TNS -28,964 ps, 333 endpoints) and
+no hold violation.
+
+2. Detailed route and final
+===========================
+
+Detailed routing on 8 threads converged to zero markers in 54 min 10 s.
+
+.. table:: Top detailed-route markers by pass
+
+   ======== ======== ======== ======== ======== ======== ========
+   Pass 0   Pass 1   Pass 2   Pass 3   Pass 4   Pass 5   Pass 6
+   ======== ======== ======== ======== ======== ======== ========
+   12,184   1,252    685      25       3        3        0
+   ======== ======== ======== ======== ======== ======== ========
+
+The route step took 71 min 10 s and the final report with the GDS 4 min
+46 s. The GDS holds the lane's base route. The final report, extracted, read
+setup -141.6 ps at SS (TNS -23,977 ps, 325 endpoints), 73 hold endpoints and
+36 slew violations, on 110,189 um2 of cells and macros (79% of the core).
+
+The first sign-off run stopped at once in the netlist checks, because four
+delay stages of the lane trunk had the names of their own nets
+(``clk_lanes_delay_N``), which Yosys refuses. The clock hook now names them
+apart. The routed database was renamed in place and its DEF, netlist and GDS
+written again, which moved no shape.
