@@ -962,12 +962,17 @@ it, with coverage of 100% of lines and branches at both levels and the mutant
 checks passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
 
 A later change of the RTL needs a reason from a report, a review or a failing
-test, and is recorded with it. One such reason stands already: the top's
-clock-tree and route reports show setup misses of about 150 ps on paths from
-the ``im_req_ready`` and ``vd_ready`` pins into the queue pointers and
-clock-gate enables, which are decoded before a register. Both inputs must be
-registered at their pins, with a skid register on the output of each queue,
-as section 8.3 asks of every top port.
+test, and is recorded with it. Two such reasons stand already, from the
+routed top's sign-off timing (-141.6 ps at SS on 327 endpoints):
+
+- The issue decision runs from the miss table's checks through the arbiter
+  into the select of the 300-bit L0 operation register in one cycle, about
+  1,100 ps of logic and wire at SS (318 endpoints). It needs a pipeline
+  stage or a precomputed hold check.
+- ``im_req_ready`` reaches the request queue's pointers and clock-gate
+  enables before a register (8 endpoints), against the rule of section 8.3
+  that every top port is registered at its pin. It needs a register at the
+  pin and a skid register on the queue's output, and so does ``vd_ready``.
 
 The arbiter's first lane after a core reset is not stated in section 4.1 of
 this specification or in the interface specification. The RTL starts at

@@ -89,14 +89,13 @@ repair runs. The step then took 13 min 57 s.
 4. Open items
 ============
 
-The setup misses lie on paths from the ``im_req_ready`` and ``vd_ready``
-pins, which reach the queue pointers and the enables of clock gates in the
-request and verdict queues and the ring counters without a register. The
-gates are clocked about 170 ps ahead of the registers they serve, which
-takes that much from each such path, and 611 ps of the budget is spent
-outside. Sizing cannot recover it. The fix is in the RTL: the ready inputs
-must be registered at their pins as the plan asks, with a skid register on
-each queue's output.
+At this stage the worst setup paths ran from the ``im_req_ready`` and
+``vd_ready`` pins, which reach the queue pointers and the enables of clock
+gates in the request and verdict queues and the ring counters without a
+register. The gates are clocked about 170 ps ahead of the registers they
+serve, which takes that much from each such path, and 611 ps of the budget
+is spent outside. Sizing cannot recover it. The routed top's misses are
+mostly on the issue path instead (top route 01).
 
 The top's own tree reaches its registers about 700 ps after the port at
 SS, which is long for a 1,111 ps period. Most of it is the builder's

@@ -57,3 +57,25 @@ delay stages of the lane trunk had the names of their own nets
 (``clk_lanes_delay_N``), which Yosys refuses. The clock hook now names them
 apart. The routed database was renamed in place and its DEF, netlist and GDS
 written again, which moved no shape.
+
+3. Setup misses
+===============
+
+Of the 327 endpoints that miss setup at SS after extraction, 318 are bits of
+the L0 operation register. Their path runs from the last result register
+through the miss table's hold check, the issue checks and the arbiter into
+the select of the 300-bit operation mux:
+
+.. code-block:: text
+
+   632.7  632.7   clock network delay (propagated)
+     0.0  632.7 ^ u_lookup/u_pipeline/result_entry[0]$_DFF_P_/CLK
+   129.8 1689.1 v u_lookup/_2772_/Y (AND2x2_ASAP7_75t_SL)
+     0.1 1804.3 v u_lookup/u_pipeline/l0_operation[231]$_DFF_P_/D
+   582.2 1693.2   clock network delay (propagated)
+
+About 1,100 ps of logic and wire lie between the two registers, and the
+capture register is clocked 50 ps before the launch. Placement with ideal
+clocks read -17.2 ps on the same path. The other misses are eight paths from
+``im_req_ready`` into request-queue gates and two transport registers of
+the lane ports. Both need RTL changes (design specification, section 12).

@@ -205,7 +205,7 @@ reason = "request and acknowledge of the ring node, each through a two-stage syn
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_registers.u_ring_node.request_write_q", "u_ring_registers.u_ring_node.request_number_q"]
-to     = ["u_ring_registers.u_ring_node.write_q", "u_ring_registers.u_ring_node.number_q"]
+to     = ["u_ring_registers.u_ring_node.register_write", "u_ring_registers.u_ring_node.register_number"]
 reason = "held on the ring side while request_q is high, and loaded on the clk side only once request_q has crossed"
 
 [[crossing]]
