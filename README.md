@@ -14,11 +14,12 @@ count decrements, and returns one verdict a chunk. The full index lives in
 an index manager outside the block, which the engine keeps informed of every
 change.
 
-<img src="runs/images/dedup_top_placed.png" alt="Placed dedup_top" width="240">
+<img src="runs/images/dedup_top_routed.png" alt="Routed dedup_top" width="300">
 
-The placed top (`dedup_top`, 317.1 x 445.0 um): the four lanes in grey on the
-west, the eight cache and bloom macros in the east strip with the lookup
-pipeline between them. The placed lane is in `runs/images/dedup_lane_placed.png`.
+The routed top (`dedup_top`, 317.1 x 445.0 um, M2 to M7): the four lanes on
+the west, the eight cache and bloom macros in the east strip with the lookup
+pipeline between them. The routed lane is in
+`runs/images/dedup_lane_routed.png`, and the placed levels beside it.
 
 **Status: not signed off.** Both levels are routed to GDS at full size at
 900 MHz, and `signoff` has run on both in both modes. The lane's route is
@@ -33,11 +34,52 @@ miss is listed in `signoff/pending` and below. RTL is frozen at commit
 Figures come from the runs named beside them, on the RTL of commit
 `c139f45`. `runs/README.rst` lists every run.
 
-TARGETS_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks, electrical open | `runs/lane_route_02.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | not signed off: setup, hold and slew open (see below) | `runs/top_route_01.rst` |
+| Lane setup, SS | 0 ps | +7.7 ps in both modes | lane sign-off run 02 |
+| Lane hold, FF | 0 ps | -8.4 ps on 5 scan-input endpoints | lane sign-off run 02 |
+| Top setup, SS | 0 ps | -141.6 ps, TNS -24.05 ns, 327 endpoints | top sign-off run 01 |
+| Top hold, FF | 0 ps | -29.6 ps, 282 endpoints | top sign-off run 01 |
+| Routing and DRC | clean | lane and top: 0 router markers, 0 deck violations outside the stock classes (lane) | `runs/lane_route_02.rst`, `runs/top_route_01.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.41% (VDD), 0.33% (VSS) | lane sign-off run 02 |
+| Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, `make ci` |
+| Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 29 and 20 | sign-off mutants, `make ci` |
+| Lane cells | 54,000 planned (1.5 x allowed) | 58,985 synthesized | lane sign-off run 02 |
+| Top outline | 1.4:1 | 317.1 x 445.0 um (1.403) | `runs/top_place_01.rst` |
+| Lane utilization | 54% | 56.7% routed (52.5% placed) | `make targets-lane` |
+| Top channels | at most 12 um | 10.4 um widest | `make targets-top` |
+| Skew across hierarchy | 100 ps | 116.3 ps at SS, 91.2 ps at FF, worst across a lane port (lane registers 88 ps after the top's at SS once extracted); flat setup -174.7 ps, hold -27.6 ps | `make flat-timing` |
+| Idle power | at most 15% of full load | lane 3.2%, top 3.6% (estimate, set activities) | `make targets-lane targets-top` |
+| Gated flops | at least 92% | lane 99.6%, top 99.0% | `make targets-lane targets-top` |
+| SLVT share | at most 32% | lane 20.2%, top 16.8% | `make targets-lane targets-top` |
+| RC correlation | 90% of nets over 20 um within 10% | lane 42.3%, top 30.3%; best fitted table 54.4% | `runs/lane_rc_fit_02.rst` |
+| Stage margins | 95% of 1,000 worst endpoints within each margin | lane: global route 99.8%, clock tree 36.2%, earlier stages under 2%; top: 93.9%, 85.3%, under 4% | `make targets-lane targets-top` |
+| Scan chains | every chain shifts | 4 lane and 20 top chains pass | `make scan-lane scan-top` |
+| Four-state reset | no unknown control output | passes | `make four-state` |
+| Protocol models | pass | both pass | `make model` |
 
 ## Open work
 
-OPEN_WORK
+- The top misses setup by 141.6 ps on the issue path from the miss table's
+  checks through the arbiter into the L0 operation select, and on the
+  `im_req_ready` paths into the request queue's gates. Both need RTL changes,
+  which the design specification (section 12) names.
+- Hold at FF misses at the top on the write-data pins into the lanes and at
+  the lane on five scan inputs, and slew misses at both levels. The lane ECO
+  (`make lane-eco`) mends the lane's, but its first run left 832 router
+  markers and is not adopted (`runs/lane_eco_01.rst`).
+- The lane's port registers and clock pins miss the `clocks` check (2 port
+  registers 64.7 ps from the mean, 34 clock pins over 60 ps of slew at TT).
+- No table with one capacitance a layer reaches the RC correlation target
+  (`runs/lane_rc_fit_02.rst`), and the stage margins of synthesis to the
+  clock tree are far below the losses measured; both need a decision on the
+  estimate and on the margins.
+- The top's own clock tree reaches its registers about 700 ps after the port
+  at SS (`runs/top_cts_01.rst`).
+- `signoff/pending` lists every open sign-off item with its figure.
 
 ## Building
 
@@ -63,7 +105,12 @@ is the project's sign-off.
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make images` | The layout pictures under `runs/images/` |
 
-SIGNOFF_TIME
+`make signoff` has not been run in one piece. Its steps took, on this
+machine with 4 threads (8 in detailed routing): lane synthesis to placement
+about 15 min, clock tree 6 min, route 56 min, final 5 min; top synthesis to
+placement about 22 min, clock tree 14 min, route 71 min, final 5 min;
+sign-off 17 min at the lane and about 40 min at the top; the project checks
+about 30 min. In all, about 5 hours.
 
 Results go under `build/`, which is not committed.
 
