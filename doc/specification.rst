@@ -624,6 +624,11 @@ and the side that arrives early then takes delay buffers at its root, beside
 the clock port, until the two means lie within 10 ps at SS. The ``ring_clk``
 tree, at 10 ns, is left to the builder with the lanes on it.
 
+The balance is made on placement parasitics. On the routed and extracted
+top, flat timing found the lanes' registers 88 ps after the top's at SS, and
+the worst pair across a lane port 116.3 ps apart, over the 100 ps limit. The
+balance must therefore be repeated on the top's global route.
+
 8. Timing budget
 ================
 

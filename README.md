@@ -79,6 +79,11 @@ Figures come from the runs named beside them, on the RTL of commit
   estimate and on the margins.
 - The top's own clock tree reaches its registers about 700 ps after the port
   at SS (`runs/top_cts_01.rst`).
+- The top's clock balance against the lanes was made on placement
+  parasitics and is 88 ps off once extracted, which breaks the 100 ps skew
+  target across the lane ports.
+- `make flat-timing` also fails on the 412 unread `im_fill_data` pins, which
+  carry no parasitics; the script must leave out drivers without loads.
 - `signoff/pending` lists every open sign-off item with its figure.
 
 ## Building
