@@ -33,6 +33,7 @@ stage did not produce the figure.
    top_cts_01b     top    clock tree       -148.1    -22,418   -39.2     -          -     109,017        top_cts_01.rst
    top_grt_01      top    global route     -149.0    -28,964   0         0          -     -              top_route_01.rst
    top_route_01    top    final            -141.6    -23,977   73 ends   0          0     110,189        top_route_01.rst
+   top_signoff_01  top    sign-off         -141.6    -24,050   -29.6     -          0     -              top_route_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 Areas are cells and macros as the flow reports them, except for the clock

@@ -79,3 +79,32 @@ capture register is clocked 50 ps before the launch. Placement with ideal
 clocks read -17.2 ps on the same path. The other misses are eight paths from
 ``im_req_ready`` into request-queue gates and two transport registers of
 the lane ports. Both need RTL changes (design specification, section 12).
+
+4. Sign-off run
+===============
+
+``signoff run signoff/dedup_top.toml -j 6 --record`` on this database took
+40 min 45 s and ended SIGNOFF FAIL: 22 checks passed, among them DRC (no
+marker outside the classes that stock blocks share), LVS, routing, grid,
+equivalence, RTL match, gate-level simulation, bench, coverage, mutants and
+power (134.1 mW at TT). The misses were:
+
+.. table:: Top sign-off misses
+
+   =========== ==========================================================================
+   Check       Miss
+   =========== ==========================================================================
+   slack       setup -141.6 ps at SS (327 endpoints, TNS -24.05 ns), hold -29.6 ps at FF
+               (282 endpoints), -49.0 ps at SS (2), -31.8 ps at TT (63)
+   electrical  36 pins over 320 ps of slew at SS (worst 441.9 ps)
+   clocks      9 of 1,034 port registers more than 55.6 ps from the mean at SS (worst
+               103.5 ps), 25 clock pins over 60 ps at TT (worst 138.0 ps)
+   ir          2.24% on VDD and 2.06% on VSS against 1.5%, worst over ``u_lane1``
+   levels      the lane's own run is OPEN
+   structure   216 constant and 412 unread bits of the index interface not listed
+   crossings   the ring node's registered outputs named differently at the top
+   =========== ==========================================================================
+
+The last two were mended in the configuration, and a run of those two checks
+alone (``--only structure,crossings``) then passed. The others stand in
+``signoff/pending``.
