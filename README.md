@@ -37,13 +37,13 @@ Figures come from the runs named beside them, on the RTL of commit
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks, electrical open | `runs/lane_route_02.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | not signed off: setup, hold and slew open (see below) | `runs/top_route_01.rst` |
+| Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, electrical, clocks, IR drop and levels miss; structure and crossings mended after the run and passing alone | `runs/top_route_01.rst`, `runs/signoff.csv` |
 | Lane setup, SS | 0 ps | +7.7 ps in both modes | lane sign-off run 02 |
 | Lane hold, FF | 0 ps | -8.4 ps on 5 scan-input endpoints | lane sign-off run 02 |
 | Top setup, SS | 0 ps | -141.6 ps, TNS -24.05 ns, 327 endpoints | top sign-off run 01 |
 | Top hold, FF | 0 ps | -29.6 ps, 282 endpoints | top sign-off run 01 |
-| Routing and DRC | clean | lane and top: 0 router markers, 0 deck violations outside the stock classes (lane) | `runs/lane_route_02.rst`, `runs/top_route_01.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.41% (VDD), 0.33% (VSS) | lane sign-off run 02 |
+| Routing and DRC | clean | lane and top: 0 router markers, 0 deck violations outside the classes that stock blocks share | `runs/lane_route_02.rst`, `runs/top_route_01.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.41% (VDD), 0.33% (VSS); top 2.24% (VDD), 2.06% (VSS), worst over a lane | lane run 02, top run 01 |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, `make ci` |
 | Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 29 and 20 | sign-off mutants, `make ci` |
@@ -77,6 +77,8 @@ Figures come from the runs named beside them, on the RTL of commit
   (`runs/lane_rc_fit_02.rst`), and the stage margins of synthesis to the
   clock tree are far below the losses measured; both need a decision on the
   estimate and on the margins.
+- The top's static drop is 2.24% against 1.5%, worst over the lanes: the
+  top's grid over them needs more straps.
 - The top's own clock tree reaches its registers about 700 ps after the port
   at SS (`runs/top_cts_01.rst`).
 - The top's clock balance against the lanes was made on placement
