@@ -26,6 +26,8 @@ stage did not produce the figure.
    top_place_01c   top    detailed place   -47.0     -47.0     -         0 (trial)  -     108,525        top_place_01.rst
    lane_cts_02     lane   clock tree       +27.7     0         +9.0      -          -     12,354         lane_route_02.rst
    lane_route_02   lane   detailed route   +7.7      0         -8.4      0          0     12,943         lane_route_02.rst
+   lane_signoff_01 lane   sign-off         +7.7      0         -8.4      -          0     12,943         lane_route_02.rst
+   lane_signoff_02 lane   sign-off         +7.7      0         -8.4      -          0     12,943         lane_route_02.rst
    lane_eco_01     lane   ECO route        -14.8     -         +6.1      0          832   -              lane_eco_01.rst
    lane_rc_fit_02  lane   RC fit           -         -         -         -          -     -              lane_rc_fit_02.rst
    top_place_02    top    detailed place   -17.2     -102.9    -         -          -     108,556        top_cts_01.rst

@@ -100,3 +100,12 @@ simulation, bench, coverage, mutants, power (30.3 mW at TT) and IR drop
 Setup slack was +7.7 ps at SS in both modes. The crossings were declared in
 the configuration, and the rest is taken by the ECO on the routed database
 (lane ECO record).
+
+5. Second sign-off run
+======================
+
+With the crossings declared and the remaining misses in ``signoff/pending``,
+``signoff run signoff/dedup_lane.toml -j 5 --record`` took 17 min 28 s and
+ended SIGNOFF OPEN: 24 checks passed, and slack, clocks and electrical stand
+open with the figures above. Its figures are the lane's row in
+``runs/signoff.csv``.

@@ -87,7 +87,7 @@ repair runs. The step then took 13 min 57 s.
    ================== ===========
 
 4. Open items
-============
+=============
 
 At this stage the worst setup paths ran from the ``im_req_ready`` and
 ``vd_ready`` pins, which reach the queue pointers and the enables of clock
