@@ -22,12 +22,13 @@ pipeline between them. The routed lane is in
 `runs/images/dedup_lane_routed.png`, and the placed levels beside it.
 
 **Status: not signed off.** Both levels are routed to GDS at full size at
-900 MHz, and `signoff` has run on both in both modes. The lane's route is
-clean and its last misses are mended by an ECO on the routed database. The
-top misses setup by about 150 ps on paths from the `im_req_ready` and
-`vd_ready` pins into clock-gate enables, which need an RTL change. Every
-miss is listed in `signoff/pending` and below. RTL is frozen at commit
-`c139f45` (section 12 of the design specification).
+900 MHz with clean routes, and `signoff` has run on both in both modes. The
+lane ends OPEN, with small hold, slew and clock misses. The top misses setup
+by 141.6 ps, mostly on the issue path into the L0 operation select, and
+misses hold, slew, clock and IR-drop limits. Every miss is listed in
+`signoff/pending` and below. RTL is frozen at commit `c139f45` (section 12
+of the design specification), which also names the RTL changes that the
+top's misses call for.
 
 ## Targets and measured results
 
