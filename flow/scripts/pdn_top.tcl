@@ -27,8 +27,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # otherwise. Over the lanes M5 is cut, over the SRAMs it passes.
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.0
 
-# M6 and M7 run over the lanes as well and carry their supply up to the
-# mesh. M6 crosses every M5 pin of the lanes.
+# M7 runs over the lanes as well and carries their supply up to the mesh.
+# Over the lanes the core M6 gives way to the lane grid's own M6.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 2.0
@@ -48,9 +48,18 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Lanes
 # ==========================================================================
 
-# The lane's supply pins are its M5 straps. The top's M6 straps cross them.
+# The lane's supply pins are its M5 straps, 216 um long and 0.12 um wide.
+# The drop analysis draws a lane's current from the middle and both ends
+# of each pin, which the core M6 at 10.8 um met up to 6.8 um away. These
+# pairs are placed from each lane's own edge. The 21st lies at the middle
+# and the 41st ends 0.57 um below the upper edge. The first lies 0.36 um
+# above the lower edge, clear of the M5 signal pins and wholly on the two
+# supply pins that start 0.264 um up, where a partial overlap gets odd vias.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dedup_lane -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 5.36 -offset 0.5 -starts_with POWER
+
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ==========================================================================
 # SRAMs
