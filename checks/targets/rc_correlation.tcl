@@ -58,14 +58,61 @@ if {![dict size $lengths]} {
 }
 
 # ==========================================================================
-# Global-route estimate
+# Extraction
 # ==========================================================================
 
-# The guides are kept in the database, so the estimate needs no new route
+# The SPEF is read before the estimate, so that a net it leaves out has no
+# extracted value at all rather than the estimate's
 read_libraries $name $::env(LIBERTY)
 if {[catch {read_db $::env(GRT_DATABASE)} message]} {
   give_up $name "cannot read $::env(GRT_DATABASE): $message"
 }
+
+utl::redirectStringBegin
+set spef_error [catch {read_spef $::env(SPEF)} message]
+set spef_log [utl::redirectStringEnd]
+if {$spef_error} {
+  give_up $name "cannot read $::env(SPEF): $message"
+}
+set spef_warnings [regexp -all -line {^\[?WARNING} $spef_log]
+
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::redirectStringEnd]
+set unannotated {}
+foreach line [split $annotation \n] {
+  set pin_name [string trim $line]
+  if {$pin_name eq "" || [string match Found* $pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net ne "NULL"} {
+      dict set unannotated [get_full_name $net] 1
+    }
+  }
+}
+
+set scene [sta::cmd_scene]
+set extracted {}
+dict for {net_name length} $lengths {
+  set net [get_nets -quiet $net_name]
+  if {[llength $net] == 1 && ![dict exists $unannotated $net_name]} {
+    dict set extracted $net_name [$net wire_capacitance $scene max]
+  }
+}
+
+# ==========================================================================
+# Global-route estimate
+# ==========================================================================
+
+# The guides are kept in the database, so the estimate needs no new route
 set guided 0
 foreach net [[ord::get_db_block] getNets] {
   if {[llength [$net getGuides]]} {
@@ -80,46 +127,35 @@ if {[catch {estimate_parasitics -global_routing} message]} {
   give_up $name "global-route estimate failed: $message"
 }
 
-set scene [sta::cmd_scene]
-set estimated {}
-dict for {net_name length} $lengths {
-  set net [get_nets -quiet $net_name]
-  if {[llength $net] == 1} {
-    dict set estimated $net_name [$net wire_capacitance $scene max]
-  }
-}
-
-# ==========================================================================
-# Extraction
-# ==========================================================================
-
-utl::redirectStringBegin
-set spef_error [catch {read_spef $::env(SPEF)} message]
-set spef_log [utl::redirectStringEnd]
-if {$spef_error} {
-  give_up $name "cannot read $::env(SPEF): $message"
-}
-set spef_warnings [regexp -all -line {^\[?WARNING} $spef_log]
-
 set rows {}
 set missing 0
 set within 0
+set unchanged 0
 dict for {net_name length} $lengths {
-  if {![dict exists $estimated $net_name]} {
+  if {![dict exists $extracted $net_name]} {
     incr missing
     continue
   }
-  set global [dict get $estimated $net_name]
-  set extracted [[get_nets $net_name] wire_capacitance $scene max]
-  if {$extracted <= 0 || $global <= 0} {
+  set global [[get_nets $net_name] wire_capacitance $scene max]
+  set spef_value [dict get $extracted $net_name]
+  if {$spef_value <= 0 || $global <= 0} {
     incr missing
     continue
   }
-  set error [expr {100.0 * ($global - $extracted) / $extracted}]
+  if {$global == $spef_value} {
+    incr unchanged
+  }
+  set error [expr {100.0 * ($global - $spef_value) / $spef_value}]
   if {abs($error) <= $tolerance} {
     incr within
   }
-  lappend rows [list $net_name $length [expr {1e15 * $global}] [expr {1e15 * $extracted}] $error]
+  lappend rows [list $net_name $length [expr {1e15 * $global}] [expr {1e15 * $spef_value}] $error]
+}
+
+# The estimate must replace the extracted values. Equal values on many nets
+# would mean that the same parasitics were read twice.
+if {$unchanged > 0.01 * [llength $rows]} {
+  give_up $name "$unchanged of [llength $rows] nets read the same capacitance after the estimate"
 }
 
 # A net without a capacitance on either side counts as outside the tolerance
@@ -149,6 +185,7 @@ report "           compared net by net."
 report [format "Rule       %.0f%% of nets over %.0f um within %.0f%% of extraction" $minimum $min_length $tolerance]
 report ""
 report [format "%-34s %8d" "Routed nets over $min_length um" [dict size $lengths]]
+report [format "%-34s %8d" "Unannotated in the SPEF" [dict size $unannotated]]
 report [format "%-34s %8d" "Without capacitance, counted out" $missing]
 report [format "%-34s %8d" "Compared" $compared]
 report [format "%-34s %8d" "Within $tolerance%" $within]
