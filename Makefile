@@ -133,6 +133,7 @@ include flow/dedup_top/top.mk
 include checks/scan/scan.mk
 include checks/targets/targets.mk
 include checks/flat/flat.mk
+include checks/freeze/freeze.mk
 
 # ==========================================================================
 # Protocol models
@@ -165,7 +166,7 @@ early-top: top-views top-synth
 
 # Each step stops the run on its first failure, so the closing line only
 # appears when every step has passed
-CI_STEPS = function-lane function-top lane-place lane-floorplan-check early-lane early-top four-state
+CI_STEPS = function-lane function-top freeze-check lane-place lane-floorplan-check early-lane early-top four-state
 
 ci: tech
 	@for step in $(CI_STEPS); do \

@@ -693,7 +693,10 @@ takes the budget of its interface.
    ================= ============ ============ ===========
 
 The scan budget applies in ``shift``. With 467 to 634 ps left, each port of
-the top's logic is registered next to its pin. Write data passes the top
+the top's logic is registered next to its pin. A ``ready`` input instead
+selects the next state of its queue's pin register and pointers, because a
+register at the pin would break the handshake rules of the interface
+specification, section 1.1. It reaches no clock-gate enable. Write data passes the top
 through a port buffer and is registered in the lane ingress.
 
 8.4 Lane budgets
@@ -967,17 +970,63 @@ it, with coverage of 100% of lines and branches at both levels and the mutant
 checks passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
 
 A later change of the RTL needs a reason from a report, a review or a failing
-test, and is recorded with it. Two such reasons stand already, from the
-routed top's sign-off timing (-141.6 ps at SS on 327 endpoints):
+test, and is recorded with it. The changes made since the freeze are listed
+below. Their reasons come from the routed top's sign-off timing (top route 01,
+-141.6 ps at SS on 327 endpoints).
 
-- The issue decision runs from the miss table's checks through the arbiter
-  into the select of the 300-bit L0 operation register in one cycle, about
-  1,100 ps of logic and wire at SS (318 endpoints). It needs a pipeline
-  stage or a precomputed hold check.
-- ``im_req_ready`` reaches the request queue's pointers and clock-gate
-  enables before a register (8 endpoints), against the rule of section 8.3
-  that every top port is registered at its pin. It needs a register at the
-  pin and a skid register on the queue's output, and so does ``vd_ready``.
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Reason
+     - Effect on behavior
+   * - The free-entry and locator checks compare the registered counts
+       first, and the update cycle's release, allocation and late lookups
+       only select the result.
+     - The adders of both checks lay on the issue path into the L0
+       operation select (318 endpoints, about 1,100 ps of logic and wire).
+     - None. The old count wrapped to 7 when an entry was allocated with
+       none free, which the reserve rule of section 4.1 makes unreachable.
+   * - The L0 operation mux is steered by picks that leave out the slot,
+       entry and locator checks, which every lane shares. The checks then
+       reach only the clock-gate enable of L0, the grants and the takes.
+     - As above. The 317-bit select was driven from the grants, after all
+       the checks.
+     - None. L0 loads only when an operation issues, and the picks then
+       equal the grants.
+   * - ``im_req_ready`` and ``vd_ready`` reach only the D inputs of the pin
+       register and of the queue's pointers. A push is written into the
+       queue's body slot even when it passes straight to the pin register,
+       and the pin register's clock runs whenever an item waits.
+     - ``im_req_ready`` reached the queue's clock-gate enables from the pin
+       (8 endpoints, -107 ps). A register at the pin would need ``valid``
+       to fall after a transfer, which section 1.1 of the interface
+       specification forbids, or half the transfer rate.
+     - None at the ports.
+   * - The ``verdicts`` and ``misses`` counters count a transfer one cycle
+       after it.
+     - The same ready pins reached the counters' clock-gate enables.
+     - A counter read sees a transfer one cycle later. A transfer in the
+       cycle before a clear now counts after the clear.
+
+The first three changes were checked against the frozen RTL by formal
+equivalence (``make freeze-check``, in CI). The issue checks, grants, takes,
+arbiter state and, whenever an operation issues, the L0 operation were
+proven equal in one step from any register state, except in the count's
+wrap. Both queue sizes were proven equal at the pins by k-induction, under
+the claim rules of section 4.6. Seeded faults in the miters fail as they
+must. The wrap was not reached within 20 cycles of a reset in a bounded run,
+which is no proof that it cannot occur. The bench then passed at both
+levels with the mutant scores unchanged. One branch of the new free-entry
+check (a release and an allocation in the same cycle) is not reached by the
+bench, because both come from the one result in the update cycle, so the
+top's branch coverage is 627 of 628.
+
+A review of the change found that ``result_new`` is not qualified by the
+valid bit of L2, so a NEW verdict counts against the locators until the
+next operation reaches L2. Lookups can then wait for one locator more than
+they need. The behavior is the frozen RTL's and is not changed here.
 
 The arbiter's first lane after a core reset is not stated in section 4.1 of
 this specification or in the interface specification. The RTL starts at

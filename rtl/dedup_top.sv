@@ -540,9 +540,19 @@ module dedup_top (
   logic       verdict_sent;
   logic       miss_sent;
 
-  assign status       = {ports_open, bloom_end_seen, two_held, rows_done};
-  assign verdict_sent = vd_valid & vd_ready;
-  assign miss_sent    = im_req_valid & im_req_ready & (request_head[295:292] == 4'd1);
+  assign status = {ports_open, bloom_end_seen, two_held, rows_done};
+
+  // Transfers are counted a cycle late, which keeps the ready pins off the
+  // counters' clock-gate enables
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      verdict_sent <= 1'b0;
+      miss_sent    <= 1'b0;
+    end else begin
+      verdict_sent <= vd_valid & vd_ready;
+      miss_sent    <= im_req_valid & im_req_ready & (request_head[295:292] == 4'd1);
+    end
+  end
 
   top_ring_registers u_ring_registers (
     .clk            (clk),

@@ -130,8 +130,10 @@ module top_lookup (
   logic [3:0][11:0] follower_id;
   logic             pending_id_valid;
   logic [11:0]      pending_id;
-  logic [2:0]       free_entries;
-  logic [3:0]       unissued_lookups;
+  logic [2:0]       free_count;
+  logic             entry_released;
+  logic             entry_allocated;
+  logic [3:0]       waiting_lookups;
 
   top_miss_table u_miss_table (
     .clk               (clk),
@@ -164,8 +166,10 @@ module top_lookup (
     .follower_id       (follower_id),
     .pending_id_valid  (pending_id_valid),
     .pending_id        (pending_id),
-    .free_entries      (free_entries),
-    .unissued_lookups  (unissued_lookups)
+    .free_count        (free_count),
+    .entry_released    (entry_released),
+    .entry_allocated   (entry_allocated),
+    .waiting_lookups   (waiting_lookups)
   );
 
   // ========================================================================
@@ -180,6 +184,11 @@ module top_lookup (
   logic [3:0]       lane_request;
   logic             decrement_grant;
   logic [3:0]       lane_grant;
+  logic             decrement_ready;
+  logic [3:0]       lane_ready;
+  logic             locator_free;
+  logic             decrement_pick;
+  logic [3:0]       lane_pick;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_view
     assign lane_valid[lane]       = lane_record_valid[lane];
@@ -206,8 +215,10 @@ module top_lookup (
     .follower_id        (follower_id),
     .pending_id_valid   (pending_id_valid),
     .pending_id         (pending_id),
-    .free_entries       (free_entries),
-    .unissued_lookups   (unissued_lookups),
+    .free_count         (free_count),
+    .entry_released     (entry_released),
+    .entry_allocated    (entry_allocated),
+    .waiting_lookups    (waiting_lookups),
     .replay_valid       (replay_valid),
     .decrement_valid    (decrement_valid),
     .decrement_row      (decrement_data[63:56]),
@@ -216,7 +227,10 @@ module top_lookup (
     .lane_id            (lane_id),
     .replay_request     (replay_request),
     .decrement_request  (decrement_request),
-    .lane_request       (lane_request)
+    .lane_request       (lane_request),
+    .decrement_ready    (decrement_ready),
+    .lane_ready         (lane_ready),
+    .locator_free       (locator_free)
   );
 
   top_arbiter u_arbiter (
@@ -225,9 +239,14 @@ module top_lookup (
     .replay_request    (replay_request),
     .decrement_request (decrement_request),
     .lane_request      (lane_request),
+    .decrement_ready   (decrement_ready),
+    .lane_ready        (lane_ready),
+    .locator_free      (locator_free),
     .replay_grant      (replay_grant),
     .decrement_grant   (decrement_grant),
     .lane_grant        (lane_grant),
+    .decrement_pick    (decrement_pick),
+    .lane_pick         (lane_pick),
     .issue             (issue)
   );
 
@@ -246,16 +265,25 @@ module top_lookup (
     assign lane_operation[lane] = {1'b0, lane_record_data[lane][283:256], 32'd0, lane_record_data[lane][255:0]};
   end
 
+  // L0 loads only on an issue. The slot is then free, so a waiting replay
+  // is the one granted, and the early picks equal the grants.
+
+  logic [316:0] lane_choice;
+
   always_comb begin
-    issue_operation = {1'b1, 28'd0, decrement_data};
-    if (replay_grant) begin
+    lane_choice = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_choice = lane_choice | ({317{lane_pick[lane]}} & lane_operation[lane]);
+    end
+  end
+
+  always_comb begin
+    if (replay_valid) begin
       issue_operation = replay_operation;
+    end else if (decrement_pick) begin
+      issue_operation = {1'b1, 28'd0, decrement_data};
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (lane_grant[lane]) begin
-          issue_operation = lane_operation[lane];
-        end
-      end
+      issue_operation = lane_choice;
     end
   end
 

@@ -37,8 +37,10 @@ module top_miss_table (
   output logic [3:0][11:0] follower_id,
   output logic             pending_id_valid,
   output logic [11:0]      pending_id,
-  output logic [2:0]       free_entries,
-  output logic [3:0]       unissued_lookups
+  output logic [2:0]       free_count,
+  output logic             entry_released,
+  output logic             entry_allocated,
+  output logic [3:0]       waiting_lookups
 );
 
   localparam logic [1:0] STATE_FREE   = 2'd0;
@@ -187,9 +189,6 @@ module top_miss_table (
   // Issue-check view
   // ========================================================================
 
-  logic [2:0] free_count;
-  logic [3:0] lookup_count;
-
   for (genvar entry = 0; entry < 4; entry++) begin : g_view
     assign blocking[entry]          = ~free[entry] & ~release_entry[entry];
     assign blocking_row[entry]      = primary[entry][63:56];
@@ -204,6 +203,9 @@ module top_miss_table (
   assign pending_id_valid  = result_valid & (result_miss | result_held) & ~result_operation[316];
   assign pending_id        = result_operation[315:304];
 
+  // The issue checks add the update cycle's release and allocation late,
+  // so the counts here cover the registered state alone.
+
   logic [3:0] primary_waiting;
   logic [3:0] follower_waiting;
 
@@ -213,15 +215,15 @@ module top_miss_table (
   end
 
   always_comb begin
-    free_count   = 3'd0;
-    lookup_count = 4'd0;
+    free_count      = 3'd0;
+    waiting_lookups = 4'd0;
     for (int entry = 0; entry < 4; entry++) begin
-      free_count   = free_count + 3'(free[entry]) + 3'(release_entry[entry]);
-      lookup_count = lookup_count + 4'(primary_waiting[entry]) + 4'(follower_waiting[entry]);
+      free_count      = free_count + 3'(free[entry]);
+      waiting_lookups = waiting_lookups + 4'(primary_waiting[entry]) + 4'(follower_waiting[entry]);
     end
   end
 
-  assign free_entries     = free_count - 3'(allocate);
-  assign unissued_lookups = lookup_count + 4'(pending_id_valid);
+  assign entry_released  = |release_entry;
+  assign entry_allocated = allocate;
 
 endmodule

@@ -62,10 +62,17 @@ module top_queue #(
   logic                       body_write;
   logic                       body_read;
 
-  assign body_empty = (body_count == '0);
-  assign head_free  = ~out_valid | head_take;
-  assign body_read  = head_free & ~body_empty;
-  assign body_write = push & ~(head_free & body_empty);
+  // A push is written into the slot at the write pointer even when it
+  // bypasses the body, which leaves out_ready out of the clock-gate enables.
+  // The slot is free whenever a push comes, since every push holds a claim.
+
+  logic body_counted;
+
+  assign body_empty   = (body_count == '0);
+  assign head_free    = ~out_valid | head_take;
+  assign body_read    = head_free & ~body_empty;
+  assign body_write   = push;
+  assign body_counted = push & ~(head_free & body_empty);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,10 +83,10 @@ module top_queue #(
       if (body_read) begin
         read_pointer <= (read_pointer == POINTER'(BODY - 1)) ? '0 : read_pointer + 1'b1;
       end
-      if (body_write) begin
+      if (body_counted) begin
         write_pointer <= (write_pointer == POINTER'(BODY - 1)) ? '0 : write_pointer + 1'b1;
       end
-      body_count <= body_count + (POINTER+1)'(body_write) - (POINTER+1)'(body_read);
+      body_count <= body_count + (POINTER+1)'(body_counted) - (POINTER+1)'(body_read);
     end
   end
 
@@ -107,29 +114,33 @@ module top_queue #(
   // ========================================================================
   // Head register
   // ========================================================================
+  // The head's clock runs whenever an item waits, and out_ready only
+  // selects between the new item and the one held.
 
-  logic head_load;
+  logic head_waiting;
   logic head_clk;
 
-  assign head_load = head_free & (~body_empty | push);
+  assign head_waiting = ~body_empty | push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
     end else if (head_free) begin
-      out_valid <= ~body_empty | push;
+      out_valid <= head_waiting;
     end
   end
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_waiting),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    out_data <= body_empty ? push_data : body_data[read_pointer];
+    if (head_free) begin
+      out_data <= body_empty ? push_data : body_data[read_pointer];
+    end
   end
 
 endmodule

@@ -242,7 +242,7 @@ for result in results:
         add(f"  Largest crossing skew {skew} ps, {start} -> {stop}")
     add("")
 
-add("Parasitic annotation, drivers with none, with some loads missing, and driving no net")
+add("Parasitic annotation, drivers with none, with some loads missing, and driving no net or no load")
 add("")
 add(f"  {'Corner/mode':<12} " + " ".join(f"{level:>13}" for level in LEVELS))
 for result in results:

@@ -170,7 +170,8 @@ figure load_seconds [expr {[clock seconds] - $started}]
 # Drivers are listed under two headings, with no parasitics at all and with
 # some loads missing. The second kind is expected on a lane port net while
 # the top is read without parasitics. The tree's dummy loads (clkload*)
-# drive no net and are counted apart.
+# drive no net, and unread input ports drive no load, so both are counted
+# apart.
 set annotation [capture_report report_parasitic_annotation -report_unannotated]
 set counts [dict create]
 foreach level $levels {
@@ -185,6 +186,11 @@ foreach line [split $annotation \n] {
   set kind $heading
   set pin [get_pins -quiet [literal $name]]
   if {$pin ne "" && [[lindex $pin 0] net] eq "NULL"} { set kind floating }
+  set port [get_ports -quiet [literal $name]]
+  if {$pin eq "" && $port ne ""} {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} { set kind floating }
+  }
   set level [level_of $name]
   dict set counts $level $kind [expr {[dict get $counts $level $kind] + 1}]
 }
