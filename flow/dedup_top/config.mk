@@ -144,22 +144,16 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre_top.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_top.tcl
 export LANE_VIEW_DIR          = $(LANE_VIEWS)
 
-# im_req_ready reaches clock-gate enables in the request queue and the
-# counters from the pin, with 611 ps of its budget spent outside. Repair
-# after the tree made no progress on them in 700 iterations.
-export CTS_REPAIR_ARGS        = -max_iterations 300
-
 # ==========================================================================
 # Global route
 # ==========================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre_top.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/scripts/global_route_pre_top.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_post_top.tcl
 
-# The same im_req_ready paths held repair after global route at -121.9 ps
-# for 670 iterations, even with its reach cut to the worst 5% of the
-# endpoints. Setup repair at this stage takes only paths worse than -150 ps,
-# so that hold repair runs.
-do-5_1_grt: export SETUP_SLACK_MARGIN = -150
+# The hook repairs after rebalancing the lanes and reading the port budgets
+# again on routed parasitics, so the stock repair is left out
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ==========================================================================
 # Final

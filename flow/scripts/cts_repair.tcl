@@ -40,6 +40,25 @@ report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 >> $report
 
+# Arrival spread over the flops of each clock
+set channel [open $report a]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $reference] && ![string match fakeram* $reference] && $reference ne "dedup_lane"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals]} {
+    set sorted [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $channel [format "Clock %-9s flops %6d  min %7.1f  mean %7.1f  max %7.1f ps" \
+      [get_name $clock] [llength $arrivals] [lindex $sorted 0] $mean [lindex $sorted end]]
+  }
+}
+close $channel
+
 # ==========================================================================
 # Timing repair
 # ==========================================================================

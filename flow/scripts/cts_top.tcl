@@ -58,10 +58,27 @@ dict for {y members} $rows {
   set buffer [place_buffer $root_master clk_lanes_branch_$branch $centre_x $y]
   [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $branch_net
-  foreach member $members {
-    [[lindex $member 0] findITerm clk] connect $branch_net
-  }
   incr branch
+}
+
+# A buffer right below each lane's clk pin keeps the pin's slew near the
+# ideal edge that the lane's views assume. Driven over the 60 um from the
+# branch, the pin saw 95 ps at SS and the lanes' registers arrived about
+# 55 ps later than the views said.
+set pin_index 0
+dict for {y members} $rows {
+  set branch_net [[[$block findInst clk_lanes_branch_[lsearch [dict keys $rows] $y]] findITerm Y] getNet]
+  foreach member $members {
+    set lane [lindex $member 0]
+    set pin_net [odb::dbNet_create $block clk_lanes_pin_$pin_index]
+    $pin_net setSigType CLOCK
+    set pin_y [expr {[[$lane getBBox] yMin] - [$root_master getHeight]}]
+    set buffer [place_buffer $root_master clk_lanes_pin_buffer_$pin_index [lindex $member 1] $pin_y]
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $pin_net
+    [$lane findITerm clk] connect $pin_net
+    incr pin_index
+  }
 }
 
 # ==========================================================================
@@ -148,6 +165,38 @@ puts $report [format "%-28s %10.1f %10.1f" "Gap (ps)" $gap_before $gap_after]
 puts $report "Delay stages on the $chain_side root: $stages [$stage_master getName]"
 close $report
 utl::info FLW 994 "Lanes balanced against the top's registers: gap [format %.1f $gap_before] ps to [format %.1f $gap_after] ps with $stages stages on the $chain_side root."
+
+# ==========================================================================
+# Scan inputs
+# ==========================================================================
+
+# A scan input that shares its driver with functional loads gets a delay
+# cell of its own. Hold repair then mends the scan hop on that branch.
+# Without it the repair put its buffers on the shared net, where setup of
+# the functional paths refused them, and it stalled at -110 ps on such hops.
+set scan_cell [lindex $::env(TECH_HOLD_CELLS) 0]
+unset_dont_use $scan_cell
+set isolated 0
+foreach cell [all_registers -edge_triggered] {
+  set scan_pin ""
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin name] eq "SI"} {
+      set scan_pin $pin
+    }
+  }
+  if {$scan_pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $scan_pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] < 2} {
+    continue
+  }
+  insert_buffer -load_pins $scan_pin -buffer_cell $scan_cell \
+    -buffer_name scan_hold_$isolated -net_name scan_hold_net_$isolated
+  incr isolated
+}
+set_dont_use $scan_cell
+utl::info FLW 997 "Scan inputs given a delay cell of their own: $isolated."
 
 # ==========================================================================
 # Repair
