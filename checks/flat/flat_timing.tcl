@@ -185,11 +185,13 @@ foreach line [split $annotation \n] {
   if {$heading eq "" || $name eq "" || [string match Found* $name]} continue
   set kind $heading
   set pin [get_pins -quiet [literal $name]]
-  if {$pin ne "" && [[lindex $pin 0] net] eq "NULL"} { set kind floating }
-  set port [get_ports -quiet [literal $name]]
-  if {$pin eq "" && $port ne ""} {
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} { set kind floating }
+  if {$pin ne ""} {
+    if {[[lindex $pin 0] net] eq "NULL"} { set kind floating }
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # A port's bus bit is found by its plain name, and its net has no pin
+    # when nothing reads it
+    set net [get_nets -quiet $name]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} { set kind floating }
   }
   set level [level_of $name]
   dict set counts $level $kind [expr {[dict get $counts $level $kind] + 1}]
