@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=directed",
       "+test=order",
+      "+test=arbiter",
       "+test=ranges",
       "+test=stress +seed=1",
       "+test=stress +seed=2",

@@ -841,6 +841,12 @@ findings of the design-review record that they cover.
        decrements waiting on the held row, all four miss-table entries in
        use.
      - 14
+   * - ``test=arbiter``
+     - Records of all four lanes held behind BLOOM_END, two and three
+       contexts of one lane finishing together, an idle lane, after power-on
+       and after a core reset. The lane order of the verdicts against round
+       robin, without assuming the first lane.
+     - none
    * - ``test=ranges``
      - An index manager that serves one request at a time, ranges of two
        locators used up (lookups wait, decrements go on), random range sizes
@@ -1030,4 +1036,4 @@ they need. The behavior is the frozen RTL's and is not changed here.
 
 The arbiter's first lane after a core reset is not stated in section 4.1 of
 this specification or in the interface specification. The RTL starts at
-lane 0, and no test checks it.
+lane 0. ``test=arbiter`` checks the round-robin order without assuming it.

@@ -2136,6 +2136,130 @@ module dedup_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Lane round robin behind the start-up gate
+    // ----------------------------------------------------------------------
+
+    // Once a lane is served, every other lane with a record left must be
+    // served before that lane comes again. Every record of the burst is
+    // waiting when the gate opens, so a record left is a record waiting.
+    function automatic void check_round_robin(string what, int served[$], int records[LANES]);
+      string order;
+      int    previous;
+      int    left;
+      bit    seen;
+
+      order = "";
+      foreach (served[position])
+        order = {order, $sformatf(" %0d", served[position])};
+      note($sformatf("%s: lanes served in the order%s", what, order));
+
+      for (int position = 0; position < served.size(); position++) begin
+        previous = -1;
+        for (int earlier = 0; earlier < position; earlier++)
+          if (served[earlier] == served[position])
+            previous = earlier;
+        if (previous < 0)
+          continue;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == served[position])
+            continue;
+          left = records[lane];
+          seen = 0;
+          for (int earlier = 0; earlier < position; earlier++)
+            if (served[earlier] == lane) begin
+              if (earlier <= previous)
+                left--;
+              else
+                seen = 1;
+            end
+          if (left > 0 && !seen) begin
+            fail($sformatf("%s: lane %0d served again at verdict %0d while lane %0d waited (order%s)",
+                           what, served[position], position, lane, order));
+            return;
+          end
+        end
+      end
+    endfunction
+
+    // Contexts 0 to records[lane] - 1 of each lane get one 48-byte chunk,
+    // their beats interleaved so that the chunks finish together. The
+    // BLOOM_END is held until every chunk is hashed.
+    task automatic arbiter_burst(string what, int records[LANES]);
+      logic [319:0] verdict;
+      int           ids[$];
+      int           served[$];
+      int           total;
+      int           misses;
+      int           waited;
+      int           next_index;
+
+      wait_until_open_or_fail();
+      for (int beat = 0; beat < 3; beat++)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int ctx = 0; ctx < records[lane]; ctx++)
+            queue_beat(lane, ctx, {next_random(), next_random()}, beat == 2);
+      total = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int ctx = 0; ctx < records[lane]; ctx++) begin
+          ids.push_back(last_chunk_id(lane, ctx));
+          total++;
+        end
+
+      waited = 0;
+      while (!beats_sent() && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!beats_sent())
+        fail($sformatf("%s: the write ports did not take the beats", what));
+      wait_cycles(400);
+      if (chunks_in_flight() != total)
+        fail($sformatf("%s: a verdict left before the BLOOM_END", what));
+
+      misses = im.miss_total;
+      im.release_end();
+      foreach (ids[index])
+        wait_chunk(ids[index], verdict);
+      if (im.miss_total != misses)
+        fail($sformatf("%s: %0d MISS requests in the burst, so the verdict order need not be the issue order",
+                       what, im.miss_total - misses));
+
+      // Verdicts leave one a cycle at most, so their cycles give the order
+      while (ids.size() > 0) begin
+        next_index = 0;
+        foreach (ids[index])
+          if (chunk_verdict_at[ids[index]] < chunk_verdict_at[ids[next_index]])
+            next_index = index;
+        served.push_back(int'(chunk_verdicts[ids[next_index]][307:306]));
+        ids.delete(next_index);
+      end
+      check_round_robin(what, served, records);
+    endtask
+
+    task automatic test_arbiter();
+      int records [LANES];
+
+      time_limit_us = 60.0;
+
+      // Two records on every lane
+      im.hold_end = 1;
+      idle_inputs();
+      fork
+        core_reset(20);
+        ring_reset(6);
+      join
+      records = '{2, 2, 2, 2};
+      arbiter_burst("two records a lane", records);
+      drain(20000);
+
+      // An idle lane, a lane with one record and two with three
+      im.hold_end = 1;
+      core_reset(16);
+      records = '{3, 0, 1, 3};
+      arbiter_burst("three, none, one and three records", records);
+    endtask
+
+    // ----------------------------------------------------------------------
     // Locator ranges and a serial index manager
     // ----------------------------------------------------------------------
 
@@ -2658,6 +2782,7 @@ module dedup_tb;
       "workload":   steps.test_workload();
       "directed":   steps.test_directed();
       "order":      steps.test_order();
+      "arbiter":    steps.test_arbiter();
       "ranges":     steps.test_ranges();
       "stress":     steps.test_stress();
       "reset_core": steps.test_reset_core();
