@@ -87,35 +87,78 @@ lane-final: $(TECH_MK)
 # Lane ECO on the routed database
 # ==========================================================================
 
-# The last clock-slew, port-skew and hold misses are mended on the routed
-# lane. The result is the ORFS variant eco, finished by the stock report
-# and GDS steps. Its first run left 832 router markers, so it is not part of
-# the build yet (lane ECO record).
-LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/dedup_lane/eco
-LANE_ECO_REPORTS = $(LANE_WORK)/reports/asap7/dedup_lane/eco
-LANE_ECO_ENV     = LIBERTY_TCL=$(TECH_LIBERTY_TCL) \
-                   ECO_DB=$(LANE_RESULTS)/6_final.odb \
-                   ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
-                   ECO_SDC=constraints/dedup_lane_flow.sdc \
-                   LAYER_RC=flow/tech/layer_rc.tcl \
-                   SINKS=$(LANE_ECO_REPORTS)/clock_slew_sinks.txt
+# The last clock-slew, port-skew, slew and hold misses are mended on the
+# routed lane in three rounds. Each starts from the routed database before
+# it and its own extraction, made with the sign-off rules in a session of
+# its own. Only new cells are placed and only their
+# nets are routed again. Each round is an ORFS variant (eco, eco2, eco3),
+# finished by the stock report and GDS steps.
+LANE_ECO_CORES    = 6
+LANE_ECO_RESULTS  = $(LANE_WORK)/results/asap7/dedup_lane/eco
+LANE_ECO_REPORTS  = $(LANE_WORK)/reports/asap7/dedup_lane/eco
+LANE_ECO2_RESULTS = $(LANE_WORK)/results/asap7/dedup_lane/eco2
+LANE_ECO_SPEF     = $(LANE_ECO_RESULTS)/base_extracted.spef
+LANE_ECO_ORFS     = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(LANE_ECO_CORES),$(LANE_ORFS))
+LANE_ECO_ENV      = LIBERTY_TCL=$(TECH_LIBERTY_TCL) \
+                    ECO_DB=$(LANE_RESULTS)/6_final.odb \
+                    ECO_SPEF=$(LANE_ECO_SPEF) \
+                    ECO_SDC=constraints/dedup_lane_flow.sdc \
+                    LAYER_RC=flow/tech/layer_rc.tcl \
+                    SINKS=$(LANE_ECO_REPORTS)/clock_slew_sinks.txt
+LANE_ECO_ROUTE    = HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' \
+                    ROUTE_THREADS=$(LANE_ECO_CORES) \
+                    MIN_ROUTING_LAYER=$(TECH_LANE_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_LANE_MAX_LAYER) \
+                    MIN_CLK_ROUTING_LAYER=$(TECH_LANE_MIN_CLOCK_LAYER)
+
+# Later rounds: extraction of the round before in a session of its own,
+# then the round's script, then the stock report and GDS steps.
+# Arguments: input variant, output variant, script.
+define lane_eco_round
+	mkdir -p $(LANE_WORK)/results/asap7/dedup_lane/$(2) $(LANE_WORK)/reports/asap7/dedup_lane/$(2)
+	ECO_DB=$(LANE_WORK)/results/asap7/dedup_lane/$(1)/6_final.odb \
+	ECO_SPEF=$(LANE_WORK)/results/asap7/dedup_lane/$(2)/eco_extracted.spef \
+	EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/eco_lane_extract.tcl \
+	  > $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco_extract.log 2>&1 \
+	  || { tail -20 $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco_extract.log; exit 1; }
+	LIBERTY_TCL=$(TECH_LIBERTY_TCL) ECO_DB=$(LANE_WORK)/results/asap7/dedup_lane/$(1)/6_final.odb \
+	ECO_SPEF=$(LANE_WORK)/results/asap7/dedup_lane/$(2)/eco_extracted.spef ECO_SDC=constraints/dedup_lane_flow.sdc \
+	LAYER_RC=flow/tech/layer_rc.tcl ECO_OUT=$(LANE_WORK)/results/asap7/dedup_lane/$(2)/6_1_fill.odb \
+	REPORT=$(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.rpt ECO_LOG=$(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log \
+	HOLD_MARGIN=15 $(LANE_ECO_ROUTE) \
+	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/$(3) \
+	  > $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log 2>&1 \
+	  || { tail -20 $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log; exit 1; }
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_WORK)/results/asap7/dedup_lane/$(2)/5_route.sdc
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_WORK)/results/asap7/dedup_lane/$(2)/6_1_fill.sdc
+	$(LANE_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
+endef
 
 .PHONY: lane-eco
-lane-eco: $(TECH_MK)
+lane-eco: $(LANE_ECO2_RESULTS)/6_final.odb
+	$(call lane_eco_round,eco2,eco3,eco_lane_round3.tcl)
+
+$(LANE_ECO2_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_final.odb flow/scripts/eco_lane_extract.tcl \
+                                  flow/scripts/eco_lane_round2.tcl
+	$(call lane_eco_round,eco,eco2,eco_lane_round2.tcl)
+
+$(LANE_ECO_RESULTS)/6_final.odb: $(TECH_MK) $(LANE_RESULTS)/6_final.odb flow/scripts/eco_lane.tcl \
+                                 flow/scripts/eco_clock_slew.tcl flow/scripts/eco_lane_extract.tcl
 	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_REPORTS)
-	$(LANE_ECO_ENV) SLEW_LIMIT=55 \
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/eco_clock_slew.tcl \
+	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SPEF=$(LANE_ECO_SPEF) \
+	EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/eco_lane_extract.tcl \
+	  > $(LANE_ECO_REPORTS)/eco_extract.log 2>&1 || { tail -20 $(LANE_ECO_REPORTS)/eco_extract.log; exit 1; }
+	$(LANE_ECO_ENV) SLEW_LIMIT=60 \
+	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/eco_clock_slew.tcl \
 	  > $(LANE_ECO_REPORTS)/eco_clock_slew.log 2>&1
 	$(LANE_ECO_ENV) ECO_OUT=$(LANE_ECO_RESULTS)/6_1_fill.odb REPORT=$(LANE_ECO_REPORTS)/eco.rpt \
-	ECO_LOG=$(LANE_ECO_REPORTS)/eco.log \
-	HOLD_CELLS='$(TECH_HOLD_CELLS)' HOLD_MARGIN=6 FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(ROUTE_CORES) \
-	MIN_ROUTING_LAYER=$(TECH_LANE_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_LANE_MAX_LAYER) \
-	MIN_CLK_ROUTING_LAYER=$(TECH_LANE_MIN_CLOCK_LAYER) \
-	openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/scripts/eco_lane.tcl \
+	ECO_LOG=$(LANE_ECO_REPORTS)/eco.log HOLD_MARGIN=12 SLEW_TARGET=300 $(LANE_ECO_ROUTE) \
+	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/eco_lane.tcl \
 	  > $(LANE_ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(LANE_ECO_REPORTS)/eco.log; exit 1; }
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/5_route.sdc
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
-	$(LANE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(LANE_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 lane-clean:
 	rm -rf $(LANE_WORK)
@@ -187,7 +230,7 @@ four-state:
 # the project's own checks of the final databases. A build step that fails
 # stops the run. Every check runs, a sign-off verdict of FAIL counts as a
 # failure, and the run fails if any check did.
-SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
+SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco \
                  top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final
 SIGNOFF_CHECKS = signoff-lane signoff-top targets-lane targets-top targets-selftest \
                  scan-lane scan-top scan-selftest flat-timing flat-selftest four-state

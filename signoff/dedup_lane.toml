@@ -11,8 +11,8 @@ design  = "designs/dedup_lane.json"
 
 [files]
 synth = "build/flow/dedup_lane/results/asap7/dedup_lane/base/1_2_yosys.v"
-odb   = "build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.odb"
-gds   = "build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds"
+odb   = "build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.odb"
+gds   = "build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.gds"
 
 # ==========================================================================
 # Modes

@@ -45,7 +45,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "dedup_lane"
 lef  = "build/views/dedup_lane/dedup_lane.lef"
-gds  = "build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds"
+gds  = "build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.gds"
 lib  = { slow = "build/views/dedup_lane/dedup_lane_slow.lib", fast = "build/views/dedup_lane/dedup_lane_fast.lib", typical = "build/views/dedup_lane/dedup_lane_typical.lib" }
 
 # ==========================================================================

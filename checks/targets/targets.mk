@@ -20,8 +20,8 @@ TARGET_STAGES   := synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts g
 
 LANE_TARGET_RESULTS = build/flow/dedup_lane/results/asap7/dedup_lane/$(TARGET_VARIANT)
 
-# The lane's final database, which an ECO would replace
-LANE_TARGET_FINAL  ?= build/flow/dedup_lane/results/asap7/dedup_lane/base
+# The lane's final database, the last ECO round
+LANE_TARGET_FINAL  ?= build/flow/dedup_lane/results/asap7/dedup_lane/eco3
 LANE_TARGET_OUT     = build/targets/lane/$(TARGET_VARIANT)
 LANE_TARGET_SDC     = constraints/dedup_lane_func.sdc
 LANE_TARGET_SLOW    = $(TECH_SLOW_LIBS) $(TECH_SRAM_256X128_LIB)

@@ -160,4 +160,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ==========================================================================
 
 # The lanes' layout comes from their own run
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/dedup_lane/results/asap7/dedup_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.gds

@@ -8,11 +8,13 @@
 # Lane views
 # ==========================================================================
 
-# The views come from the lane's most advanced database. Each corner is
-# written in a session of its own, the abstract in the slow one.
+# The views come from the lane's final ECO round, or else from the most
+# advanced stage of its base run. Each corner is written in a session of its
+# own, the abstract in the slow one.
 TOP_LANE_RESULTS = $(CURDIR)/build/flow/dedup_lane/results/asap7/dedup_lane/base
+TOP_LANE_ECO     = $(CURDIR)/build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.odb
 TOP_LANE_STAGES  = 6_final 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp 2_floorplan
-TOP_LANE_DB     ?= $(firstword $(wildcard $(foreach stage,$(TOP_LANE_STAGES),$(TOP_LANE_RESULTS)/$(stage).odb)))
+TOP_LANE_DB     ?= $(firstword $(wildcard $(TOP_LANE_ECO) $(foreach stage,$(TOP_LANE_STAGES),$(TOP_LANE_RESULTS)/$(stage).odb)))
 TOP_VIEWS        = build/views/dedup_lane
 
 TOP_VIEW_LIBS_slow    = $(TECH_SLOW_LIBS) $(TECH_SRAM_256X128_LIB)

@@ -3,7 +3,8 @@
 # ==========================================================================
 
 foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS
-              HOLD_MARGIN SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
+              HOLD_MARGIN SLEW_TARGET SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+              ROUTE_THREADS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_lane: $name is not set"
     exit 2
@@ -23,6 +24,11 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# Nets that an edit touches are estimated from placement. Every other net
+# keeps the sign-off extraction, so the repairs see the misses that
+# sign-off saw.
+est::set_parasitics_src placement
+
 set report [open $::env(REPORT) w]
 proc note {text} {
   upvar #0 report report
@@ -31,9 +37,70 @@ proc note {text} {
   puts $text
 }
 
-# Setup is worst at the slow corner and hold at the fast one
-proc worst {kind} {
-  return [expr {1e12 * [sta::worst_slack_cmd $kind]}]
+proc corner_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return 0.0
+  }
+  set scene [list [sta::find_scene $corner]]
+  return [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
+}
+
+proc clock_pins {} {
+  return [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+}
+
+# Port registers of clk and their distance from the mean arrival
+proc port_skew {corner} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means $corner]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set cells [concat \
+    [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
+  set worst 0.0
+  set worst_pin ""
+  foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin eq "" || ![dict exists $latencies $pin]} {
+      continue
+    }
+    set offset [expr {abs([dict get $latencies $pin $corner] - $mean)}]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list [expr {1e12 * $worst}] $worst_pin]
+}
+
+proc summary {label} {
+  sta::delays_invalid
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set slow_over 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[corner_slew $pin slow] > 320.0} {
+      incr slow_over
+    }
+  }
+  set clock_over 0
+  set clock_worst 0.0
+  foreach pin [clock_pins] {
+    set slew [corner_slew $pin typical]
+    set clock_worst [expr {max($clock_worst, $slew)}]
+    if {$slew > 60.0} {
+      incr clock_over
+    }
+  }
+  lassign [port_skew slow] skew skew_pin
+  note [format "%-28s setup %7.1f  hold %7.1f  slew SS > 320: %3d  clock slew TT > 60: %3d (worst %5.1f)  port skew SS %5.1f (%s)" \
+    $label $setup $hold $slow_over $clock_over $clock_worst $skew $skew_pin]
 }
 
 # Net name and the instances, with their places, on each net
@@ -53,171 +120,202 @@ proc net_signatures {} {
   return $signatures
 }
 
-note "Setup WNS SS before   [format %7.1f [worst max]] ps"
-note "Hold WNS FF before    [format %7.1f [worst min]] ps"
+summary "Before"
 
 # ==========================================================================
-# Incremental routing set-up
+# Incremental set-up
 # ==========================================================================
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set before [net_signatures]
 remove_fillers
+set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 # ==========================================================================
-# Clock pin slew
+# Clock pin slew and port skew
 # ==========================================================================
 
-# A leaf net of the tree whose far sinks see more than the limit at the
-# typical corner (listed by eco_clock_slew.tcl) gets a buffer at the centre
-# of those sinks, which takes them over
-set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set slow_sinks {}
+# Each entry moves the listed sinks behind a new buffer at their centre,
+# driven from the named net. Port registers of the regs group (ingress,
+# ring node and reset) hang one level up on clknet_0_clk_regs, because the
+# group's two leaves span the die and a buffer below them arrives 50 to
+# 60 ps after the mean at SS.
+set clock_splits {
+  {clk_regs_port_split BUFx4_ASAP7_75t_L clknet_0_clk_regs {
+    {u_ingress/port_valid_q$_DFF_P_/CLK}
+    {u_ingress/port_ready_q$_SDFF_PP0_/CLK}
+    {u_ingress/ready_q$_SDFF_PP0_/CLK}
+    {register_ack_q$_SDFF_PP0_/CLK}
+    {u_ring_node/ack_q$_SDFFE_PP0P_/CLK}
+    {u_ring_node/busy_q$_SDFFE_PP0P_/CLK}
+    {u_ring_node/fresh_q$_SDFF_PP0_/CLK}
+    {u_ring_node/strobe_q$_SDFF_PP0_/CLK}
+    {u_ring_node/u_request_sync/meta$_DFF_P_/CLK}
+    {u_ring_node/u_request_sync/q$_DFF_P_/CLK}}}
+  {clk_regs_staging0_split BUFx4_ASAP7_75t_L clknet_1_1__leaf_clk_regs {
+    {g_context[0].u_context/u_staging/read_end_q$_DFF_P_/CLK}
+    {g_context[0].u_context/u_staging/read_pending_q$_SDFF_PP0_/CLK}}}
+  {clk_regs_reset_split BUFx4_ASAP7_75t_L clknet_0_clk_regs {
+    {reset$_DFF_P_/CLK}}}
+  {clk_regs_staging12_split BUFx4_ASAP7_75t_L clknet_1_0__leaf_clk_regs {
+    {g_context[1].u_context/u_staging/read_end_q$_DFF_P_/CLK}
+    {g_context[1].u_context/u_staging/read_pending_q$_SDFF_PP0_/CLK}
+    {g_context[2].u_context/u_staging/read_end_q$_DFF_P_/CLK}
+    {g_context[2].u_context/u_staging/read_pending_q$_SDFF_PP0_/CLK}}}
+  {control_clk_split BUFx4_ASAP7_75t_L {clknet_1_1__leaf_g_context\[0\].u_context\/u_block_buffer\/control_clk} {
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[0]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[1]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[2]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[3]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[4]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[5]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[6]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[7]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[8]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[9]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[10]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[11]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[12]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[13]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[14]$_SDFF_PP0_/CLK}
+    {g_context[0].u_context/u_block_buffer/chunk_bytes_q[15]$_SDFF_PP0_/CLK}}}
+}
+
+# A lone sink that hangs on an upper net of its tree moves to the nearest
+# leaf buffer of the same tree
+set clock_moves {
+  {{g_context[0].u_context/u_sha256/schedule_q[97]$_DFF_P_/CLK}
+   {clkbuf_leaf_55_g_context\[0\].u_context\/u_sha256\/datapath_clk}}
+}
+
+# Every sink over the limit must be covered by the edits above
+set covered {}
+foreach split $clock_splits {
+  foreach pin [lindex $split 3] {
+    dict set covered $pin 1
+  }
+}
+foreach move $clock_moves {
+  dict set covered [lindex $move 0] 1
+}
 set channel [open $::env(SINKS)]
 foreach line [split [read $channel] "\n"] {
-  if {[llength $line] == 3} {
-    dict lappend slow_sinks [lindex $line 0] [lindex $line 1]
+  if {[llength $line] == 3 && ![dict exists $covered [lindex $line 1]]} {
+    error "eco_lane: clock pin [lindex $line 1] ([lindex $line 2] ps) is not covered by the clock edits"
   }
 }
 close $channel
-set split 0
-dict for {net_name pins} $slow_sinks {
-  set net [sta::sta_to_db_net [get_nets $net_name]]
-  set x 0
-  set y 0
-  set iterms {}
-  foreach pin_name $pins {
+
+# Sinks of another leaf join the first sink's net before the split. The
+# resizer's insert_buffer is used for the split because a net estimate
+# called ahead of any resizer command crashed (EstimateParasitics).
+set touched {}
+foreach split $clock_splits {
+  lassign $split name master_name driver_name pin_names
+  set first [sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]]
+  set x 0.0
+  set y 0.0
+  foreach pin_name $pin_names {
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend iterms $iterm
-  }
-  set count [llength $iterms]
-  set new_net [odb::dbNet_create $block clk_slew_split_$split]
-  $new_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $split_master clk_slew_split_buffer_$split]
-  $buffer setLocation [expr {$x / $count - [$split_master getWidth] / 2}] [expr {$y / $count}]
-  $buffer setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $new_net
-  note "Clock slew: $count sinks of $net_name moved behind [$buffer getName]"
-  incr split
-}
-note "Clock nets split: $split"
-
-# ==========================================================================
-# Port registers near the mean arrival
-# ==========================================================================
-
-# A register on a port path that the tree clocks more than 80% of the
-# allowed 5% of the period from the mean is moved to the leaf buffer of its
-# own gated group, within 30 um, whose arrival lies nearest the mean
-estimate_parasitics -placement
-set period [get_property [get_clocks clk] period]
-set allowed [expr {0.8 * 0.05 * $period}]
-
-set register_pins {}
-foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-  set reference [get_property [get_cells -of_objects $pin] ref_name]
-  if {![string match fakeram* $reference] && ![string match ICG* $reference]} {
-    lappend register_pins $pin
-  }
-}
-set total 0.0
-foreach pin $register_pins {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-}
-set mean [expr {$total / [llength $register_pins]}]
-
-# The test inputs are held by case analysis at sign-off and are left out
-set port_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en test_mode}} {
-    lappend port_inputs $port
-  }
-}
-set port_cells [concat \
-  [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
-proc output_pin {net} {
-  return [get_pins -quiet -of_objects $net -filter "direction == output"]
-}
-
-set moved 0
-set clk_registers {}
-foreach pin $register_pins {
-  dict set clk_registers [get_full_name $pin] 1
-}
-foreach cell [lsort -unique [lmap cell $port_cells {get_full_name $cell}]] {
-  set pin [get_pins -quiet $cell/CLK]
-  if {$pin eq "" || ![dict exists $clk_registers [get_full_name $pin]]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {abs($arrival - $mean) <= $allowed} {
-    continue
-  }
-  set label "Port register [get_full_name $pin] at [format %.1f $arrival] ps, mean [format %.1f $mean] ps"
-  set leaf_net [get_nets -of_objects $pin]
-  set leaf_output [output_pin $leaf_net]
-  set leaf_cell [get_cells -of_objects $leaf_output]
-  if {![string match BUF* [get_property $leaf_cell ref_name]]} {
-    note "$label: not on a leaf buffer"
-    continue
-  }
-  set leaf_arrival [get_property $leaf_output arrival_max_rise]
-  set group_net [get_nets -of_objects [get_pins [get_full_name $leaf_cell]/A]]
-  set place [[sta::sta_to_db_inst [get_cells $cell]] getLocation]
-
-  set best ""
-  set best_error [expr {abs($arrival - $mean)}]
-  foreach load [get_pins -of_objects $group_net -filter "direction == input"] {
-    set candidate_cell [get_cells -of_objects $load]
-    if {![string match BUF* [get_property $candidate_cell ref_name]]} {
-      continue
-    }
-    set candidate_output [get_pins [get_full_name $candidate_cell]/Y]
-    set candidate_net [get_nets -of_objects $candidate_output]
-    if {[get_full_name $candidate_net] eq [get_full_name $leaf_net]} {
-      continue
-    }
-    set candidate_place [[sta::sta_to_db_inst $candidate_cell] getLocation]
-    set distance [expr {abs([lindex $candidate_place 0] - [lindex $place 0]) + abs([lindex $candidate_place 1] - [lindex $place 1])}]
-    if {$distance > 30 * $dbu} {
-      continue
-    }
-    set shift [expr {[get_property $candidate_output arrival_max_rise] - $leaf_arrival}]
-    set error [expr {abs($arrival + $shift - $mean)}]
-    if {$error < $best_error} {
-      set best $candidate_net
-      set best_error $error
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend touched [get_nets -of_objects [get_pins $pin_name]]
+    if {[$iterm getNet] ne [$first getNet]} {
+      set net [$first getNet]
+      $iterm disconnect
+      $iterm connect $net
     }
   }
-  if {$best eq ""} {
-    note "$label: no better leaf within 30 um"
-    continue
+  set count [llength $pin_names]
+  insert_buffer -load_pins [get_pins $pin_names] -buffer_cell $master_name \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name $name -net_name $name
+  set buffer [lindex [get_cells ${name}*] 0]
+  set driver [$block findNet $driver_name]
+  set input [[sta::sta_to_db_inst $buffer] findITerm A]
+  if {$driver eq "NULL"} {
+    error "eco_lane: $driver_name not found"
   }
-  set iterm [sta::sta_to_db_pin $pin]
+  if {[$input getNet] ne $driver} {
+    lappend touched [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+    $input disconnect
+    $input connect $driver
+  }
+  lappend touched [get_nets $driver_name] [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+  note "Clock split: $count sinks behind [get_full_name $buffer] ($master_name) on [$driver getName]"
+}
+
+foreach move $clock_moves {
+  lassign $move pin_name leaf_buffer
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set leaf [[[$block findInst $leaf_buffer] findITerm Y] getNet]
+  lappend touched [get_nets -of_objects [get_pins $pin_name]] [get_nets -of_objects [get_pins $leaf_buffer/Y]]
   $iterm disconnect
-  $iterm connect [sta::sta_to_db_net $best]
-  note "$label: moved to [get_full_name $best], [format %.1f $best_error] ps from the mean"
-  incr moved
+  $iterm connect $leaf
+  note "Clock move: $pin_name to [$leaf getName]"
 }
-note "Port registers moved: $moved"
+
+foreach net [lsort -unique $touched] {
+  est::estimate_parasitic_net $net
+}
+summary "After clock edits"
 
 # ==========================================================================
-# Signal slew and hold
+# Signal slew
 # ==========================================================================
 
-estimate_parasitics -placement
 repair_design
+sta::delays_invalid
+
+# repair_design judges each net by its own estimate, which leaves some nets
+# that are over the limit on the extracted parasitics. Their loads more than
+# 10 um from the driver move behind a buffer beside the driver.
+set far_master BUFx6f_ASAP7_75t_L
+set far_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [corner_slew $pin slow] <= $::env(SLEW_TARGET)} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set far_nets [get_full_name $net] $net
+}
+set far_split 0
+dict for {net_name net} $far_nets {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    note "Slew: $net_name has no single driver, left as it is"
+    continue
+  }
+  set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $driver_x) + abs(([$box yMin] + [$box yMax]) / 2 - $driver_y)}]
+    if {$distance > 10 * $dbu} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    set far [get_pins -of_objects $net -filter "direction == input"]
+  }
+  insert_buffer -load_pins $far -buffer_cell $far_master \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name slew_split_$far_split -net_name slew_split_$far_split
+  note "Slew: [llength $far] loads of $net_name behind slew_split_$far_split"
+  incr far_split
+}
+summary "After slew repair"
+
+# ==========================================================================
+# Hold
+# ==========================================================================
 
 foreach cell $::env(HOLD_CELLS) {
   unset_dont_use $cell
@@ -226,62 +324,47 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 foreach cell $::env(HOLD_CELLS) {
   set_dont_use $cell
 }
+summary "After hold repair"
 
 # ==========================================================================
-# Legalization and routing
+# Placement of new and resized cells
 # ==========================================================================
+
+# Unchanged cells are locked, so the legalizer moves only the new and
+# resized cells into free sites. Legalizing around them left 215 M1
+# spacing markers in the first ECO.
+set locked {}
+set movable 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr movable
+  }
+}
+note "Cells placed by the ECO: $movable"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# A changed cell can take the pin access of an unchanged neighbour, which
-# stops detailed routing with DRT-1231 on a net that was not touched. The
-# nets of every cell within a site or two of a changed cell are rerouted
-# too, and a pin that still has no access point has its net rerouted and
-# the route run again.
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Only nets whose pins changed or moved lose their wires
 set after [net_signatures]
 set changed_nets {}
 dict for {name members} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $members} {
     dict set changed_nets $name 1
-  }
-}
-set changed_boxes {}
-dict for {name flag} $changed_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
-    lappend changed_boxes [[$iterm getInst] getBBox]
-  }
-}
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {round(0.2 * $dbu)}]
-set neighbours 0
-foreach box [lsort -unique $changed_boxes] {
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  set near {}
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry low high inst
-    if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
-      lappend near $inst
-    }
-  }
-  foreach inst $near {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
-        dict set changed_nets [$net getName] 1
-        incr neighbours
-      }
-    }
   }
 }
 foreach name [dict keys $changed_nets] {
@@ -290,10 +373,13 @@ foreach name [dict keys $changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-note "Nets rerouted: [dict size $changed_nets], of which $neighbours beside changed cells"
+note "Nets rerouted: [dict size $changed_nets]"
 
 global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
+
+# A pin that loses its access point stops the router (DRT-1231). Its net
+# loses its wires too and the route starts again.
 set attempt 0
 while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
   incr attempt
@@ -320,14 +406,6 @@ while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# ==========================================================================
-# Result
-# ==========================================================================
-
-estimate_parasitics -placement
-note "Setup WNS SS after, placement estimate  [format %7.1f [worst max]] ps"
-note "Hold WNS FF after, placement estimate   [format %7.1f [worst min]] ps"
 close $report
 
 write_db $::env(ECO_OUT)

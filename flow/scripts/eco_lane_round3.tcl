@@ -1,0 +1,245 @@
+# ==========================================================================
+# eco_lane_round3.tcl   Third lane ECO round, hold on routed clocks
+# ==========================================================================
+
+foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS HOLD_MARGIN
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "eco_lane_round3: $name is not set"
+    exit 2
+  }
+}
+
+source $::env(LIBERTY_TCL)
+read_db $::env(ECO_DB)
+source $::env(LAYER_RC)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set report [open $::env(REPORT) w]
+proc note {text} {
+  upvar #0 report report
+  puts $report $text
+  flush $report
+  puts $text
+}
+
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+est::set_parasitics_src placement
+
+# ==========================================================================
+# Figures
+# ==========================================================================
+
+proc corner_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return 0.0
+  }
+  set scene [list [sta::find_scene $corner]]
+  return [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
+}
+
+proc port_skew {corner} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means $corner]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set cells [concat \
+    [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
+  set worst 0.0
+  set worst_pin ""
+  foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin eq "" || ![dict exists $latencies $pin]} {
+      continue
+    }
+    set offset [expr {abs([dict get $latencies $pin $corner] - $mean)}]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list [expr {1e12 * $worst}] $worst_pin]
+}
+
+proc summary {label} {
+  sta::delays_invalid
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold {}
+  foreach corner {slow typical fast} {
+    lappend hold [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+  }
+  set slow_over 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[corner_slew $pin slow] > 320.0} {
+      incr slow_over
+    }
+  }
+  set clock_worst 0.0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set clock_worst [expr {max($clock_worst, [corner_slew $pin typical])}]
+  }
+  lassign [port_skew slow] skew skew_pin
+  note [format "%-20s setup %6.1f  hold SS/TT/FF %s  slew SS > 320: %2d  clock slew TT %5.1f  port skew SS %5.1f (%s)" \
+    $label $setup [join $hold /] $slow_over $clock_worst $skew $skew_pin]
+}
+
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $members]
+  }
+  return $signatures
+}
+
+summary "Before"
+
+# ==========================================================================
+# Incremental set-up
+# ==========================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# ==========================================================================
+# Hold
+# ==========================================================================
+
+# No clock net changes in this round, so every clock arrival is the
+# extracted one. The second round estimated its rerouted root net of the
+# regs group from placement and read 15.0 ps of hold at FF, where sign-off
+# then found three staging read flags 12.6 ps short.
+
+foreach cell $::env(HOLD_CELLS) {
+  unset_dont_use $cell
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+foreach cell $::env(HOLD_CELLS) {
+  set_dont_use $cell
+}
+summary "After hold repair"
+
+# ==========================================================================
+# Placement of new cells
+# ==========================================================================
+
+set locked {}
+set movable 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr movable
+  }
+}
+note "Cells placed by the ECO: $movable"
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+set after [net_signatures]
+set changed_nets {}
+dict for {name members} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $members} {
+    dict set changed_nets $name 1
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "Nets rerouted: [dict size $changed_nets]"
+
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+
+# The router stores the pin vias of a clock trunk without the trunk's
+# double-spacing rule, and an incremental route that reads them back holds
+# them to the rule (616 markers against the rails in the first round, on
+# shapes that the base route passed). Untouched trunks are routed under the
+# LEF's spacing, as sign-off checks them, and get their rule back after.
+set lifted {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
+    dict set lifted [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+note "Clock trunks routed under the LEF's spacing: [dict size $lifted]"
+
+# A pin that loses its access point stops the router (DRT-1231). Its net
+# loses its wires too and the route starts again.
+set attempt 0
+while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
+  incr attempt
+  set channel [open $::env(ECO_LOG)]
+  set log [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt > 4 || ![llength $pins]} {
+    error "eco_lane_round3: detailed route failed: $message"
+  }
+  set pin_name [lindex $pins end]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_lane_round3: detailed route failed at $pin_name, which has no net"
+  }
+  global_route -start_incremental
+  if {[[$iterm getNet] getWire] ne "NULL"} {
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  global_route -end_incremental
+  note "Detailed route stopped at $pin_name without access point: its net is rerouted (attempt $attempt)"
+}
+
+dict for {name rule} $lifted {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+close $report
+
+write_db $::env(ECO_OUT)
