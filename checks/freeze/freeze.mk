@@ -10,6 +10,6 @@ freeze-check:
 	@rm -rf $(FREEZE_OUT)
 	@mkdir -p $(dir $(FREEZE_OUT))
 	@cp -r checks/freeze $(FREEZE_OUT)
-	@sed -i 's|@ROOT@|$(CURDIR)|g' $(FREEZE_OUT)/*.sby $(FREEZE_OUT)/make_frozen.sh
+	@sed -i 's|@ROOT@|$(CURDIR)|g' $(FREEZE_OUT)/*.sby $(FREEZE_OUT)/seed_faults.sh
 	@rm -f $(FREEZE_OUT)/freeze.mk
 	$(FREEZE_OUT)/run_all.sh $(FREEZE_ARGS)

@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")"
 failed=0
 
-./make_frozen.sh || exit 1
+./seed_faults.sh || exit 1
 
 # Issue logic, one step from any state
 sby -f issue.sby nowrap wrap untied unguarded covers || failed=1
