@@ -976,8 +976,8 @@ it, with coverage of 100% of lines and branches at both levels and the mutant
 checks passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
 
 A later change of the RTL needs a reason from a report, a review or a failing
-test, and is recorded with it. The changes made since the freeze are listed
-below. Their reasons come from the routed top's sign-off timing (top route 01,
+test, and is recorded with it. The changes made since the freeze (commit
+``16e9b8f``) are listed below. Their reasons come from the routed top's sign-off timing (top route 01,
 -141.6 ps at SS on 327 endpoints).
 
 .. list-table:: RTL changes after the freeze

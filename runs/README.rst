@@ -36,6 +36,12 @@ stage did not produce the figure.
    top_grt_01      top    global route     -149.0    -28,964   0         0          -     -              top_route_01.rst
    top_route_01    top    final            -141.6    -23,977   73 ends   0          0     110,189        top_route_01.rst
    top_signoff_01  top    sign-off         -141.6    -24,050   -29.6     -          0     -              top_route_01.rst
+   top_pdn_01      top    grid, drop       -         -         -         -          -     -              top_pdn_01.rst
+   lane_eco_02     lane   ECO route        +5.8      0         -17.6     0          623   -              lane_eco_02.rst
+   lane_eco_03     lane   ECO, 3 rounds    +5.4      0         +12.5     0          0     -              lane_eco_03.rst
+   top_place_03    top    detailed place   0         0         -         -          -     108,510        top_route_02.rst
+   top_cts_03      top    clock tree       -86.9     -16,728   +9.6      -          -     108,975        top_route_02.rst
+   top_grt_03      top    global route     -17.2     -632      +0.8      0          -     -              top_route_02.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 Areas are cells and macros as the flow reports them, except for the clock

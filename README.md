@@ -21,33 +21,37 @@ the west, the eight cache and bloom macros in the east strip with the lookup
 pipeline between them. The routed lane is in
 `runs/images/dedup_lane_routed.png`, and the placed levels beside it.
 
-**Status: not signed off.** Both levels are routed to GDS at full size at
-900 MHz with clean routes, and `signoff` has run on both in both modes. The
-lane ends OPEN, with small hold, slew and clock misses. The top misses setup
-by 141.6 ps, mostly on the issue path into the L0 operation select, and
-misses hold, slew, clock and IR-drop limits. Every miss is listed in
-`signoff/pending` and below. RTL is frozen at commit `c139f45` (section 12
-of the design specification), which also names the RTL changes that the
-top's misses call for.
+**Status: not signed off.** The lane ends its sign-off with only stale
+pending rows failing after the ECO (`runs/lane_eco_03.rst`); the top is
+rebuilt on the changed RTL through global route. The first routed top
+(run 01, RTL of `c139f45`) missed setup by 141.6 ps on the issue path into
+the L0 operation select and on `im_req_ready`, and missed hold, slew, clock
+and IR-drop limits. The RTL changes named in section 12 of the design
+specification were made after the freeze and proven equal to the frozen RTL
+(`make freeze-check`). The rebuilt top reads setup -17.2 ps at global route,
+against -149.0 ps for run 01 at the same stage (`runs/top_route_02.rst`).
+Its detailed route and sign-off were not reached in this session. Every
+open sign-off item is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
-Figures come from the runs named beside them, on the RTL of commit
-`c139f45`. `runs/README.rst` lists every run.
+Figures come from the runs named beside them. The lane's RTL is that of
+commit `c139f45`; the top's first routed run is on that RTL, and its rebuild
+on the RTL changed after the freeze. `runs/README.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks, electrical open | `runs/lane_route_02.rst`, `runs/signoff.csv` |
 | Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, electrical, clocks, IR drop and levels miss; structure and crossings mended after the run and passing alone | `runs/top_route_01.rst`, `runs/signoff.csv` |
-| Lane setup, SS | 0 ps | +7.7 ps in both modes | lane sign-off run 02 |
-| Lane hold, FF | 0 ps | -8.4 ps on 5 scan-input endpoints | lane sign-off run 02 |
-| Top setup, SS | 0 ps | -141.6 ps, TNS -24.05 ns, 327 endpoints | top sign-off run 01 |
+| Lane setup, SS | 0 ps | +5.4 ps in both modes | sign-off of lane ECO 03 |
+| Lane hold, FF | 0 ps | +12.5 ps | sign-off of lane ECO 03 |
+| Top setup, SS | 0 ps | -141.6 ps, TNS -24.05 ns, 327 endpoints (run 01); -17.2 ps at global route after the RTL change (flow SDC) | top sign-off run 01, `runs/top_route_02.rst` |
 | Top hold, FF | 0 ps | -29.6 ps, 282 endpoints | top sign-off run 01 |
 | Routing and DRC | clean | lane and top: 0 router markers, 0 deck violations outside the classes that stock blocks share | `runs/lane_route_02.rst`, `runs/top_route_01.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.41% (VDD), 0.33% (VSS); top 2.24% (VDD), 2.06% (VSS), worst over a lane | lane run 02, top run 01 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.41% (VDD), 0.33% (VSS); top 2.24% (VDD), 2.06% (VSS) in run 01, 0.94% and 0.93% with the new grid on the same route | lane run 02, top run 01, `runs/top_pdn_01.rst` |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, `make ci` |
-| Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 29 and 20 | sign-off mutants, `make ci` |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 100% of lines, 627 of 628 branches | sign-off coverage, `make ci` |
+| Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 30 and 20 | sign-off mutants, `make ci` |
 | Lane cells | 54,000 planned (1.5 x allowed) | 58,985 synthesized | lane sign-off run 02 |
 | Top outline | 1.4:1 | 317.1 x 445.0 um (1.403) | `runs/top_place_01.rst` |
 | Lane utilization | 54% | 56.7% routed (52.5% placed) | `make targets-lane` |
@@ -64,29 +68,31 @@ Figures come from the runs named beside them, on the RTL of commit
 
 ## Open work
 
-- The top misses setup by 141.6 ps on the issue path from the miss table's
-  checks through the arbiter into the L0 operation select, and on the
-  `im_req_ready` paths into the request queue's gates. Both need RTL changes,
-  which the design specification (section 12) names.
-- Hold at FF misses at the top on the write-data pins into the lanes and at
-  the lane on five scan inputs, and slew misses at both levels. The lane ECO
-  (`make lane-eco`) mends the lane's, but its first run left 832 router
-  markers and is not adopted (`runs/lane_eco_01.rst`).
-- The lane's port registers and clock pins miss the `clocks` check (2 port
-  registers 64.7 ps from the mean, 34 clock pins over 60 ps of slew at TT).
+- The top rebuilt on the changed RTL has reached global route only
+  (`runs/top_route_02.rst`). Its detailed route, final report, GDS and
+  sign-off remain, and so do the flat timing, scan and target checks on it.
+  Until then the top's sign-off figures are those of run 01 on the frozen
+  RTL, which the entries in `signoff/pending` describe.
+- The top's worst path at global route is `im_req_ready` into the request
+  queue's pin register (-17.2 ps). The port budget counts from the mean
+  register arrival, and the top's tree is about 800 ps deep at SS, so the
+  5% derate costs port paths about 80 ps.
+- The top's grid now carries M6 pairs over the lanes. Its drop was measured
+  on the run 01 route with the grid rebuilt (0.94% and 0.93%), not yet on a
+  route made with it.
+- The lane ECO chain (`make lane-eco`) was run round by round, its first
+  round on the sign-off SPEF of the base database. In its committed form the
+  first round extracts the base database itself, and the chain has not been
+  run in one piece (`runs/lane_eco_03.rst`).
 - No table with one capacitance a layer reaches the RC correlation target
   (`runs/lane_rc_fit_02.rst`), and the stage margins of synthesis to the
   clock tree are far below the losses measured; both need a decision on the
   estimate and on the margins.
-- The top's static drop is 2.24% against 1.5%, worst over the lanes: the
-  top's grid over them needs more straps.
-- The top's own clock tree reaches its registers about 700 ps after the port
-  at SS (`runs/top_cts_01.rst`).
-- The top's clock balance against the lanes was made on placement
-  parasitics and is 88 ps off once extracted, which breaks the 100 ps skew
-  target across the lane ports.
-- `make flat-timing` also fails on the 412 unread `im_fill_data` pins, which
-  carry no parasitics; the script must leave out drivers without loads.
+- `result_new` is not qualified by the valid bit of L2, so a NEW verdict
+  holds one locator until the next operation reaches L2 (design
+  specification, section 12). It is the frozen RTL's behavior.
+- The lane's targets (utilization, idle power, gated flops, SLVT, RC) were
+  measured on the base lane, not on the ECO result.
 - `signoff/pending` lists every open sign-off item with its figure.
 
 ## Building
@@ -100,25 +106,28 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: `signoff` function checks with coverage and mutants at both levels, the lane flow through global placement with its checks, `signoff --early` at both levels, the four-state reset run |
+| `make ci` | The test command of CI: `signoff` function checks with coverage and mutants at both levels, the formal check of the RTL changed after the freeze, the lane flow through global placement with its checks, `signoff --early` at both levels, the four-state reset run |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at both levels, then every project check below; fails if any check fails |
-| `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database (variant `eco`) |
-| `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its most advanced database |
+| `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
+| `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
 | `make flat-timing flat-selftest` | Flat timing and skew across the hierarchy in `sta`, and its self-test |
 | `make four-state` | The four-state reset run in Icarus |
+| `make freeze-check` | Formal equivalence of the top's RTL changes against the frozen RTL (`sby`, about 2 minutes) |
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make images` | The layout pictures under `runs/images/` |
 
 `make signoff` has not been run in one piece. Its steps took, on this
-machine with 4 threads (8 in detailed routing): lane synthesis to placement
-about 15 min, clock tree 6 min, route 56 min, final 5 min; top synthesis to
-placement about 22 min, clock tree 14 min, route 71 min, final 5 min;
-sign-off 17 min at the lane and about 40 min at the top; the project checks
-about 30 min. In all, about 5 hours.
+machine with 4 to 6 threads (8 in detailed routing): lane synthesis to
+placement about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO
+about 130 min in three rounds; top synthesis 4 min, floorplan to placement
+about 15 min, clock tree 12 min, global route with its repair about 55 min,
+detailed route about 55 min (run 01), final 5 min; sign-off about 25 min
+at the lane and 40 min at the top; the project checks about 30 min. In all,
+about 8 hours.
 
 Results go under `build/`, which is not committed.
 
