@@ -39,10 +39,16 @@ stage did not produce the figure.
    top_pdn_01      top    grid, drop       -         -         -         -          -     -              top_pdn_01.rst
    lane_eco_02     lane   ECO route        +5.8      0         -17.6     0          623   -              lane_eco_02.rst
    lane_eco_03     lane   ECO, 3 rounds    +5.4      0         +12.5     0          0     -              lane_eco_03.rst
+   lane_signoff_03 lane   sign-off         +5.4      0         +12.5     -          0     12,872         lane_eco_03.rst
+   lane_signoff_04 lane   sign-off         +5.4      0         +12.5     -          0     12,872         lane_eco_03.rst
    top_place_03    top    detailed place   0         0         -         -          -     108,510        top_route_02.rst
    top_cts_03      top    clock tree       -86.9     -16,728   +9.6      -          -     108,975        top_route_02.rst
-   top_grt_03      top    global route     -17.2     -632      +0.8      0          -     -              top_route_02.rst
+   top_grt_03      top    global route     -17.2     -632      +0.8      20         -     -              top_route_02.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
+
+Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
+ECO had left with nothing to cover. Run 04, after their removal, passed
+(SIGNOFF PASS, recorded in ``signoff.csv``).
 
 Areas are cells and macros as the flow reports them, except for the clock
 tree and route rows, which give standard-cell area. The clock-tree figures

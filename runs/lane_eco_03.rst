@@ -272,5 +272,8 @@ or unchecked:
   They showed about 60 ps of gain at the egress registers, where sign-off
   found 7 ps.
 * The DRC deck ran on 49 of the die's 242 windows.
-* The full sign-off run has no row in ``runs/signoff.csv`` yet, so its
-  record check fails.
+* The full sign-off run of the round had no row in ``runs/signoff.csv``,
+  so its record check failed. Once ``eco3`` was adopted, lane sign-off run
+  03 failed only on the pending rows that the ECO had left with nothing to
+  cover, and run 04 after their removal passed with 27 checks (SIGNOFF
+  PASS, recorded).

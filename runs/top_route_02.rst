@@ -85,3 +85,44 @@ buffer of 125 ps on ``result_fill``:
 The repair removed 14 such buffers and resized 94 cells, which took the
 issue path from -140.3 ps to better than -17 ps in 20 iterations. The worst
 path left is ``im_req_ready`` into ``u_request_queue/out_data``.
+
+4. Global route after the repair
+================================
+
+The repair adds some 2,000 cells (347 by ``repair_design``, the rest hold
+buffers), and legalizing them moved other cells by up to 56 um (total
+displacement 14,167 um, HPWL up 3%). The stock sequence then routes the
+dirtied nets incrementally. That route ran for over 45 minutes in FastRoute's
+maze routing without a line of output, and the run was stopped.
+
+A second run from the same clock-tree database routed the whole design
+again after the repair. It came to the same repair result and then ended
+with 20 overflows after 30 congestion iterations, with the wirelength up
+from 879,503 um before the repair to 964,807 um:
+
+.. code-block:: text
+
+   M3              924056        333869           36.13%             0 /  1 /  2
+   M4             1054566        171027           16.22%             1 /  0 /  5
+   M6             1641907        263764           16.06%             1 /  0 / 11
+   M7             2659893        188045            7.07%             0 /  1 /  2
+   Total          7959516       1480963           18.61%             2 /  2 / 20
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The hook now lets that route finish with its overflows and leaves them to
+the detailed router, which has not been run on it. The 2,000 cells and the
+legalization that follows them are the cause to remove next, for example by
+placing the hold buffers into free sites without moving other cells, as the
+lane ECO does.
+
+5. Open items
+=============
+
+* The detailed route, final report, GDS and sign-off of this top were not
+  reached. The top's sign-off figures remain those of run 01 on the frozen
+  RTL.
+* The global-route figures are on the flow's estimates and SDC, which keep
+  ``scan_en`` free, so scan hops are timed at the functional clock.
+* The lane views used by this run were written from the base lane. The
+  views now come from the lane's third ECO round, whose clock insertion
+  differs by 0.6 ps at SS.

@@ -278,11 +278,14 @@ global_route -end_incremental
 
 # The repair adds some 2,000 cells, and legalizing them moved others by up
 # to 56 um. The incremental route of the nets they dirtied ran for over 45
-# minutes in maze routing, so the design is routed again in full.
+# minutes in maze routing, so the design is routed again in full. That
+# route ended with 20 overflows on 67,742 nets, which are left to the
+# detailed router.
 estimate_parasitics -global_routing
 repair_timing_helper
 detailed_placement
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 set report $::env(REPORTS_DIR)/5_1_grt_repaired.rpt

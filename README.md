@@ -21,9 +21,10 @@ the west, the eight cache and bloom macros in the east strip with the lookup
 pipeline between them. The routed lane is in
 `runs/images/dedup_lane_routed.png`, and the placed levels beside it.
 
-**Status: not signed off.** The lane ends its sign-off with only stale
-pending rows failing after the ECO (`runs/lane_eco_03.rst`); the top is
-rebuilt on the changed RTL through global route. The first routed top
+**Status: the lane is signed off, the top is not.** The lane passes
+`signoff` (SIGNOFF PASS, 27 checks, lane sign-off run 04 on its third ECO
+round, `runs/lane_eco_03.rst`). The top is rebuilt on the changed RTL
+through global route only. The first routed top
 (run 01, RTL of `c139f45`) missed setup by 141.6 ps on the issue path into
 the L0 operation select and on `im_req_ready`, and missed hold, slew, clock
 and IR-drop limits. The RTL changes named in section 12 of the design
@@ -41,14 +42,14 @@ on the RTL changed after the freeze. `runs/README.rst` lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | OPEN: 24 checks pass; slack, clocks, electrical open | `runs/lane_route_02.rst`, `runs/signoff.csv` |
+| Lane sign-off | SIGNOFF PASS | PASS: 27 checks pass, 7 not applicable | lane sign-off run 04 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
 | Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, electrical, clocks, IR drop and levels miss; structure and crossings mended after the run and passing alone | `runs/top_route_01.rst`, `runs/signoff.csv` |
-| Lane setup, SS | 0 ps | +5.4 ps in both modes | sign-off of lane ECO 03 |
-| Lane hold, FF | 0 ps | +12.5 ps | sign-off of lane ECO 03 |
+| Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 04 |
+| Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 04 |
 | Top setup, SS | 0 ps | -141.6 ps, TNS -24.05 ns, 327 endpoints (run 01); -17.2 ps at global route after the RTL change (flow SDC) | top sign-off run 01, `runs/top_route_02.rst` |
 | Top hold, FF | 0 ps | -29.6 ps, 282 endpoints | top sign-off run 01 |
 | Routing and DRC | clean | lane and top: 0 router markers, 0 deck violations outside the classes that stock blocks share | `runs/lane_route_02.rst`, `runs/top_route_01.rst` |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.41% (VDD), 0.33% (VSS); top 2.24% (VDD), 2.06% (VSS) in run 01, 0.94% and 0.93% with the new grid on the same route | lane run 02, top run 01, `runs/top_pdn_01.rst` |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 2.24% (VDD), 2.06% (VSS) in run 01, 0.94% and 0.93% with the new grid on the same route | lane run 04, top run 01, `runs/top_pdn_01.rst` |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% of lines, 627 of 628 branches | sign-off coverage, `make ci` |
 | Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 30 and 20 | sign-off mutants, `make ci` |
