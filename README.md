@@ -55,15 +55,15 @@ on the RTL changed after the freeze. `runs/README.rst` lists every run.
 | Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 30 and 20 | sign-off mutants, `make ci` |
 | Lane cells | 54,000 planned (1.5 x allowed) | 58,985 synthesized | lane sign-off run 02 |
 | Top outline | 1.4:1 | 317.1 x 445.0 um (1.403) | `runs/top_place_01.rst` |
-| Lane utilization | 54% | 56.7% routed (52.5% placed) | `make targets-lane` |
+| Lane utilization | 54% | 56.9% after the ECO (52.5% placed) | `make targets-lane` on ECO round 3 |
 | Top channels | at most 12 um | 10.4 um widest | `make targets-top` |
 | Skew across hierarchy | 100 ps | 116.3 ps at SS, 91.2 ps at FF, worst across a lane port (lane registers 88 ps after the top's at SS once extracted); flat setup -174.7 ps, hold -27.6 ps | `make flat-timing` |
-| Idle power | at most 15% of full load | lane 3.2%, top 3.6% (estimate, set activities) | `make targets-lane targets-top` |
-| Gated flops | at least 92% | lane 99.6%, top 99.0% | `make targets-lane targets-top` |
-| SLVT share | at most 32% | lane 20.2%, top 16.8% | `make targets-lane targets-top` |
+| Idle power | at most 15% of full load | lane 3.2%, top 3.6% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on run 01 |
+| Gated flops | at least 92% | lane 99.6%, top 99.0% | `make targets-lane` on ECO round 3, `make targets-top` on run 01 |
+| SLVT share | at most 32% | lane 20.0%, top 16.8% | `make targets-lane` on ECO round 3, `make targets-top` on run 01 |
 | RC correlation | 90% of nets over 20 um within 10% | lane 42.3%, top 30.3%; best fitted table 54.4% | `runs/lane_rc_fit_02.rst` |
 | Stage margins | 95% of 1,000 worst endpoints within each margin | lane: global route 99.8%, clock tree 36.2%, earlier stages under 2%; top: 93.9%, 85.3%, under 4% | `make targets-lane targets-top` |
-| Scan chains | every chain shifts | 4 lane and 20 top chains pass | `make scan-lane scan-top` |
+| Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on run 01 | `make scan-lane scan-top` |
 | Four-state reset | no unknown control output | passes | `make four-state` |
 | Protocol models | pass | both pass | `make model` |
 
@@ -92,8 +92,9 @@ on the RTL changed after the freeze. `runs/README.rst` lists every run.
 - `result_new` is not qualified by the valid bit of L2, so a NEW verdict
   holds one locator until the next operation reaches L2 (design
   specification, section 12). It is the frozen RTL's behavior.
-- The lane's targets (utilization, idle power, gated flops, SLVT, RC) were
-  measured on the base lane, not on the ECO result.
+- The RC correlation check compares the base lane's global route with its
+  own extraction, since the ECO reroutes only some nets; the stage margins
+  were not measured again on the ECO result.
 - `signoff/pending` lists every open sign-off item with its figure.
 
 ## Building
