@@ -66,6 +66,10 @@ The figures of each stage are given below (flow SDC, SS setup, FF hold).
    Global route          -17.2      -632         +0.8       -
    ===================== ========== ============ ========== ==========
 
+The global-route row gives setup after the setup repair and hold after the
+hold repair that follows it. Setup after the hold repair was not reported,
+since the route after the repair failed (section 4).
+
 After the tree the worst paths were scan hops into ``u_lane2`` at the
 functional clock, which the flow SDC times while ``scan_en`` is free, and
 ``im_req_ready`` into the request queue's pin register. Before the repair

@@ -29,9 +29,11 @@ through global route only. The first routed top
 the L0 operation select and on `im_req_ready`, and missed hold, slew, clock
 and IR-drop limits. The RTL changes named in section 12 of the design
 specification were made after the freeze and proven equal to the frozen RTL
-(`make freeze-check`). The rebuilt top reads setup -17.2 ps at global route,
-against -149.0 ps for run 01 at the same stage (`runs/top_route_02.rst`).
-Its detailed route and sign-off were not reached in this session. Every
+(`make freeze-check`). The rebuilt top read setup -17.2 ps after its setup
+repair at global route, against -149.0 ps for run 01 at the same stage, but
+the global route that follows the repair ended with 20 overflows
+(`runs/top_route_02.rst`). Its detailed route and sign-off were not reached
+in this session. Every
 open sign-off item is listed in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -46,7 +48,7 @@ on the RTL changed after the freeze. `runs/README.rst` lists every run.
 | Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, electrical, clocks, IR drop and levels miss; structure and crossings mended after the run and passing alone | `runs/top_route_01.rst`, `runs/signoff.csv` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 04 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 04 |
-| Top setup, SS | 0 ps | -141.6 ps, TNS -24.05 ns, 327 endpoints (run 01); -17.2 ps at global route after the RTL change (flow SDC) | top sign-off run 01, `runs/top_route_02.rst` |
+| Top setup, SS | 0 ps | -141.6 ps, TNS -24.05 ns, 327 endpoints (run 01); -17.2 ps after the setup repair at global route on the changed RTL (flow SDC) | top sign-off run 01, `runs/top_route_02.rst` |
 | Top hold, FF | 0 ps | -29.6 ps, 282 endpoints | top sign-off run 01 |
 | Routing and DRC | clean | lane and top: 0 router markers, 0 deck violations outside the classes that stock blocks share | `runs/lane_route_02.rst`, `runs/top_route_01.rst` |
 | Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 2.24% (VDD), 2.06% (VSS) in run 01, 0.94% and 0.93% with the new grid on the same route | lane run 04, top run 01, `runs/top_pdn_01.rst` |
@@ -70,7 +72,10 @@ on the RTL changed after the freeze. `runs/README.rst` lists every run.
 ## Open work
 
 - The top rebuilt on the changed RTL has reached global route only
-  (`runs/top_route_02.rst`). Its detailed route, final report, GDS and
+  (`runs/top_route_02.rst`). The route after the repair at that stage ended
+  with 20 overflows, because legalizing the 2,000 cells of the repair moved
+  other cells by up to 56 um; the hook now leaves the overflows to the
+  detailed router, which is untried. Its detailed route, final report, GDS and
   sign-off remain, and so do the flat timing, scan and target checks on it.
   Until then the top's sign-off figures are those of run 01 on the frozen
   RTL, which the entries in `signoff/pending` describe.
