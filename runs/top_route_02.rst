@@ -2,9 +2,9 @@
 .. top_route_02.rst   Top rebuilt on the changed RTL, place to GDS
 .. ==========================================================================
 
-==================================================
+====================================================
 Top route 02: issue path, scan hold and port budgets
-==================================================
+====================================================
 
 1. Cause
 ========
