@@ -86,13 +86,15 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $pin_name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set nets [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $pin_name] ne ""} {
+    # A port's net carries the port's name
+    set nets [get_nets -quiet $pin_name]
+  } else {
     continue
   }
-  foreach net [get_nets -quiet -of_objects $pin] {
+  foreach net $nets {
     if {$net ne "NULL"} {
       dict set unannotated [get_full_name $net] 1
     }
