@@ -271,19 +271,55 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# Cells that the repairs neither add nor resize are locked while the new
+# ones are legalized, so that only those move. The farthest moves, up to
+# 62 um, are buffers that the repair put over a lane and that go to the
+# nearest free row. Unlocked, the legalizer also shifted the cells around
+# every new one, and the route after the repair ended with 20 overflows
+# (964,807 um); with them locked it ended with none (896,348 um).
+proc record_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize_changed {masters} {
+  set locked {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 994 "Legalized $changed new or resized cells with [llength $locked] others locked."
+}
+
+set masters [record_masters]
 repair_design_helper
 global_route -start_incremental
-detailed_placement
+legalize_changed $masters
 global_route -end_incremental
 
-# The repair adds some 2,000 cells, and legalizing them moved others by up
-# to 56 um. The incremental route of the nets they dirtied ran for over 45
-# minutes in maze routing, so the design is routed again in full. That
-# route ended with 20 overflows on 67,742 nets, which are left to the
-# detailed router.
+# An incremental route of the nets that the repair dirtied ran for over
+# 45 minutes in maze routing, so the design is routed again in full. It
+# may end with overflows, which are then left to the detailed router.
 estimate_parasitics -global_routing
+set masters [record_masters]
 repair_timing_helper
-detailed_placement
+legalize_changed $masters
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
