@@ -231,7 +231,7 @@ four-state:
 # stops the run. Every check runs, a sign-off verdict of FAIL counts as a
 # failure, and the run fails if any check did.
 SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco \
-                 top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final
+                 top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final top-eco
 SIGNOFF_CHECKS = signoff-lane signoff-top targets-lane targets-top targets-selftest \
                  scan-lane scan-top scan-selftest flat-timing flat-selftest four-state
 
@@ -272,7 +272,7 @@ images:
 	  openroad -no_init -no_splash -exit flow/scripts/placement_boxes.tcl
 	klayout -zz -r flow/scripts/placement_image.py -rd boxes=$(IMAGE_DIR)/dedup_top_placed.boxes \
 	  -rd image=runs/images/dedup_top_placed.png -rd width=400
-	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(LANE_RESULTS)/6_final.gds \
+	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(LANE_WORK)/results/asap7/dedup_lane/eco3/6_final.gds \
 	  -rd image=runs/images/dedup_lane_routed.png -rd width=600 -rd height=1200
-	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(TOP_ECO_RESULTS)/6_final.gds \
 	  -rd image=runs/images/dedup_top_routed.png -rd width=600 -rd height=842

@@ -119,6 +119,12 @@ legalization that follows them are the cause to remove next, for example by
 placing the hold buffers into free sites without moving other cells, as the
 lane ECO does.
 
+A correction from top route 03: the moves of up to 56 um were those of new
+buffers that the repair had put over a lane, not of other cells. With every
+other cell locked the legalizer still moved new cells by up to 62 um. What
+locking the other cells removed was the shifting of the cells around every
+new one, and with it the 20 overflows.
+
 5. Open items
 =============
 

@@ -34,8 +34,11 @@ TOP_TARGET_MACROS   = $(TECH_SRAM_256X128_LIB) $(TECH_SRAM_256X64_LIB)
 TOP_TARGET_SLOW     = $(TECH_SLOW_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_lane/dedup_lane_slow.lib
 TOP_TARGET_TYPICAL  = $(TECH_TYPICAL_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_lane/dedup_lane_typical.lib
 
+# The top's final database, its ECO on the routed database
+TOP_TARGET_FINAL   ?= build/flow/dedup_top/results/asap7/dedup_top/eco
+
 # The top channels are measured on the final database unless another is given
-TOP_TARGET_DB      ?= $(TOP_TARGET_RESULTS)/6_final.odb
+TOP_TARGET_DB      ?= $(TOP_TARGET_FINAL)/6_final.odb
 
 # ==========================================================================
 # Runner
@@ -146,8 +149,8 @@ targets-top-slvt:
 
 targets-top-idle:
 	$(call target_run,idle_power,$(TOP_TARGET_OUT)/idle_power.rpt, \
-	  LIBERTY='$(TOP_TARGET_TYPICAL)' DATABASE=$(TOP_TARGET_RESULTS)/6_final.odb \
-	  SPEF=$(TOP_TARGET_RESULTS)/6_final.spef SDC=$(TOP_TARGET_SDC) \
+	  LIBERTY='$(TOP_TARGET_TYPICAL)' DATABASE=$(TOP_TARGET_FINAL)/6_final.odb \
+	  SPEF=$(TOP_TARGET_FINAL)/6_final.spef SDC=$(TOP_TARGET_SDC) \
 	  REPORT=$(TOP_TARGET_OUT)/idle_power.rpt $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/idle_power.tcl)
 
 targets-top-rc:
@@ -161,7 +164,7 @@ targets-top-margins:
 	$(call stage_slacks,$(TOP_TARGET_RESULTS),$(TOP_TARGET_OUT),$(TOP_TARGET_SLOW),$(TOP_TARGET_SDC))
 	$(call target_run,stage_margins,$(TOP_TARGET_OUT)/stage_margins.rpt, \
 	  rm -f $(TOP_TARGET_OUT)/slack_final.tsv; \
-	  STAGE=final DATABASE=$(TOP_TARGET_RESULTS)/6_final.odb SPEF=$(TOP_TARGET_RESULTS)/6_final.spef \
+	  STAGE=final DATABASE=$(TOP_TARGET_FINAL)/6_final.odb SPEF=$(TOP_TARGET_FINAL)/6_final.spef \
 	  LIBERTY='$(TOP_TARGET_SLOW)' SDC=$(TOP_TARGET_SDC) LAYER_RC=flow/tech/layer_rc.tcl \
 	  REPORT=$(TOP_TARGET_OUT)/slack_final.tsv $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/stage_slack.tcl \
 	    > $(TOP_TARGET_OUT)/slack_final.log 2>&1; \

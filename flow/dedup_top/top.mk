@@ -109,3 +109,48 @@ top-route: $(TECH_MK)
 top-final: $(TECH_MK)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# ==========================================================================
+# ECO on the routed top
+# ==========================================================================
+
+# The last clock-slew, slew, setup and hold misses are mended on the routed
+# top by flow/scripts/eco_top.tcl (variant eco), which places only new and
+# resized cells and routes only their nets. It starts from the routed
+# database, so it does not wait for the base's own final report and GDS
+# (top-final), which only the RC correlation check reads.
+TOP_ECO_CORES   = 8
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco
+TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
+
+# One round: extraction of its input in a session of its own, the round's
+# script, then the stock report and GDS steps of its variant.
+# Arguments: input database, output variant, script.
+define top_eco_round
+	mkdir -p $(TOP_WORK)/results/asap7/dedup_top/$(2) $(TOP_WORK)/reports/asap7/dedup_top/$(2)
+	ECO_DB=$(1) ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
+	EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_lane_extract.tcl \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_extract.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_extract.log; exit 1; }
+	LIBERTY_TCL=$(TECH_LIBERTY_TCL) LANE_VIEWS=$(TOP_VIEWS) \
+	ECO_DB=$(1) ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
+	ECO_SDC=constraints/dedup_top_flow.sdc LAYER_RC=flow/tech/layer_rc.tcl \
+	ECO_OUT=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb \
+	REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log \
+	HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' \
+	HOLD_MARGIN=12 SETUP_MARGIN=10 SLEW_TARGET=300 CLOCK_SLEW_TARGET=52 PORT_SKEW_TARGET=45 \
+	CLOCK_BUFFER=$(firstword $(TECH_CTS_BUFFERS)) ROUTE_THREADS=$(TOP_ECO_CORES) \
+	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/$(3) \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.sdc
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
+endef
+
+.PHONY: top-eco
+top-eco: $(TECH_MK)
+	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)

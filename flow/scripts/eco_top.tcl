@@ -1,0 +1,611 @@
+# ==========================================================================
+# eco_top.tcl   Routed top ECO for clock slew, port skew, slew, setup, hold
+# ==========================================================================
+
+# Works on the routed top with the extraction of its own session. Nets
+# that an edit touches are estimated from placement and every other net
+# keeps the extraction. Unchanged cells are locked while the new and
+# resized ones are legalized, and only nets whose pins changed or moved are
+# routed again.
+
+foreach name {LIBERTY_TCL LANE_VIEWS ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS
+              HOLD_MARGIN SETUP_MARGIN SLEW_TARGET CLOCK_SLEW_TARGET PORT_SKEW_TARGET CLOCK_BUFFER
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "eco_top: $name is not set"
+    exit 2
+  }
+}
+
+source $::env(LIBERTY_TCL)
+foreach corner {slow fast typical} {
+  read_liberty -corner $corner [file join $::env(LANE_VIEWS) dedup_lane_$corner.lib]
+}
+read_db $::env(ECO_DB)
+source $::env(LAYER_RC)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+est::set_parasitics_src placement
+
+set report [open $::env(REPORT) w]
+proc note {text} {
+  upvar #0 report report
+  puts $report $text
+  flush $report
+  puts $text
+}
+
+# ==========================================================================
+# Figures
+# ==========================================================================
+
+proc corner_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return 0.0
+  }
+  set scene [list [sta::find_scene $corner]]
+  return [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
+}
+
+# Clock pins of standard-cell registers; the lanes and SRAMs are left out,
+# as sign-off leaves them out of the clock slew count
+proc clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {$reference ne "dedup_lane" && ![string match fakeram* $reference]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Registers that take an input port or drive an output port, as sign-off
+# counts them for port skew, with their clock pins
+proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set cells [concat \
+    [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]]
+  set pins {}
+  foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Worst distance of a clk port register from the clock's mean arrival, in
+# ps, with the register's pin
+proc port_skew {corner} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means $corner]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [port_register_pins] {
+    if {![dict exists $latencies $pin]} {
+      continue
+    }
+    set offset [expr {abs([dict get $latencies $pin $corner] - $mean)}]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list [expr {1e12 * $worst}] $worst_pin]
+}
+
+# The flow SDC leaves scan_en and test_mode free, which times the scan
+# hops at the functional clock. Setup is judged and repaired with both held
+# at 0, as sign-off's functional mode holds them; hold with both free, which
+# covers the shift paths too.
+proc test_inputs {mode} {
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  } else {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+}
+
+proc summary {label} {
+  test_inputs func
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  test_inputs free
+  set hold {}
+  foreach corner {slow typical fast} {
+    lappend hold [format %.1f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+  }
+  set slow_over 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[corner_slew $pin slow] > 320.0} {
+      incr slow_over
+    }
+  }
+  set clock_over 0
+  set clock_worst 0.0
+  foreach pin [clock_pins] {
+    set slew [corner_slew $pin typical]
+    set clock_worst [expr {max($clock_worst, $slew)}]
+    if {$slew > 60.0} {
+      incr clock_over
+    }
+  }
+  lassign [port_skew slow] skew skew_pin
+  note [format "%-22s setup func %7.1f  hold SS/TT/FF %s  slew SS > 320: %3d  clock slew TT > 60: %3d (worst %5.1f)  port skew SS %5.1f (%s)" \
+    $label $setup [join $hold /] $slow_over $clock_over $clock_worst $skew $skew_pin]
+}
+
+# Net name and the instances, with their places and masters, on each net.
+# A resized cell's pins change shape, so its nets are routed again; left
+# out, the router stopped on three broken nets (DRT-0206).
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $members]
+  }
+  return $signatures
+}
+
+proc centre {iterm} {
+  upvar #0 dbu dbu
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# insert_buffer may append a number to the names that it is given, so the
+# new buffer is found from the load pin that it drives
+proc new_stage {load_iterm} {
+  set net [$load_iterm getNet]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco_top: no driver on [$net getName] after insert_buffer"
+}
+
+summary "Before"
+
+# ==========================================================================
+# Incremental set-up
+# ==========================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set touched {}
+
+# ==========================================================================
+# Clock pin slew
+# ==========================================================================
+
+# The top's ungated registers are few and spread over the die, so some hang
+# 50 to 160 um from the buffer of their tree net and see twice the slew
+# limit. The register pins over the target are grouped from the farthest
+# one out, each group within 12 um of its first pin and at most eight
+# strong, and every group more than 8 um from the driver gets a buffer of
+# its own at its centre, on the same net. Other loads of the net stay.
+set split_nets {}
+foreach pin [clock_pins] {
+  if {[corner_slew $pin typical] > $::env(CLOCK_SLEW_TARGET)} {
+    dict lappend split_nets [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
+}
+# A group that holds a port register is driven from the net above the
+# leaf buffer that fed it, so that its new stages take that buffer's place
+# in the path instead of adding to it. Added below the leaf, they put the
+# queues' control registers 35 ps further from the mean (port skew 55.5 to
+# 91.1 ps at SS).
+set port_pins {}
+foreach pin [port_register_pins] {
+  dict set port_pins [get_full_name $pin] 1
+}
+set split_count 0
+dict for {net_name over} $split_nets {
+  set db_net [[lindex $over 0] getNet]
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    note "Clock slew: $net_name has no cell driver, left as it is"
+    continue
+  }
+  set origin [centre $driver]
+  set remaining [lsort -real -decreasing -index 1 \
+    [lmap iterm $over {list $iterm [distance [centre $iterm] $origin]}]]
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed seed_distance
+    set seed_place [centre $seed]
+    set group {}
+    set rest {}
+    foreach entry $remaining {
+      set iterm [lindex $entry 0]
+      if {[llength $group] < 8 && [distance [centre $iterm] $seed_place] <= 12.0} {
+        lappend group $iterm
+      } else {
+        lappend rest $entry
+      }
+    }
+    set remaining $rest
+    if {$seed_distance <= 8.0} {
+      note "Clock slew: [llength $group] pins of $net_name lie within 8 um of the driver, left as they are"
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [centre $iterm] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set count [llength $group]
+    set name clk_slew_split_$split_count
+    set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lappend touched [get_nets $net_name]
+    insert_buffer -load_pins $pins -buffer_cell $::env(CLOCK_BUFFER) \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name $name -net_name $name
+    set stage [new_stage [lindex $group 0]]
+    lappend touched [get_nets -of_objects [lindex $pins 0]]
+    # A group far from its driver also gets repeaters along the way, about
+    # 45 um apart, since the wire's own RC gives the new buffer's input a
+    # slew as poor as the pins had
+    set group_x [expr {$x / $count}]
+    set group_y [expr {$y / $count}]
+    lassign $origin origin_x origin_y
+    set group_distance [distance [list $group_x $group_y] $origin]
+    set repeaters [expr {int($group_distance / 45.0)}]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($repeaters + 1)}]
+      set input [$stage findITerm A]
+      set input_pin [get_pins [$stage getName]/A]
+      insert_buffer -load_pins $input_pin -buffer_cell $::env(CLOCK_BUFFER) \
+        -location [list [expr {$origin_x + $fraction * ($group_x - $origin_x)}] [expr {$origin_y + $fraction * ($group_y - $origin_y)}]] \
+        -buffer_name ${name}_repeater_$index -net_name ${name}_repeater_$index
+      set stage [new_stage $input]
+      lappend touched [get_nets -of_objects $input_pin]
+    }
+    set lifted_to ""
+    set holds_port 0
+    foreach pin $pins {
+      if {[dict exists $port_pins [get_full_name $pin]]} {
+        set holds_port 1
+      }
+    }
+    if {$holds_port} {
+      set leaf [$driver getInst]
+      if {[string match BUF* [[$leaf getMaster] getName]]} {
+        set upper [[$leaf findITerm A] getNet]
+        set top_input [$stage findITerm A]
+        lappend touched [get_nets -of_objects [get_pins [$stage getName]/A]]
+        $top_input disconnect
+        $top_input connect $upper
+        lappend touched [get_nets -of_objects [get_pins [$stage getName]/A]]
+        set lifted_to ", driven from [$upper getName] as it holds port registers"
+      }
+    }
+    note "Clock slew: $count pins of $net_name behind a new buffer, [format %.1f $seed_distance] um from the driver at most, $repeaters repeaters$lifted_to"
+    incr split_count
+  }
+}
+foreach net [lsort -unique $touched] {
+  est::estimate_parasitic_net $net
+}
+summary "After clock splits"
+
+# ==========================================================================
+# Port skew
+# ==========================================================================
+
+# A clk port register that arrives earlier than the target before the mean
+# gets delay stages ahead of its clock pin. Registers behind a clock gate
+# are left to their gate. One that arrives late is only reported: moving
+# such registers onto an earlier tree net, tried on the top of route 01
+# and route 03, broke hold by 70 to 130 ps, since their new arrival could
+# not be estimated well enough before the net was routed. Arrivals are the
+# slow corner's, in ps.
+proc ungated {pin} {
+  # Walks up from a clock pin through buffers and inverters; false at a
+  # clock gate
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return 1
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$drivers eq ""} {
+      return 1
+    }
+    set reference [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]
+    if {[string match ICG* $reference]} {
+      return 0
+    }
+    if {![string match BUF* $reference] && ![string match INV* $reference] && ![string match CKINV* $reference]} {
+      return 1
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects [lindex $drivers 0]] -filter "direction==input"]
+  }
+}
+
+lassign [::clock_arrival::measure clk] name latencies means
+set mean [expr {1e12 * [dict get $means slow]}]
+set stage_delay 28.0
+set port_touched {}
+set port_count 0
+set gated_count 0
+set gated_worst 0.0
+set gated_pin ""
+foreach pin [port_register_pins] {
+  set pin_name [get_full_name $pin]
+  if {![dict exists $latencies $pin]} {
+    continue
+  }
+  set late [expr {1e12 * [dict get $latencies $pin slow] - $mean}]
+  if {abs($late) <= $::env(PORT_SKEW_TARGET)} {
+    continue
+  }
+  if {![ungated $pin]} {
+    incr gated_count
+    if {abs($late) > abs($gated_worst)} {
+      set gated_worst $late
+      set gated_pin $pin_name
+    }
+    continue
+  }
+  if {$late > 0} {
+    note "Port skew: $pin_name [format %+.1f $late] ps from the mean, left as it is"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set place [centre $iterm]
+  set stages [expr {min(3, int(ceil((-$late - $::env(PORT_SKEW_TARGET) / 2.0) / $stage_delay)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name clk_port_delay_${port_count}_$stage
+    insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_BUFFER) -location $place \
+      -buffer_name $name -net_name $name
+    new_stage $iterm
+  }
+  incr port_count
+  lappend port_touched [get_nets -of_objects $pin]
+  note "Port skew: $pin_name [format %+.1f $late] ps from the mean, $stages delay stages"
+}
+if {$gated_count} {
+  note "Port skew: $gated_count registers behind clock gates over the target, left to their gates, worst $gated_pin [format %+.1f $gated_worst] ps"
+}
+foreach net [lsort -unique $port_touched] {
+  est::estimate_parasitic_net $net
+}
+summary "After port skew"
+
+# ==========================================================================
+# Signal slew
+# ==========================================================================
+
+repair_design
+sta::delays_invalid
+
+# repair_design judges each net by its own estimate, which leaves some nets
+# over the target on the extracted parasitics. Their loads more than 10 um
+# from the driver move behind a buffer beside the driver.
+set far_master BUFx6f_ASAP7_75t_L
+set far_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [corner_slew $pin slow] <= $::env(SLEW_TARGET)} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set far_nets [get_full_name $net] $net
+}
+set far_split 0
+dict for {net_name net} $far_nets {
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [llength [get_pins -quiet -of_objects $net -filter "is_clock"]]} {
+    note "Slew: $net_name is a clock net, left to the clock edits"
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    note "Slew: $net_name has no single cell driver, left as it is"
+    continue
+  }
+  set driver_place [centre [sta::sta_to_db_pin $driver]]
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[distance [centre [sta::sta_to_db_pin $load]] $driver_place] > 10.0} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    set far [get_pins -of_objects $net -filter "direction == input"]
+  }
+  insert_buffer -load_pins $far -buffer_cell $far_master -location $driver_place \
+    -buffer_name slew_split_$far_split -net_name slew_split_$far_split
+  note "Slew: [llength $far] loads of $net_name behind slew_split_$far_split"
+  incr far_split
+}
+summary "After slew repair"
+
+# ==========================================================================
+# Setup and hold
+# ==========================================================================
+
+test_inputs func
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -max_passes 4 -verbose
+test_inputs free
+summary "After setup repair"
+
+foreach cell $::env(HOLD_CELLS) {
+  unset_dont_use $cell
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+foreach cell $::env(HOLD_CELLS) {
+  set_dont_use $cell
+}
+summary "After hold repair"
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  note "Stopped before placement and routing (ECO_STOP_BEFORE_ROUTE)"
+  close $report
+  exit 0
+}
+
+# ==========================================================================
+# Placement of new and resized cells
+# ==========================================================================
+
+# The incremental global route starts only now. Started before the edits,
+# it stopped the setup repair at the first resized cell (GRT-0703), since a
+# database read from disk holds no global routes whose pins could follow.
+# Each net that the edits changed is marked for it by taking one of its
+# pins off and putting it back.
+set edited [net_signatures]
+global_route -start_incremental
+set marked 0
+dict for {name members} $edited {
+  if {[dict exists $before $name] && [dict get $before $name] eq $members} {
+    continue
+  }
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr marked
+}
+note "Nets changed by the edits: $marked"
+
+set locked {}
+set movable 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr movable
+  }
+}
+note "Cells placed by the ECO: $movable"
+
+# A new buffer that repair_design put over a lane finds no free site within
+# the legalizer's default search (27 um) with every other cell locked; the
+# search is then widened to 150 um
+set_placement_padding -global -left 1 -right 1
+if {[catch {detailed_placement} message]} {
+  note "Legalization with the default search failed ($message), widened to 150 um"
+  detailed_placement -max_displacement {150 150}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+set after [net_signatures]
+set changed_nets {}
+dict for {name members} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $members} {
+    dict set changed_nets $name 1
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "Nets rerouted: [dict size $changed_nets]"
+
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+
+# The router stores the pin vias of a clock trunk without the trunk's
+# double-spacing rule, and an incremental route that reads them back holds
+# them to the rule. Untouched trunks are routed under the LEF's spacing,
+# as sign-off checks them, and get their rule back after.
+set lifted {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
+    dict set lifted [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+note "Clock trunks routed under the LEF's spacing: [dict size $lifted]"
+
+# A pin that loses its access point stops the router (DRT-1231). Its net
+# loses its wires too and the route starts again.
+set attempt 0
+while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
+  incr attempt
+  set channel [open $::env(ECO_LOG)]
+  set log [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt > 4 || ![llength $pins]} {
+    error "eco_top: detailed route failed: $message"
+  }
+  set pin_name [lindex $pins end]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_top: detailed route failed at $pin_name, which has no net"
+  }
+  global_route -start_incremental
+  if {[[$iterm getNet] getWire] ne "NULL"} {
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  global_route -end_incremental
+  note "Detailed route stopped at $pin_name without access point: its net is rerouted (attempt $attempt)"
+}
+
+dict for {name rule} $lifted {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+close $report
+
+write_db $::env(ECO_OUT)
