@@ -44,7 +44,17 @@ stage did not produce the figure.
    top_place_03    top    detailed place   0         0         -         -          -     108,510        top_route_02.rst
    top_cts_03      top    clock tree       -86.9     -16,728   +9.6      -          -     108,975        top_route_02.rst
    top_grt_03      top    global route     -17.2     -632      +0.8      20         -     -              top_route_02.rst
+   top_grt_04      top    global route     -20.7     -574      -50.3     0          -     -              top_route_03.rst
+   top_route_03    top    detailed route   -35.3     -622      -51.2     -          0     -              top_route_03.rst
+   top_eco_01      top    ECO route        -53.6     -2,043    -12.3     -          0     -              top_route_03.rst
+   top_signoff_02  top    sign-off         -53.6     -2,043    -12.3     -          0     -              top_route_03.rst
+   top_signoff_03  top    sign-off         -53.6     -2,043    -12.3     -          0     -              top_route_03.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
+
+The rows of top route 03 and after give sign-off's own figures (func mode,
+SS setup, FF hold); the global-route row gives the flow's. Top sign-off run
+02 failed only on rows of ``signoff/pending`` that the ECO had left with
+nothing to cover, and run 03 followed their removal.
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed
