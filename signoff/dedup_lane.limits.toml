@@ -43,3 +43,13 @@ name           = "ring_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# --------------------------------------------------------------------------
+# Goals
+# --------------------------------------------------------------------------
+
+# Outline at RTL freeze: 107.568 x 216.0 um gives the 54% utilization of
+# the synthesized cells and three macros; 2% is left for synthesis settings
+[[goal]]
+figure = "die_area_um2"
+max    = 23700

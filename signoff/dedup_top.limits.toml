@@ -106,3 +106,9 @@ load_ff  = 4.0
 [[goal]]
 figure = "bench_throughput_mbps"  # FIGURE throughput_mbps of the workload run
 min    = 10300
+
+# Outline at RTL freeze: 317.088 x 444.96 um (1.4:1) holds the four lanes
+# at 54%, the channels and the macro strip; 2% is left as for the lane
+[[goal]]
+figure = "die_area_um2"
+max    = 143900
