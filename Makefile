@@ -177,6 +177,7 @@ include checks/scan/scan.mk
 include checks/targets/targets.mk
 include checks/flat/flat.mk
 include checks/freeze/freeze.mk
+include checks/latency/latency.mk
 
 # ==========================================================================
 # Protocol models
@@ -233,7 +234,8 @@ four-state:
 SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco \
                  top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final top-eco
 SIGNOFF_CHECKS = signoff-lane signoff-top targets-lane targets-top targets-selftest \
-                 scan-lane scan-top scan-selftest flat-timing flat-selftest four-state
+                 scan-lane scan-top scan-selftest flat-timing flat-selftest four-state \
+                 latency latency-selftest
 
 .PHONY: signoff signoff-lane signoff-top
 signoff: tech

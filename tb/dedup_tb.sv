@@ -420,6 +420,29 @@ module dedup_tb;
   logic [319:0] latency_verdict;
   int           latency_checks = 0;
 
+  // Latency run, path LANES is the decrement port
+  localparam int LATENCY_LIMIT = 5;
+
+  int           latency_path    = -1;
+  longint       latency_first   = 0;
+  longint       latency_second  = 0;
+  longint       latency_end     = 0;
+  logic [319:0] latency_data;
+  int           latency_samples [LANES + 1];
+  int           latency_min     [LANES + 1];
+  int           latency_max     [LANES + 1];
+  int           second_min      [LANES];
+  int           second_max      [LANES];
+
+  // Record register probes
+  // These stay undriven in the sign-off bench, which may not reach inside
+  // dut. Only the latency check binds checks/latency/latency_probe.sv to
+  // them, on the RTL.
+  logic             probes_bound;
+  logic [LANES-1:0] probe_lane_first;
+  logic [LANES-1:0] probe_lane_second;
+  logic             probe_decrement;
+
   // Throughput window
   bit           window_open    = 0;
   bit           window_starved = 0;
@@ -961,6 +984,42 @@ module dedup_tb;
   endfunction
 
   // ========================================================================
+  // Latency run
+  // ========================================================================
+
+  function automatic bit engine_alone();
+    return vd_idle >= 4 && req_idle >= 4 && fill_idle >= 4 && im.idle()
+           && chunks_in_flight() + decrements_outstanding.size() == 1 && decrement_queue.size() == 0;
+  endfunction
+
+  // Cycles count from the first cycle in which a record register holds the
+  // operation to the cycle in which vd_valid and vd_ready are both 1
+  function automatic void probe_latency();
+    bit first;
+    bit second;
+    if (latency_path < 0)
+      return;
+    first  = latency_path == LANES ? probe_decrement : probe_lane_first[latency_path];
+    second = latency_path == LANES ? probe_decrement : probe_lane_second[latency_path];
+
+    if (first && latency_first == 0) begin
+      latency_first = cycle;
+      if (!engine_alone())
+        fail($sformatf("latency sample on path %0d met other traffic", latency_path));
+    end
+    if (second && latency_second == 0)
+      latency_second = cycle;
+
+    if (vd_valid && vd_ready) begin
+      if (latency_first == 0 || latency_second == 0)
+        fail($sformatf("verdict on vd before the record of path %0d was registered", latency_path));
+      latency_end  = cycle;
+      latency_data = vd_data;
+      latency_path = -1;
+    end
+  endfunction
+
+  // ========================================================================
   // Register counts
   // ========================================================================
 
@@ -1117,6 +1176,7 @@ module dedup_tb;
 
     if (rst_n && reset_seen && judge_outputs) begin
       check_latency();
+      probe_latency();
 
       for (int lane = 0; lane < LANES; lane++) begin
         if (window_open && !wr_valid[lane])
@@ -2765,6 +2825,136 @@ module dedup_tb;
       wait_cycles(4000);
     endtask
 
+    // ----------------------------------------------------------------------
+    // Verdict latency without a fetch, one operation at a time
+    // ----------------------------------------------------------------------
+
+    task automatic wait_alone();
+      int waited = 0;
+      while (!pipeline_quiet() || im.updates_unmatched() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000) begin
+          fail("the engine did not fall quiet between latency samples");
+          return;
+        end
+      end
+    endtask
+
+    function automatic void watch_path(int path);
+      latency_path   = path;
+      latency_first  = 0;
+      latency_second = 0;
+      latency_end    = 0;
+    endfunction
+
+    function automatic void take_sample(int path, int misses, logic [319:0] verdict, string what);
+      int cycles;
+      if (im.miss_total != misses)
+        fail($sformatf("%s needed an index-manager fetch", what));
+      if (latency_path >= 0 || latency_end == 0 || latency_data != verdict) begin
+        fail($sformatf("%s: the verdict taken on vd is not the one timed", what));
+        return;
+      end
+
+      cycles = int'(latency_end - latency_first);
+      latency_samples[path]++;
+      if (cycles < latency_min[path])
+        latency_min[path] = cycles;
+      if (cycles > latency_max[path])
+        latency_max[path] = cycles;
+
+      if (path < LANES) begin
+        cycles = int'(latency_end - latency_second);
+        if (cycles < second_min[path])
+          second_min[path] = cycles;
+        if (cycles > second_max[path])
+          second_max[path] = cycles;
+      end
+    endfunction
+
+    task automatic time_lookup(int lane, int ctx, logic [127:0] data, output logic [319:0] verdict);
+      int misses;
+      wait_alone();
+      misses = im.miss_total;
+      watch_path(lane);
+      queue_beat(lane, ctx, data, 1);
+      wait_chunk(last_chunk_id(lane, ctx), verdict);
+      take_sample(lane, misses, verdict, $sformatf("lookup on lane %0d", lane));
+    endtask
+
+    task automatic time_decrement(logic [255:0] digest, logic [31:0] locator, output logic [319:0] verdict);
+      int misses;
+      wait_alone();
+      if (!resident(digest, locator))
+        fail($sformatf("decrement of locator %h would need a fetch", locator));
+      misses = im.miss_total;
+      watch_path(LANES);
+      wait_decrement(send_decrement(digest, locator), verdict);
+      take_sample(LANES, misses, verdict, "decrement");
+    endtask
+
+    function automatic string path_name(int path);
+      return path == LANES ? "decrement" : $sformatf("lane%0d", path);
+    endfunction
+
+    task automatic test_latency();
+      logic [319:0] verdict;
+      logic [127:0] data;
+      logic [255:0] digest;
+      logic [31:0]  locator;
+      int           ctx;
+
+      time_limit_us = 80.0;
+      if (probes_bound !== 1'b1) begin
+        fail("test latency needs the record register probes bound by the latency check");
+        return;
+      end
+      for (int path = 0; path <= LANES; path++) begin
+        latency_samples[path] = 0;
+        latency_min[path]     = 32'h7FFF_FFFF;
+        latency_max[path]     = 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        second_min[lane] = 32'h7FFF_FFFF;
+        second_max[lane] = 0;
+      end
+      power_on();
+
+      // Registered input: a lane's first top record register (boundary_valid), the dec_data pin register (decrement_valid)
+      for (int round = 0; round < 3; round++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          ctx  = (lane + round) % CONTEXTS;
+          data = {next_random(), next_random()};
+          time_lookup(lane, ctx, data, verdict);
+          expect_verdict("first lookup of a one-beat chunk", verdict, CODE_NEW, verdict[287:256]);
+          digest  = verdict[255:0];
+          locator = verdict[287:256];
+
+          time_lookup(lane, ctx, data, verdict);
+          expect_verdict("repeated lookup of a one-beat chunk", verdict, CODE_DUPLICATE, locator);
+
+          time_decrement(digest, locator, verdict);
+          expect_verdict("decrement of a count of 2", verdict, CODE_DECREMENTED, locator);
+          time_decrement(digest, locator, verdict);
+          expect_verdict("decrement of a count of 1", verdict, CODE_FREED, locator);
+        end
+
+      // Results
+      for (int path = 0; path <= LANES; path++)
+        $display("LATENCY %s samples %0d min %0d max %0d", path_name(path),
+                 latency_samples[path], latency_min[path], latency_max[path]);
+      for (int lane = 0; lane < LANES; lane++)
+        note($sformatf("lane %0d: %0d to %0d cycles from the second record register (lane_record_valid)",
+                       lane, second_min[lane], second_max[lane]));
+      for (int path = 0; path <= LANES; path++)
+        if (latency_samples[path] == 0)
+          fail($sformatf("%s: no latency sample", path_name(path)));
+        else if (latency_max[path] > LATENCY_LIMIT)
+          fail($sformatf("%s: verdict %0d cycles after the registered input, limit %0d",
+                         path_name(path), latency_max[path], LATENCY_LIMIT));
+    endtask
+
   endclass
 
   // ========================================================================
@@ -2789,6 +2979,7 @@ module dedup_tb;
       "reset_ring": steps.test_reset_ring();
       "reset_both": steps.test_reset_both();
       "scan":       steps.test_scan();
+      "latency":    steps.test_latency();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     steps.finish_run();
