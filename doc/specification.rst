@@ -55,14 +55,24 @@ The main figures of the engine are listed below.
      - 5 cycles
    * - Macros
      - 12 staging buffers in the lanes, 4 bucket and 4 bloom macros in the top
-   * - Cells (estimate)
-     - 27,000 a lane and 15,000 in the top, about 123,000 in all
-   * - Outlines (estimate)
-     - lane 95 x 190 um, top 284 x 398 um
+   * - Cells, synthesized
+     - 58,985 a lane and 37,538 in the top, 273,478 in all
+   * - Outlines
+     - lane 107.568 x 216.0 um, top 317.088 x 444.96 um
 
-The number of contexts is the lane parameter ``CONTEXTS``. It is 3, and it may
-be reduced to 2 after the first synthesis. With two contexts the peak falls to
-7.1 GB/s, which is below the throughput target of section 11.
+The cell counts are those of the base runs' synthesis and replace the
+estimate of 27,000 cells a lane and 15,000 in the top. Each context of a
+lane maps to about 17,900 cells, of which the SHA-256 engine takes 10,749 and
+the Gear table 3,480, because the speed-mapped 32-bit adders and the table
+decode map into many small ASAP7 cells. The top maps to 37,538 cells, 11,197
+of them flops. The counts at placement and after the ECO are given in
+section 6.1.
+
+The number of contexts is the lane parameter ``CONTEXTS``, and it stays 3.
+Three contexts keep the twenty macros of this specification and its
+throughput. Two contexts would still give 41,108 cells a lane, 1.5 times the
+estimate, and the peak would fall to 7.1 GB/s, which is below the throughput
+target of section 11.
 
 The specification's limits stand in ``signoff/dedup_lane.limits.toml`` and
 ``signoff/dedup_top.limits.toml``, which the sign-off configurations
@@ -459,11 +469,10 @@ of its macro at 0, so scan shift leaves the contents unchanged.
 ------------
 
 Aspect ratios are height over width, as the flow's ``CORE_ASPECT_RATIO``
-counts them, and utilization counts cells and macros against the core area, as
-OpenROAD reports it. The outlines are derived below from the estimates and are
-corrected from the first synthesis.
+counts them. The outlines are derived below from the cell area of the lane's
+first synthesis.
 
-.. list-table:: Outline derivation (estimate)
+.. list-table:: Outline derivation
    :header-rows: 1
    :widths: 16 56 28
 
@@ -471,23 +480,62 @@ corrected from the first synthesis.
      - Content
      - Outline
    * - ``dedup_lane``
-     - 27,000 cells with about 7,000 scan flops at 0.3645 um2, about
-       5,500 um2. Three macros, 4,213 um2. At 54% this needs 17,990 um2.
-     - 95 x 190 um, 2:1
+     - 58,985 cells with 8,100 flops, 7,500 um2, and 590 um2 more once the
+       flops are swapped for scan flops. Three macros, 4,213 um2. At 54%
+       this needs 22,783 um2.
+     - 107.568 x 216.0 um, 2:1
    * - ``dedup_top``
-     - Width 5 (west band) + 95 + 12 + 95 + 12 (channels) + 65 (logic
-       strip) um. Height 1.4 x 284 um, which holds 190 + 12 + 190 um of
-       lanes and channel with 3 um to spare at each end.
-     - 284 x 398 um, 1.4:1
+     - Height 3.24 + 216 + 4.32 + 216 + 3.24 um of core for two lanes.
+       Width 442.8 / 1.4 on the 0.432 um grid, 316.224 um, which is
+       5.184 (west band) + 107.568 + 10.368 + 107.568 + 10.368 (channels)
+       + 75.168 (logic strip) um.
+     - 317.088 x 444.96 um, 1.4:1
 
 The long side of a lane is vertical because of its 84 um macros. A lane only
 90 um tall would be cut by full-height macro walls, and M1 to M5 cannot cross
-them horizontally. In a 190 um lane each macro leaves at least 106 um of
+them horizontally. In a 216 um lane each macro leaves at least 132 um of
 height for M2 and M4.
 
-The logic strip of the top is 65 x 398 um, 25,870 um2. It holds the eight
-macros (8,427 um2) and about 3,100 um2 of cells, taking 15,000 cells at the
-mean cell area of a lane. It is therefore filled to about 45%.
+The logic strip of the top is 75.168 x 442.8 um, 33,284 um2. It holds the
+eight macros (8,427 um2) and the top's cells, 5,632 um2 at synthesis, so it
+is filled to at most 42%.
+
+Lane utilization is the area of the standard cells and the macros over the
+core area, measured on the placed lane. Taps count as standard cells, and
+fill and decap cells are left out. The target is 54%. Global placement
+removes the synthesis buffers and adds port buffers, and later repair adds
+buffers back, so the area moves by a few percent between stages. The
+floorplan check therefore accepts 50% to 58% on the placed lane, and the
+target check accepts 51% to 57% on the final database. The measured figures
+are listed below.
+
+.. table:: Lane utilization
+
+   ======================== ============ ============ ============ ===========
+   Database                 Cells (um2)  Macros (um2) Core (um2)   Utilization
+   ======================== ============ ============ ============ ===========
+   Placed, base run         7,762.1      4,213.4      22,817.6     52.5%
+   Final, ECO round 3       8,769.8      4,213.4      22,817.6     56.9%
+   ======================== ============ ============ ============ ===========
+
+The figures come from ``make targets-lane`` on ECO round 3, which reads the
+base run's placed database as well. The cell counts of both levels at each
+stage are listed below. They leave out macros, taps, fill and decaps.
+
+.. table:: Cell counts
+
+   ========= ============ ============ ==================
+   Level     Synthesized  Placed       Final, after ECO
+   ========= ============ ============ ==================
+   Lane      58,985       54,113       62,196
+   Top       37,538       39,805       66,054
+   ========= ============ ============ ==================
+
+The counts were taken by master type in an OpenROAD session on the base
+runs' ``1_synth.odb`` and ``3_place.odb`` and on the final databases of lane
+ECO round 3 and the top's ECO. The synthesized and final counts equal those
+that ``signoff`` reports. The top's buffers and ties grow from 5,368 at
+placement to 31,138 in its final database.
 
 6.2 Placement
 -------------
@@ -729,6 +777,52 @@ pins, plus 200 ps for the port buffer and up to 300 um of route in the top.
 The flat timing across the hierarchy, checked by a project script, decides
 whether the split holds.
 
+8.5 Stage margins
+-----------------
+
+Each stage of the flow times the design on its own estimate, and its repair
+aims at a setup margin instead of zero slack. The margin is the slack that
+the stage is expected to lose by sign-off. The loss of a stage at an
+endpoint is its slack on the stage's database, timed as the flow times it
+there, less the sign-off slack in ``func`` at SS. The target of section 11
+counts the 1,000 worst sign-off setup endpoints, and an endpoint that a
+stage does not have counts as over its margin.
+
+Each margin is the loss that 950 of these endpoints do not exceed, at the
+level where it is larger, rounded up to 5 ps. The losses were measured on
+the stage databases of the base runs against sign-off of the final
+databases, lane sign-off run 04 on ECO round 3 and top sign-off run 03 on
+the top's ECO (stage margins run 01). The margins are listed below with the
+loss of each level in ps.
+
+.. table:: Setup margins
+
+   ============= ============ ====================== ========= ========= ========
+   Stage         Clocks       Parasitics             Lane loss Top loss  Margin
+   ============= ============ ====================== ========= ========= ========
+   Synthesis     ideal        none                   660.9     418.0     665 ps
+   Floorplan     ideal        none                   650.2     407.1     655 ps
+   Placement     ideal        placement estimate     297.7     286.0     300 ps
+   Clock tree    propagated   placement estimate     122.0     61.1      125 ps
+   Global route  propagated   global-route estimate  36.7      76.5      80 ps
+   Route         propagated   extracted in the flow  0.0       0.0       5 ps
+   ============= ============ ====================== ========= ========= ========
+
+Synthesis takes its margin as the clock of ABC, 1,111 ps less the margin.
+The synthesis and floorplan databases have no scan-data endpoints, because
+the chains are stitched at global placement. Three of the lane's 1,000 worst
+endpoints and one of the top's are such endpoints and count as over the
+margin.
+
+The stage databases were built before the ECO, so each loss holds the
+change that the ECO made as well. Against the base run's own final database
+the top loses 25.7 ps at global route, and the global-route margin would be
+30 ps. The flow's extraction agrees with sign-off within 0.01 ps at every
+endpoint of both levels, so the route margin is the rounding step. The
+margins apply from the next build of each level. The hold margins were not
+measured and stay 15 ps after the clock tree, 10 ps after global route and
+6 ps after routing.
+
 9. Power and IR drop
 ====================
 
@@ -936,8 +1030,9 @@ them also stand in the limits files.
      - Value
      - Measured by
    * - Lane utilization
-     - 54%
-     - floorplan check on the placed lane
+     - 54% at placement, section 6.1
+     - floorplan check on the placed lane, target check on the final
+       database
    * - Channel width in the top
      - at most 12 um
      - floorplan check
@@ -960,8 +1055,8 @@ them also stand in the limits files.
      - within 10% of extraction for 90% of nets over 20 um
      - RC correlation script
    * - Stage margins
-     - slack lost from each stage to sign-off within its margin, for 95%
-       of the 1,000 worst endpoints
+     - slack lost from each stage to sign-off within its margin of
+       section 8.5, for 95% of the 1,000 worst endpoints
      - stage-margin script
    * - Throughput
      - at least 10,300 MB/s

@@ -3,6 +3,7 @@
 # stage_margins.py   Slack lost from each stage to sign-off
 # ==========================================================================
 
+import math
 import os
 import re
 import sys
@@ -142,11 +143,13 @@ for stage, path in stages:
     shares.append(share)
     if share < MINIMUM_SHARE:
         failed.append(stage)
+    # The 95th column is the loss that 95% of the worst endpoints do not
+    # exceed, with missing ones above all others, as derive_margins.py takes it
     if losses:
-        ordered = sorted(losses)
+        ordered = sorted(losses) + [math.inf] * missing
         mean = sum(losses) / len(losses)
-        percentile = ordered[min(len(ordered) - 1, int(0.95 * len(ordered)))]
-        largest = ordered[-1]
+        percentile = ordered[math.ceil(MINIMUM_SHARE / 100.0 * len(worst)) - 1]
+        largest = max(losses)
         figures = f"{mean:>10.1f} {percentile:>8.1f} {largest:>9.1f}"
     else:
         figures = f"{'-':>10} {'-':>8} {'-':>9}"

@@ -10,28 +10,32 @@
 # Setup
 # ==========================================================================
 
-# ABC maps without wires, derates (55), uncertainty (33) or scan muxes (18),
-# and placed 7 nm nets add about 45 on a full-cycle path
-export MARGIN_SETUP_SYNTH     = 150
+# Each value is the loss that 950 of the 1,000 worst sign-off endpoints do
+# not exceed, at the level that binds, rounded up to 5 (derive_margins.py,
+# stage margins run 01). The stage databases are those of the base runs, and
+# sign-off is lane run 04 on ECO round 3 and top run 03 on the top's ECO.
 
-# Ideal clocks and no wires: placed nets (45), scan muxes added after this
-# stage (18) and the skew of the built tree (30)
-export MARGIN_SETUP_FLOORPLAN = 95
+# Lane binds at 660.9, top 418.0. ABC maps to a clock of 1,111 less this
+# margin (446), and the cells that this costs have not been measured.
+export MARGIN_SETUP_SYNTH     = 665
 
-# Wires are estimated from placement: legalization (about 20 at 54%
-# utilization) and the skew of the built tree (30)
-export MARGIN_SETUP_PLACE     = 50
+# Lane binds at 650.2, top 407.1. Floorplan repair sizes up and swaps to a
+# faster VT on every endpoint under this margin, so watch the SLVT share.
+export MARGIN_SETUP_FLOORPLAN = 655
 
-# Propagated clocks on placement parasitics: routing detours and the
-# difference between the fitted layer RC and extraction
-export MARGIN_SETUP_CTS       = 30
+# Lane binds at 297.7, top 286.0
+export MARGIN_SETUP_PLACE     = 300
 
-# Global route reads 20 to 45 worse than the routed result on ASAP7, so only
-# the RC fit error and the corner spread of the final report are kept
-export MARGIN_SETUP_GRT       = 15
+# Lane binds at 122.0, top 61.1
+export MARGIN_SETUP_CTS       = 125
 
-# Extracted in the flow, one SPEF a corner: within 10 of sign-off
-export MARGIN_SETUP_ROUTE     = 10
+# Top binds at 76.5, lane 36.7. Against the base run's own final database
+# the top loses 25.7, and the rest is the change made by the top's ECO.
+export MARGIN_SETUP_GRT       = 80
+
+# The flow's extraction and sign-off agree within 0.01 at every endpoint of
+# both levels, so only the rounding step is left
+export MARGIN_SETUP_ROUTE     = 5
 
 # ==========================================================================
 # Hold
