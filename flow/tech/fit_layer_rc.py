@@ -230,6 +230,25 @@ def read_table(path):
     return layers, vias
 
 
+def read_wires(path):
+    wire = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if match:
+            wire[match.group(1)] = [float(match.group(2)), float(match.group(3))]
+    return wire
+
+
+def read_sources(path):
+    # Run behind each layer, from the table's own header
+    sources = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"#\s+((?:M\d\s+)+)from\s+(\S+)$", line)
+        if match:
+            sources.update(dict.fromkeys(match.group(1).split(), match.group(2)))
+    return sources
+
+
 # ==========================================================================
 # Fit
 # ==========================================================================
@@ -250,12 +269,13 @@ def nonnegative_fit(matrix, target, weights):
     return numpy.zeros(matrix.shape[1])
 
 
-def trimmed_fit(matrix, target, weights):
+def trimmed_fit(matrix, target, weights, fixed):
     # The first pass keeps the nets near the median ratio, since a plain fit
-    # can sit well off the bulk of the nets
+    # can sit well off the bulk of the nets. The ratio is taken on the whole
+    # net, layers kept from the table included.
     solution = nonnegative_fit(matrix, target, weights)
     for index in range(TRIM_PASSES):
-        ratio = matrix @ solution / target - 1.0
+        ratio = (fixed + matrix @ solution) / (fixed + target) - 1.0
         centre = numpy.median(ratio) if index == 0 else 0.0
         keep = numpy.abs(ratio - centre) <= TRIM_BAND
         if keep.sum() < 2 * matrix.shape[1]:
@@ -267,11 +287,12 @@ def trimmed_fit(matrix, target, weights):
     return solution
 
 
-def within(matrix, solution, target):
-    return 100.0 * float(numpy.mean(numpy.abs(matrix @ solution / target - 1.0) <= REPORT_TOLERANCE))
+def within(matrix, solution, target, fixed):
+    ratio = (fixed + matrix @ solution) / (fixed + target)
+    return 100.0 * float(numpy.mean(numpy.abs(ratio - 1.0) <= REPORT_TOLERANCE))
 
 
-def fit(nets, estimated, extracted, old_layers, old_vias):
+def fit(nets, estimated, extracted, old_layers, old_vias, only):
     names = [n for n in nets if n in extracted and extracted[n][0] > 0]
     lengths = numpy.array([[nets[n]["lengths"][l] for l in LAYERS] for n in names])
     vias = numpy.array([[nets[n]["vias"][v] for v in VIAS] for n in names], dtype=float)
@@ -285,28 +306,36 @@ def fit(nets, estimated, extracted, old_layers, old_vias):
     guided = numpy.array([[estimated[n][l] for l in LAYERS] for n in counted])
     caps = numpy.array([extracted[n][0] for n in counted])
     share = guided.sum(axis=0) / guided.sum()
-    fitted = [l for l, s in zip(LAYERS, share) if s >= MIN_LENGTH_SHARE]
+    fitted = [l for l, s in zip(LAYERS, share) if s >= MIN_LENGTH_SHARE and l in only]
+    if not fitted:
+        fail(f"none of {' '.join(only)} carries {100 * MIN_LENGTH_SHARE:.0f}% of the estimated length")
     columns = [LAYERS.index(l) for l in fitted]
 
-    fixed_cap = sum(guided[:, LAYERS.index(l)] * old_layers[l][1] for l in LAYERS if l not in fitted and l in old_layers)
+    fixed_cap = numpy.zeros(len(counted))
+    for layer in LAYERS:
+        if layer not in fitted and layer in old_layers:
+            fixed_cap += guided[:, LAYERS.index(layer)] * old_layers[layer][1]
     cap_target = caps - fixed_cap
     cap_weights = numpy.sqrt(guided.sum(axis=1)) / caps
     cap_matrix = guided[:, columns]
-    cap_fit = trimmed_fit(cap_matrix, cap_target, cap_weights)
+    cap_fit = trimmed_fit(cap_matrix, cap_target, cap_weights, fixed_cap)
 
     # Out of sample: fitted on every other net by name, tested on the rest
     train = numpy.arange(len(counted)) % 2 == 0
-    half_fit = trimmed_fit(cap_matrix[train], cap_target[train], cap_weights[train])
-    split = (within(cap_matrix[train], half_fit, cap_target[train]),
-             within(cap_matrix[~train], half_fit, cap_target[~train]))
+    half_fit = trimmed_fit(cap_matrix[train], cap_target[train], cap_weights[train], fixed_cap[train])
+    split = (within(cap_matrix[train], half_fit, cap_target[train], fixed_cap[train]),
+             within(cap_matrix[~train], half_fit, cap_target[~train], fixed_cap[~train]))
 
-    # Resistance (kohm) against routed length and via count
-    used_vias = [v for i, v in enumerate(VIAS) if vias[:, i].sum() > 0]
-    via_columns = [VIAS.index(v) for v in used_vias]
+    # Resistance (kohm) against routed length and via count. A via is fitted
+    # only when the layers on both sides are.
     routed_share = lengths.sum(axis=0) / lengths.sum()
-    res_layers = [l for l, s in zip(LAYERS, routed_share) if s >= MIN_LENGTH_SHARE]
+    res_layers = [l for l, s in zip(LAYERS, routed_share) if s >= MIN_LENGTH_SHARE and l in only]
     res_columns = [LAYERS.index(l) for l in res_layers]
+    used_vias = [v for i, v in enumerate(VIAS)
+                 if vias[:, i].sum() > 0 and LAYERS[i] in only and LAYERS[i + 1] in only]
+    via_columns = [VIAS.index(v) for v in used_vias]
     fixed_res = sum(lengths[:, LAYERS.index(l)] * old_layers[l][0] for l in LAYERS if l not in res_layers and l in old_layers)
+    fixed_res = fixed_res + sum(vias[:, VIAS.index(v)] * old_vias[v] for v in VIAS if v not in used_vias and v in old_vias)
     res_matrix = numpy.hstack([lengths[:, res_columns], vias[:, via_columns]])
     has_res = resistances > 0
     res_fit = nonnegative_fit(res_matrix[has_res], (resistances - fixed_res * 1000.0)[has_res] / 1000.0,
@@ -375,20 +404,30 @@ def agreement(nets, extracted, estimated):
 # ==========================================================================
 
 
-def write_table(path, run, layers, vias, wire):
+def write_table(path, sources, layers, vias, wire):
     rule = "# " + "=" * 74
-    lines = [rule, f"# layer_rc.tcl   Layer RC, fitted by fit_layer_rc.py from {run}", rule, "",
-             "# Capacitance is fitted to OpenRCX extraction of that run's routed",
-             "# database against the lengths of its global-route estimate, and",
-             "# resistance against the routed lengths and vias. Units are the",
-             "# Liberty's: kohm and fF per um.", "",
-             rule, "# Signal layers", rule, ""]
+    lines = [rule, "# layer_rc.tcl   Pre-route layer RC fitted to OpenRCX", rule, "",
+             "# Generated by flow/tech/fit_layer_rc.py, so a new fit replaces it.",
+             "# Capacitance is fitted to the OpenRCX extraction of a routed run",
+             "# against the lengths of that run's own global-route estimate, and",
+             "# resistance against its routed lengths and vias. Units are the",
+             "# Liberty's: kohm and fF per um. The layers were fitted on these runs:", "#"]
+    runs = {}
+    for layer in LAYERS:
+        if layer in sources:
+            runs.setdefault(sources[layer], []).append(layer)
+    width = max(len(" ".join(names)) for names in runs.values()) if runs else 0
+    for run, names in runs.items():
+        lines.append(f"#   {' '.join(names):<{width}}   from {run}")
+    lines += ["#", "# The other layers keep the platform's values.", "",
+              rule, "# Signal layers", rule, ""]
     for layer in LAYERS[:7]:
         resistance, capacitance = layers[layer]
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
     lines += ["", "# M8 and M9 carry power only. The platform gives them no resistance, which",
               "# stops the flow's drop analysis (PSM-0021), so they take the extraction",
-              "# rules' values. No signal uses them, and M7's capacitance stands in."]
+              "# rules' values. No signal uses them, and they keep the platform's M7",
+              "# capacitance."]
     for layer in LAYERS[7:]:
         resistance, capacitance = layers[layer]
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
@@ -413,7 +452,9 @@ def main():
     parser.add_argument("--database", required=True, help="routed database (5_route.odb or 6_final.odb)")
     parser.add_argument("--guides", help="global-route guides of the same run (route.guide)")
     parser.add_argument("--grt-database", help="global-route database of the same run (5_1_grt.odb), used instead of the guides")
-    parser.add_argument("--run", required=True, help="run name for the table's banner, one word")
+    parser.add_argument("--run", required=True, help="run named in the table's header, one word (dedup_lane/base)")
+    parser.add_argument("--layers", nargs="+", choices=LAYERS, default=LAYERS,
+                        help="fit only these layers and keep the others, the vias between them and the wire values")
     parser.add_argument("--liberty-tcl", default="build/tech/liberty.tcl")
     parser.add_argument("--rules", default=os.path.join(flow_home, "platforms", "asap7", "rcx_patterns.rules"))
     parser.add_argument("--spef", help="the run's own OpenRCX SPEF, used instead of a new extraction")
@@ -440,9 +481,15 @@ def main():
     estimated = estimated_lengths(arguments, work)
     old_layers, old_vias = read_table(arguments.table)
 
-    layers, vias, wire, fitted, split = fit(nets, estimated, extracted, old_layers, old_vias)
+    layers, vias, wire, fitted, split = fit(nets, estimated, extracted, old_layers, old_vias, arguments.layers)
+    if arguments.layers != LAYERS:
+        wire = read_wires(arguments.table)
+        if set(wire) != {"signal", "clock"}:
+            fail(f"{arguments.table} has no signal and clock wire values to keep")
+    sources = read_sources(arguments.table)
+    sources.update(dict.fromkeys(fitted, arguments.run))
     candidate = os.path.join(work, "layer_rc.tcl")
-    write_table(candidate, arguments.run, layers, vias, wire)
+    write_table(candidate, sources, layers, vias, wire)
 
     present = spef_totals(estimate(arguments, work, arguments.table, "before"))
     mismatch = consistent(estimated, arguments.table, present)
@@ -459,7 +506,7 @@ def main():
 
     if after[0] < before[0]:
         fail(f"the fit is worse than the present table; it stays at {arguments.table}, the candidate is {candidate}")
-    write_table(arguments.table, arguments.run, layers, vias, wire)
+    write_table(arguments.table, sources, layers, vias, wire)
     print(f"fit_layer_rc: written {arguments.table}")
 
 
