@@ -178,6 +178,7 @@ include checks/targets/targets.mk
 include checks/flat/flat.mk
 include checks/freeze/freeze.mk
 include checks/latency/latency.mk
+include flow/handoff.mk
 
 # ==========================================================================
 # Protocol models
@@ -232,10 +233,11 @@ four-state:
 # stops the run. Every check runs, a sign-off verdict of FAIL counts as a
 # failure, and the run fails if any check did.
 SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco \
-                 top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final top-eco
+                 top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final top-eco \
+                 handoff
 SIGNOFF_CHECKS = signoff-lane signoff-top targets-lane targets-top targets-selftest \
                  scan-lane scan-top scan-selftest flat-timing flat-selftest four-state \
-                 latency latency-selftest
+                 latency latency-selftest handoff-check handoff-selftest
 
 .PHONY: signoff signoff-lane signoff-top
 signoff: tech

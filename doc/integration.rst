@@ -10,9 +10,10 @@ Frostfish-DEDUP integration notes
 and decides for each chunk whether it is new or a candidate duplicate. It
 sits between the write path on its west edge, the mapping layer on its east
 edge and the index manager on its north edge. Clocks, resets, the register
-ring and scan enter at the south edge. The ports and records are defined in
-the interface specification, and the structure behind them in the design
-specification.
+ring and scan enter at the south edge. The block contains four instances of
+the hardened lane ``dedup_lane`` and eight SRAM macros. The ports and records
+are defined in the interface specification, and the structure behind them in
+the design specification.
 
 1. Instantiation
 ================
@@ -23,36 +24,126 @@ be connected. In functional mode ``scan_en`` and ``test_mode`` are driven to 0.
 
 The ``*_valid`` and ``*_ready`` outputs are driven from registers. The inputs
 of the core clock domain are registered next to their pins, except write data,
-which is registered inside the lanes. The chip must meet the port budgets of
-the design specification, section 8.3, on its side of each port.
+which passes a port buffer and is registered inside the lanes. A ``ready``
+input selects the next state of its queue's pin register instead of being
+registered itself (design specification, section 8.3).
+
+Bits 292 to 507 of ``im_req_data`` are driven to 0 by tie cells, and bits 96
+to 507 of ``im_fill_data`` connect to nothing inside the block. These pins
+have no timing arc in the top's Liberty views, and neither have ``scan_en``
+and ``test_mode``, which are constant in each mode.
 
 2. Clocks and resets
 ====================
 
-The clocks and resets that the chip provides are listed below.
+2.1 Clocks
+----------
 
-.. table:: Clocks and resets
+The clocks that the chip provides are listed below. The two clocks are
+asynchronous to each other in both modes.
+
+.. table:: Clocks
+
+   ============ ====== ========= ================= ================
+   Clock        Mode   Period    Setup uncertainty Hold uncertainty
+   ============ ====== ========= ================= ================
+   ``clk``      func   1.111 ns  33 ps             8 ps
+   ``ring_clk`` func   10 ns     300 ps            8 ps
+   ``clk``      shift  10 ns     300 ps            8 ps
+   ``ring_clk`` shift  10 ns     300 ps            8 ps
+   ============ ====== ========= ================= ================
+
+2.2 Clock latency
+-----------------
+
+The latency from each clock pin to the sinks of each level is given below,
+at SS, TT and FF, as late rising arrivals with an ideal edge at the pin. It
+was measured by ``make handoff`` (``flow/scripts/handoff_views.tcl``, one
+corner per session) on the final databases with their hand-off SPEF, lane
+ECO round 3 (``eco3``) and the top's ECO (``eco``). Each cell gives the mean
+with the earliest and latest sink in parentheses, in ps.
+
+.. table:: Clock latency
+
+   ========== ============ =============== ======= ======================= ======================= =======================
+   Level      Clock        Sinks           Count   SS                      TT                      FF
+   ========== ============ =============== ======= ======================= ======================= =======================
+   top        ``clk``      top registers   11,079  735.2 (569.7 to 919.0)  558.5 (447.2 to 739.9)  458.7 (376.3 to 634.2)
+   top        ``clk``      SRAMs           8       596.8 (553.7 to 648.4)  452.2 (423.9 to 490.1)  370.8 (350.6 to 401.4)
+   top        ``clk``      lane ``clk``    4       421.4 (377.2 to 484.1)  328.2 (288.2 to 386.0)  274.2 (237.3 to 327.9)
+   top        ``ring_clk`` top registers   63      415.9 (394.0 to 513.8)  320.7 (304.9 to 392.9)  266.9 (254.6 to 323.2)
+   top        ``ring_clk`` lane            4       189.9 (182.0 to 196.5)  161.4 (154.3 to 168.9)  145.1 (134.7 to 155.4)
+                           ``ring_clk``
+   lane       ``clk``      registers       8,042   369.5 (322.6 to 474.1)  279.4 (244.8 to 362.6)  227.6 (198.7 to 304.9)
+   lane       ``clk``      SRAMs           3       237.7 (215.2 to 254.2)  177.8 (161.6 to 187.3)  143.5 (130.9 to 150.3)
+   lane       ``ring_clk`` registers       58      174.6 (160.7 to 182.9)  133.5 (124.0 to 139.7)  110.3 (103.5 to 115.2)
+   ========== ============ =============== ======= ======================= ======================= =======================
+
+A lane's registers inside the top are clocked at the arrival at the lane's
+pin plus the lane's own latency, 790.9 ps on average at SS, which is 55.7 ps
+after the top's own registers. ``make flat-timing``, which times the lanes'
+registers directly on top sign-off run 03, found the lanes' means 778 to
+889 ps and the top's 751 ps at SS. The four lanes are not balanced one by
+one, and the skew across the lane ports is an open item of top sign-off
+run 03 (section 11.1).
+
+2.3 Resets
+----------
+
+The resets that the chip provides are listed below.
+
+.. table:: Resets
 
    ================ ====================================== ==================
-   Port             Provided                               Minimum reset
+   Port             Provided                               Minimum low time
    ================ ====================================== ==================
-   ``clk``          900 MHz in ``func``, 100 MHz in
-                    ``shift``
-   ``ring_clk``     100 MHz, asynchronous to ``clk``
    ``rst_n``        active low, asynchronous               16 ``clk`` cycles
    ``ring_rst_n``   active low, asynchronous               4 ``ring_clk``
                                                            cycles
    ================ ====================================== ==================
 
 Both resets are synchronized inside the block and act through synchronous
-resets, so each clock must run while its reset is low. The resets may be
-applied in any order and may overlap (interface specification, section 8).
-After a core reset the block clears its cache and sets its bloom, which takes
-256 cycles. It then asks the index manager for locator ranges. The write-data
-and decrement ports open only after two GRANTs and a BLOOM_END have arrived
-(interface specification, sections 4.3 and 8.1).
+resets, so each clock must run while its reset is low. The constraints bound
+the route from ``rst_n`` by one core period (1,111 ps) and from
+``ring_rst_n`` by one ring period (10 ns), and neither carries a hold
+requirement. The resets may be applied in any order and may overlap
+(interface specification, section 8). After a core reset the block clears
+its cache and sets its bloom, which takes 256 cycles. It then asks the index
+manager for locator ranges. The write-data and decrement ports open only
+after two GRANTs and a BLOOM_END have arrived (interface specification,
+sections 4.3 and 8.1).
 
-3. Index manager
+3. Port budgets
+===============
+
+The chip must meet the budgets below on its side of each port in ``func``.
+They are those of the design specification, section 8.3. Every port is
+timed with a ``BUFx2_ASAP7_75t_R`` driving each input and a 4 fF load on
+each output.
+
+.. table:: Port budgets
+
+   ================= ============ ============ ======== =============
+   Interface         Input delay  Output delay Edge     Clock
+   ================= ============ ============ ======== =============
+   ``wrN_*``         500 ps       500 ps       west     ``clk``
+   ``dec_*``         444 ps       444 ps       east     ``clk``
+   ``vd_*``          444 ps       444 ps       east     ``clk``
+   ``im_req_*``      611 ps       611 ps       north    ``clk``
+   ``im_fill_*``     611 ps       611 ps       north    ``clk``
+   ``ring_*``        5 ns         5 ns         south    ``ring_clk``
+   ``scan_in/out``   5 ns         5 ns         south    own chain
+   ================= ============ ============ ======== =============
+
+The scan budget applies in ``shift``. The budgets are measured from the
+clock edge at the block's mean register latency, not from the edge at the
+clock pin. The constraints place each budget against the register whose
+clock arrives nearest that mean, named as ``-reference_pin``. The chip's
+register at the other end of a port must therefore be timed with the
+latency of section 2.2 in mind. At SS an edge that reaches it about 735 ps
+after the edge at the ``clk`` pin is in step with the block.
+
+4. Index manager
 ================
 
 The index manager holds the full chunk index. The block sends it MISS, UPDATE
@@ -74,7 +165,7 @@ An index manager that serves one request at a time is supported.
 offered before the next request is taken. Fills that break these rules are
 ignored and counted in the ring register ``fill_errors``.
 
-4. Mapping layer
+5. Mapping layer
 ================
 
 The mapping layer takes verdicts on ``vd`` and sends decrements on ``dec``.
@@ -93,7 +184,7 @@ layer must:
 A DUPLICATE verdict rests on 32 bits of the digest, and the interface
 specification, section 3.4, gives the rate of false matches.
 
-5. Register ring
+6. Register ring
 ================
 
 The ring is a serial bus on ``ring_clk`` that the ring master drives at
@@ -110,7 +201,7 @@ A read of a core register while the core is in reset returns ``0xFFFFFFFF``.
 After a ring reset the next frame may be sent 4 ``ring_clk`` cycles after
 ``ring_rst_n`` rises.
 
-6. Test mode and scan
+7. Test mode and scan
 =====================
 
 For scan shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run
@@ -120,63 +211,252 @@ return to 0, and the block must get a core reset before traffic. Scan also
 loads the ring registers, so a ring reset must follow as well before the ring
 is used.
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. They
-are assigned as listed below.
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Their
+lengths were traced on the top's final netlist by ``make scan-top``, which
+shifted a pattern through every chain without error. They are listed below.
+An inverted chain returns the complement of the bits shifted in.
 
 .. table:: Scan chains
 
-   ============== ================= ============
-   Chains         Registers         Clock
-   ============== ================= ============
-   4N to 4N+2     lane N            ``clk``
-   4N+3           lane N            ``ring_clk``
-   16 to 18       top               ``clk``
-   19             top               ``ring_clk``
-   ============== ================= ============
+   ============== ================= ============ ======== ==========
+   Chains         Registers         Clock        Length   Inverted
+   ============== ================= ============ ======== ==========
+   4N             lane N            ``clk``      2,681    yes
+   4N+1           lane N            ``clk``      2,680    no
+   4N+2           lane N            ``clk``      2,681    yes
+   4N+3           lane N            ``ring_clk`` 58       no
+   16, 17, 18     top               ``clk``      3,693    yes
+   19             top               ``ring_clk`` 63       yes
+   ============== ================= ============ ======== ==========
 
 Each chain holds registers of one clock and has no lockup latch. A chip chain
-that joins chains of different clocks needs a lockup latch at the join. Until
-scan is inserted the scan outputs are 0.
-
-7. Hand-off views
-=================
-
-``make handoff`` builds the views below from the final databases of both
-levels. The lane views are given for reference, since the top GDS already
-contains the lanes.
-
-.. table:: Hand-off views
-
-   ==================== ==============================================
-   View                 Path
-   ==================== ==============================================
-   GDS                  ``build/handoff/dedup_top.gds``
-   LEF abstract         ``build/handoff/dedup_top.lef``
-   Liberty, slow corner ``build/handoff/dedup_top_ss.lib``
-   Liberty, fast corner ``build/handoff/dedup_top_ff.lib``
-   Netlist              ``build/handoff/dedup_top.v``
-   SPEF, slow corner    ``build/handoff/dedup_top_ss.spef``
-   SPEF, fast corner    ``build/handoff/dedup_top_ff.spef``
-   SDC, functional      ``build/handoff/dedup_top_func.sdc``
-   SDC, scan shift      ``build/handoff/dedup_top_shift.sdc``
-   Lane views           ``build/handoff/dedup_lane.*``, same set
-   ==================== ==============================================
-
-The slow corner is SS at 0.63 V and 100 C with maximum RC, and the fast corner
-is FF with minimum RC. The SRAM macros have a typical timing view only, so
-the Liberty figures of paths through them are estimates.
+that joins chains of different clocks needs a lockup latch at the join.
 
 8. Physical integration
 =======================
 
-The outline is about 284 x 398 um, width by height, and is corrected from the
-first synthesis. The pins stand on the edges given above: write data on the
-west, verdicts and decrements on the east, the index manager on the north,
-and clocks, resets, ring and scan on the south. The pin counts and layers
-of each edge are given in the design specification, section 6.3.
+8.1 Outline and pins
+--------------------
 
-The block uses all routing layers up to M9, so no chip signal may cross it.
-Its power mesh is on M8 and M9. The IR analysis of the block assumes power
-bumps 50 um apart over it, each with a 16 um pad on the M9 straps, and uses
-2% of each rail inside the block. The drop outside the block comes on top of
-that.
+The block measures 317.088 x 444.96 um, width by height, and a lane
+107.568 x 216.0 um. The pins of the top's final database were counted by
+edge and layer by ``make handoff`` (``flow/scripts/handoff_layout.tcl``),
+with the results below. Positions run along the edge from the south-west
+corner.
+
+.. table:: Pins of ``dedup_top``
+
+   ======= ====== ====== =========================== =====================================
+   Edge    Layer  Pins   Span (um)                   Interface
+   ======= ====== ====== =========================== =====================================
+   west    M4     266    y 99.660 to 345.324         write data of lanes 0 to 3
+   west    M6     266    y 99.664 to 345.296         write data of lanes 0 to 3
+   east    M4     306    y 49.884 to 306.828         decrement and verdict
+   east    M6     306    y 50.320 to 307.216         decrement and verdict
+   north   M5     514    x 124.716 to 315.468        index request and fill
+   north   M7     514    x 124.752 to 315.472        index request and fill
+   south   M5     25     x 50.364 to 282.588         clocks, resets, ring, scan and test
+   south   M7     25     x 51.344 to 283.600         clocks, resets, ring, scan and test
+   ======= ====== ====== =========================== =====================================
+
+The 2,222 signal pins alternate between the two layers of their edge. The
+north edge is the densest, with 1,028 pins over 191 um. The lane's 439 pins
+were counted the same way: 133 on the west edge on M4, 288 on the east edge
+on M4 and 18 on the south edge on M5.
+
+8.2 Layers and keep-outs
+------------------------
+
+The top routes signals on M2 to M7 and carries its power mesh on M8 and M9.
+A lane routes on M2 to M5 and has its grid up to M5. The LEF abstract of the
+top obstructs M1 to M9 over the whole outline, so no chip signal and no chip
+power strap may cross the block. Pins are reached from outside the outline
+on their own layer.
+
+8.3 Power pins and IR drop
+--------------------------
+
+The supply pins of the top are its M9 straps. The mesh is listed below, as
+built by ``flow/scripts/pdn_top.tcl``.
+
+.. table:: Top power mesh
+
+   ====== ============ ========= ========= ============ =======================
+   Layer  Direction    Width     Pitch     VDD to VSS   Straps
+   ====== ============ ========= ========= ============ =======================
+   M9     vertical     1.6 um    10.8 um   1.0 um       29 VDD, 30 VSS (pins)
+   M8     horizontal   1.6 um    10.8 um   1.0 um       internal
+   ====== ============ ========= ========= ============ =======================
+
+The IR analysis of the block assumes bumps 50 um apart over it, each with a
+16 um pad on the M9 straps (design specification, section 9). The static
+drop allowed for each rail is 2% inside the block, of which the top may use
+1.5% from the bumps to the lane pins and a lane 0.5% from its M5 pins. The
+drop measured at TT is given below. The two levels add, so the worst point
+inside a lane may lie up to 1.30% below the bump. The drop outside the block
+comes on top of that.
+
+.. table:: Static IR drop
+
+   ======= ========= ============================= ==============================
+   Level   Limit     Measured, each rail           Run
+   ======= ========= ============================= ==============================
+   top     1.5%      0.94% (6.60 mV)               top sign-off run 03
+   lane    0.5%      0.36% (2.53 mV)               lane sign-off run 04
+   ======= ========= ============================= ==============================
+
+9. Power
+========
+
+The power of each level at full load and with the clocks running and no
+traffic is listed below, all at TT. The full-load figure of sign-off comes
+from the activity of its workload test. The idle figures come from
+``make targets-lane`` on lane ECO round 3 and ``make targets-top`` on the
+top's ECO, with set activities (every net toggling in 20% of cycles at full
+load, every net static and every clock gate closed at idle) for standard
+cells only.
+
+.. table:: Power at TT
+
+   ======= ===================== ====================== ============== ==========
+   Level   Full load, sign-off   Standard cells, full   Standard       Idle over
+                                 load (set activity)    cells, idle    full load
+   ======= ===================== ====================== ============== ==========
+   top     134.6 mW              44.67 mW               1.75 mW        3.9%
+   lane    30.4 mW               35.21 mW               1.13 mW        3.2%
+   ======= ===================== ====================== ============== ==========
+
+The top's 134.6 mW (top sign-off run 03) contains 132.7 mW of macros, which
+are the four lanes at their own sign-off figure (lane sign-off run 04) and the
+eight SRAMs at the figures of the design specification, section 9. The
+set-activity columns of the top count its own standard cells, without the
+lanes.
+
+10. Estimates
+=============
+
+The SRAM macros have a typical timing view only, and their power is taken
+from the design specification rather than from a model. The figures that
+rest on them are therefore estimates:
+
+- every slack at SS and FF of a path that starts or ends at a macro pin, in
+  the lanes and in the top, which the constraints derate by 10% late and
+  early in place of a corner view,
+- the macro share of the power figures of section 9 (1.6 mW for each
+  ``fakeram_256x128`` and 0.9 mW for each ``fakeram_256x64``),
+- the static IR drop of section 8.3, whose currents include those macro
+  figures.
+
+No port of either level is timed through a macro, since every port is
+registered or passes a port buffer, so the port arcs of the Liberty views do
+not rest on the SRAM model. The idle figures of section 9 leave the macros
+out.
+
+11. Hand-off views
+==================
+
+11.1 Status of the databases
+----------------------------
+
+``make handoff`` builds the views below from the final databases of both
+levels: lane ECO round 3 (``LANE_FINAL_VARIANT``, default ``eco3``) and the
+top's ECO (``TOP_FINAL_VARIANT``, default ``eco``). A later top variant is
+handed off with ``make handoff TOP_FINAL_VARIANT=eco2``.
+
+The lane is signed off (lane sign-off run 04, SIGNOFF PASS). The top is not.
+Top sign-off run 03 reads SIGNOFF OPEN, with setup 53.6 ps short at SS in
+``func``, hold 12.3 ps short at FF on ``scan_in[10]``, 11 pins over the slew
+limit at SS and 13 port registers outside the port-skew limit. The top's
+views carry these misses.
+
+11.2 Views
+----------
+
+Each level has its own folder, ``build/handoff/dedup_lane`` and
+``build/handoff/dedup_top``, with a ``manifest.txt`` that names the source
+and command of each file and a ``check.rpt`` from the read-back check. The
+lane views are given for reference, since the top GDS already contains the
+lanes. The views of a level and how each was made are listed below.
+
+.. table:: Hand-off views
+
+   ================================= ================================================ ==================================================
+   File                              Made by                                          Read back by
+   ================================= ================================================ ==================================================
+   ``<level>.gds``                   the flow's final GDS, copied. The top's has the  KLayout: one top cell of the die size, and in the
+                                     lanes of ECO round 3 merged in.                  top four ``dedup_lane`` instances with layout
+   ``<level>.lef``                   ``write_abstract_lef -bloat_occupied_layers``.   OpenROAD with the kit's technology LEF: macro of
+                                     The lane's is the view that the top was built    the die size, pins equal to the Liberty's
+                                     and signed off on (``make top-views``).
+   ``<level>_slow.lib``,             ``write_timing_model``, one corner per session,  OpenROAD: cell of the level, pin names and
+   ``_typical.lib``, ``_fast.lib``   on the hand-off SPEF with the flow SDC less its  directions equal to the LEF's
+                                     ``set_driving_cell``. The lane's are the views
+                                     that the top was built and signed off on, the
+                                     top's see each lane through them.
+   ``<level>.v``                     ``write_verilog`` without power pins and         OpenSTA with the kit's Liberty at SS and FF
+                                     without tap, fill and decap cells                (the top's with the lane views): every instance
+                                                                                      linked
+   ``<level>.spef``                  ``extract_parasitics`` with the kit's            OpenSTA ``read_spef`` on the netlist: every
+                                     ``rcx_patterns.rules`` and the sign-off via      driver with a load annotated
+                                     resistances
+   ``<level>_func.sdc``,             the mode SDC read in OpenROAD on the final       OpenSTA on the netlist and SPEF at SS and FF:
+   ``<level>_shift.sdc``             database and SPEF with all three corners, then   both clocks, no warning
+                                     written out by ``write_sdc``
+   ================================= ================================================ ==================================================
+
+The lane's LEF and Liberty views are written again from its final database
+by ``make handoff`` and must equal the views in ``build/views/dedup_lane``
+byte for byte, or the hand-off stops. Both netlists are equal to the flow's
+own ``6_final.v`` of the same variant, on which the scan check of section 7
+ran.
+
+The kit has a single RC corner, so one SPEF serves SS, TT and FF, as in
+sign-off. The mode SDCs call a procedure of the sign-off installation to
+find the reference register of the port budgets. ``write_sdc`` gives the
+evaluated commands with that register as ``-reference_pin``, so the hand-off
+SDC needs nothing beside the netlist. Sign-off chooses the register again at
+each corner, whereas one register serves all corners here. In ``func`` the
+chosen register lies within 0.8 ps of the mean at every corner for ``clk``
+and 7.2 to 8.8 ps before it for ``ring_clk`` (top). The hand-off Liberty
+views place the budgets with the register of their own corner.
+
+11.3 Read-back check
+--------------------
+
+``make handoff`` ends with the read-back check of each folder
+(``flow/scripts/handoff_check.py``, also ``make handoff-check``). It fails
+if a view is missing or empty, if any tool step ends in an error, or if a
+warning is printed while a hand-off view is read. ``make handoff-selftest``
+runs it on seven copies of the lane folder, one intact and six each with
+one view missing or damaged, and passes only if the intact copy passes and
+every damaged one fails at its own step. The worst slacks that the check
+read on the hand-off views are listed below, beside the figures of top
+sign-off run 03 and lane sign-off run 04.
+
+.. table:: Slacks read on the hand-off views
+
+   ======= ====== ====== ========== ========== ==========================
+   Level   Mode   Corner Setup (ps) Hold (ps)  Sign-off setup, hold (ps)
+   ======= ====== ====== ========== ========== ==========================
+   top     func   SS     -53.6      +18.1      -53.6, +18.1 (run 03)
+   top     func   FF     +166.6     -12.2      +167.1, -12.3 (run 03)
+   top     shift  SS     +848.8     +48.6      +848.8, +18.1 (run 03)
+   top     shift  FF     +940.2     -2.7       +940.2, -12.3 (run 03)
+   lane    func   SS     +5.4       +23.3      +5.4, +23.3 (run 04)
+   lane    func   FF     +165.7     +12.5      +165.1, +12.5 (run 04)
+   lane    shift  SS     +106.3     +43.5      +81.6, +23.3 (run 04)
+   lane    shift  FF     +463.0     +15.3      +446.2, +12.5 (run 04)
+   ======= ====== ====== ========== ========== ==========================
+
+In ``func`` the hand-off views give the sign-off figures within 0.6 ps. In
+``shift`` two things differ. Sign-off reports the same hold slack in both
+modes, whereas the hand-off shift SDC read in OpenSTA gives its own, which
+is larger, and the cause was not traced. The lane's setup in ``shift``
+differs on the paths from the ports, because sign-off takes another
+reference register at each corner. Its worst lane path at SS in ``shift``
+runs from ``lane_id[1]`` to the ring node, with the budget placed against a
+register whose clock arrives 430.5 ps after the clock source, whereas the hand-off
+SDC names ``u_egress/sent_valid_q`` for all corners. Hold in ``shift`` at FF
+on the top should therefore be taken from sign-off (-12.3 ps) rather than
+from the hand-off views. The hand-off views were not run
+through ``signoff``.
