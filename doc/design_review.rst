@@ -14,12 +14,12 @@ hazards of the design itself. Every finding was accepted and the plan was
 changed. The design specification and the interface specification carry the
 result.
 
-The last column of each table names the bench run, model, ``signoff`` check
-or project script that covers the case. Every bench run named there passes
-the ``signoff`` bench check at both levels, and both Murphi models pass
+The last column of each table names the testbench run, model, ``signoff``
+check or project script that covers the case. Every testbench run named there
+passes the ``signoff`` bench check at both levels, and both Murphi models pass
 (``make model``). Edge numbers follow the design specification, section 4.2.
-Operation A is registered at its input at edge 0 and enters L0 at edge 1,
-and operation B follows in the next slot.
+Operation A is registered at its input at edge 0 and enters L0 at edge 1, and
+operation B follows in the next slot.
 
 1. Review of the plan
 =====================
@@ -116,7 +116,7 @@ The findings of the review are listed below.
      - The widths filled the top outline completely, leaving no room for the
        buffers of the 532 write-data ports. The stock tap step leaves rows
        under 14 um beside a macro without taps, which empties the 12 um
-       channels where boundary registers and repeaters must stand.
+       channels where boundary registers and repeaters must be placed.
      - serious
      - A band of rows about 5 um wide along the west edge, and channel taps
        placed by the floorplan script. A channel is a gap between two lanes
@@ -169,7 +169,8 @@ accepted, and the fixes are in the interface specification.
      - serious
      - Updates name the entry by locator. The mapping layer undoes a
        rejected DUPLICATE with a decrement that carries the digest and
-       locator of the stored chunk (sections 3.4 and 4.1).
+       locator of the stored chunk (interface specification, sections 3.4
+       and 4.1).
      - ``test=directed``
    * - 14
      - The 8-bit sequence number of a context wraps while an older chunk of
@@ -177,7 +178,8 @@ accepted, and the fixes are in the interface specification.
        sequence number.
      - serious
      - A lookup whose lane, context and sequence number equal those of a
-       listed operation waits at issue (section 6.4).
+       listed operation waits at issue (interface specification, section
+       6.4).
      - ``test=order``, pipeline model
    * - 15
      - An insert or fill can leave two entries with one tag in a row, and a
@@ -185,7 +187,8 @@ accepted, and the fixes are in the interface specification.
      - serious
      - Inserts and fills replace the entry with the same tag. A locator
        mismatch is a miss, and its fill gives NOT_FOUND unless the index
-       holds the digest under that locator (section 6.3).
+       holds the digest under that locator (interface specification,
+       section 6.3).
      - ``test=directed``, pipeline model
    * - 16
      - A bloom image row loaded during traffic clears the bit of a chunk
@@ -193,7 +196,8 @@ accepted, and the fixes are in the interface specification.
        NEW again.
      - serious
      - Image rows are accepted only before BLOOM_END, and ``fp_ready`` and
-       ``dec_ready`` stay 0 until then (section 4.3).
+       ``dec_ready`` stay 0 until then (interface specification, section
+       4.3).
      - ``test=directed`` and ``test=ranges``, message model
    * - 17
      - An index manager that serves one request at a time takes the first
@@ -202,5 +206,6 @@ accepted, and the fixes are in the interface specification.
        needs both GRANTs, so neither side moves.
      - serious
      - ``im_fill_ready`` rises as soon as the rows are initialized and does
-       not wait for ``im_req_ready`` (section 4.3).
+       not wait for ``im_req_ready`` (interface specification, section
+       4.3).
      - ``test=directed`` and ``test=ranges``, message model

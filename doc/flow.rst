@@ -208,8 +208,7 @@ because each ORFS step runs as a separate make goal.
 The loss of a stage at an endpoint is its setup slack at that stage less its
 slack at sign-off (SS, extracted, propagated clocks, 5% OCV). Each margin is
 the 95th percentile of its stage's loss over the 1,000 worst sign-off setup
-endpoints. The derivation is given in the design specification, section
-"Stage margins".
+endpoints. The derivation is given in the design specification, section 8.5.
 
 ``make targets-lane-margins`` (or ``targets-top-margins``) checks this rule.
 It times the stage databases of the base run (``1_synth``, ``2_floorplan``,

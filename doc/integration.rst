@@ -79,13 +79,13 @@ with the earliest and latest sink in parentheses, in ps.
    lane       ``ring_clk`` registers       58      174.6 (160.7 to 182.9)  133.5 (124.0 to 139.7)  110.3 (103.5 to 115.2)
    ========== ============ =============== ======= ======================= ======================= =======================
 
-A lane's registers inside the top are clocked at the arrival at the lane's
-pin plus the lane's own latency, 790.9 ps on average at SS, which is 55.7 ps
-after the top's own registers. ``make flat-timing``, which times the lanes'
-registers directly on top sign-off run 03, found the lanes' means 778 to
-889 ps and the top's 751 ps at SS. The four lanes are not balanced one by
-one, and the skew across the lane ports is an open item of top sign-off
-run 03 (section 11.1).
+Inside the top, the registers of a lane are clocked at the arrival at the lane
+``clk`` pin plus the latency of the lane itself. At SS this gives 790.9 ps on
+average, 55.7 ps after the top registers. ``make flat-timing``, which times
+the lane registers directly on top sign-off run 03, found means of 778 to
+889 ps for the lanes and 751 ps for the top at SS. The four lanes are not
+balanced one by one, and the skew across the lane ports is an open item of top
+sign-off run 03 (section 11.1).
 
 2.3 Resets
 ----------
@@ -312,9 +312,9 @@ The power of each level at full load and with the clocks running and no
 traffic is listed below, all at TT. The full-load figure of sign-off comes
 from the activity of its workload test. The idle figures come from
 ``make targets-lane`` on lane ECO round 3 and ``make targets-top`` on the
-top's ECO, with set activities (every net toggling in 20% of cycles at full
-load, every net static and every clock gate closed at idle) for standard
-cells only.
+top's ECO, with set activities (all nets toggling in 20% of cycles at full
+load, all nets static and all clock gates closed at idle) for standard cells
+only.
 
 .. table:: Power at TT
 
@@ -339,7 +339,7 @@ The SRAM macros have a typical timing view only, and their power is taken
 from the design specification rather than from a model. The figures that
 rest on them are therefore estimates:
 
-- every slack at SS and FF of a path that starts or ends at a macro pin, in
+- each slack at SS and FF of a path that starts or ends at a macro pin, in
   the lanes and in the top, which the constraints derate by 10% late and
   early in place of a corner view,
 - the macro share of the power figures of section 9 (1.6 mW for each
@@ -372,11 +372,11 @@ views carry these misses.
 11.2 Views
 ----------
 
-Each level has its own folder, ``build/handoff/dedup_lane`` and
-``build/handoff/dedup_top``, with a ``manifest.txt`` that names the source
-and command of each file and a ``check.rpt`` from the read-back check. The
-lane views are given for reference, since the top GDS already contains the
-lanes. The views of a level and how each was made are listed below.
+Each level has a folder, ``build/handoff/dedup_lane`` and
+``build/handoff/dedup_top``, with a ``manifest.txt`` that names the source and
+command of each file and a ``check.rpt`` from the read-back check. The lane
+views are given for reference, since the top GDS already contains the lanes.
+The views of a level and how each was made are listed below.
 
 .. table:: Hand-off views
 
@@ -404,11 +404,10 @@ lanes. The views of a level and how each was made are listed below.
                                      written out by ``write_sdc``
    ================================= ================================================ ==================================================
 
-The lane's LEF and Liberty views are written again from its final database
-by ``make handoff`` and must equal the views in ``build/views/dedup_lane``
-byte for byte, or the hand-off stops. Both netlists are equal to the flow's
-own ``6_final.v`` of the same variant, on which the scan check of section 7
-ran.
+The lane's LEF and Liberty views are written again from its final database by
+``make handoff`` and must equal the views in ``build/views/dedup_lane`` byte
+for byte, or the hand-off stops. Both netlists are equal to the flow's
+``6_final.v`` of the same variant, on which the scan check of section 7 ran.
 
 The kit has a single RC corner, so one SPEF serves SS, TT and FF, as in
 sign-off. The mode SDCs call a procedure of the sign-off installation to
@@ -450,13 +449,12 @@ sign-off run 03 and lane sign-off run 04.
 
 In ``func`` the hand-off views give the sign-off figures within 0.6 ps. In
 ``shift`` two things differ. Sign-off reports the same hold slack in both
-modes, whereas the hand-off shift SDC read in OpenSTA gives its own, which
-is larger, and the cause was not traced. The lane's setup in ``shift``
-differs on the paths from the ports, because sign-off takes another
-reference register at each corner. Its worst lane path at SS in ``shift``
-runs from ``lane_id[1]`` to the ring node, with the budget placed against a
-register whose clock arrives 430.5 ps after the clock source, whereas the hand-off
-SDC names ``u_egress/sent_valid_q`` for all corners. Hold in ``shift`` at FF
-on the top should therefore be taken from sign-off (-12.3 ps) rather than
-from the hand-off views. The hand-off views were not run
-through ``signoff``.
+modes, whereas the hand-off shift SDC read in OpenSTA gives its own, which is
+larger, and the cause was not traced. The lane's setup in ``shift`` differs on
+the paths from the ports, because sign-off takes another reference register at
+each corner. Its worst lane path at SS in ``shift`` runs from ``lane_id[1]``
+to the ring node, with the budget placed against a register whose clock
+arrives 430.5 ps after the clock source, whereas the hand-off SDC names
+``u_egress/sent_valid_q`` for all corners. Hold in ``shift`` at FF on the top
+should therefore be taken from sign-off (-12.3 ps) rather than from the
+hand-off views. The hand-off views were not run through ``signoff``.

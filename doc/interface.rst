@@ -7,12 +7,12 @@ Frostfish-DEDUP interface specification
 ==========================================
 
 The engine takes four streams of write data, cuts each stream into
-content-defined chunks, fingerprints every chunk with SHA-256 and returns a
+content-defined chunks, fingerprints each chunk with SHA-256 and returns a
 verdict for each fingerprint: new chunk, candidate duplicate, count
 decremented, chunk freed or entry not found. It also applies reference-count
 decrements from the mapping layer. The full index lives in the index manager
 outside the block. The engine caches part of it and keeps the index manager
-informed of every change.
+informed of each change.
 
 Everything in this document can be observed at the ports of ``dedup_top`` or
 ``dedup_lane`` or in the ring registers. Internal structure is described in
@@ -27,8 +27,8 @@ the design specification only where it decides an outcome at the ports.
 Every stream port uses valid and ready. A transfer happens at a rising edge of
 ``clk`` at which both are 1. A source must not lower ``valid`` or change the
 data before the transfer, and ``valid`` must not depend on ``ready``. A sink
-may raise or lower ``ready`` at any time. The engine's own outputs follow the
-same rules, and every ``*_valid`` and ``*_ready`` output of the engine is
+may raise or lower ``ready`` at any time. The outputs of the engine follow the
+same rules, and each ``*_valid`` and ``*_ready`` output of the engine is
 driven from a register.
 
 1.2 Bit and byte order
@@ -94,7 +94,7 @@ Scan chains 4N to 4N+3 run through lane N (its chains 0 to 3), chains 16 to
 ------------------
 
 ``dedup_lane`` is instantiated four times as ``u_lane0`` to ``u_lane3``. Its
-ports follow.
+ports are listed below.
 
 .. table:: ``dedup_lane`` ports
 
@@ -136,7 +136,8 @@ from a register, and every lane input is registered before it reaches logic,
 3.1 Fingerprint record
 ----------------------
 
-A lane sends one fingerprint record for each chunk on ``fp_data``.
+A lane sends one fingerprint record for each chunk on ``fp_data``. Its
+fields are listed below.
 
 .. table:: Fingerprint record, 284 bits
 
@@ -155,6 +156,8 @@ reset and increases by one, modulo 256, with each chunk of that context.
 
 3.2 Verdict record
 ------------------
+
+The verdict record on ``vd_data`` carries the fields below.
 
 .. table:: Verdict record, 320 bits
 
@@ -192,6 +195,8 @@ Codes 0 and 6 to 15 are never sent.
 3.3 Decrement record
 --------------------
 
+The decrement record on ``dec_data`` carries the fields below.
+
 .. table:: Decrement record, 288 bits
 
    ============= ======= ===========================
@@ -210,9 +215,9 @@ chunk falsely matches a full bucket row with a probability of
 compare the verdict's digest with the digest that it stored for the locator
 before it drops the write. When they differ, it must undo the increment with a
 decrement that carries the stored chunk's digest and the locator, and must
-store the rejected chunk outside the index. The engine's own update for such
-an undo names the locator (section 4.1), so the index manager's count of the
-stored chunk returns to its true value.
+store the rejected chunk outside the index. The update that the engine sends
+for such an undo names the locator (section 4.1), so the index manager's count
+of the stored chunk returns to its true value.
 
 4. Index manager interface
 ==========================
@@ -225,7 +230,8 @@ answers one miss and must reflect every update transferred before that miss.
 4.1 Requests
 ------------
 
-Bits ``[511:508]`` give the request type. Unused bits are 0.
+Bits ``[511:508]`` give the request type, and unused bits are 0. The request
+types and their fields are listed below.
 
 .. table:: Index requests
 
@@ -261,7 +267,8 @@ needs no update.
 4.2 Fills
 ---------
 
-Bits ``[511:508]`` give the fill type. Unused bits are 0.
+Bits ``[511:508]`` give the fill type, and unused bits are 0. The fill types
+and their fields are listed below.
 
 .. table:: Index fills
 
@@ -277,21 +284,21 @@ Bits ``[511:508]`` give the fill type. Unused bits are 0.
    4    BLOOM_END none
    ==== ========= =======================================================
 
-The index manager must answer every RANGE request without waiting for a
-later request, because a RANGE that waits stops the DECREMENTs behind it
-that would free locators. A FILL gives the index manager's entry for the
-digest of the miss with that tag, or ``found`` = 0 when it holds none. The index manager must send exactly
-one FILL for each MISS, and only for a tag that is outstanding. A fill for a
-tag that is not outstanding, any other type, and a BLOOM_ROW after BLOOM_END
-are ignored and counted in the ring register ``fill_errors``. A GRANT while
-two ranges are held, a GRANT of 0 locators and a second BLOOM_END are
-ignored without a count.
+The index manager must answer every RANGE request without waiting for a later
+request, because a RANGE that waits stops the DECREMENTs behind it that would
+free locators. A FILL gives the index manager's entry for the digest of the
+miss with that tag, or ``found`` = 0 when it holds none. The index manager
+must send exactly one FILL for each MISS, and only for a tag that is
+outstanding. A fill for a tag that is not outstanding, any other type, and a
+BLOOM_ROW after BLOOM_END are ignored and counted in the ring register
+``fill_errors``. A GRANT while two ranges are held, a GRANT of 0 locators and
+a second BLOOM_END are ignored without a count.
 
 4.3 Start-up
 ------------
 
-After a core reset the engine writes zeros into every bucket row and ones into
-every bloom word, which takes 256 cycles. It then raises ``im_fill_ready`` and
+After a core reset the engine writes zeros into all bucket rows and ones into
+all bloom words, which takes 256 cycles. It then raises ``im_fill_ready`` and
 sends two RANGE requests. The index manager may send BLOOM_ROW fills, each of
 which replaces one 64-bit word of one bloom partition, and must then send one
 BLOOM_END, with or without rows before it. ``fp_ready`` and ``dec_ready`` stay
@@ -312,11 +319,11 @@ a chunk inserted after the image was built.
 The engine holds a current and a next range. Each NEW verdict takes the next
 locator of the current range. When the NEW verdict that takes the last locator
 of the current range is registered, the next range becomes current, and one
-RANGE request enters the request queue in the next cycle that carries no
-other request. An operation that could
-end as NEW issues only while enough locators remain for every operation in
-flight, so a NEW verdict always has a locator. When both ranges are used up,
-lookups wait until a GRANT arrives, and decrements go on.
+RANGE request enters the request queue in the next cycle that carries no other
+request. An operation that could end as NEW issues only while enough locators
+remain for every operation in flight, so a NEW verdict always has a locator.
+When both ranges are used up, lookups wait until a GRANT arrives, and
+decrements go on.
 
 5. Chunking and fingerprints
 ============================
@@ -355,9 +362,9 @@ it at every chunk start would give the same boundaries.
 --------------
 
 ``G[i]`` is the i-th output (from 0) of the SplitMix64 generator started from
-state 0: the state is increased by ``0x9E3779B97F4A7C15``, and the output is
-the state mixed by ``z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9``,
-``z = (z ^ (z >> 27)) * 0x94D049BB133111EB``, ``z ^ (z >> 31)``. The first
+state 0. For each output the state is increased by ``0x9E3779B97F4A7C15``, and
+the output is the state mixed by ``z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9``,
+``z = (z ^ (z >> 27)) * 0x94D049BB133111EB`` and ``z ^ (z >> 31)``. The first
 entries are ``G[0]`` = ``0xE220A8397B1DCDAF`` and ``G[1]`` =
 ``0x6E789E6AA1B965F4``.
 
@@ -386,7 +393,8 @@ port and the lane arbiter take turns, and the lane arbiter serves lanes 0 to
 6.2 Digest fields
 -----------------
 
-The engine uses digest bits directly as hash values.
+The engine uses digest bits directly as hash values. The fields are listed
+below.
 
 .. table:: Digest fields
 
@@ -412,7 +420,8 @@ same tag, no row holds two entries with one tag.
 
 The outcome of each operation follows from the state of its row and bloom
 words when it passes the compare stage. Each change is written to the row,
-and each change of an entry is sent as one UPDATE.
+and each change of an entry is sent as one UPDATE. The outcomes of a lookup
+are listed below.
 
 .. table:: Outcomes of a lookup
 
@@ -436,28 +445,29 @@ and each change of an entry is sent as one UPDATE.
    Replay, fill not found   As bloom negative: ``NEW``
    ======================== ===================================
 
+The outcomes of a decrement are listed below.
+
 .. table:: Outcomes of a decrement
 
-   =================================== ==================================
-   Case                                Outcome
-   =================================== ==================================
-   Match, same locator, count 2 to 254 ``DECREMENTED``. Count minus 1.
-                                       UPDATE DECREMENT.
-   Match, same locator, count 1        ``FREED``. Entry freed. UPDATE
-                                       DECREMENT.
-   Match with count 255, match with    MISS, then replay after the fill
-   another locator, or no match
-   Replay, found, same locator         The fill's count ``c`` is used.
-                                       ``FREED`` if ``c`` = 1 and the
-                                       entry is freed, else
-                                       ``DECREMENTED`` and the entry is
-                                       installed with ``min(c-1, 255)``.
-                                       UPDATE DECREMENT.
-   Replay, found, other locator        ``NOT_FOUND`` with the operation's
-                                       locator. The fill's entry is
-                                       installed. No update.
-   Replay, not found                   ``NOT_FOUND``. No update.
-   =================================== ==================================
+   ============================================================= ==================================
+   Case                                                          Outcome
+   ============================================================= ==================================
+   Match, same locator, count 2 to 254                           ``DECREMENTED``. Count minus 1.
+                                                                 UPDATE DECREMENT.
+   Match, same locator, count 1                                  ``FREED``. Entry freed. UPDATE
+                                                                 DECREMENT.
+   Match with count 255, match with another locator, or no match MISS, then replay after the fill
+   Replay, found, same locator                                   The fill's count ``c`` is used.
+                                                                 ``FREED`` if ``c`` = 1 and the
+                                                                 entry is freed, else
+                                                                 ``DECREMENTED`` and the entry is
+                                                                 installed with ``min(c-1, 255)``.
+                                                                 UPDATE DECREMENT.
+   Replay, found, other locator                                  ``NOT_FOUND`` with the operation's
+                                                                 locator. The fill's entry is
+                                                                 installed. No update.
+   Replay, not found                                             ``NOT_FOUND``. No update.
+   ============================================================= ==================================
 
 The bloom is not read for a decrement. Bloom bits are set only by inserts and
 by the image, and are never cleared in operation. The victim of a full row is
@@ -479,9 +489,9 @@ arrives. While an entry is listed:
   same row, sends no MISS. It is listed behind the miss and replayed after it,
   and may then miss on its own.
 
-The pipeline and message models (section 10) fixed the details below, and
-the RTL follows them. Edges count from the edge at which an operation enters
-L0.
+The details below are those of the pipeline and message models (section 10),
+and the RTL follows them. Edges count from the edge at which an operation
+enters L0.
 
 - A miss is listed from the edge at which its compare result is registered,
   so an operation that enters L0 three edges later sees it. Only the
@@ -513,16 +523,16 @@ place.
 -----------
 
 An operation that finds the pipeline idle and needs no fetch gives its verdict
-at ``vd_data`` five cycles after its record was registered at the input of
-the issue logic. For a decrement that register is the ``dec_data`` pin
-register, so the verdict is valid five cycles after the edge at which
-``dec_valid`` and ``dec_ready`` were both 1. A lane's record is registered
-first beside the lane and then, one cycle later, beside the issue logic,
-because it crosses the die between the two. Its verdict therefore leaves six
-cycles after the lane's ``fp_data`` was first registered in the top. The update request of a change enters the request queue in the
-same cycle as its verdict enters the verdict register. Back-pressure on
-``vd_ready`` or ``im_req_ready`` stops new operations from issuing and never
-drops a verdict or a request.
+at ``vd_data`` five cycles after its record was registered at the input of the
+issue logic. For a decrement that register is the ``dec_data`` pin register,
+so the verdict is valid five cycles after the edge at which ``dec_valid`` and
+``dec_ready`` were both 1. A lane's record is registered first beside the lane
+and then, one cycle later, beside the issue logic, because it crosses the die
+between the two. Its verdict therefore leaves six cycles after the lane's
+``fp_data`` was first registered in the top. The update request of a change
+enters the request queue in the same cycle as its verdict enters the verdict
+register. Back-pressure on ``vd_ready`` or ``im_req_ready`` stops new
+operations from issuing and never drops a verdict or a request.
 
 7. Register ring
 ================
@@ -536,18 +546,19 @@ node delays data and frame by one ``ring_clk`` cycle, so a bit entered at
 ``ring_in_data`` leaves ``ring_out_data`` six cycles later. A frame is 48
 bits, sent most significant bit first with ``ring_in_frame`` = 1 on each of
 its bits. At least one cycle with ``ring_in_frame`` = 0 must separate frames.
+The fields of a frame are listed below.
 
 .. table:: Ring frame
 
-   =========== ==================================== =====================================================
-   Bits        Field                                Content
-   =========== ==================================== =====================================================
-   ``[47:45]`` node                                 0 to 3 for lanes 0 to 3, 4 for the top
-   ``[44]``    write                                1 for a write, 0 for a read
+   =========== ======== =====================================================
+   Bits        Field    Content
+   =========== ======== =====================================================
+   ``[47:45]`` node     0 to 3 for lanes 0 to 3, 4 for the top
+   ``[44]``    write    1 for a write, 0 for a read
    ``[43:40]`` register Register number in the node
-   ``[39:32]`` gap                                  Passed unchanged, gives time for a read
-   ``[31:0]``  data                                 Read data as the frame leaves the node, or write data
-   =========== ==================================== =====================================================
+   ``[39:32]`` gap      Passed unchanged, gives time for a read
+   ``[31:0]``  data     Read data as the frame leaves the node, or write data
+   =========== ======== =====================================================
 
 The addressed node replaces the data field of a read with the register's
 value. If the value has not crossed from the ``clk`` domain by the time the
@@ -561,30 +572,31 @@ write only clears a counter.
 -------------
 
 Every register reads as 32 bits. A write of any value clears a counter.
-Counters stop at ``0xFFFFFFFF``.
+Counters stop at ``0xFFFFFFFF``. The registers of a lane and of the top are
+listed below.
 
 .. table:: Lane registers (node = lane number)
 
-   ============= ================= =================================
-   Register Name Content
-   ============= ================= =================================
-   0             ``chunks``        Fingerprint records sent
-   1             ``dropped_beats`` Beats dropped for context 3
-   2             ``beats``         Beats accepted on contexts 0 to 2
-   ============= ================= =================================
+   ======== ================= =================================
+   Register Name              Content
+   ======== ================= =================================
+   0        ``chunks``        Fingerprint records sent
+   1        ``dropped_beats`` Beats dropped for context 3
+   2        ``beats``         Beats accepted on contexts 0 to 2
+   ======== ================= =================================
 
 .. table:: Top registers (node = 4)
 
-   ============= =============== ========================================
-   Register Name Content
-   ============= =============== ========================================
-   0             ``status``      Bit 0 rows initialized, bit 1 two ranges
-                                 held, bit 2 BLOOM_END taken, bit 3 ports
-                                 open (read only)
-   1             ``verdicts``    Verdicts sent
-   2             ``misses``      MISS requests sent
-   3             ``fill_errors`` Fills ignored (section 4.2)
-   ============= =============== ========================================
+   ======== =============== ========================================
+   Register Name            Content
+   ======== =============== ========================================
+   0        ``status``      Bit 0 rows initialized, bit 1 two ranges
+                            held, bit 2 BLOOM_END taken, bit 3 ports
+                            open (read only)
+   1        ``verdicts``    Verdicts sent
+   2        ``misses``      MISS requests sent
+   3        ``fill_errors`` Fills ignored (section 4.2)
+   ======== =============== ========================================
 
 8. Resets
 =========
@@ -595,18 +607,17 @@ Counters stop at ``0xFFFFFFFF``.
 ``rst_n`` must be held low for at least 16 ``clk`` cycles. It passes a
 two-stage synchronizer and two distribution registers, so it takes effect
 within eight cycles after it falls and ends within eight cycles after it
-rises.
-While it is in effect every ``*_ready`` and ``*_valid`` output in the ``clk``
-domain is 0. The lanes are held in reset until the 256 rows are written, so
-``wrN_ready`` rises about 260 cycles after the reset ends. ``dec_ready`` and
-the lanes' records wait for the rest of the start-up of section 4.3. A core reset clears every
-stream in progress, every staged byte, every record and verdict in flight,
-the miss table, the locator ranges and all counters, and restarts the
-sequence numbers. The cache and the bloom are rewritten by the start-up.
-Requests in flight to the index manager are lost, so the index manager must
-be reset with the engine. A core reset does not disturb the ring. A ring
-read of a ``clk``-domain register during a core reset returns
-``0xFFFFFFFF``.
+rises. While it is in effect every ``*_ready`` and ``*_valid`` output in the
+``clk`` domain is 0. The lanes are held in reset until the 256 rows are
+written, so ``wrN_ready`` rises about 260 cycles after the reset ends.
+``dec_ready`` and the lanes' records wait for the rest of the start-up of
+section 4.3. A core reset clears all streams in progress, all staged bytes,
+all records and verdicts in flight, the miss table, the locator ranges and all
+counters, and restarts the sequence numbers. The cache and the bloom are
+rewritten by the start-up. Requests in flight to the index manager are lost,
+so the index manager must be reset with the engine. A core reset does not
+disturb the ring. A ring read of a ``clk``-domain register during a core reset
+returns ``0xFFFFFFFF``.
 
 8.2 Ring reset
 --------------
@@ -629,10 +640,10 @@ cycle in which the port is ready again.
 ============
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-100 MHz. While ``test_mode`` is 1 the chip enable and write enable of every
+100 MHz. While ``test_mode`` is 1 the chip enable and write enable of each
 SRAM are held at 0, so scan cannot disturb their contents. In functional mode
-both inputs are 0. After test mode the engine must get a core reset and a ring reset before
-traffic.
+both inputs are 0. After test mode the engine must get a core reset and a ring
+reset before traffic.
 
 10. Protocol models
 ===================

@@ -74,10 +74,11 @@ throughput. Two contexts would still give 41,108 cells a lane, 1.5 times the
 estimate, and the peak would fall to 7.1 GB/s, which is below the throughput
 target of section 11.
 
-The specification's limits stand in ``signoff/dedup_lane.limits.toml`` and
-``signoff/dedup_top.limits.toml``, which the sign-off configurations
-``signoff/dedup_lane.toml`` and ``signoff/dedup_top.toml`` include. Section 11
-lists the targets that these files do not carry.
+The limits of this specification are held in
+``signoff/dedup_lane.limits.toml`` and ``signoff/dedup_top.limits.toml``,
+which the sign-off configurations ``signoff/dedup_lane.toml`` and
+``signoff/dedup_top.toml`` include. Section 11 lists the targets that these
+files do not carry.
 
 2. Clocks, modes and resets
 ===========================
@@ -451,8 +452,8 @@ The macros have a typical timing view only, so timing paths through them
 carry a 10% derate at all corners, late and early. Read data arrives 218 ps
 after the clock edge, setup and hold are 50 ps, and with the derate these
 become 240 ps and 55 ps. Figures that rest on these views are estimates.
-The pins lie on the west edge of the macro on M4. The macro
-obstructs M1 to M4, so M5 and higher layers cross it.
+The pins lie on the west edge of the macro on M4. The macro obstructs M1 to
+M4, so M5 and higher layers cross it.
 
 The behavioural model shipped with the kit ORs each write into the stored row
 and starts unknown, which would hide count updates and staging-ring wraps.
@@ -552,19 +553,20 @@ which the lanes leave free.
 
 A channel is a gap between two lanes, or between a lane and the logic strip.
 It holds only routing, repeaters, taps and boundary registers, and it is at
-most 12 um wide. The top's register of the fingerprint record of each lane
-stands in the channel at the east edge of that lane. The stock tap step leaves
-rows under 14 um beside a macro without taps, which would leave the channels
-without taps. The floorplan script therefore places the taps of the channels
-itself. Rows beside a macro are at least 14 um high or are removed.
+most 12 um wide. The register of the top that holds the fingerprint record of
+each lane is placed in the channel at the east edge of that lane. The stock
+tap step leaves rows under 14 um beside a macro without taps, which would
+leave the channels without taps. The floorplan script therefore places the
+taps of the channels itself. Rows beside a macro are at least 14 um high or
+are removed.
 
-In the logic strip the eight macros stand in two columns, about 30 um apart,
-with their pin edges facing the pipeline between them. The west column is
-mirrored (MY) and the east column is in R0. The bucket macros stand at mid
-height and the bloom macros south of them. The gap between the columns is the
-logic region of the top, not a channel. The index-manager registers sit at the
-north end of the strip and the verdict and decrement registers along its east
-side.
+In the logic strip the eight macros are placed in two columns, about 30 um
+apart, with their pin edges facing the pipeline between them. The west column
+is mirrored (MY) and the east column is in R0. The bucket macros are placed at
+mid height and the bloom macros south of them. The gap between the columns is
+the logic region of the top, not a channel. The index-manager registers are
+placed at the north end of the strip and the verdict and decrement registers
+along its east side.
 
 Inside a lane the three staging macros face the logic of their contexts, with
 ingress at the west edge and egress at the east edge.
@@ -649,28 +651,28 @@ The layers of each level are listed below.
 =====================
 
 A lane has no clock gate at its root, because a root gate would add insertion
-delay against the skew budget at the lane ports. Gates sit at register groups.
-Every register that loads only on a valid or an enable is behind a gate, in
-lanes and top alike, and so are the macro clocks. At least 92% of flops must
-be gated. The test enable of the gates is driven by ``scan_en``, so all
-registers shift in ``shift``.
+delay against the skew budget at the lane ports. Gates are placed at register
+groups. Every register that loads only on a valid or an enable is behind a
+gate, in lanes and top alike, and so are the macro clocks. At least 92% of
+flops must be gated. The test enable of the gates is driven by ``scan_en``, so
+all registers shift in ``shift``.
 
 Skew across the hierarchy must stay within 100 ps. The lane abstract carries
 the insertion delay from its ``clk`` pin to its registers, and the tree of the
 top is balanced against it. The registers on both sides of each lane port are
 then clocked within the budget.
 
-The tree builder is given the top's own registers, gates and SRAM gates only.
+The tree builder is given only the registers, gates and SRAM gates of the top.
 Left to itself it put the four lanes on one macro tree with the top's clock
-gates and delayed every top register to the latest lane register of the
-views, 1,071 ps after the port at SS. The lanes' ``clk`` pins are therefore
-taken off the net before the tree is built and get a trunk of their own once
-it stands: a root buffer at the centre of the four pins, in the channel
-between the lane columns, and one branch buffer for each lane row. The lane
-views record the mean late arrival at the lane's registers at each corner,
-and the side that arrives early then takes delay buffers at its root, beside
-the clock port, until the two means lie within 10 ps at SS. The ``ring_clk``
-tree, at 10 ns, is left to the builder with the lanes on it.
+gates and delayed every top register to the latest lane register of the views,
+1,071 ps after the port at SS. The lanes' ``clk`` pins are therefore taken off
+the net before the tree is built and are given a separate trunk afterwards.
+The trunk consists of a root buffer at the centre of the four pins, in the
+channel between the lane columns, and one branch buffer for each lane row. The
+lane views record the mean late arrival at the lane's registers at each
+corner, and the side that arrives early then takes delay buffers at its root,
+beside the clock port, until the two means lie within 10 ps at SS. The
+``ring_clk`` tree, at 10 ns, is left to the builder with the lanes on it.
 
 The balance is made on placement parasitics. On the routed and extracted
 top, flat timing found the lanes' registers 88 ps after the top's at SS, and
@@ -744,8 +746,8 @@ The scan budget applies in ``shift``. With 467 to 634 ps left, each port of
 the top's logic is registered next to its pin. A ``ready`` input instead
 selects the next state of its queue's pin register and pointers, because a
 register at the pin would break the handshake rules of the interface
-specification, section 1.1. It reaches no clock-gate enable. Write data passes the top
-through a port buffer and is registered in the lane ingress.
+specification, section 1.1. It reaches no clock-gate enable. Write data
+passes the top through a port buffer and is registered in the lane ingress.
 
 8.4 Lane budgets
 ----------------
@@ -865,10 +867,9 @@ row complete in order, and that no state deadlocks.
 
 The models leave out the full sizes (256 rows, four misses, five sources),
 reduce digests, counts and locators to a few values each, and leave out the
-chunker and SHA-256 datapaths. A model
-that runs for more than five minutes is cut down further, and its cut is
-recorded in this section. Each counterexample becomes a bench case in
-``tests/cases/``.
+chunker and SHA-256 datapaths. A model that runs for more than five minutes is
+cut down further, and its cut is recorded in this section. Each counterexample
+becomes a testbench case in ``tests/cases/``.
 
 10.2 Testbench
 --------------
@@ -877,9 +878,9 @@ The top-level testbench is self-checking and is written from this
 specification and the interface specification, independently of the RTL. It
 drives the ports of ``dedup_top`` with models of the controller write path,
 the mapping layer, the index manager and the ring master. Each lane is tested
-where it stands, through its ``fp_*`` record stream inside the top. Test
-inputs that the project writes are kept in ``tests/cases/`` and files from
-elsewhere in ``tests/fixtures/``. A run is selected with ``test=NAME``.
+in place, through its ``fp_*`` record stream inside the top. Test inputs that
+the project writes are kept in ``tests/cases/`` and files from elsewhere in
+``tests/fixtures/``. A run is selected with ``test=NAME``.
 
 The workload run measures throughput as the bytes accepted on the write
 ports over a window that starts 3,000 cycles after the ports open, divided by
@@ -893,7 +894,7 @@ a chunk, about 0.5% of the peak at an average chunk of 8 KiB.
 10.3 Other checks
 -----------------
 
-Besides the bench, the following are run:
+Besides the testbench, the following are run:
 
 - a four-state simulation in Icarus, in which no control output is unknown
   after reset,
@@ -907,10 +908,10 @@ Besides the bench, the following are run:
 10.4 Test plan
 --------------
 
-The bench runs are listed below with what they drive and check, and the
+The testbench runs are listed below with what they drive and check, and the
 findings of the design-review record that they cover.
 
-.. list-table:: Bench runs
+.. list-table:: Testbench runs
    :header-rows: 1
    :widths: 18 62 20
 
@@ -969,7 +970,7 @@ findings of the design-review record that they cover.
      - 4
 
 Every run checks each verdict's digest, length, lane, context and sequence
-number against bench models of the chunker and SHA-256, every verdict and
+number against testbench models of the chunker and SHA-256, every verdict and
 update against a reference index, the port rules of section 1.1 of the
 interface specification and the index manager's counts at the end. The
 requirements and the checks that cover them are listed below.
@@ -1020,7 +1021,7 @@ requirements and the checks that cover them are listed below.
 The limits files hold the clocks, uncertainties, port budgets, drivers and
 loads, routing layers and macro powers. The remaining targets are listed below
 with the check that measures them. The IR shares and the throughput goal among
-them also stand in the limits files.
+them are also held in the limits files.
 
 .. list-table:: Targets and checks
    :header-rows: 1
@@ -1072,8 +1073,8 @@ checks passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
 
 A later change of the RTL needs a reason from a report, a review or a failing
 test, and is recorded with it. The changes made since the freeze (commit
-``16e9b8f``) are listed below. Their reasons come from the routed top's sign-off timing (top route 01,
--141.6 ps at SS on 327 endpoints).
+``16e9b8f``) are listed below. Their reasons come from the sign-off timing of
+the routed top (top route 01, -141.6 ps at SS on 327 endpoints).
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1113,16 +1114,16 @@ test, and is recorded with it. The changes made since the freeze (commit
 
 The first three changes were checked against the frozen RTL by formal
 equivalence (``make freeze-check``, in CI). The issue checks, grants, takes,
-arbiter state and, whenever an operation issues, the L0 operation were
-proven equal in one step from any register state, except in the count's
-wrap. Both queue sizes were proven equal at the pins by k-induction, under
-the claim rules of section 4.6. Seeded faults in the miters fail as they
-must. The wrap was not reached within 20 cycles of a reset in a bounded run,
-which is no proof that it cannot occur. The bench then passed at both
-levels with the mutant scores unchanged. One branch of the new free-entry
-check (a release and an allocation in the same cycle) is not reached by the
-bench, because both come from the one result in the update cycle, so the
-top's branch coverage is 627 of 628.
+arbiter state and, whenever an operation issues, the L0 operation were proven
+equal in one step from any register state, except in the count's wrap. Both
+queue sizes were proven equal at the pins by k-induction, under the claim
+rules of section 4.6. Seeded faults in the miters fail as they must. The wrap
+was not reached within 20 cycles of a reset in a bounded run, which is no
+proof that it cannot occur. The testbench then passed at both levels with the
+mutant scores unchanged. One branch of the new free-entry check (a release and
+an allocation in the same cycle) is not reached by the testbench, because both
+come from the one result in the update cycle, so the top's branch coverage is
+627 of 628.
 
 A review of the change found that ``result_new`` is not qualified by the
 valid bit of L2, so a NEW verdict counts against the locators until the

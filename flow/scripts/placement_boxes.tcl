@@ -9,9 +9,15 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set out [open $::env(BOXES) w]
 
-# Die first, then one line an instance: group and box in um
-set die [$block getDieArea]
-puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+proc write_box {out kind group box dbu} {
+  puts $out [format "%-6s %-16s %10.3f %10.3f %10.3f %10.3f" $kind $group \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Source and die first, then one line an instance: kind, group and box in um
+puts $out "source $::env(DATABASE)"
+write_box $out die die [$block getDieArea] $dbu
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -20,18 +26,38 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {"\\" ""} [$inst getName]]
+
+  # Macros by instance
   if {[$master isBlock]} {
-    set group macro
-  } elseif {[regexp {^(u_lane[0-9])[/.]} $name -> lane]} {
-    set group $lane
+    if {[regexp {^u_lane([0-9])$} $name -> lane]} {
+      set group "lane_$lane"
+    } elseif {[regexp {g_(bucket|bloom)\[([0-9])\]} $name -> memory index]} {
+      set group "${memory}_$index"
+    } elseif {[regexp {^g_context\[([0-9])\].*u_staging} $name -> context]} {
+      set group "staging_$context"
+    } else {
+      set group macro
+    }
+    write_box $out macro $group [$inst getBBox] $dbu
+    continue
+  }
+
+  # Standard cells by unit
+  if {[regexp {^u_lookup[/.]u_miss_table[/.]} $name]} {
+    set group miss_table
+  } elseif {[regexp {^u_lane([0-9])[/.]} $name -> lane]} {
+    set group "lane_$lane"
+  } elseif {[regexp {^g_lane_port\[[0-9]\]} $name]} {
+    set group lane_ports
   } elseif {[regexp {^g_context\[([0-9])\]} $name -> context]} {
-    set group "context$context"
-  } elseif {[regexp {^(u_[a-z_]+)[/.]} $name -> unit]} {
+    set group "context_$context"
+  } elseif {[regexp {^u_[a-z_]+_counter[/.]} $name]} {
+    set group counters
+  } elseif {[regexp {^u_([a-z_]+)[/.]} $name -> unit]} {
     set group $unit
   } else {
     set group other
   }
-  set box [$inst getBBox]
-  puts $out "$group [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  write_box $out cell $group [$inst getBBox] $dbu
 }
 close $out
