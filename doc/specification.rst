@@ -590,47 +590,48 @@ The pins of the top and of a lane are listed below by edge.
      - west
      - write data of lanes 0 to 3
      - 532
-     - 398
+     - 445.0
      - M4, M6
    * - top
      - east
      - decrement and verdict
      - 612
-     - 398
+     - 445.0
      - M4, M6
    * - top
      - north
      - index request and fill
      - 1,028
-     - 284
+     - 317.1
      - M5, M7
    * - top
      - south
      - clocks, resets, ring, scan and test
      - 50
-     - 284
+     - 317.1
      - M5, M7
    * - lane
      - west
      - write data
      - 133
-     - 190
+     - 216.0
      - M4
    * - lane
      - east
      - fingerprint record and ``lane_id``
      - 288
-     - 190
+     - 216.0
      - M4
    * - lane
      - south
      - clocks, resets, ring, scan and test
      - 18
-     - 95
-     - M3, M5
+     - 107.6
+     - M5
 
-The north edge is the densest, at one pin every 0.28 um. Its pins are spread
-over the whole edge and run east to the strip on M6 above the northern lanes.
+The north edge is the densest, with its 1,028 pins between x 124.7 and
+315.5 um, about one pin every 0.19 um, half of them on M5 and half on M7.
+They run east to the strip on M6 above the northern lanes.
 
 6.4 Routing layers
 ------------------
@@ -642,7 +643,7 @@ The layers of each level are listed below.
    ============== ============ ==========================================
    Level          Signals      Power
    ============== ============ ==========================================
-   ``dedup_lane`` M1 to M5     Grid up to M5, power pins on M5
+   ``dedup_lane`` M2 to M5     Grid up to M5, power pins on M5
    ``dedup_top``  M2 to M7     Mesh on M8 and M9, joined to the lane
                                pins through M6 and M7
    ============== ============ ==========================================
