@@ -273,10 +273,10 @@ images:
 	klayout -zz -r flow/scripts/placement_image.py -rd boxes=$(IMAGE_DIR)/dedup_lane_placed.boxes \
 	  -rd image=runs/images/dedup_lane_placed.png -rd width=300
 	DATABASE=$(TOP_RESULTS)/3_place.odb BOXES=$(IMAGE_DIR)/dedup_top_placed.boxes \
-	  openroad -no_init -no_splash -exit flow/scripts/placement_boxes.tcl
+	  flock /tmp/frostfish_topdb.lock openroad -no_init -no_splash -exit flow/scripts/placement_boxes.tcl
 	klayout -zz -r flow/scripts/placement_image.py -rd boxes=$(IMAGE_DIR)/dedup_top_placed.boxes \
-	  -rd image=runs/images/dedup_top_placed.png -rd width=400
+	  -rd image=runs/images/dedup_top_placed.png -rd width=500
 	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(LANE_WORK)/results/asap7/dedup_lane/eco3/6_final.gds \
 	  -rd image=runs/images/dedup_lane_routed.png -rd width=600 -rd height=1200
-	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(TOP_ECO_RESULTS)/6_final.gds \
+	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(TOP_ECO3_RESULTS)/6_final.gds \
 	  -rd image=runs/images/dedup_top_routed.png -rd width=600 -rd height=842

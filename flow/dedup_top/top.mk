@@ -122,6 +122,9 @@ top-final: $(TECH_MK)
 # (top-final), which only the RC correlation check reads.
 TOP_ECO_CORES   = 8
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco2
+TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's
@@ -161,5 +164,58 @@ define top_eco_round
 endef
 
 .PHONY: top-eco
-top-eco: $(TECH_MK)
+top-eco: $(TOP_ECO3_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
+
+# ==========================================================================
+# Second ECO round
+# ==========================================================================
+
+# The second round (variant eco2) works on the extraction of the first
+# round's routed result. It takes hold buffers off setup paths, balances
+# the lanes' clock pins on their boundary registers' latency, measured on
+# the lane's final database, sizes up the clock splits of late port registers,
+# mends slew and repairs setup, then hold off the critical nets. Every net
+# that it changes is made again inside the incremental global route, so one
+# detailed route serves.
+# One round on the extraction of the round before.
+# Arguments: input variant, output variant, setup guard of the hold repair.
+define top_eco_extracted_round
+	mkdir -p $(TOP_WORK)/results/asap7/dedup_top/$(2) $(TOP_WORK)/reports/asap7/dedup_top/$(2)
+	ECO_DB=$(TOP_WORK)/results/asap7/dedup_top/$(1)/6_final.odb ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
+	EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_lane_extract.tcl \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_extract.log 2>&1 || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_extract.log; exit 1; }
+	LIBERTY_TCL=$(TECH_LIBERTY_TCL) LANE_DB=$(TOP_LANE_ECO) LANE_SPEF=$(dir $(TOP_LANE_ECO))6_final.spef \
+	LANE_SDC=constraints/dedup_lane_flow.sdc REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/lane_boundary.txt \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/lane_boundary_latency.tcl \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/lane_boundary.log 2>&1 || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/lane_boundary.log; exit 1; }
+	LIBERTY_TCL=$(TECH_LIBERTY_TCL) LANE_VIEWS=$(TOP_VIEWS) LANE_BOUNDARY=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/lane_boundary.txt \
+	ECO_DB=$(TOP_WORK)/results/asap7/dedup_top/$(1)/6_final.odb ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
+	ECO_SDC=constraints/dedup_top_flow.sdc LAYER_RC=flow/tech/layer_rc.tcl \
+	ECO_OUT=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log \
+	HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' \
+	HOLD_MARGIN=12 SETUP_MARGIN=10 SETUP_GUARD=$(3) SLEW_TARGET=300 PORT_SKEW_TARGET=40 \
+	DELAY_BUFFER=$(firstword $(TECH_CTS_BUFFERS)) CLOCK_REPEATER=$(lastword $(TECH_CTS_BUFFERS)) \
+	ROUTE_THREADS=$(TOP_ECO_CORES) \
+	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_round2.tcl \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log 2>&1 || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
+	@test -f $(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb || { echo "top-eco: the round wrote no database"; tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.sdc
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
+endef
+
+$(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb
+	$(call top_eco_extracted_round,eco,eco2,20)
+
+# The second round's hold repair put an HB4xp67 of 128 ps on an issue path
+# whose setup slack it had judged on an estimate, and sign-off read -70 ps.
+# The third round takes it out again and keeps every net within 150 ps of
+# the setup limit, more than the slowest hold cell adds, out of the repair.
+$(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
+	$(call top_eco_extracted_round,eco2,eco3,150)
