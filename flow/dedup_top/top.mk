@@ -124,7 +124,6 @@ TOP_ECO_CORES   = 8
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco2
 TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2
-TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's
@@ -164,7 +163,7 @@ define top_eco_round
 endef
 
 .PHONY: top-eco
-top-eco: $(TOP_ECO3_RESULTS)/6_final.odb
+top-eco: $(TOP_ECO2_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -213,9 +212,3 @@ endef
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco,eco2,20)
 
-# The second round's hold repair put an HB4xp67 of 128 ps on an issue path
-# whose setup slack it had judged on an estimate, and sign-off read -70 ps.
-# The third round takes it out again and keeps every net within 150 ps of
-# the setup limit, more than the slowest hold cell adds, out of the repair.
-$(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
-	$(call top_eco_extracted_round,eco2,eco3,150)
