@@ -60,7 +60,7 @@ The latency from each clock pin to the sinks of each level is given below,
 at SS, TT and FF, as late rising arrivals with an ideal edge at the pin. It
 was measured by ``make handoff`` (``flow/scripts/handoff_views.tcl``, one
 corner per session) on the final databases with their hand-off SPEF, lane
-ECO round 3 (``eco3``) and the top's ECO (``eco``). Each cell gives the mean
+ECO round 3 (``eco3``) and the top's second ECO round (``eco2``). Each cell gives the mean
 with the earliest and latest sink in parentheses, in ps.
 
 .. table:: Clock latency
@@ -68,24 +68,24 @@ with the earliest and latest sink in parentheses, in ps.
    ========== ============ =============== ======= ======================= ======================= =======================
    Level      Clock        Sinks           Count   SS                      TT                      FF
    ========== ============ =============== ======= ======================= ======================= =======================
-   top        ``clk``      top registers   11,079  735.2 (569.7 to 919.0)  558.5 (447.2 to 739.9)  458.7 (376.3 to 634.2)
-   top        ``clk``      SRAMs           8       596.8 (553.7 to 648.4)  452.2 (423.9 to 490.1)  370.8 (350.6 to 401.4)
-   top        ``clk``      lane ``clk``    4       421.4 (377.2 to 484.1)  328.2 (288.2 to 386.0)  274.2 (237.3 to 327.9)
-   top        ``ring_clk`` top registers   63      415.9 (394.0 to 513.8)  320.7 (304.9 to 392.9)  266.9 (254.6 to 323.2)
-   top        ``ring_clk`` lane            4       189.9 (182.0 to 196.5)  161.4 (154.3 to 168.9)  145.1 (134.7 to 155.4)
+   top        ``clk``      top registers   11,079  735.7 (570.5 to 916.1)  558.8 (447.9 to 737.1)  458.9 (376.9 to 631.5)
+   top        ``clk``      SRAMs           8       597.5 (554.5 to 648.9)  452.7 (424.5 to 490.4)  371.1 (351.1 to 401.6)
+   top        ``clk``      lane ``clk``    4       405.5 (373.0 to 459.6)  312.8 (282.6 to 358.5)  259.2 (231.1 to 299.4)
+   top        ``ring_clk`` top registers   63      412.6 (388.5 to 516.4)  317.7 (299.9 to 394.9)  264.1 (250.0 to 325.0)
+   top        ``ring_clk`` lane            4       185.2 (178.2 to 191.3)  157.1 (149.1 to 165.1)  141.2 (129.9 to 151.9)
                            ``ring_clk``
    lane       ``clk``      registers       8,042   369.5 (322.6 to 474.1)  279.4 (244.8 to 362.6)  227.6 (198.7 to 304.9)
    lane       ``clk``      SRAMs           3       237.7 (215.2 to 254.2)  177.8 (161.6 to 187.3)  143.5 (130.9 to 150.3)
    lane       ``ring_clk`` registers       58      174.6 (160.7 to 182.9)  133.5 (124.0 to 139.7)  110.3 (103.5 to 115.2)
    ========== ============ =============== ======= ======================= ======================= =======================
 
-Inside the top, the registers of a lane are clocked at the arrival at the lane
-``clk`` pin plus the latency of the lane itself. At SS this gives 790.9 ps on
-average, 55.7 ps after the top registers. ``make flat-timing``, which times
-the lane registers directly on top sign-off run 03, found means of 778 to
-889 ps for the lanes and 751 ps for the top at SS. The four lanes are not
-balanced one by one, and the skew across the lane ports is an open item of top
-sign-off run 03 (section 11.1).
+Inside the top, the registers of a lane are clocked at the arrival at its
+``clk`` pin plus the latency of the lane itself. Each lane pin was set in the
+top's second ECO round from the register pairs across that lane's pins, so
+the pins no longer arrive together. ``make flat-timing``, which times the lane
+registers directly on that round, found lane means of 774 to 865 ps against
+752 ps for the top at SS, and at most 89.7 ps between the registers of any
+pair across a lane pin (93.2 ps at FF).
 
 2.3 Resets
 ----------
@@ -301,7 +301,7 @@ comes on top of that.
    ======= ========= ============================= ==============================
    Level   Limit     Measured, each rail           Run
    ======= ========= ============================= ==============================
-   top     1.5%      0.94% (6.60 mV)               top sign-off run 03
+   top     1.5%      0.94% (6.60 mV)               top sign-off run 04
    lane    0.5%      0.36% (2.53 mV)               lane sign-off run 04
    ======= ========= ============================= ==============================
 
@@ -360,14 +360,13 @@ out.
 
 ``make handoff`` builds the views below from the final databases of both
 levels: lane ECO round 3 (``LANE_FINAL_VARIANT``, default ``eco3``) and the
-top's ECO (``TOP_FINAL_VARIANT``, default ``eco``). A later top variant is
-handed off with ``make handoff TOP_FINAL_VARIANT=eco2``.
+top's second ECO round (``TOP_FINAL_VARIANT``, default ``eco2``).
 
-The lane is signed off (lane sign-off run 04, SIGNOFF PASS). The top is not.
-Top sign-off run 03 reads SIGNOFF OPEN, with setup 53.6 ps short at SS in
-``func``, hold 12.3 ps short at FF on ``scan_in[10]``, 11 pins over the slew
-limit at SS and 13 port registers outside the port-skew limit. The top's
-views carry these misses.
+The lane is signed off (lane sign-off run 05, SIGNOFF PASS). The top is not.
+Top sign-off on its second ECO round reads setup 68.6 ps short at SS in
+``func``, hold 2.4 ps short at FF on two ``im_fill_data`` inputs, one pin
+over the slew limit at SS and two port registers outside the port-skew
+limit. The top's views carry these misses.
 
 11.2 Views
 ----------
@@ -430,24 +429,24 @@ runs it on seven copies of the lane folder, one intact and six each with
 one view missing or damaged, and passes only if the intact copy passes and
 every damaged one fails at its own step. The worst slacks that the check
 read on the hand-off views are listed below, beside the figures of top
-sign-off run 03 and lane sign-off run 04.
+sign-off run 04 on the top's second ECO round and lane sign-off run 04.
 
 .. table:: Slacks read on the hand-off views
 
    ======= ====== ====== ========== ========== ==========================
    Level   Mode   Corner Setup (ps) Hold (ps)  Sign-off setup, hold (ps)
    ======= ====== ====== ========== ========== ==========================
-   top     func   SS     -53.6      +18.1      -53.6, +18.1 (run 03)
-   top     func   FF     +166.6     -12.2      +167.1, -12.3 (run 03)
-   top     shift  SS     +848.8     +48.6      +848.8, +18.1 (run 03)
-   top     shift  FF     +940.2     -2.7       +940.2, -12.3 (run 03)
+   top     func   SS     -68.6      +17.8      -68.6, +17.8 (run 04)
+   top     func   FF     +179.2     -3.2       +179.5, -2.4 (run 04)
+   top     shift  SS     +847.9     +48.6      +847.9, +17.8 (run 04)
+   top     shift  FF     +939.9     +17.6      +939.9, -2.4 (run 04)
    lane    func   SS     +5.4       +23.3      +5.4, +23.3 (run 04)
    lane    func   FF     +165.7     +12.5      +165.1, +12.5 (run 04)
    lane    shift  SS     +106.3     +43.5      +81.6, +23.3 (run 04)
    lane    shift  FF     +463.0     +15.3      +446.2, +12.5 (run 04)
    ======= ====== ====== ========== ========== ==========================
 
-In ``func`` the hand-off views give the sign-off figures within 0.6 ps. In
+In ``func`` the hand-off views give the sign-off figures within 0.8 ps. In
 ``shift`` two things differ. Sign-off reports the same hold slack in both
 modes, whereas the hand-off shift SDC read in OpenSTA gives its own, which is
 larger, and the cause was not traced. The lane's setup in ``shift`` differs on
@@ -456,5 +455,5 @@ each corner. Its worst lane path at SS in ``shift`` runs from ``lane_id[1]``
 to the ring node, with the budget placed against a register whose clock
 arrives 430.5 ps after the clock source, whereas the hand-off SDC names
 ``u_egress/sent_valid_q`` for all corners. Hold in ``shift`` at FF on the top
-should therefore be taken from sign-off (-12.3 ps) rather than from the
+should therefore be taken from sign-off (-2.4 ps) rather than from the
 hand-off views. The hand-off views were not run through ``signoff``.

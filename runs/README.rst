@@ -55,13 +55,17 @@ stage did not produce the figure.
    top_eco_02      top    ECO route        -68.6     -2,654    -2.4      -          0     -              top_eco_02.rst
    top_eco_03      top    ECO, stopped     +0.4 est  -         -21.9 est -          -     -              top_eco_02.rst
    top_signoff_04  top    sign-off         -68.6     -2,654    -2.4      -          0     -              top_eco_02.rst
+   top_signoff_05  top    sign-off         -68.6     -2,654    -2.4      -          0     -              top_eco_02.rst
    lane_signoff_05 lane   sign-off         +5.4      0         +12.5     -          0     12,872         lane_eco_03.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
 SS setup, FF hold); the global-route row and the stopped third ECO round
 give the flow's own estimate. Lane sign-off run 05 repeats run 04 on the
-same database with the outline goal of the limits files added. Top sign-off run
+same database with the outline goal of the limits files added. Top
+sign-off run 04 failed its ``levels`` check on an old lane sign-off report
+kept in another output folder of ``build/signoff``, and run 05 followed its
+removal. Top sign-off run
 02 failed only on rows of ``signoff/pending`` that the ECO had left with
 nothing to cover, and run 03 followed their removal.
 
