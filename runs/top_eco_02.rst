@@ -145,3 +145,13 @@ fast corner followed without being checked before the route.
 
 Flat timing was run on the round's own extraction, which the hand-off
 check found equal to sign-off's, and not on sign-off run 04's files.
+
+5. Sign-off
+===========
+
+Top sign-off run 05 on the second round (``signoff run
+signoff/dedup_top.toml --record``, -j 12, 32 minutes) reads SIGNOFF OPEN:
+26 checks pass, among them routing, DRC, LVS, IR drop (0.94%), power
+(134.7 mW) and the outline goal, and slack, clocks and electrical stay open
+with the figures of section 3. Run 04 had failed only its ``levels`` check,
+on an old lane report in another output folder of ``build/signoff``.

@@ -14,114 +14,123 @@ count decrements, and returns one verdict a chunk. The full index lives in
 an index manager outside the block, which the engine keeps informed of every
 change.
 
-<img src="runs/images/dedup_top_routed.png" alt="Routed dedup_top" width="300">
+<img src="runs/images/dedup_top_placed.png" alt="Placed dedup_top, labelled by unit" width="360">
 
-The routed top (`dedup_top`, 317.1 x 445.0 um, M2 to M7): the four lanes on
-the west, the eight cache and bloom macros in the east strip with the lookup
-pipeline between them. The routed lane is in
-`runs/images/dedup_lane_routed.png`, and the placed levels beside it.
+The placed top (`dedup_top`, 317.1 x 445.0 um, from the base run's
+`3_place.odb` by `make images`). The four lane macros stand on the west in
+two columns with the lane port cells in the 10.4 um channel beside each
+column. The east strip holds two SRAM columns, each with two bucket cache
+macros above two bloom macros, and the lookup pipeline, miss table and ring
+registers are placed between them. The request queue, fill buffer and
+locator are placed above the SRAM columns, and the verdict queue and
+decrement port along the east edge. The routed levels are in
+`runs/images/dedup_top_routed.png` and `runs/images/dedup_lane_routed.png`.
 
-**Status: the lane is signed off; the top is routed, through its ECO and
-through `signoff` in both modes, and not signed off.** The lane passes
-`signoff` (SIGNOFF PASS, 27 checks, lane sign-off run 04 on its third ECO
-round, `runs/lane_eco_03.rst`). The top on the RTL changed after the freeze
-(design specification, section 12; proven equal to the frozen RTL by
-`make freeze-check`) was routed to 0 markers and mended by an ECO on the
-routed database (`runs/top_route_03.rst`). Top sign-off run 03 on it reads
-SIGNOFF OPEN: 26 checks pass, routing, DRC, LVS and IR drop (0.94%) among
-them, and the clock-pin slew limit is met. Open, each on a row of
-`signoff/pending`: setup misses by 53.6 ps at SS on the issue path, hold by
-12.3 ps at FF on one scan input, 11 pins miss the slew limit and 13 port
-registers the port-skew limit. Every open item is also listed below.
+**Status: the lane is signed off; the top is not.** The lane passes
+`signoff` (SIGNOFF PASS, 28 checks, lane sign-off run 05 on its third ECO
+round). The top was routed and mended by two ECO rounds on the routed database,
+the second of which is its final database, and a third round was stopped
+(`runs/top_eco_02.rst`). Top sign-off run 05
+on it reads SIGNOFF OPEN with 26 checks passed: routing, DRC, LVS, IR drop (0.94%), power,
+equivalence, gate simulation, bench, coverage, mutants and the outline goal
+pass, and setup (-68.6 ps at SS), hold (-2.4 ps at FF), one slew pin and two
+port registers remain open on rows of `signoff/pending`. Skew across the
+lanes now meets its target (89.7 ps), and flat timing still fails on the
+top's setup and on one output's hold.
+
+Figures below come from the runs named beside them, on the flow of commit
+`1a23659` for the top's ECO rounds and of earlier commits for the rest.
+`runs/README.rst` lists every run and `signoff/pending` every open item.
 
 ## Targets and measured results
 
-Figures come from the runs named beside them. The lane's RTL is that of
-commit `c139f45`; the top's first routed run (run 01) is on that RTL, and
-top route 03 on the RTL changed after the freeze. `runs/README.rst` lists every run.
+Each target of the specification is given below with its measured result
+and the run that gave it. Runs of the top after route 03 are on the second
+round of its ECO (variant `eco2`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS: 27 checks pass, 7 not applicable | lane sign-off run 04 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack, clocks (port skew) and electrical (slew) open, each miss on a row of `signoff/pending` | top sign-off run 03, `runs/top_route_03.rst`, `runs/signoff.csv` |
-| Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 04 |
-| Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 04 |
-| Top setup, SS | 0 ps | -53.6 ps, TNS -2.04 ns, 67 endpoints (func); shift met; -35.3 ps on 32 endpoints before the ECO | top sign-off run 03, `runs/top_route_03.rst` |
-| Top hold, FF | 0 ps | -12.3 ps, 1 endpoint in both modes; -51.2 ps on 99 before the ECO | top sign-off run 03 |
-| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing, DRC and LVS pass at both levels | lane sign-off run 04, top sign-off run 03 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane run 04, top sign-off run 03 |
+| Lane sign-off | SIGNOFF PASS | PASS: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack, clocks (port skew) and electrical (slew) open, each miss on a row of `signoff/pending` | top sign-off run 05 on ECO round 2, `runs/top_eco_02.rst`, `runs/signoff.csv` |
+| Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
+| Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
+| Top setup, SS | 0 ps | -68.6 ps, TNS -2.65 ns, 59 endpoints (func); shift met; -53.6 ps after ECO round 1, -35.3 ps before the ECO | top sign-off run 05, `runs/top_eco_02.rst` |
+| Top hold, FF | 0 ps | -2.4 ps, 2 endpoints in both modes; -12.3 ps after ECO round 1 | top sign-off run 05 |
+| Top slew | 320 ps | 1 pin at 334.9 ps (SS); 11 after ECO round 1 | top sign-off run 05 |
+| Top port skew | 55.6 ps (5% of the period) | 60.0 ps, 2 of 1,033 port registers over; 68.9 ps after ECO round 1 | top sign-off run 05 |
+| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 05 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 05 |
+| Outline | lane at most 23,700 um2, top at most 143,900 um2 | lane 23,235 um2 (107.568 x 216.0 um), top 141,091 um2 (317.088 x 444.96 um, 1.403:1) | sign-off goals |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
+| Verdict latency without a fetch | 5 cycles | decrement 5; each lane 6 from its record's first top register, 5 from the second | `make latency` |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% of lines, 627 of 628 branches | sign-off coverage, `make ci` |
 | Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 30 and 20 | sign-off mutants, `make ci` |
-| Lane cells | 54,000 planned (1.5 x allowed) | 58,985 synthesized | lane sign-off run 02 |
-| Top outline | 1.4:1 | 317.1 x 445.0 um (1.403) | `runs/top_place_01.rst` |
-| Lane utilization | 54% | 56.9% after the ECO (52.5% placed) | `make targets-lane` on ECO round 3 |
-| Top channels | at most 12 um | 10.4 um widest | `make targets-top` on the top's ECO |
-| Skew across hierarchy | 100 ps | 174.1 ps at SS, 152.3 ps at FF, worst into `u_lane2`; the four lanes' mean register arrivals at SS lie 111 ps apart (778 to 889 ps, top 751 ps); flat setup -85.7 ps (func, SS), hold -29.5 ps (shift, FF) | `make flat-timing` on top sign-off run 03 |
-| Idle power | at most 15% of full load | lane 3.2%, top 3.9% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on the top's ECO |
-| Gated flops | at least 92% | lane 99.6%, top 99.0% | `make targets-lane` on ECO round 3, `make targets-top` on the top's ECO |
-| SLVT share | at most 32% | lane 20.0%, top 13.6% | `make targets-lane` on ECO round 3, `make targets-top` on the top's ECO |
-| RC correlation | 90% of nets over 20 um within 10% | lane 42.3%, top 31.5% (top route 03's global route against its extraction); best fitted table 54.4% | `runs/lane_rc_fit_02.rst`, `make targets-top` |
-| Stage margins | 95% of 1,000 worst endpoints within each margin | lane: global route 99.8%, clock tree 36.2%, earlier stages under 2%; top: global route 59.4%, clock tree 84.0%, placement 29.6%, synthesis and floorplan under 1% | `make targets-lane targets-top` |
-| Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on the top's ECO | `make scan-lane scan-top` |
+| Cells | lane 58,985 and top 37,538 (corrected planned size, design specification, section 1) | lane 58,985 synthesized, 54,113 placed, 62,196 after the ECO; top 37,538 synthesized, 39,805 placed | `runs/lane_synth_01.rst`, `runs/stage_margins_01.rst` |
+| Lane utilization | 54% at placement (design specification, section 6.1) | 52.5% placed, 56.9% after the ECO | `make targets-lane` on ECO round 3 |
+| Top channels | at most 12 um | 10.4 um widest | `make targets-top` on ECO round 2 |
+| Skew across hierarchy | 100 ps | 89.7 ps at SS, 93.2 ps at FF (174.1 and 152.3 ps after ECO round 1); flat setup -70.1 ps (func, SS), flat hold -14.4 ps (shift, FF) | `make flat-timing` on ECO round 2 with its own extraction, `runs/top_eco_02.rst` |
+| Idle power | at most 15% of full load | lane 3.2%, top 4.1% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on ECO round 2 |
+| Gated flops | at least 92% | lane 99.6%, top 99.0% | same |
+| SLVT share | at most 32% | lane 20.0%, top 13.6% | same |
+| RC correlation | 90% of nets over 20 um within 10% | lane 54.4%, top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `make targets-lane targets-top` |
+| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top all within but global route, 88.2% (124.4 ps) against ECO round 2 | `runs/stage_margins_01.rst`, `make targets-lane targets-top` |
+| Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on ECO round 2 | `make scan-lane scan-top` |
 | Four-state reset | no unknown control output | passes | `make four-state` |
 | Protocol models | pass | both pass | `make model` |
 
 ## Open work
 
-- The top's open sign-off items (top sign-off run 03, `signoff/pending`):
-  setup -53.6 ps at SS in func on the issue path, which the ECO's hold
-  repair lengthened with an HB4xp67 of 87.6 ps on one branch (the routed
-  top read -35.3 ps before the ECO); hold -12.3 ps at FF on `scan_in[10]`
-  into `u_lane2`; 11 pins over the slew limit at SS; 13 port registers up
-  to 68.9 ps from the mean at SS. The next round should take that hold
-  buffer out and judge the setup of every path that it gives a hold buffer
-  on the extracted parasitics.
-- The top's ungated registers are few and spread over the die, and some
-  hang 50 to 120 um from their leaf buffer, which gave 23 clock pins over
-  60 ps at TT after the route. The ECO's clock splits mended all 23, but
-  the request and verdict queues' control registers, which are port
-  registers, then arrive about 35 ps later. The fix belongs in the tree
-  (leaf clusters of bounded diameter for the ungated registers), not in the
-  ECO (`runs/top_route_03.rst`).
-- The four lanes are balanced against the top as one group: on top sign-off
-  run 03 their mean register arrivals at SS lie 111 ps apart (`u_lane0`
-  778 ps, `u_lane2` 889 ps, top registers 751 ps), which gives 174.1 ps of
-  skew across `u_lane2`'s ports in flat timing and its -85.7 ps of setup.
-  Each lane needs its own delay below its pin buffer, set on extracted
-  parasitics.
-- The global-route hook gives gated groups useful skew within their hold
-  slack, but not within the port-skew limit: the fill buffer's pin group
-  and the request queue's head got a stage each. The shift should also be
-  bounded by the port-skew target.
-- The record registers of each lane's transport group spread from the
-  channel into the logic strip (x 233 to 315 um for lane 1), and their
-  clock pins lie up to 165 ps apart; hold on the scan hops between them
-  took most of the hold buffers. A region for each group beside its lane
-  would shorten both.
-- The top ECO starts the incremental global route after its edits, because
-  starting it before stopped the setup repair at the first resized cell
-  (GRT-0703). The nets that the edits created were then routed only by a
-  second step (`eco_top_opens.tcl`). Resizing before the incremental route
-  and inserting after it would need one route only.
-- The lane ECO chain (`make lane-eco`) has not been run in one piece. A run
-  in a scratch folder, extracting the base lane itself, started round 1
-  from the figures of `runs/lane_eco_02.rst` (setup +7.7 ps, hold -8.4 ps,
-  57 slew pins, 34 clock pins over 60 ps; port skew 64.7 against 64.8 ps on
-  the sign-off SPEF), reached setup +6.0 ps and hold +12.1 ps before its
-  route, and was stopped in its detailed route, whose 22.5 GB beside the
-  top's route exhausted the memory.
-- No table with one capacitance a layer reaches the RC correlation target
-  (`runs/lane_rc_fit_02.rst`), and the stage margins of synthesis to the
-  clock tree are far below the losses measured; both need a decision on the
-  estimate and on the margins.
+Every open item below also stands in `signoff/pending` where a check covers
+it, with its figure.
+
+- **Top setup** (-68.6 ps at SS, 59 endpoints). The issue path now carries
+  an HB4xp67 of 128 ps that the second ECO round's hold repair added while
+  its own estimate read +10.2 ps. A third round that kept every net within
+  150 ps of the setup limit out of the hold repair left 139 hold endpoints
+  unrepaired on its estimate and was stopped (`runs/top_eco_02.rst`). Hold
+  buffers should go on the short branch of each hold path, at the pin with
+  the most setup slack on the extraction, and the issue path itself needs
+  a placement bound for the miss table, the result registers and the L0
+  select, or an RTL change proven by `make freeze-check`.
+- **Top hold** (-2.4 ps at FF on two `im_fill_data` port paths) and **slew**
+  (one scan hold buffer input at 334.9 ps): both are left for the next ECO
+  round.
+- **Top port skew** (60.0 ps against 55.6 ps, `u_verdict_queue/claims[0]`).
+  The first round's clock splits put the queues' control registers late,
+  and sizing them up in the second round brought 68.9 ps to 60.0 ps. The
+  top's tree needs leaf clusters of bounded diameter for the ungated
+  registers, so that the ECO adds no clock splits.
+- **Flat timing.** Skew across the lanes is within the target (89.7 ps at
+  SS). Flat setup fails on the top's own issue path, and flat hold fails by
+  14.4 ps in shift at FF on `vd_data[159]`, an output whose budget follows
+  the mean clock arrival, which flat timing takes over the lanes' registers
+  as well. `u_lane2` and `u_lane3` were held above their pair limits by the
+  setup slack of their inputs.
+- **Transport groups.** Their registers still spread over 80 um with their
+  clock pins up to 165 ps apart. Regions beside each lane were not made.
+- **Lane path latency.** A lane's verdict leaves 6 cycles after its record's
+  first top register, since the record crosses the die through a second
+  register before issue (`make latency`). Meeting 5 needs an RTL change of
+  the top after the freeze.
+- **RC correlation** (lane 54.4%, top 41.9%). The fitted table is adopted.
+  One capacitance a layer cannot follow the spread of coupling between nets
+  (55.6% even on routed lengths), and an M2 correction for the estimate's
+  pin stubs was worse (`runs/lane_rc_fit_03.rst`).
+- **Stage margins.** The margins were derived again from the final
+  databases and apply from the next build of each level, which has not been
+  run. At the lane's placement they raise the SLVT share from 22.7% to
+  30.9% (`runs/stage_margins_01.rst`). Against the second ECO round the
+  top's global-route stage holds 88.2% of the endpoints.
+- **ECO and build.** `make lane-eco` has not been run in one piece, and
+  `make signoff` has not been run in one piece from a clean checkout; its
+  steps add up to about 11 hours, over the 5 hours that it should take.
+  The lanes' rounds and the top's first ECO round were made before the
+  fitted RC table and the new stage margins were adopted, so a rebuild will
+  not give the same databases. Release 1.0 has not been made.
 - `result_new` is not qualified by the valid bit of L2, so a NEW verdict
   holds one locator until the next operation reaches L2 (design
-  specification, section 12). It is the frozen RTL's behavior.
-- The RC correlation check compares each level's base global route with its
-  own extraction, since the ECOs reroute only some nets; the stage margins
-  were not measured again on the ECO results.
-- `signoff/pending` lists every open sign-off item with its figure.
+  specification, section 12). It is the frozen RTL's behavior. The wrap
+  state of the locator ranges is proven only within a bound.
 
 ## Building
 
@@ -139,25 +148,32 @@ is the project's sign-off.
 | `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
-| `make top-eco` | The ECO on the routed top (variant `eco`): clock splits, slew, setup and hold repair, only new and resized cells placed and their nets routed, then the nets left without wires routed, final report and GDS |
+| `make top-eco` | The ECO on the routed top in three rounds: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed), then `eco2` and `eco3` on the extraction of the round before (hold buffers off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit, one detailed route), each with its final report and GDS |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
 | `make flat-timing flat-selftest` | Flat timing and skew across the hierarchy in `sta`, and its self-test |
 | `make four-state` | The four-state reset run in Icarus |
+| `make latency latency-selftest` | The verdict latency of requirement 4 on the RTL for the decrement port and each lane, and its self-test |
+| `make handoff handoff-check handoff-selftest` | The hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), their read-back check and its self-test |
 | `make freeze-check` | Formal equivalence of the top's RTL changes against the frozen RTL (`sby`, about 2 minutes) |
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make images` | The layout pictures under `runs/images/` |
 
 `make signoff` has not been run in one piece. Its steps took, on this
-machine with 4 to 6 threads (8 in detailed routing): lane synthesis to
-placement about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO
-about 130 min in three rounds; top synthesis 4 min, floorplan to placement
-about 15 min, clock tree 12 min, global route with its repair about 70 min,
-detailed route about 45 min on 12 threads (peak 26 GB), final 5 min, ECO
-about 90 min with its second route of the nets it left open; sign-off about 25 min
-at the lane and 40 min at the top; the project checks about 30 min. In all,
-about 9 hours. Detailed routing of the top needs about 27 GB: run it alone.
+machine with 4 to 8 threads (8 in detailed routing), as last run: lane
+synthesis to placement about 15 min, clock tree 6 min, route 56 min, final
+5 min, ECO about 130 min in three rounds; top synthesis 4 min, floorplan to
+placement about 15 min, clock tree 12 min, global route with its repair
+about 70 min, detailed route about 45 min on 12 threads (peak 26 GB), final
+5 min, ECO about 90 min for its first round and about 75 min for each of
+the other two (extraction 2 min, edits 10 to 15 min, detailed route 40 to
+45 min at 25 GB, report and GDS 8 min); hand-off views 14 min; sign-off
+about 25 min at the lane and 40 min at the top; the project checks about
+30 min. In all, about 11 hours, over the 5 hours that it should take. The
+steps run one after another, and the lane's sign-off, the checks and the
+hand-off could run beside the top's flow. Detailed routing of the top needs
+about 27 GB: run it alone.
 
 Results go under `build/`, which is not committed.
 
@@ -168,3 +184,5 @@ Results go under `build/`, which is not committed.
 - `doc/interface.rst`: ports, records, registers and ordering rules
 - `doc/design_review.rst`: review findings, fixes and what covers them
 - `doc/integration.rst`: notes for chip integration
+- `doc/flow.rst`: the implementation flow for a new block, with technology
+  set-up, layer RC fit, stage margins, hooks and bring-up
