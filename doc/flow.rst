@@ -310,10 +310,21 @@ are listed below.
    ``eco_lane_round3.tcl``   lane      Hold on the extracted clocks (``eco3``)
    ``eco_top.tcl``           top       Clock splits, port-skew stages, slew, setup and hold (``eco``)
    ``eco_top_opens.tcl``     top       Nets left without wires made again and routed, failing if one remains
+   ``eco_top_round2.tcl``    top       Hold cells off setup paths, lane clock pins, port skew, slew, setup, hold (``eco2``)
+   ``lane_boundary_latency`` top       Latency inside the lane to the registers behind each lane pin
+   ``eco_top_round3.tcl``    top       Hold cells off setup paths, buffers onto their corridor, split stages ahead of late
+                                       port registers, repeaters on long nets, hold at the pin (``eco3``)
    ========================= ========= ======================================================================
 
 Nets that an edit touches are estimated from placement, and the other nets
-keep the extraction. Untouched clock trunks are routed under the LEF spacing
+keep the extraction. Rounds after the first work on the extraction of the
+round before and repair hold at the pin: each endpoint under the hold
+margin gets a delay cell of its own ahead of its data pin when that pin's
+setup slack allows, and otherwise ahead of the pin on its worst hold path
+with the most setup slack. A hold cell at a driver delays every branch of
+its net, and on this block such cells put up to 128 ps on the issue path.
+A buffer on a setup path that lies off the corridor from its driver to its
+loads moves onto it, and one that drives 20 pins or more is sized up. Untouched clock trunks are routed under the LEF spacing
 and get their double-spacing rule back afterwards, because the router holds
 their stored pin vias to the rule.
 

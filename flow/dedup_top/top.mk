@@ -124,6 +124,7 @@ TOP_ECO_CORES   = 8
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco2
 TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's
@@ -163,7 +164,7 @@ define top_eco_round
 endef
 
 .PHONY: top-eco
-top-eco: $(TOP_ECO2_RESULTS)/6_final.odb
+top-eco: $(TOP_ECO3_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -180,7 +181,8 @@ $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 # that it changes is made again inside the incremental global route, so one
 # detailed route serves.
 # One round on the extraction of the round before.
-# Arguments: input variant, output variant, setup guard of the hold repair.
+# Arguments: input variant, output variant, setup guard of the hold repair,
+# round script, setup margin in ps.
 define top_eco_extracted_round
 	mkdir -p $(TOP_WORK)/results/asap7/dedup_top/$(2) $(TOP_WORK)/reports/asap7/dedup_top/$(2)
 	ECO_DB=$(TOP_WORK)/results/asap7/dedup_top/$(1)/6_final.odb ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
@@ -196,12 +198,12 @@ define top_eco_extracted_round
 	ECO_SDC=constraints/dedup_top_flow.sdc LAYER_RC=flow/tech/layer_rc.tcl \
 	ECO_OUT=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log \
 	HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' \
-	HOLD_MARGIN=12 SETUP_MARGIN=10 SETUP_GUARD=$(3) SLEW_TARGET=300 PORT_SKEW_TARGET=40 \
+	HOLD_MARGIN=12 SETUP_MARGIN=$(5) SETUP_GUARD=$(3) SLEW_TARGET=300 PORT_SKEW_TARGET=40 \
 	DELAY_BUFFER=$(firstword $(TECH_CTS_BUFFERS)) CLOCK_REPEATER=$(lastword $(TECH_CTS_BUFFERS)) \
 	ROUTE_THREADS=$(TOP_ECO_CORES) \
 	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
-	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_round2.tcl \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/$(4) \
 	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log 2>&1 || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
 	@test -f $(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb || { echo "top-eco: the round wrote no database"; tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/5_route.sdc
@@ -210,5 +212,19 @@ define top_eco_extracted_round
 endef
 
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb
-	$(call top_eco_extracted_round,eco,eco2,20)
+	$(call top_eco_extracted_round,eco,eco2,20,eco_top_round2.tcl,10)
 
+
+# ==========================================================================
+# Third ECO round
+# ==========================================================================
+
+# The third round (variant eco3) works on the extraction of the second. It
+# takes out the hold cells on setup paths, moves the issue path's select
+# buffers onto the way from their drivers to their loads and sizes them
+# up, bypasses the split stage ahead of late port registers, puts repeaters
+# halfway along long nets over the slew target, and repairs hold with one
+# delay cell a pin: at the endpoint's own pin, or at the pin of its hold
+# path with the most setup slack.
+$(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
+	$(call top_eco_extracted_round,eco2,eco3,0,eco_top_round3.tcl,15)
