@@ -228,29 +228,56 @@ four-state:
 # Full build and sign-off
 # ==========================================================================
 
-# Every level from a clean checkout to GDS, then sign-off, lane first, and
-# the project's own checks of the final databases. A build step that fails
-# stops the run. Every check runs, a sign-off verdict of FAIL counts as a
-# failure, and the run fails if any check did.
-SIGNOFF_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco \
-                 top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final top-eco \
-                 handoff
-SIGNOFF_CHECKS = signoff-lane signoff-top targets-lane targets-top targets-selftest \
-                 scan-lane scan-top scan-selftest flat-timing flat-selftest four-state \
-                 latency latency-selftest handoff-check handoff-selftest
+# Every level from a clean checkout to GDS, then sign-off and the project's
+# own checks of the final databases, in three stages:
+#   1. the lane's build;
+#   2. the top's build and hand-off views, with the lane's sign-off and
+#      checks and the checks that need no database beside it;
+#   3. the top's sign-off, with the top's checks beside it.
+# Each stream writes build/logs/signoff_<stream>.log. A build step that
+# fails stops its stream, a failed check is counted, and the run fails if
+# any step did. Thread counts are pinned: the top's flow 8, the side
+# streams 4 (sign-off at -j 4 beside the top's build).
+SIGNOFF_LANE_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco
+SIGNOFF_TOP_BUILD   = top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final \
+                      top-eco handoff
+SIGNOFF_LANE_CHECKS = signoff-lane targets-lane scan-lane
+SIGNOFF_FREE_CHECKS = targets-selftest scan-selftest flat-selftest four-state latency latency-selftest \
+                      handoff-selftest
+SIGNOFF_TOP_CHECKS  = targets-top scan-top flat-timing handoff-check
+SIGNOFF_TOP_SIGNOFF = signoff-top
+SIGNOFF_BUILD       = $(SIGNOFF_LANE_BUILD) $(SIGNOFF_TOP_BUILD)
+SIGNOFF_CHECKS      = $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_SIGNOFF) $(SIGNOFF_FREE_CHECKS) $(SIGNOFF_TOP_CHECKS)
+
+# Runs the make steps of one stream in order, logging to its file.
+# Arguments: stream name, steps, 1 to stop at the first failure, make
+# variables of the stream.
+define signoff_stream
+( log=build/logs/signoff_$(1).log; : > $$log; failed=""; \
+  for step in $(2); do \
+    echo "=== signoff $(1): $$step $$(date -u +%H:%M:%S)" | tee -a $$log; \
+    if ! $(MAKE) --no-print-directory $(4) $$step >> $$log 2>&1; then \
+      failed="$$failed $$step"; echo "signoff $(1): $$step failed" | tee -a $$log; \
+      if [ "$(3)" = 1 ]; then break; fi; \
+    fi; \
+  done; \
+  echo "=== signoff $(1): done $$(date -u +%H:%M:%S)" >> $$log; \
+  [ -z "$$failed" ] || { echo "$$failed" > build/logs/signoff_$(1).failed; exit 1; } )
+endef
 
 .PHONY: signoff signoff-lane signoff-top
 signoff: tech
-	@for step in $(SIGNOFF_BUILD); do \
-	  echo "=== signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; exit 1; }; \
-	done
-	@failed=""; \
-	for step in $(SIGNOFF_CHECKS); do \
-	  echo "=== signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@mkdir -p build/logs && rm -f build/logs/signoff_*.failed
+	@$(call signoff_stream,lane_build,$(SIGNOFF_LANE_BUILD),1) || { echo "signoff: the lane's build failed"; exit 1; }
+	@$(call signoff_stream,lane_checks,$(SIGNOFF_LANE_CHECKS),0,SIGNOFF_CORES=4) & side=$$!; \
+	$(call signoff_stream,free_checks,$(SIGNOFF_FREE_CHECKS),0) & free=$$!; \
+	$(call signoff_stream,top_build,$(SIGNOFF_TOP_BUILD),1); top=$$?; \
+	wait $$side; wait $$free; \
+	[ $$top -eq 0 ] || { echo "signoff: the top's build failed"; exit 1; }
+	@$(call signoff_stream,top_checks,$(SIGNOFF_TOP_CHECKS),0) & checks=$$!; \
+	$(call signoff_stream,top_signoff,$(SIGNOFF_TOP_SIGNOFF),0); wait $$checks; \
+	failed=$$(cat build/logs/signoff_*.failed 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi
 	@echo "signoff: every step passed"
 
 signoff-lane:

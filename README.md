@@ -148,7 +148,7 @@ is the project's sign-off.
 | `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
-| `make top-eco` | The ECO on the routed top in three rounds: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed), then `eco2` and `eco3` on the extraction of the round before (hold buffers off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit, one detailed route), each with its final report and GDS |
+| `make top-eco` | The ECO on the routed top in three rounds: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` on the extraction of the second (hold cells off setup paths, setup-path buffers onto their corridor and sized up, split stages ahead of late port registers bypassed, repeaters on long nets, hold at the pin); each with one detailed route, its final report and GDS |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
@@ -160,20 +160,24 @@ is the project's sign-off.
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make images` | The layout pictures under `runs/images/` |
 
-`make signoff` has not been run in one piece. Its steps took, on this
-machine with 4 to 8 threads (8 in detailed routing), as last run: lane
-synthesis to placement about 15 min, clock tree 6 min, route 56 min, final
-5 min, ECO about 130 min in three rounds; top synthesis 4 min, floorplan to
-placement about 15 min, clock tree 12 min, global route with its repair
-about 70 min, detailed route about 45 min on 12 threads (peak 26 GB), final
-5 min, ECO about 90 min for its first round and about 75 min for each of
-the other two (extraction 2 min, edits 10 to 15 min, detailed route 40 to
-45 min at 25 GB, report and GDS 8 min); hand-off views 14 min; sign-off
-about 25 min at the lane and 40 min at the top; the project checks about
-30 min. In all, about 11 hours, over the 5 hours that it should take. The
-steps run one after another, and the lane's sign-off, the checks and the
-hand-off could run beside the top's flow. Detailed routing of the top needs
-about 27 GB: run it alone.
+`make signoff` runs in three stages: the lane's build; then the top's build
+and hand-off views, with the lane's sign-off (at -j 4) and checks and the
+checks that need no database beside it; then the top's sign-off with the
+top's checks beside it. Each stream logs to `build/logs/signoff_<stream>.log`.
+It has not been run in one piece. Its steps took, on this machine with 4 to 8
+threads (8 in detailed routing), as last run: lane synthesis to placement
+about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
+in three rounds; top synthesis 4 min, floorplan to placement about 15 min,
+clock tree 12 min, global route with its repair about 70 min, detailed route
+about 45 min (peak 26 GB), final 5 min, ECO about 90 min for its first round
+and about 75 min for each of the other two (extraction 2 min, edits 12 to
+25 min, detailed route 40 to 45 min at 25 GB, report and GDS 8 min); hand-off
+views 14 min; sign-off about 25 min at the lane and 40 min at the top; the
+project checks about 30 min. With the checks beside the builds, the lane's
+build, the top's build and its three ECO rounds and the top's sign-off lie
+one after another: about 10 hours, over the 5 hours that it should take.
+Detailed routing of the top needs about 27 GB, so no other route runs
+beside it.
 
 Results go under `build/`, which is not committed.
 
