@@ -313,7 +313,8 @@ are listed below.
    ``eco_top_round2.tcl``    top       Hold cells off setup paths, lane clock pins, port skew, slew, setup, hold (``eco2``)
    ``lane_boundary_latency`` top       Latency inside the lane to the registers behind each lane pin
    ``eco_top_round3.tcl``    top       Hold cells off setup paths, buffers onto their corridor, split stages ahead of late
-                                       port registers, repeaters on long nets, hold at the pin (``eco3``)
+                                       port registers, repeaters on long nets, hold at the pin (``eco3``, a trial)
+   ``eco_top_reroute.tcl``   top       Nets under the router's remaining markers routed again (``eco3r``, a trial)
    ========================= ========= ======================================================================
 
 Nets that an edit touches are estimated from placement, and the other nets
@@ -324,7 +325,10 @@ setup slack allows, and otherwise ahead of the pin on its worst hold path
 with the most setup slack. A hold cell at a driver delays every branch of
 its net, and on this block such cells put up to 128 ps on the issue path.
 A buffer on a setup path that lies off the corridor from its driver to its
-loads moves onto it, and one that drives 20 pins or more is sized up. Untouched clock trunks are routed under the LEF spacing
+loads moves onto it, and one that drives 20 pins or more is sized up.
+On its own estimate, the trial round that used them read setup at least
+34 ps and hold 48 ps better than sign-off did on its routed database, so
+such a round needs the nets it changes extracted before it judges them. Untouched clock trunks are routed under the LEF spacing
 and get their double-spacing rule back afterwards, because the router holds
 their stored pin vias to the rule.
 

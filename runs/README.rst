@@ -56,6 +56,7 @@ stage did not produce the figure.
    top_eco_03      top    ECO, stopped     +0.4 est  -         -21.9 est -          -     -              top_eco_02.rst
    top_signoff_04  top    sign-off         -68.6     -2,654    -2.4      -          0     -              top_eco_02.rst
    top_signoff_05  top    sign-off         -68.6     -2,654    -2.4      -          0     -              top_eco_02.rst
+   top_eco_04      top    ECO route        -22.8     -198      -36.1     -          30    -              top_eco_04.rst
    lane_signoff_05 lane   sign-off         +5.4      0         +12.5     -          0     12,872         lane_eco_03.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 

@@ -125,6 +125,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco2
 TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
+TOP_ECO3R_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3r
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's
@@ -163,8 +164,12 @@ define top_eco_round
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 endef
 
-.PHONY: top-eco
-top-eco: $(TOP_ECO3_RESULTS)/6_final.odb
+.PHONY: top-eco top-eco-trial
+top-eco: $(TOP_ECO2_RESULTS)/6_final.odb
+
+# The third round and its reroute, a trial that the final database does not
+# take (runs/top_eco_03.rst)
+top-eco-trial: $(TOP_ECO3R_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -228,3 +233,19 @@ $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb
 # path with the most setup slack.
 $(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco2,eco3,0,eco_top_round3.tcl,15)
+
+# Router markers that the third round's route left (variant eco3r): the
+# nets named in its marker report lose their wires and are routed again.
+$(TOP_ECO3R_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO3R_RESULTS) $(TOP_WORK)/reports/asap7/dedup_top/eco3r
+	ECO_DB=$(TOP_ECO3_RESULTS)/6_1_fill.odb ECO_OUT=$(TOP_ECO3R_RESULTS)/6_1_fill.odb \
+	MARKERS=$(TOP_WORK)/reports/asap7/dedup_top/eco3/eco_drc.rpt \
+	REPORT=$(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.log \
+	FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) \
+	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_reroute.tcl \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.log 2>&1 || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO3R_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO3R_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco3r do-6_final.sdc do-6_report do-gds

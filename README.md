@@ -28,15 +28,17 @@ decrement port along the east edge. The routed levels are in
 
 **Status: the lane is signed off; the top is not.** The lane passes
 `signoff` (SIGNOFF PASS, 28 checks, lane sign-off run 05 on its third ECO
-round). The top was routed and mended by two ECO rounds on the routed database,
-the second of which is its final database, and a third round was stopped
-(`runs/top_eco_02.rst`). Top sign-off run 05
-on it reads SIGNOFF OPEN with 26 checks passed: routing, DRC, LVS, IR drop (0.94%), power,
-equivalence, gate simulation, bench, coverage, mutants and the outline goal
-pass, and setup (-68.6 ps at SS), hold (-2.4 ps at FF), one slew pin and two
-port registers remain open on rows of `signoff/pending`. Skew across the
-lanes now meets its target (89.7 ps), and flat timing still fails on the
-top's setup and on one output's hold.
+round). The top was routed and mended by two ECO rounds on the routed
+database, the second of which is its final database (`runs/top_eco_02.rst`).
+Top sign-off run 05 on it reads SIGNOFF OPEN with 26 checks passed: routing,
+DRC, LVS, IR drop (0.94%), power, equivalence, gate simulation, bench,
+coverage, mutants and the outline goal pass, and setup (-68.6 ps at SS),
+hold (-2.4 ps at FF), one slew pin and two port registers remain open on
+rows of `signoff/pending`. A third round, which repaired hold at the pin
+and moved the issue path's select buffers, took setup to -22.8 ps but left
+hold at -36.1 ps, 41 slew pins and port skew at 60.9 ps, and was not taken
+(`runs/top_eco_04.rst`). Skew across the lanes meets its target (89.7 ps),
+and flat timing still fails on the top's setup and on one output's hold.
 
 Figures below come from the runs named beside them, on the flow of commit
 `1a23659` for the top's ECO rounds and of earlier commits for the rest.
@@ -83,15 +85,20 @@ round of its ECO (variant `eco2`).
 Every open item below also stands in `signoff/pending` where a check covers
 it, with its figure.
 
-- **Top setup** (-68.6 ps at SS, 59 endpoints). The issue path now carries
-  an HB4xp67 of 128 ps that the second ECO round's hold repair added while
-  its own estimate read +10.2 ps. A third round that kept every net within
-  150 ps of the setup limit out of the hold repair left 139 hold endpoints
-  unrepaired on its estimate and was stopped (`runs/top_eco_02.rst`). Hold
-  buffers should go on the short branch of each hold path, at the pin with
-  the most setup slack on the extraction, and the issue path itself needs
-  a placement bound for the miss table, the result registers and the L0
-  select, or an RTL change proven by `make freeze-check`.
+- **Top setup** (-68.6 ps at SS, 59 endpoints). The issue path carries an
+  HB4xp67 of 128 ps that the second ECO round's hold repair put at the
+  driver of a net whose other branch is the L0 select path. A third round
+  (`make top-eco-trial`, `runs/top_eco_04.rst`) took the hold cells on setup
+  paths out, moved the select nets' buffers onto the way from their drivers
+  to their loads and sized them up, and put each hold cell at the pin of
+  the path that needed it. Sign-off read -22.8 ps of setup on it, but its
+  estimate of the changed nets was short by at least 34 ps, a scan input
+  lost 36.1 ps of hold, 41 pins behind one moved buffer broke the slew
+  limit and the router left 30 markers, so the second round stays final.
+  The issue path needs a placement bound for the miss table, the result
+  registers and the L0 select, or an RTL change proven by
+  `make freeze-check`, and the ECO rounds an extraction of the nets they
+  change before they judge them.
 - **Top hold** (-2.4 ps at FF on two `im_fill_data` port paths) and **slew**
   (one scan hold buffer input at 334.9 ps): both are left for the next ECO
   round.
@@ -127,6 +134,13 @@ it, with its figure.
   The lanes' rounds and the top's first ECO round were made before the
   fitted RC table and the new stage margins were adopted, so a rebuild will
   not give the same databases. Release 1.0 has not been made.
+- **Lane input transitions.** The lane's Liberty views carry no
+  `max_transition`, so neither the top's flow nor sign-off's slew check
+  limits the transition at the lanes' pins. The top's ECO rounds read eight
+  lane pins over 320 ps at SS on their own figures (up to 886 ps at
+  `u_lane1/scan_in[3]`, whose view gives it 22.5 fF). The lane's
+  own sign-off assumed the driving cell of its SDC there. The views should
+  carry the lane SDC's transition limit.
 - `result_new` is not qualified by the valid bit of L2, so a NEW verdict
   holds one locator until the next operation reaches L2 (design
   specification, section 12). It is the frozen RTL's behavior. The wrap
@@ -148,7 +162,8 @@ is the project's sign-off.
 | `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
-| `make top-eco` | The ECO on the routed top in three rounds: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` on the extraction of the second (hold cells off setup paths, setup-path buffers onto their corridor and sized up, split stages ahead of late port registers bypassed, repeaters on long nets, hold at the pin); each with one detailed route, its final report and GDS |
+| `make top-eco` | The ECO on the routed top in two rounds: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed) and `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit, one detailed route), each with its final report and GDS |
+| `make top-eco-trial` | The third round `eco3` on the extraction of the second (hold cells off setup paths, setup-path buffers onto their corridor and sized up, split stages ahead of late port registers bypassed, repeaters on long nets, hold at the pin) and `eco3r`, which routes the nets under its router markers again; not taken into the final database |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
@@ -170,11 +185,11 @@ about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
 in three rounds; top synthesis 4 min, floorplan to placement about 15 min,
 clock tree 12 min, global route with its repair about 70 min, detailed route
 about 45 min (peak 26 GB), final 5 min, ECO about 90 min for its first round
-and about 75 min for each of the other two (extraction 2 min, edits 12 to
-25 min, detailed route 40 to 45 min at 25 GB, report and GDS 8 min); hand-off
+and about 75 min for the second (extraction 2 min, edits 12 min, detailed
+route 45 min at 25 GB, report and GDS 8 min); hand-off
 views 14 min; sign-off about 25 min at the lane and 40 min at the top; the
 project checks about 30 min. With the checks beside the builds, the lane's
-build, the top's build and its three ECO rounds and the top's sign-off lie
+build, the top's build and its two ECO rounds and the top's sign-off lie
 one after another: about 10 hours, over the 5 hours that it should take.
 Detailed routing of the top needs about 27 GB, so no other route runs
 beside it.
