@@ -102,6 +102,12 @@ resized ``u_lookup/place7616``, a round-3 repeater's net and a clock split.
 The round took 122 minutes from ``make``, about 95 of them in the two detailed
 routes.
 
+The reroute (``eco3r``, ``eco_top_reroute.tcl``) cleared the wires of the
+12 signal nets named in the markers, of 16 named, and routed them again
+with the rest in place. Its first pass left 71 markers and its second came
+back to 30 after 18 minutes, as the round's own route had stalled at 30,
+and it was stopped there. It wrote no database.
+
 4. Sign-off
 ===========
 
@@ -147,4 +153,5 @@ setup at sign-off, as the second round's was by 80 ps, and its hold figure misse
 a scan input path by 48 ps. The cause of the port-skew shift of the mean
 (31 ps) was not traced. The ``eco3`` database did not get a full sign-off
 run, DRC and LVS among them, and the hand-off, flat timing, scan and
-target checks were not run on it.
+target checks were not run on it. Why the same 30 markers came back on
+rerouted nets, whose neighbours kept their wires, was not traced.

@@ -94,7 +94,8 @@ it, with its figure.
   the path that needed it. Sign-off read -22.8 ps of setup on it, but its
   estimate of the changed nets was short by at least 34 ps, a scan input
   lost 36.1 ps of hold, 41 pins behind one moved buffer broke the slew
-  limit and the router left 30 markers, so the second round stays final.
+  limit and the router left 30 markers, which a reroute of their nets
+  did not clear, so the second round stays final.
   The issue path needs a placement bound for the miss table, the result
   registers and the L0 select, or an RTL change proven by
   `make freeze-check`, and the ECO rounds an extraction of the nets they
@@ -163,7 +164,7 @@ is the project's sign-off.
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
 | `make top-eco` | The ECO on the routed top in two rounds: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed) and `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit, one detailed route), each with its final report and GDS |
-| `make top-eco-trial` | The third round `eco3` on the extraction of the second (hold cells off setup paths, setup-path buffers onto their corridor and sized up, split stages ahead of late port registers bypassed, repeaters on long nets, hold at the pin) and `eco3r`, which routes the nets under its router markers again; not taken into the final database |
+| `make top-eco-trial` | The third round `eco3` on the extraction of the second (hold cells off setup paths, setup-path buffers onto their corridor and sized up, split stages ahead of late port registers bypassed, repeaters on long nets, hold at the pin) and `eco3r`, which routes the nets under its router markers again (stopped at 30 markers in its second pass); not taken into the final database |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
