@@ -145,13 +145,24 @@ registers' mean at 736.6 ps against 705.4 ps in the round's figures before
 the edits, and the fill buffer's ``pin_fields`` group, 50 to 54 ps after
 the mean there, came out up to 60.9 ps after it.
 
+The round's own STA on ``eco3``'s final database and extraction read the
+same (setup -23.9 ps, hold -37.0 ps at FF, port skew 60.8 ps, mean
+737.0 ps), so the gap lies between the estimate before the route and the
+routed result. The whole clock tree came out about 31 ps later: the trunk's
+stages read 1 to 9 ps slower each, and ``wire10720`` drives 11.2 fF against
+7.3 fF on ``eco2``. The rounds route untouched trunks under the LEF's
+spacing and give them their rule back after, and the retry after DRT-1231
+began with 11,686 markers, so the trunks were most likely ripped up and
+routed again without their double spacing. This was not checked on the
+wires.
+
 5. Not done or not checked
 ==========================
 
 The round's estimate of the nets it changed was short by at least 34 ps of
-setup at sign-off, as the second round's was by 80 ps, and its hold figure missed
-a scan input path by 48 ps. The cause of the port-skew shift of the mean
-(31 ps) was not traced. The ``eco3`` database did not get a full sign-off
-run, DRC and LVS among them, and the hand-off, flat timing, scan and
-target checks were not run on it. Why the same 30 markers came back on
-rerouted nets, whose neighbours kept their wires, was not traced.
+setup at sign-off, as the second round's was by about 80 ps, and its hold
+figure missed a scan input path by 48 ps. The later clock tree was traced
+to the trunk's loads, not to its wires. The ``eco3`` database did not get a
+full sign-off run, DRC and LVS among them, and the hand-off, flat timing,
+scan and target checks were not run on it. Why the same 30 markers came
+back on rerouted nets, whose neighbours kept their wires, was not traced.
