@@ -328,7 +328,13 @@ A buffer on a setup path that lies off the corridor from its driver to its
 loads moves onto it, and one that drives 20 pins or more is sized up.
 On its own estimate, the trial round that used them read setup at least
 34 ps and hold 48 ps better than sign-off did on its routed database, so
-such a round needs the nets it changes extracted before it judges them. Untouched clock trunks are routed under the LEF spacing
+such a round needs the nets it changes extracted before it judges them.
+When the detailed route stops at a pin without access point (DRT-1231),
+the round destroys that pin's net's wires and routes again. On the scan
+enable, a net with thousands of pins, the second route began with 11,686
+markers, stalled at 30, and left the clock tree about 31 ps later, most
+likely because untouched trunks were routed again without their double
+spacing. A new cell beside such a pin should move instead. Untouched clock trunks are routed under the LEF spacing
 and get their double-spacing rule back afterwards, because the router holds
 their stored pin vias to the rule.
 
