@@ -92,10 +92,11 @@ it, with its figure.
   paths out, moved the select nets' buffers onto the way from their drivers
   to their loads and sized them up, and put each hold cell at the pin of
   the path that needed it. Sign-off read -22.8 ps of setup on it, but its
-  estimate of the changed nets was short by at least 34 ps, a scan input
-  lost 36.1 ps of hold, 41 pins behind one moved buffer broke the slew
-  limit and the router left 30 markers, which a reroute of their nets
-  did not clear, so the second round stays final.
+  estimate of the changed nets was short by at least 34 ps, hold read
+  -36.1 ps at FF on a scan input path, 41 pins behind one moved buffer
+  broke the slew limit, the clock tree came out about 31 ps later after a
+  route retry on the scan enable, and the router left 30 markers, which a
+  reroute of their nets did not clear, so the second round stays final.
   The issue path needs a placement bound for the miss table, the result
   registers and the L0 select, or an RTL change proven by
   `make freeze-check`, and the ECO rounds an extraction of the nets they
