@@ -305,5 +305,5 @@ images:
 	  -rd image=runs/images/dedup_top_placed.png -rd width=500
 	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(LANE_WORK)/results/asap7/dedup_lane/eco3/6_final.gds \
 	  -rd image=runs/images/dedup_lane_routed.png -rd width=600 -rd height=1200
-	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(TOP_ECO2_RESULTS)/6_final.gds \
+	klayout -zz -r flow/scripts/layout_image_routed.py -rd gds=$(TOP_FINAL_RESULTS)/6_final.gds \
 	  -rd image=runs/images/dedup_top_routed.png -rd width=600 -rd height=842

@@ -312,31 +312,51 @@ are listed below.
    ``eco_top_opens.tcl``     top       Nets left without wires made again and routed, failing if one remains
    ``eco_top_round2.tcl``    top       Hold cells off setup paths, lane clock pins, port skew, slew, setup, hold (``eco2``)
    ``lane_boundary_latency`` top       Latency inside the lane to the registers behind each lane pin
-   ``eco_top_round3.tcl``    top       Hold cells off setup paths, buffers onto their corridor, split stages ahead of late
-                                       port registers, repeaters on long nets, hold at the pin (``eco3``, a trial)
-   ``eco_top_reroute.tcl``   top       Nets under the router's remaining markers routed again (``eco3r``, a trial)
+   ``eco_top_round3.tcl``    top       Repeaters on long nets, split stages ahead of late port registers, setup-path
+                                       buffers to their loads, hold cells on setup paths stepped down, hold at the pin
+                                       (``eco3``)
+   ``eco_top_round4.tcl``    top       Repeaters on long nets and into the lanes' pins, each legalized before it is
+                                       judged, split stages, hold cells on setup paths stepped down, hold at the pin
+                                       (``eco4``)
    ========================= ========= ======================================================================
 
 Nets that an edit touches are estimated from placement, and the other nets
-keep the extraction. Rounds after the first work on the extraction of the
-round before and repair hold at the pin: each endpoint under the hold
-margin gets a delay cell of its own ahead of its data pin when that pin's
-setup slack allows, and otherwise ahead of the pin on its worst hold path
-with the most setup slack. A hold cell at a driver delays every branch of
-its net, and on this block such cells put up to 128 ps on the issue path.
-A buffer on a setup path that lies off the corridor from its driver to its
-loads moves onto it, and one that drives 20 pins or more is sized up.
-On its own estimate, the trial round that used them read setup at least
-34 ps and hold 48 ps better than sign-off did on its routed database, so
-such a round needs the nets it changes extracted before it judges them.
-When the detailed route stops at a pin without access point (DRT-1231),
-the round destroys that pin's net's wires and routes again. On the scan
-enable, a net with thousands of pins, the second route began with 11,686
-markers, stalled at 30, and left the clock tree about 31 ps later, most
-likely because untouched trunks were routed again without their double
-spacing. A new cell beside such a pin should move instead. Untouched clock trunks are routed under the LEF spacing
-and get their double-spacing rule back afterwards, because the router holds
-their stored pin vias to the rule.
+keep the extraction. The rules below hold for every round after the first.
+
+- The estimate of a single net (``est::estimate_parasitic_net``) does not
+  mark its delays stale; each estimate is followed by
+  ``sta::delays_invalid``, or an edit is judged on the timing from before
+  it. The estimate needs the resizer set up, which its first edit does, so
+  a round starts with an edit (the repeaters on long nets).
+- An edit tried and taken back leaves its nets on the estimate, which on
+  this block read up to 32 ps of setup worse than the extraction. After
+  the trial edits every net is read from the extraction again, and only
+  the nets that the round changed are estimated.
+- An edit is judged where the legalizer will put it. A cell placed on a
+  point of a routed, dense region can land far from it: the third round
+  moved the L0 select buffers to the median of their loads on its estimate
+  (setup -68.6 ps to +8.2 ps), but the L0 operation column had no free
+  site, the legalizer put them 17 to 25 um away and one back on its old
+  site, and the route read -72.5 ps. New and moved cells are legalized,
+  with every other cell locked, before their nets are estimated.
+- A hold cell on a path under the setup margin steps down through the
+  smaller hold cells while hold at its output keeps the hold margin. Hold
+  is then repaired at the pin: each endpoint under the margin gets a delay
+  cell of its own ahead of its data pin when that pin's setup slack allows,
+  and otherwise ahead of the pin on its worst hold path with the most setup
+  slack. A hold cell at a driver delays every branch of its net, and on
+  this block such cells put up to 128 ps on the issue path.
+- Moved, resized and new cells are legalized with every other cell
+  locked; a cell counts as moved when its location differs from the
+  round's start.
+- Untouched clock trunks are routed under the LEF spacing and get their
+  double-spacing rule back afterwards, because the router holds their
+  stored pin vias to the rule.
+- When the detailed route stops at a pin without access point (DRT-1231),
+  the cells that the round placed within 3 um of the pin's cell move 2 um
+  off and the route starts again. Destroying the wires of the pin's net
+  instead, on a scan enable with thousands of pins, let the router rework
+  much of the die and left the clock tree about 31 ps later.
 
 5. Settings per technology and per block
 ========================================

@@ -125,7 +125,9 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco2
 TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
-TOP_ECO3R_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3r
+TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco4
+# The final database of the top, which sign-off and every check read
+TOP_FINAL_RESULTS = $(TOP_ECO3_RESULTS)
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's
@@ -164,12 +166,8 @@ define top_eco_round
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 endef
 
-.PHONY: top-eco top-eco-trial
-top-eco: $(TOP_ECO2_RESULTS)/6_final.odb
-
-# The third round and its reroute, a trial that the final database does not
-# take (runs/top_eco_03.rst)
-top-eco-trial: $(TOP_ECO3R_RESULTS)/6_final.odb
+.PHONY: top-eco
+top-eco: $(TOP_FINAL_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -187,7 +185,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 # detailed route serves.
 # One round on the extraction of the round before.
 # Arguments: input variant, output variant, setup guard of the hold repair,
-# round script, setup margin in ps.
+# round script, setup margin in ps, port skew target in ps.
 define top_eco_extracted_round
 	mkdir -p $(TOP_WORK)/results/asap7/dedup_top/$(2) $(TOP_WORK)/reports/asap7/dedup_top/$(2)
 	ECO_DB=$(TOP_WORK)/results/asap7/dedup_top/$(1)/6_final.odb ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
@@ -203,7 +201,7 @@ define top_eco_extracted_round
 	ECO_SDC=constraints/dedup_top_flow.sdc LAYER_RC=flow/tech/layer_rc.tcl \
 	ECO_OUT=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log \
 	HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' \
-	HOLD_MARGIN=12 SETUP_MARGIN=$(5) SETUP_GUARD=$(3) SLEW_TARGET=300 PORT_SKEW_TARGET=40 \
+	HOLD_MARGIN=12 SETUP_MARGIN=$(5) SETUP_GUARD=$(3) SLEW_TARGET=300 PORT_SKEW_TARGET=$(6) \
 	DELAY_BUFFER=$(firstword $(TECH_CTS_BUFFERS)) CLOCK_REPEATER=$(lastword $(TECH_CTS_BUFFERS)) \
 	ROUTE_THREADS=$(TOP_ECO_CORES) \
 	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
@@ -217,7 +215,7 @@ define top_eco_extracted_round
 endef
 
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb
-	$(call top_eco_extracted_round,eco,eco2,20,eco_top_round2.tcl,10)
+	$(call top_eco_extracted_round,eco,eco2,20,eco_top_round2.tcl,10,40)
 
 
 # ==========================================================================
@@ -225,27 +223,27 @@ $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb
 # ==========================================================================
 
 # The third round (variant eco3) works on the extraction of the second. It
-# takes out the hold cells on setup paths, moves the issue path's select
-# buffers onto the way from their drivers to their loads and sizes them
-# up, bypasses the split stage ahead of late port registers, puts repeaters
-# halfway along long nets over the slew target, and repairs hold with one
-# delay cell a pin: at the endpoint's own pin, or at the pin of its hold
-# path with the most setup slack.
+# puts the repeaters on long nets first, bypasses the split stage ahead of
+# late port registers, moves the buffers of setup paths to their loads,
+# steps hold cells on setup paths down, puts every net but the changed ones
+# back on the extraction, and repairs hold with one delay cell a pin: at the
+# endpoint's own pin, or at the pin of its hold path with the most setup
+# slack.
 $(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
-	$(call top_eco_extracted_round,eco2,eco3,0,eco_top_round3.tcl,15)
+	$(call top_eco_extracted_round,eco2,eco3,0,eco_top_round3.tcl,15,50)
 
-# Router markers that the third round's route left (variant eco3r): the
-# nets named in its marker report lose their wires and are routed again.
-$(TOP_ECO3R_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
-	mkdir -p $(TOP_ECO3R_RESULTS) $(TOP_WORK)/reports/asap7/dedup_top/eco3r
-	ECO_DB=$(TOP_ECO3_RESULTS)/6_1_fill.odb ECO_OUT=$(TOP_ECO3R_RESULTS)/6_1_fill.odb \
-	MARKERS=$(TOP_WORK)/reports/asap7/dedup_top/eco3/eco_drc.rpt \
-	REPORT=$(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.log \
-	FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) \
-	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
-	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
-	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_reroute.tcl \
-	  > $(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.log 2>&1 || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/eco3r/eco.log; exit 1; }
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO3R_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO3R_RESULTS)/6_1_fill.sdc
-	$(TOP_ECO_ORFS) FLOW_VARIANT=eco3r do-6_final.sdc do-6_report do-gds
+# ==========================================================================
+# Fourth ECO round
+# ==========================================================================
+
+# The fourth round (variant eco4) works on the extraction of the third. It
+# repeats long nets and the nets into the lanes' pins, which the lanes'
+# views limit, legalizing each repeater before it is judged; bypasses split
+# stages ahead of late port registers; steps hold cells on setup paths
+# down, checking each against its own output; puts every net but the
+# changed ones back on the extraction; and repairs hold at the pin. It
+# leaves the setup paths' buffers where they are: in the third round the
+# legalizer put them back 17 to 25 um from their loads, as the L0 operation
+# column has no free site.
+$(TOP_ECO4_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
+	$(call top_eco_extracted_round,eco3,eco4,0,eco_top_round4.tcl,15,50)

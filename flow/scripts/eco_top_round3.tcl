@@ -57,59 +57,80 @@ remove_fillers
 set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
 }
 
-# ==========================================================================
-# Hold buffers on setup paths
-# ==========================================================================
+# Cells that this round added, resized or moved
+proc edited {inst} {
+  upvar #0 masters masters
+  set name [$inst getName]
+  return [expr {![dict exists $masters $name]
+                || [dict get $masters $name] ne "[[$inst getMaster] getName] [$inst getLocation]"}]
+}
 
-# Every hold cell whose output reads less than the setup margin on the
-# extraction is taken out; the hold repair below puts its delay back at the
-# pins of the paths that needed it.
-test_inputs func
-set hold_masters $::env(HOLD_CELLS)
-set removed {}
-set worst_removed 1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $hold_masters} {
-    continue
+# New, resized and moved cells are legalized with every other cell locked
+proc legalize_edited {} {
+  upvar #0 block block
+  set locked {}
+  set movable 0
+  foreach inst [$block getInsts] {
+    if {![edited $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr movable
+    }
   }
-  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
-  if {[string is double -strict $slack] && $slack < $::env(SETUP_MARGIN)} {
-    lappend removed [$inst getName]
-    set worst_removed [expr {min($worst_removed, $slack)}]
+  set_placement_padding -global -left 1 -right 1
+  if {[catch {detailed_placement} message]} {
+    note "Legalization with the default search failed ($message), widened to 150 um"
+    detailed_placement -max_displacement {150 150}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $movable
+}
+
+# Each net whose pins changed or moved is made again while the incremental
+# route runs, so that it gets a guide even when all its pins lie in one
+# global-routing cell. Marked in place, such nets got none and were left
+# open.
+proc remake_nets {names} {
+  upvar #0 block block
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set fresh [odb::dbNet_create $block "${name}_remade"]
+    $fresh setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $fresh setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
   }
 }
-set merged {}
-foreach name $removed {
-  lappend merged [get_full_name [get_nets -of_objects [get_pins $name/A]]] [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
-}
-# remove_buffers without arguments strips every buffer, the clock tree too
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-  estimate [lmap name $merged {set net [get_nets -quiet $name]; if {$net eq ""} continue; set net}]
-}
-note "Hold buffers taken off setup paths: [llength $removed], worst setup slack $worst_removed ps"
-test_inputs free
-summary "After hold buffers out"
 
 # ==========================================================================
-# Buffers on setup paths
+# Long nets
 # ==========================================================================
 
-# With the hold cells out, the issue path's select nets set the limit: their
-# buffers were placed up to 25 um off the way from their drivers to their
-# loads, and BUFx6f drives 50 to 75 AO222 select pins
-test_inputs func
-for {set pass 1} {$pass <= 3} {incr pass} {
-  lassign [place_critical_buffers $::env(SETUP_MARGIN) 5.0 20 BUFx12f_ASAP7_75t_SL] moved sized
-  note "Buffers on setup paths, pass $pass: $moved moved, $sized sized up"
-  if {$moved + $sized == 0} {
-    break
-  }
-}
-summary "After setup buffers"
+# First, since the estimate of a single net needs the resizer set up, which
+# its first edit does
+note "Long nets: [repeat_long_nets $::env(SLEW_TARGET) BUFx6f_ASAP7_75t_L slew_repeater_round3] repeaters"
+summary "After long nets"
 
 # ==========================================================================
 # Port skew
@@ -148,21 +169,60 @@ dict for {stage reason} $bypassed {
 summary "After port skew"
 
 # ==========================================================================
-# Long nets
+# Buffers on setup paths
 # ==========================================================================
 
-note "Long nets: [repeat_long_nets $::env(SLEW_TARGET) BUFx6f_ASAP7_75t_L slew_repeater_round3] repeaters"
-summary "After long nets"
+# The issue path's select nets set the limit: their buffers sat at the
+# driver's end of nets whose 40 to 75 loads run up to 45 um away along the
+# L0 operation column
+test_inputs func
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved [place_buffers_at_loads $::env(SETUP_MARGIN) 5.0 40.0 $::env(SLEW_TARGET)]
+  note "Buffers on setup paths, pass $pass: $moved moved"
+  if {!$moved} {
+    break
+  }
+}
+summary "After setup buffers"
+
+# ==========================================================================
+# Hold cells on setup paths
+# ==========================================================================
+
+set hold_cells [concat $::env(HOLD_CELLS)]
+foreach cell $hold_cells {
+  unset_dont_use $cell
+}
+test_inputs func
+lassign [size_down_hold_cells $hold_cells $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)] under removed
+note "Hold cells under the setup margin: $under, $removed taken out"
+
+# A move tried and taken back, or a hold cell sized and sized back, leaves
+# its nets on the estimate, which read up to 32 ps of setup worse than the
+# extraction on the fill buffer's input nets. Every net goes back to the
+# extraction, and each net that this round changed, and that the route
+# makes again, to the estimate.
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set changed {}
+dict for {name members} [net_signatures] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $members} {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      lappend changed $net
+    }
+  }
+}
+estimate $changed
+note "Nets on the extraction again, but the [llength $changed] that this round changed"
+summary "After hold cells"
 
 # ==========================================================================
 # Hold
 # ==========================================================================
 
 test_inputs free
-set hold_cells [concat $::env(HOLD_CELLS)]
-foreach cell $hold_cells {
-  unset_dont_use $cell
-}
 # The smallest hold cell costs up to 30 ps at SS on a short net
 set hold_cell_cost 35.0
 repair_hold_at_pins $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $hold_cells BUFx2_ASAP7_75t_SL hold_round3
@@ -193,40 +253,13 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
 # database read from disk holds no global routes whose pins a resized cell
 # could follow (GRT-0703)
 global_route -start_incremental
-
-set locked {}
-set movable 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr movable
-  }
-}
-note "Cells placed by the ECO: $movable"
-
-set_placement_padding -global -left 1 -right 1
-if {[catch {detailed_placement} message]} {
-  note "Legalization with the default search failed ($message), widened to 150 um"
-  detailed_placement -max_displacement {150 150}
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+note "Cells placed by the ECO: [legalize_edited]"
 check_placement -verbose
 
 # ==========================================================================
 # Routing
 # ==========================================================================
 
-# Each net whose pins changed or moved is made again while the incremental
-# route runs, so that it gets a guide even when all its pins lie in one
-# global-routing cell. Marked in place, such nets got none on the first
-# round and were left open.
 set after [net_signatures]
 set changed_nets {}
 dict for {name members} $after {
@@ -234,27 +267,7 @@ dict for {name members} $after {
     dict set changed_nets $name 1
   }
 }
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set fresh [odb::dbNet_create $block "${name}_remade"]
-  $fresh setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $fresh setNonDefaultRule [$net getNonDefaultRule]
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-}
+remake_nets [dict keys $changed_nets]
 note "Nets rerouted: [dict size $changed_nets]"
 
 global_route -end_incremental
@@ -274,8 +287,11 @@ foreach net [$block getNets] {
 }
 note "Clock trunks routed under the LEF's spacing: [dict size $lifted]"
 
-# A pin that loses its access point stops the router (DRT-1231). Its net
-# loses its wires too and the route starts again.
+# A pin that loses its access point stops the router (DRT-1231). The cells
+# that this round placed within 3 um of the pin's cell move 2 um further
+# off, their nets are made again, and the route starts again. Rerouting the
+# pin's own net instead, on a scan enable, let the router rework much of
+# the die.
 set attempt 0
 while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
   incr attempt
@@ -283,20 +299,48 @@ while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt
   set log [read $channel]
   close $channel
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt > 4 || ![llength $pins]} {
+  if {$attempt > 3 || ![llength $pins]} {
     error "eco_top_round3: detailed route failed: $message"
   }
   set pin_name [lindex $pins end]
   set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_top_round3: detailed route failed at $pin_name, which has no net"
+  if {$iterm eq "NULL"} {
+    error "eco_top_round3: detailed route failed at $pin_name, which is not in the design"
   }
+  set victim [[$iterm getInst] getBBox]
+  set reach [expr {int(3.0 * $dbu)}]
+  set step [expr {int(2.0 * $dbu)}]
+  set centre_x [expr {([$victim xMin] + [$victim xMax]) / 2}]
   global_route -start_incremental
-  if {[[$iterm getNet] getWire] ne "NULL"} {
-    odb::dbWire_destroy [[$iterm getNet] getWire]
+  set nudged {}
+  foreach inst [$block getInsts] {
+    if {![edited $inst] || [$inst getMaster] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < [$victim xMin] - $reach || [$box xMin] > [$victim xMax] + $reach
+        || [$box yMax] < [$victim yMin] - $reach || [$box yMin] > [$victim yMax] + $reach} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set away [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x ? -$step : $step}]
+    $inst setLocation [expr {$x + $away}] $y
+    lappend nudged [$inst getName]
   }
+  if {![llength $nudged]} {
+    error "eco_top_round3: detailed route failed at $pin_name, with no cell of this round beside it"
+  }
+  set before_nudge [net_signatures]
+  legalize_edited
+  set moved_nets {}
+  dict for {name members} [net_signatures] {
+    if {[dict exists $before_nudge $name] && [dict get $before_nudge $name] ne $members} {
+      lappend moved_nets $name
+    }
+  }
+  remake_nets $moved_nets
   global_route -end_incremental
-  note "Detailed route stopped at $pin_name without access point: its net is rerouted (attempt $attempt)"
+  note "Detailed route stopped at $pin_name without access point: [join $nudged {, }] moved off, [llength $moved_nets] nets made again (attempt $attempt)"
 }
 
 dict for {name rule} $lifted {

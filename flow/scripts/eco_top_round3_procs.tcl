@@ -2,10 +2,13 @@
 # eco_top_round3_procs.tcl   Buffer placement and hold repair at the pin
 # ==========================================================================
 
+# The estimate of a net does not mark its delays stale: without the
+# invalidation, moves were judged on the timing from before them.
 proc estimate {nets} {
   foreach net [lsort -unique $nets] {
     est::estimate_parasitic_net $net
   }
+  sta::delays_invalid
 }
 
 proc clamp {value low high} {
@@ -37,89 +40,146 @@ proc load_box {net} {
   return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
 }
 
-proc drive_strength {master} {
-  if {[regexp {^BUFx(\d+)} $master -> strength]} {
-    return $strength
-  }
-  return 0
-}
-
 # ==========================================================================
 # Buffers on setup paths
 # ==========================================================================
 
-# A buffer on a path under the margin that lies off the corridor from its
-# driver to its loads moves onto the corridor's nearest point; one that
-# drives at least big_loads pins is sized up to big_master. The corridor is
-# the box from the driver to the nearest point of the load box, with the
-# load box itself, so a repeater on a long net stays where it is.
-proc place_critical_buffers {margin far big_loads big_master} {
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc load_median {net} {
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [centre [sta::sta_to_db_pin $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [median $xs] [median $ys]]
+}
+
+# A buffer on a path under the margin that lies more than far um from the
+# box of its loads, and less than reach um (farther ones repeat a long net),
+# moves to their median, the buffers nearest the endpoints first. A move stays only when the slack at the buffer's output gains and
+# its input slew stays within the target.
+proc place_buffers_at_loads {margin far reach slew_target} {
   upvar #0 dbu dbu block block
-  set done {}
-  set moved 0
-  set sized 0
-  # Path objects do not outlive an edit, so the pins are read first
-  set outputs {}
+  # Path objects do not outlive an edit, so the cells are read first
+  set names {}
   foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin -corner slow] {
+    set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output"} {
-        lappend outputs [get_full_name $pin]
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    foreach name [lreverse $cells] {
+      if {$name ni $names} {
+        lappend names $name
       }
     }
   }
-  foreach pin_name $outputs {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
+  set moved 0
+  foreach name $names {
+    set cell [get_cells $name]
+    if {![string match BUF* [get_property $cell ref_name]]} {
       continue
     }
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[dict exists $done $name]} {
-      continue
-    }
-    dict set done $name 1
-    set master [get_property $cell ref_name]
     set inst [$block findInst $name]
-    if {![string match BUF* $master] || [$inst isFixed]} {
+    if {[$inst isFixed]} {
       continue
     }
-    set net [get_nets -of_objects $pin]
+    set net [get_nets -of_objects [get_pins $name/Y]]
     set box [load_box $net]
-    set input_net [get_nets -of_objects [get_pins $name/A]]
-    set source [get_pins -quiet -of_objects $input_net -filter "direction == output"]
-    if {$box eq "" || [llength $source] != 1} {
+    if {$box eq ""} {
       continue
     }
-    lassign [centre [sta::sta_to_db_pin $source]] sx sy
-    lassign [centre [sta::sta_to_db_pin $pin]] bx by
-    lassign [box_nearest $box $sx $sy] px py
-    set corridor [list [expr {min($sx, $px)}] [expr {min($sy, $py)}] [expr {max($sx, $px)}] [expr {max($sy, $py)}]]
-    set on_corridor [box_nearest $corridor $bx $by]
-    set on_loads [box_nearest $box $bx $by]
-    set to_corridor [distance [list $bx $by] $on_corridor]
-    set to_loads [distance [list $bx $by] $on_loads]
-    set edits {}
-    if {min($to_corridor, $to_loads) > $far} {
-      lassign [expr {$to_corridor <= $to_loads ? $on_corridor : $on_loads}] tx ty
-      set outline [$inst getBBox]
-      $inst setLocation [expr {int($tx * $dbu - ([$outline xMax] - [$outline xMin]) / 2)}] \
-        [expr {int($ty * $dbu - ([$outline yMax] - [$outline yMin]) / 2)}]
-      incr moved
-      lappend edits [format "moved %.1f um onto its corridor" [expr {min($to_corridor, $to_loads)}]]
+    lassign [centre [$inst findITerm Y]] bx by
+    set gap [distance [list $bx $by] [box_nearest $box $bx $by]]
+    if {$gap <= $far || $gap > $reach} {
+      continue
     }
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= $big_loads
-        && [drive_strength $master] < [drive_strength $big_master]} {
-      replace_cell $cell $big_master
-      incr sized
-      lappend edits "$master sized to $big_master"
-    }
-    if {[llength $edits]} {
+    lassign [load_median $net] tx ty
+    set input_net [get_nets -of_objects [get_pins $name/A]]
+    set before [get_property [get_pins $name/Y] slack_max]
+    set location [$inst getLocation]
+    set outline [$inst getBBox]
+    $inst setLocation [expr {int($tx * $dbu - ([$outline xMax] - [$outline xMin]) / 2)}] \
+      [expr {int($ty * $dbu - ([$outline yMax] - [$outline yMin]) / 2)}]
+    estimate [list $net $input_net]
+    set after [get_property [get_pins $name/Y] slack_max]
+    set slew [corner_slew [get_pins $name/A] slow]
+    if {$after <= $before || $slew > $slew_target} {
+      $inst setLocation {*}$location
       estimate [list $net $input_net]
-      note "  $name: [join $edits {, }]"
+      note [format "  %s: kept, a move of %.1f um to its loads read %.1f ps (from %.1f), input slew %.1f ps" $name $gap $after $before $slew]
+      continue
+    }
+    incr moved
+    note [format "  %s: moved %.1f um to its loads' median, %.1f to %.1f ps" $name $gap $before $after]
+  }
+  return $moved
+}
+
+# ==========================================================================
+# Hold cells on setup paths
+# ==========================================================================
+
+# A hold cell whose output reads under the setup margin steps down through
+# the smaller hold cells while the hold slack at its output stays over the
+# hold margin. One still under the setup margin at the smallest step that
+# holds is taken out, and the hold repair below puts its delay back at the
+# pins of the paths that need it. With recheck set, a cell whose output has
+# come over the margin since the list was made, by a cell before it on the
+# same path, stays as it is. Both slacks are read in the functional
+# mode; the hold repair reads the shift paths too.
+proc size_down_hold_cells {hold_cells setup_margin hold_margin {recheck 0}} {
+  upvar #0 block block
+  set removed {}
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hold_cells} {
+      set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+      if {[string is double -strict $slack] && $slack < $setup_margin} {
+        lappend names [$inst getName]
+      }
     }
   }
-  return [list $moved $sized]
+  foreach name $names {
+    set cell [get_cells $name]
+    set pin [get_pins $name/Y]
+    set start [get_property $cell ref_name]
+    set before [get_property $pin slack_max]
+    if {$recheck && $before >= $setup_margin} {
+      continue
+    }
+    set kept $start
+    foreach master [lreverse [lrange $hold_cells 0 [expr {[lsearch $hold_cells $start] - 1}]]] {
+      replace_cell $cell $master
+      if {[get_property $pin slack_min] < $hold_margin} {
+        replace_cell $cell $kept
+        break
+      }
+      set kept $master
+      if {[get_property $pin slack_max] >= $setup_margin} {
+        break
+      }
+    }
+    set after [get_property $pin slack_max]
+    if {$after < $setup_margin} {
+      set nets [list [get_full_name [get_nets -of_objects [get_pins $name/A]]] [get_full_name [get_nets -of_objects $pin]]]
+      remove_buffers $name
+      estimate [lmap net $nets {set found [get_nets -quiet $net]; if {$found eq ""} continue; set found}]
+      lappend removed $name
+      note [format "  %s: %s taken out, setup %.1f ps at %s" $name $start $after $kept]
+    } elseif {$kept ne $start} {
+      note [format "  %s: %s to %s, setup %.1f to %.1f ps" $name $start $kept $before $after]
+    }
+  }
+  return [list [llength $names] [llength $removed]]
 }
 
 # ==========================================================================
@@ -282,14 +342,15 @@ proc repair_hold_at_pins {hold_margin setup_margin cells fast_buffer label} {
 # ==========================================================================
 
 # A signal net whose load sees more than the slew target at SS and lies
-# more than 40 um from its driver gets a repeater halfway
-proc repeat_long_nets {target master label} {
+# more than 40 um from its driver gets a repeater halfway; the nets into
+# the lanes' pins only when lanes is set
+proc repeat_long_nets {target master label {lanes 0}} {
   set count 0
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input" || [corner_slew $pin slow] <= $target} {
       continue
     }
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "dedup_lane"} {
+    if {!$lanes && [get_property [get_cells -of_objects $pin] ref_name] eq "dedup_lane"} {
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -307,9 +368,81 @@ proc repeat_long_nets {target master label} {
     }
     set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
     set name ${label}_[incr count]
+    set slew [corner_slew $pin slow]
     insert_buffer -load_pins $pin -buffer_cell $master -location $middle -buffer_name $name -net_name $name
     estimate [list $net [get_nets -of_objects $pin]]
-    note [format "Slew: %s at %.1f ps, %.0f um from its driver, repeater halfway" [get_full_name $pin] [corner_slew $pin slow] [distance $from $to]]
+    note [format "Slew: %s at %.1f ps, %.0f um from its driver, repeater halfway (%.1f ps)" [get_full_name $pin] $slew [distance $from $to] [corner_slew $pin slow]]
   }
   return $count
+}
+
+# ==========================================================================
+# Extraction
+# ==========================================================================
+
+# A move tried and taken back, or a hold cell sized and sized back, leaves
+# its nets on the estimate. Every net goes back to the extraction, and each
+# net that the round changed since the signatures before, and that its
+# route makes again, to the estimate. Returns their count.
+proc restore_extraction {spef before} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
+  set changed {}
+  dict for {name members} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $members} {
+      set net [get_nets -quiet $name]
+      if {$net ne ""} {
+        lappend changed $net
+      }
+    }
+  }
+  estimate $changed
+  return [llength $changed]
+}
+
+# ==========================================================================
+# Legalization
+# ==========================================================================
+
+# The named cells are legalized with every other cell locked, and their
+# nets estimated at the places found, so that an edit is judged where it
+# will stay. Returns the largest move in um.
+proc legalize_cells {names} {
+  upvar #0 block block dbu dbu
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name [[$block findInst $name] getLocation]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $wanted [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  set failed [catch {detailed_placement} message]
+  if {$failed} {
+    detailed_placement -max_displacement {150 150}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  set farthest 0.0
+  dict for {name location} $wanted {
+    set inst [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set farthest [expr {max($farthest, (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu))}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets [get_nets [$net getName]]
+      }
+    }
+  }
+  estimate $nets
+  return $farthest
 }
