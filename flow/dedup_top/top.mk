@@ -239,11 +239,7 @@ $(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
 # The fourth round (variant eco4) works on the extraction of the third. It
 # repeats long nets and the nets into the lanes' pins, which the lanes'
 # views limit, legalizing each repeater before it is judged; bypasses split
-# stages ahead of late port registers; steps hold cells on setup paths
-# down, checking each against its own output; puts every net but the
-# changed ones back on the extraction; and repairs hold at the pin. It
-# leaves the setup paths' buffers where they are: in the third round the
-# legalizer put them back 17 to 25 um from their loads, as the L0 operation
-# column has no free site.
+# stages ahead of late port registers; and repairs hold at the pin. It
+# leaves the issue path as the third round left it.
 $(TOP_ECO4_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco3,eco4,0,eco_top_round4.tcl,15,50)

@@ -132,11 +132,9 @@ proc place_buffers_at_loads {margin far reach slew_target} {
 # the smaller hold cells while the hold slack at its output stays over the
 # hold margin. One still under the setup margin at the smallest step that
 # holds is taken out, and the hold repair below puts its delay back at the
-# pins of the paths that need it. With recheck set, a cell whose output has
-# come over the margin since the list was made, by a cell before it on the
-# same path, stays as it is. Both slacks are read in the functional
+# pins of the paths that need it. Both slacks are read in the functional
 # mode; the hold repair reads the shift paths too.
-proc size_down_hold_cells {hold_cells setup_margin hold_margin {recheck 0}} {
+proc size_down_hold_cells {hold_cells setup_margin hold_margin} {
   upvar #0 block block
   set removed {}
   set names {}
@@ -153,9 +151,6 @@ proc size_down_hold_cells {hold_cells setup_margin hold_margin {recheck 0}} {
     set pin [get_pins $name/Y]
     set start [get_property $cell ref_name]
     set before [get_property $pin slack_max]
-    if {$recheck && $before >= $setup_margin} {
-      continue
-    }
     set kept $start
     foreach master [lreverse [lrange $hold_cells 0 [expr {[lsearch $hold_cells $start] - 1}]]] {
       replace_cell $cell $master

@@ -181,18 +181,18 @@ dict for {stage reason} $bypassed {
 summary "After port skew"
 
 # ==========================================================================
-# Hold cells on setup paths
+# Extraction
 # ==========================================================================
 
+# The hold cells on the issue path stay: taken out, they left it at
+# -62.4 ps from result_commit, whose clock arrives 86 ps after the other
+# result registers', and put 103 endpoints under the hold margin
 set hold_cells [concat $::env(HOLD_CELLS)]
 foreach cell $hold_cells {
   unset_dont_use $cell
 }
-test_inputs func
-lassign [size_down_hold_cells $hold_cells $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) 1] under removed
-note "Hold cells under the setup margin: $under, $removed taken out"
 note "Nets on the extraction again, but the [restore_extraction $::env(ECO_SPEF) $before] that this round changed"
-summary "After hold cells"
+summary "After extraction"
 
 # ==========================================================================
 # Hold
