@@ -126,8 +126,9 @@ TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco2
 TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
 TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco4
+TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco5
 # The final database of the top, which sign-off and every check read
-TOP_FINAL_RESULTS = $(TOP_ECO3_RESULTS)
+TOP_FINAL_RESULTS = $(TOP_ECO4_RESULTS)
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's
@@ -243,3 +244,13 @@ $(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
 # leaves the issue path as the third round left it.
 $(TOP_ECO4_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco3,eco4,0,eco_top_round4.tcl,15,50)
+
+# ==========================================================================
+# Fifth ECO round
+# ==========================================================================
+
+# The fifth round (variant eco5) works on the extraction of the fourth. It
+# sizes the buffers of high fanout on setup paths up to BUFx12f, each
+# legalized and judged where it stays, then repairs hold at the pin.
+$(TOP_ECO5_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
+	$(call top_eco_extracted_round,eco4,eco5,0,eco_top_round5.tcl,15,50)

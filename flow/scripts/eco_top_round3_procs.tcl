@@ -441,3 +441,73 @@ proc legalize_cells {names} {
   estimate $nets
   return $farthest
 }
+
+# ==========================================================================
+# Buffers of high fanout on setup paths
+# ==========================================================================
+
+proc drive_strength {master} {
+  if {[regexp {^BUFx(\d+)} $master -> strength]} {
+    return $strength
+  }
+  return 0
+}
+
+# A buffer on a path under the margin that drives at least big_loads pins
+# and is weaker than big_master is sized up to it, legalized, and judged at
+# the place found: it stays when the slack at its output gains and its
+# input slew stays within the target, and goes back otherwise. Returns the
+# number sized.
+proc size_up_buffers {margin big_loads big_master slew_target} {
+  upvar #0 block block
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin -corner slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {$name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  set sized 0
+  foreach name $names {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set inst [$block findInst $name]
+    if {![string match BUF* $master] || [$inst isFixed] || [drive_strength $master] >= [drive_strength $big_master]} {
+      continue
+    }
+    set loads [llength [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]]
+    if {$loads < $big_loads} {
+      continue
+    }
+    set before [get_property [get_pins $name/Y] slack_max]
+    set location [$inst getLocation]
+    replace_cell $cell $big_master
+    set moved [legalize_cells [list $name]]
+    set after [get_property [get_pins $name/Y] slack_max]
+    set slew [corner_slew [get_pins $name/A] slow]
+    if {$after <= $before || $slew > $slew_target} {
+      replace_cell $cell $master
+      $inst setLocation {*}$location
+      legalize_cells [list $name]
+      note [format "  %s: kept as %s, %s read %.1f ps (from %.1f), input slew %.1f ps" $name $master $big_master $after $before $slew]
+      continue
+    }
+    incr sized
+    note [format "  %s: %s with %d loads sized to %s, legalized %.1f um off, %.1f to %.1f ps" $name $master $loads $big_master $moved $before $after]
+  }
+  return $sized
+}
+
+# The estimate of a single net needs the resizer set up, which an edit or a
+# whole estimate does. The whole estimate is read back from the extraction.
+proc set_up_estimates {spef} {
+  estimate_parasitics -placement
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
+}
