@@ -71,6 +71,8 @@ set_clock_latency -source 0 [all_clocks]
 if {[info exists ::env(VIEW_LIBERTY)] && $::env(VIEW_LIBERTY) ne ""} {
   set library_name [file rootname [file tail $::env(VIEW_LIBERTY)]]
   write_timing_model -library_name $library_name -cell_name $level $::env(VIEW_LIBERTY)
+  source [file join [file dirname [info script]] liberty_limits.tcl]
+  limit_input_transitions $::env(VIEW_LIBERTY) $::env(VIEW_LIBS)
 }
 
 # ==========================================================================

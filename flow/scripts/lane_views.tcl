@@ -125,30 +125,8 @@ set_clock_latency -source 0 [all_clocks]
 set library [file join $view_dir dedup_lane_$corner.lib]
 write_timing_model -library_name dedup_lane_$corner -cell_name dedup_lane $library
 
-# The model gives the lane's pins no transition limit, so neither the top's
-# repairs nor its sign-off held the nets into them. Each input pin takes
-# the limit of the cell libraries that the lane was built from.
-set limit ""
-foreach cell_library $::env(VIEW_LIBS) {
-  if {$limit eq "" && [regexp {default_max_transition\s*:\s*([0-9.]+)} [exec zcat -f $cell_library] -> value]} {
-    set limit $value
-  }
-}
-if {$limit eq ""} {
-  puts stderr "lane_views: no default_max_transition in the cell libraries"
-  exit 2
-}
-set channel [open $library]
-set text [read $channel]
-close $channel
-set limited [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $limit;" text]
-if {!$limited} {
-  puts stderr "lane_views: no input pin in $library"
-  exit 2
-}
-set channel [open $library w]
-puts -nonewline $channel $text
-close $channel
+source [file join [file dirname [info script]] liberty_limits.tcl]
+lassign [limit_input_transitions $library $::env(VIEW_LIBS)] limit limited
 
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir dedup_lane.lef]
