@@ -292,9 +292,10 @@ A hook for a new block must follow these rules:
 4.3 ECO scripts
 ---------------
 
-The ECO works on the routed database in ORFS variants (``eco``, ``eco2``,
-``eco3``) and ends with the stock report and GDS steps of its variant. Only
-new and resized cells are placed, and only nets whose pins changed are
+The ECO works on the routed database in ORFS variants (``eco`` to
+``eco3`` at the lane, ``eco`` to ``eco5`` at the top) and ends with the stock
+report and GDS steps of its variant. Only new, resized and moved cells are
+placed, and only nets whose pins changed are
 routed again. The scripts, run by ``make lane-eco`` and ``make top-eco``,
 are listed below.
 
@@ -316,8 +317,10 @@ are listed below.
                                        buffers to their loads, hold cells on setup paths stepped down, hold at the pin
                                        (``eco3``)
    ``eco_top_round4.tcl``    top       Repeaters on long nets and into the lanes' pins, each legalized before it is
-                                       judged, split stages, hold cells on setup paths stepped down, hold at the pin
-                                       (``eco4``)
+                                       judged, split stages, hold at the pin (``eco4``)
+   ``eco_top_round5.tcl``    top       The fourth round's steps with buffers of high fanout on setup paths sized up,
+                                       each legalized and judged where it stays (``eco5``)
+   ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
    ========================= ========= ======================================================================
 
 Nets that an edit touches are estimated from placement, and the other nets
@@ -326,8 +329,9 @@ keep the extraction. The rules below hold for every round after the first.
 - The estimate of a single net (``est::estimate_parasitic_net``) does not
   mark its delays stale; each estimate is followed by
   ``sta::delays_invalid``, or an edit is judged on the timing from before
-  it. The estimate needs the resizer set up, which its first edit does, so
-  a round starts with an edit (the repeaters on long nets).
+  it. The estimate crashes OpenROAD until the resizer is set up, which an
+  insertion or a removal does, or a whole estimate from placement read
+  back from the extraction.
 - An edit tried and taken back leaves its nets on the estimate, which on
   this block read up to 32 ps of setup worse than the extraction. After
   the trial edits every net is read from the extraction again, and only
@@ -339,6 +343,10 @@ keep the extraction. The rules below hold for every round after the first.
   site, the legalizer put them 17 to 25 um away and one back on its old
   site, and the route read -72.5 ps. New and moved cells are legalized,
   with every other cell locked, before their nets are estimated.
+- A buffer of high fanout on a setup path is sized up in place rather than
+  moved: on this block the BUFx6f driving 27 to 75 L0 select pins, sized to
+  BUFx12f and legalized where they stood, took setup from -72.5 ps to
+  +4.8 ps on the estimate of the fifth round.
 - A hold cell on a path under the setup margin steps down through the
   smaller hold cells while hold at its output keeps the hold margin. Hold
   is then repaired at the pin: each endpoint under the margin gets a delay

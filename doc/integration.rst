@@ -60,7 +60,7 @@ The latency from each clock pin to the sinks of each level is given below,
 at SS, TT and FF, as late rising arrivals with an ideal edge at the pin. It
 was measured by ``make handoff`` (``flow/scripts/handoff_views.tcl``, one
 corner per session) on the final databases with their hand-off SPEF, lane
-ECO round 3 (``eco3``) and the top's second ECO round (``eco2``). Each cell gives the mean
+ECO round 3 (``eco3``) and the top's fourth ECO round (``eco4``). Each cell gives the mean
 with the earliest and latest sink in parentheses, in ps.
 
 .. table:: Clock latency
@@ -68,11 +68,11 @@ with the earliest and latest sink in parentheses, in ps.
    ========== ============ =============== ======= ======================= ======================= =======================
    Level      Clock        Sinks           Count   SS                      TT                      FF
    ========== ============ =============== ======= ======================= ======================= =======================
-   top        ``clk``      top registers   11,079  735.7 (570.5 to 916.1)  558.8 (447.9 to 737.1)  458.9 (376.9 to 631.5)
-   top        ``clk``      SRAMs           8       597.5 (554.5 to 648.9)  452.7 (424.5 to 490.4)  371.1 (351.1 to 401.6)
-   top        ``clk``      lane ``clk``    4       405.5 (373.0 to 459.6)  312.8 (282.6 to 358.5)  259.2 (231.1 to 299.4)
-   top        ``ring_clk`` top registers   63      412.6 (388.5 to 516.4)  317.7 (299.9 to 394.9)  264.1 (250.0 to 325.0)
-   top        ``ring_clk`` lane            4       185.2 (178.2 to 191.3)  157.1 (149.1 to 165.1)  141.2 (129.9 to 151.9)
+   top        ``clk``      top registers   11,079  735.8 (570.7 to 916.2)  558.9 (448.1 to 737.2)  458.9 (377.1 to 631.6)
+   top        ``clk``      SRAMs           8       597.5 (554.5 to 649.0)  452.8 (424.6 to 490.4)  371.2 (351.1 to 401.7)
+   top        ``clk``      lane ``clk``    4       405.3 (372.9 to 459.2)  312.7 (282.6 to 358.1)  259.1 (231.1 to 299.1)
+   top        ``ring_clk`` top registers   63      413.5 (388.6 to 521.3)  318.5 (300.0 to 399.2)  264.8 (250.1 to 328.8)
+   top        ``ring_clk`` lane            4       185.9 (179.8 to 191.5)  157.8 (149.2 to 166.0)  141.8 (129.9 to 152.8)
                            ``ring_clk``
    lane       ``clk``      registers       8,042   369.5 (322.6 to 474.1)  279.4 (244.8 to 362.6)  227.6 (198.7 to 304.9)
    lane       ``clk``      SRAMs           3       237.7 (215.2 to 254.2)  177.8 (161.6 to 187.3)  143.5 (130.9 to 150.3)
@@ -83,9 +83,9 @@ Inside the top, the registers of a lane are clocked at the arrival at its
 ``clk`` pin plus the latency of the lane itself. Each lane pin was set in the
 top's second ECO round from the register pairs across that lane's pins, so
 the pins no longer arrive together. ``make flat-timing``, which times the lane
-registers directly on that round, found lane means of 774 to 865 ps against
-752 ps for the top at SS, and at most 89.7 ps between the registers of any
-pair across a lane pin (93.2 ps at FF).
+registers directly on the fourth round, found lane means of 774 to 864 ps
+against 752 ps for the top at SS, and at most 89.6 ps between the registers
+of any pair across a lane pin (93.2 ps at FF).
 
 2.3 Resets
 ----------
@@ -301,7 +301,7 @@ comes on top of that.
    ======= ========= ============================= ==============================
    Level   Limit     Measured, each rail           Run
    ======= ========= ============================= ==============================
-   top     1.5%      0.94% (6.60 mV)               top sign-off run 04
+   top     1.5%      0.94% (6.60 mV)               top sign-off run 06
    lane    0.5%      0.36% (2.53 mV)               lane sign-off run 04
    ======= ========= ============================= ==============================
 
@@ -322,11 +322,11 @@ only.
    Level   Full load, sign-off   Standard cells, full   Standard       Idle over
                                  load (set activity)    cells, idle    full load
    ======= ===================== ====================== ============== ==========
-   top     134.6 mW              44.67 mW               1.75 mW        3.9%
+   top     134.7 mW              44.77 mW               1.81 mW        4.1%
    lane    30.4 mW               35.21 mW               1.13 mW        3.2%
    ======= ===================== ====================== ============== ==========
 
-The top's 134.6 mW (top sign-off run 03) contains 132.7 mW of macros, which
+The top's 134.7 mW (top sign-off run 06) contains 132.7 mW of macros, which
 are the four lanes at their own sign-off figure (lane sign-off run 04) and the
 eight SRAMs at the figures of the design specification, section 9. The
 set-activity columns of the top count its own standard cells, without the
@@ -360,13 +360,15 @@ out.
 
 ``make handoff`` builds the views below from the final databases of both
 levels: lane ECO round 3 (``LANE_FINAL_VARIANT``, default ``eco3``) and the
-top's second ECO round (``TOP_FINAL_VARIANT``, default ``eco2``).
+top's fourth ECO round (``TOP_FINAL_VARIANT``, default ``eco4``).
 
 The lane is signed off (lane sign-off run 05, SIGNOFF PASS). The top is not.
-Top sign-off on its second ECO round reads setup 68.6 ps short at SS in
-``func``, hold 2.4 ps short at FF on two ``im_fill_data`` inputs, one pin
-over the slew limit at SS and two port registers outside the port-skew
-limit. The top's views carry these misses.
+Top sign-off on its fourth ECO round (run 07) reads setup 72.5 ps short at
+SS in ``func`` on the issue path into the L0 operation registers, and three
+nets into the lanes' pins over the 320 ps slew limit, at most 383.1 ps at
+SS; hold, port skew and the other checks pass. The top's views carry these
+misses. Each input pin of both levels' Liberty views carries the cell
+libraries' 320 ps transition limit.
 
 11.2 Views
 ----------
@@ -429,17 +431,17 @@ runs it on seven copies of the lane folder, one intact and six each with
 one view missing or damaged, and passes only if the intact copy passes and
 every damaged one fails at its own step. The worst slacks that the check
 read on the hand-off views are listed below, beside the figures of top
-sign-off run 04 on the top's second ECO round and lane sign-off run 04.
+sign-off run 06 on the top's fourth ECO round and lane sign-off run 04.
 
 .. table:: Slacks read on the hand-off views
 
    ======= ====== ====== ========== ========== ==========================
    Level   Mode   Corner Setup (ps) Hold (ps)  Sign-off setup, hold (ps)
    ======= ====== ====== ========== ========== ==========================
-   top     func   SS     -68.6      +17.8      -68.6, +17.8 (run 04)
-   top     func   FF     +179.2     -3.2       +179.5, -2.4 (run 04)
-   top     shift  SS     +847.9     +48.6      +847.9, +17.8 (run 04)
-   top     shift  FF     +939.9     +17.6      +939.9, -2.4 (run 04)
+   top     func   SS     -72.5      +17.7      -72.5, +17.7 (run 06)
+   top     func   FF     +179.2     +12.1      +179.2, +12.1 (run 06)
+   top     shift  SS     +847.6     +48.6      +847.6, +17.7 (run 06)
+   top     shift  FF     +939.7     +17.6      +939.7, +12.1 (run 06)
    lane    func   SS     +5.4       +23.3      +5.4, +23.3 (run 04)
    lane    func   FF     +165.7     +12.5      +165.1, +12.5 (run 04)
    lane    shift  SS     +106.3     +43.5      +81.6, +23.3 (run 04)
@@ -455,5 +457,5 @@ each corner. Its worst lane path at SS in ``shift`` runs from ``lane_id[1]``
 to the ring node, with the budget placed against a register whose clock
 arrives 430.5 ps after the clock source, whereas the hand-off SDC names
 ``u_egress/sent_valid_q`` for all corners. Hold in ``shift`` at FF on the top
-should therefore be taken from sign-off (-2.4 ps) rather than from the
+should therefore be taken from sign-off (+12.1 ps) rather than from the
 hand-off views. The hand-off views were not run through ``signoff``.

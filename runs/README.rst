@@ -58,11 +58,19 @@ stage did not produce the figure.
    top_signoff_05  top    sign-off         -68.6     -2,654    -2.4      -          0     -              top_eco_02.rst
    top_eco_04      top    ECO route        -22.8     -198      -36.1     -          30    -              top_eco_04.rst
    lane_signoff_05 lane   sign-off         +5.4      0         +12.5     -          0     12,872         lane_eco_03.rst
+   top_eco_05a     top    ECO route        -72.5     -1,926    +9.7      -          0     -              top_eco_05.rst
+   top_eco_05b     top    ECO route        -72.5     -1,924    +12.1     -          0     -              top_eco_05.rst
+   top_signoff_06  top    sign-off         -72.5     -1,924    +12.1     -          0     -              top_eco_05.rst
+   top_eco_05c     top    ECO, trial       -61.1     -1,242    -         -          0     -              top_eco_05.rst
+   top_signoff_07  top    sign-off         -72.5     -1,924    +12.1     -          0     -              top_eco_05.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
 SS setup, FF hold); the global-route row and the stopped third ECO round
-give the flow's own estimate. Lane sign-off run 05 repeats run 04 on the
+give the flow's own estimate. Top ECO 05a to 05c are the third, fourth and
+fifth rounds of top ECO 05, read by sign-off's slack checks (05c stopped
+after them); top sign-off run 07 repeats run 06 on the fourth round with
+the slew pins on a row of ``signoff/pending``. Lane sign-off run 05 repeats run 04 on the
 same database with the outline goal of the limits files added. Top
 sign-off run 04 failed its ``levels`` check on an old lane sign-off report
 kept in another output folder of ``build/signoff``, and run 05 followed its

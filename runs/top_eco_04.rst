@@ -7,8 +7,11 @@ Top ECO 04: hold at the pin, setup-path buffers onto their corridor
 =====================================================================
 
 A trial round on the second. Its sign-off figures were worse than the
-second round's in hold, slew and port skew, so the final database stays
-the second round (``eco2``), and ``make top-eco-trial`` builds this round.
+second round's in hold, slew and port skew, so the final database stayed
+the second round (``eco2``). The trial was built by ``make top-eco-trial``
+at commit ``3ac1695``; the third round of top ECO 05 replaced its script
+and the reroute script, and its estimate was found to leave moved nets'
+delays stale (top ECO 05, section 1).
 
 1. Cause
 ========

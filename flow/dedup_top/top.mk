@@ -167,8 +167,12 @@ define top_eco_round
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
 endef
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-trial
 top-eco: $(TOP_FINAL_RESULTS)/6_final.odb
+
+# The fifth round, a trial that the final database does not take
+# (runs/top_eco_05.rst)
+top-eco-trial: $(TOP_ECO5_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -249,8 +253,8 @@ $(TOP_ECO4_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
 # Fifth ECO round
 # ==========================================================================
 
-# The fifth round (variant eco5) works on the extraction of the fourth. It
-# sizes the buffers of high fanout on setup paths up to BUFx12f, each
-# legalized and judged where it stays, then repairs hold at the pin.
+# The fifth round (variant eco5), a trial, works on the extraction of the
+# fourth. It sizes the buffers of high fanout on setup paths up to BUFx12f,
+# each legalized and judged where it stays, then repairs hold at the pin.
 $(TOP_ECO5_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco4,eco5,0,eco_top_round5.tcl,15,50)

@@ -28,40 +28,42 @@ decrement port along the east edge. The routed levels are in
 
 **Status: the lane is signed off; the top is not.** The lane passes
 `signoff` (SIGNOFF PASS, 28 checks, lane sign-off run 05 on its third ECO
-round). The top was routed and mended by two ECO rounds on the routed
-database, the second of which is its final database (`runs/top_eco_02.rst`).
-Top sign-off run 05 on it reads SIGNOFF OPEN with 26 checks passed: routing,
-DRC, LVS, IR drop (0.94%), power, equivalence, gate simulation, bench,
-coverage, mutants and the outline goal pass, and setup (-68.6 ps at SS),
-hold (-2.4 ps at FF), one slew pin and two port registers remain open on
-rows of `signoff/pending`. A third round, which repaired hold at the pin
-and moved the issue path's select buffers, took setup to -22.8 ps but left
-hold at -36.1 ps, 41 slew pins and port skew at 60.9 ps, and was not taken
-(`runs/top_eco_04.rst`). Skew across the lanes meets its target (89.7 ps),
-and flat timing still fails on the top's setup and on one output's hold.
+round). The top was routed and mended by four ECO rounds on the routed
+database, the fourth of which is its final database
+(`runs/top_eco_05.rst`). Top sign-off run 06 on it passes 28 checks:
+routing, DRC, LVS, IR drop (0.94%), power, clocks with port skew, hold,
+gate simulation, bench, coverage, mutants and the outline goal among them.
+Setup misses by 72.5 ps at SS on the issue path into the L0 operation
+registers, and three nets into the lanes' pins read up to 383.1 ps against
+the 320 ps slew limit, which the lanes' views carry since this run. Both
+stand on rows of `signoff/pending`. A fifth round that sized the L0
+select buffers up read -61.1 ps of setup but 44 slew pins, and was not
+taken. Skew across the lanes meets its target; flat timing still fails
+on the top's setup.
 
 Figures below come from the runs named beside them, on the flow of commit
-`1a23659` for the top's ECO rounds and of earlier commits for the rest.
+`2f6e619` for the top's ECO rounds and checks and of earlier commits for
+the rest.
 `runs/README.rst` lists every run and `signoff/pending` every open item.
 
 ## Targets and measured results
 
 Each target of the specification is given below with its measured result
-and the run that gave it. Runs of the top after route 03 are on the second
-round of its ECO (variant `eco2`).
+and the run that gave it. Runs of the top after route 03 are on the fourth
+round of its ECO (variant `eco4`) unless named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack, clocks (port skew) and electrical (slew) open, each miss on a row of `signoff/pending` | top sign-off run 05 on ECO round 2, `runs/top_eco_02.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | FAIL: 28 checks pass; slack open on setup; electrical failed on 3 slew pins, which stand on a row of `signoff/pending` since, with which slack and electrical read open | top sign-off run 06 on ECO round 4, `runs/top_eco_05.rst` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
-| Top setup, SS | 0 ps | -68.6 ps, TNS -2.65 ns, 59 endpoints (func); shift met; -53.6 ps after ECO round 1, -35.3 ps before the ECO | top sign-off run 05, `runs/top_eco_02.rst` |
-| Top hold, FF | 0 ps | -2.4 ps, 2 endpoints in both modes; -12.3 ps after ECO round 1 | top sign-off run 05 |
-| Top slew | 320 ps | 1 pin at 334.9 ps (SS); 11 after ECO round 1 | top sign-off run 05 |
-| Top port skew | 55.6 ps (5% of the period) | 60.0 ps, 2 of 1,033 port registers over; 68.9 ps after ECO round 1 | top sign-off run 05 |
-| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 05 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 05 |
+| Top setup, SS | 0 ps | -72.5 ps, TNS -1.92 ns, 57 endpoints (func); shift met; -68.6 ps on ECO round 2, -35.3 ps before the ECO; -61.1 ps on the fifth round, not taken | top sign-off run 06, `runs/top_eco_05.rst` |
+| Top hold, FF | 0 ps | +12.1 ps in both modes, output hold +27.7 ps; -2.4 ps on ECO round 2 | top sign-off run 06 |
+| Top slew | 320 ps | 3 pins over at SS, nets into lane pins (383.1 ps worst), now limited by the lane views; no standard-cell pin over | top sign-off run 06 |
+| Top port skew | 55.6 ps (5% of the period) | 54.7 ps, none of 1,033 port registers over; 60.0 ps on ECO round 2 | top sign-off run 06 |
+| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 06 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 06 |
 | Outline | lane at most 23,700 um2, top at most 143,900 um2 | lane 23,235 um2 (107.568 x 216.0 um), top 141,091 um2 (317.088 x 444.96 um, 1.403:1) | sign-off goals |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Verdict latency without a fetch | 5 cycles | decrement 5; each lane 6 from its record's first top register, 5 from the second | `make latency` |
@@ -69,14 +71,14 @@ round of its ECO (variant `eco2`).
 | Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 30 and 20 | sign-off mutants, `make ci` |
 | Cells | lane 58,985 and top 37,538 (corrected planned size, design specification, section 1) | lane 58,985 synthesized, 54,113 placed, 62,196 after the ECO; top 37,538 synthesized, 39,805 placed | `runs/lane_synth_01.rst`, `runs/stage_margins_01.rst` |
 | Lane utilization | 54% at placement (design specification, section 6.1) | 52.5% placed, 56.9% after the ECO | `make targets-lane` on ECO round 3 |
-| Top channels | at most 12 um | 10.4 um widest | `make targets-top` on ECO round 2 |
-| Skew across hierarchy | 100 ps | 89.7 ps at SS, 93.2 ps at FF (174.1 and 152.3 ps after ECO round 1); flat setup -70.1 ps (func, SS), flat hold -14.4 ps (shift, FF) | `make flat-timing` on ECO round 2 with its own extraction, `runs/top_eco_02.rst` |
-| Idle power | at most 15% of full load | lane 3.2%, top 4.1% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on ECO round 2 |
+| Top channels | at most 12 um | 10.4 um widest | `make targets-top` on ECO round 4 |
+| Skew across hierarchy | 100 ps | 89.6 ps at SS, 93.2 ps at FF (174.1 and 152.3 ps after ECO round 1); flat setup -73.9 ps (func, SS), flat hold -13.3 ps (shift, FF) | `make flat-timing` on ECO round 4 with its final SPEF |
+| Idle power | at most 15% of full load | lane 3.2%, top 4.1% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on ECO round 4 |
 | Gated flops | at least 92% | lane 99.6%, top 99.0% | same |
 | SLVT share | at most 32% | lane 20.0%, top 13.6% | same |
 | RC correlation | 90% of nets over 20 um within 10% | lane 54.4%, top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `make targets-lane targets-top` |
-| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top all within but global route, 88.2% (124.4 ps) against ECO round 2 | `runs/stage_margins_01.rst`, `make targets-lane targets-top` |
-| Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on ECO round 2 | `make scan-lane scan-top` |
+| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top all within but global route, 90.4% (125.9 ps) against ECO round 4 | `runs/stage_margins_01.rst`, `make targets-lane targets-top` |
+| Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on ECO round 4 | `make scan-lane scan-top` |
 | Four-state reset | no unknown control output | passes | `make four-state` |
 | Protocol models | pass | both pass | `make model` |
 
@@ -85,33 +87,28 @@ round of its ECO (variant `eco2`).
 Every open item below also stands in `signoff/pending` where a check covers
 it, with its figure.
 
-- **Top setup** (-68.6 ps at SS, 59 endpoints). The issue path carries an
-  HB4xp67 of 128 ps that the second ECO round's hold repair put at the
-  driver of a net whose other branch is the L0 select path. A third round
-  (`make top-eco-trial`, `runs/top_eco_04.rst`) took the hold cells on setup
-  paths out, moved the select nets' buffers onto the way from their drivers
-  to their loads and sized them up, and put each hold cell at the pin of
-  the path that needed it. Sign-off read -22.8 ps of setup on it, but its
-  estimate of the changed nets was short by at least 34 ps, hold read
-  -36.1 ps at FF on a scan input path, 41 pins behind one moved buffer
-  broke the slew limit, the clock tree came out about 31 ps later after a
-  route retry on the scan enable, and the router left 30 markers, which a
-  reroute of their nets did not clear, so the second round stays final.
-  The issue path needs a placement bound for the miss table, the result
-  registers and the L0 select, or an RTL change proven by
-  `make freeze-check`, and the ECO rounds an extraction of the nets they
-  change before they judge them.
-- **Top hold** (-2.4 ps at FF on two `im_fill_data` port paths) and **slew**
-  (one scan hold buffer input at 334.9 ps): both are left for the next ECO
-  round.
-- **Top port skew** (60.0 ps against 55.6 ps, `u_verdict_queue/claims[0]`).
-  The first round's clock splits put the queues' control registers late,
-  and sizing them up in the second round brought 68.9 ps to 60.0 ps. The
-  top's tree needs leaf clusters of bounded diameter for the ungated
-  registers, so that the ECO adds no clock splits.
-- **Flat timing.** Skew across the lanes is within the target (89.7 ps at
-  SS). Flat setup fails on the top's own issue path, and flat hold fails by
-  14.4 ps in shift at FF on `vd_data[159]`, an output whose budget follows
+- **Top setup** (-72.5 ps at SS, 57 endpoints). The issue path runs from
+  the result registers through the miss table and the arbiter into the L0
+  select nets, whose BUFx6f buffers drive 27 to 75 select pins each from
+  17 to 25 um beside the column of 364 L0 multiplexer cells, which has no
+  free site; the select nets take 287 ps. One result register's path
+  carries a hold cell of 128 ps; with the issue path's hold cells out it
+  reads -62.4 ps from `result_commit`, whose clock arrives 86 ps after the
+  other result registers'. A fifth ECO round sized the select buffers up to
+  BUFx12f: its estimate read +4.8 ps, sign-off -61.1 ps with 44 slew pins
+  on the net of a buffer that the legalizer moved 24 um, and it was not
+  taken (`runs/top_eco_05.rst`). The select tree needs room among its
+  loads (a placement screen beside the L0 column or a bound for the miss
+  table, result registers and L0 select), the l2 clock group a balanced
+  tree, or the issue path an RTL change proven by `make freeze-check`.
+- **Top slew** (3 pins, 383.1 ps worst at SS). The lanes' Liberty views
+  carry the cell libraries' 320 ps limit on their input pins since this
+  round, and the fourth ECO round repeated the eight nets into them that
+  were over it (up to 886 ps); the legalizer put three of the repeaters up
+  to 36.7 um from their points, and two nets stay over.
+- **Flat timing.** Skew across the lanes is within the target (89.6 ps at
+  SS). Flat setup fails on the top's own issue path (-73.9 ps), and flat
+  hold fails by 13.3 ps in shift at FF on `vd_data[159]`, an output whose budget follows
   the mean clock arrival, which flat timing takes over the lanes' registers
   as well. `u_lane2` and `u_lane3` were held above their pair limits by the
   setup slack of their inputs.
@@ -128,21 +125,16 @@ it, with its figure.
 - **Stage margins.** The margins were derived again from the final
   databases and apply from the next build of each level, which has not been
   run. At the lane's placement they raise the SLVT share from 22.7% to
-  30.9% (`runs/stage_margins_01.rst`). Against the second ECO round the
-  top's global-route stage holds 88.2% of the endpoints.
+  30.9% (`runs/stage_margins_01.rst`). Against the fourth ECO round the
+  top's global-route stage holds 90.4% of the endpoints.
 - **ECO and build.** `make lane-eco` has not been run in one piece, and
   `make signoff` has not been run in one piece from a clean checkout; its
-  steps add up to about 11 hours, over the 5 hours that it should take.
+  steps add up to about 12 hours, over the 5 hours that it should take.
+  The top's four ECO rounds ran one after another from `make`, but not from
+  a clean checkout.
   The lanes' rounds and the top's first ECO round were made before the
   fitted RC table and the new stage margins were adopted, so a rebuild will
   not give the same databases. Release 1.0 has not been made.
-- **Lane input transitions.** The lane's Liberty views carry no
-  `max_transition`, so neither the top's flow nor sign-off's slew check
-  limits the transition at the lanes' pins. The top's ECO rounds read eight
-  lane pins over 320 ps at SS on their own figures (up to 886 ps at
-  `u_lane1/scan_in[3]`, whose view gives it 22.5 fF). The lane's
-  own sign-off assumed the driving cell of its SDC there. The views should
-  carry the lane SDC's transition limit.
 - `result_new` is not qualified by the valid bit of L2, so a NEW verdict
   holds one locator until the next operation reaches L2 (design
   specification, section 12). It is the frozen RTL's behavior. The wrap
@@ -164,8 +156,8 @@ is the project's sign-off.
 | `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
-| `make top-eco` | The ECO on the routed top in two rounds: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed) and `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit, one detailed route), each with its final report and GDS |
-| `make top-eco-trial` | The third round `eco3` on the extraction of the second (hold cells off setup paths, setup-path buffers onto their corridor and sized up, split stages ahead of late port registers bypassed, repeaters on long nets, hold at the pin) and `eco3r`, which routes the nets under its router markers again (stopped at 30 markers in its second pass); not taken into the final database |
+| `make top-eco` | The ECO on the routed top in four rounds, each with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin), each with one detailed route |
+| `make top-eco-trial` | The fifth round `eco5` on the extraction of the fourth (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays), not taken into the final database |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
@@ -186,13 +178,16 @@ threads (8 in detailed routing), as last run: lane synthesis to placement
 about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
 in three rounds; top synthesis 4 min, floorplan to placement about 15 min,
 clock tree 12 min, global route with its repair about 70 min, detailed route
-about 45 min (peak 26 GB), final 5 min, ECO about 90 min for its first round
-and about 75 min for the second (extraction 2 min, edits 12 min, detailed
-route 45 min at 25 GB, report and GDS 8 min); hand-off
-views 14 min; sign-off about 25 min at the lane and 40 min at the top; the
+about 45 min (peak 26 GB), final 5 min, ECO about 90 min for its first round,
+75 min for the second, 72 min for the third, 60 min for the fourth and
+70 min for the fifth (each about 20 min of edits, 40 to 47 min of
+detailed route at 25 to 27 GB and 8 min of report and GDS); hand-off views
+14 min; sign-off about 25 min at the lane and 40 min at the top; the
 project checks about 30 min. With the checks beside the builds, the lane's
-build, the top's build and its two ECO rounds and the top's sign-off lie
-one after another: about 10 hours, over the 5 hours that it should take.
+build, the top's build and its four ECO rounds and the top's sign-off lie
+one after another: about 12 hours, over the 5 hours that it should take.
+Top sign-off took 60 minutes at -j 6 beside the other checks, 3,606 s of
+them in DRC.
 Detailed routing of the top needs about 27 GB, so no other route runs
 beside it.
 
