@@ -175,9 +175,10 @@ goal and the rest. Its misses:
 
 The three slew pins lie on nets into the lanes' pins. Their repeaters had
 been legalized up to 36.7 um from their points, and the estimate of their
-nets read under the limit. They now stand on a row of ``signoff/pending``;
-sign-off's slack and electrical checks read again with the row
-(``--only slack,electrical``, own folder) report both as open.
+nets read under the limit. They now stand on a row of ``signoff/pending``,
+and top sign-off run 07 on ``eco4`` with the row (``make signoff-top``,
+-j 6, 50 minutes) reads SIGNOFF OPEN: 28 checks passed, slack and
+electrical open, with the figures of run 06.
 
 5. Fifth round
 ==============

@@ -35,11 +35,13 @@ routing, DRC, LVS, IR drop (0.94%), power, clocks with port skew, hold,
 gate simulation, bench, coverage, mutants and the outline goal among them.
 Setup misses by 72.5 ps at SS on the issue path into the L0 operation
 registers, and three nets into the lanes' pins read up to 383.1 ps against
-the 320 ps slew limit, which the lanes' views carry since this run. Both
+the 320 ps slew limit, which the lanes' views now carry. Both
 stand on rows of `signoff/pending`. A fifth round that sized the L0
 select buffers up read -61.1 ps of setup but 44 slew pins, and was not
-taken. Skew across the lanes meets its target; flat timing still fails
-on the top's setup.
+taken. Top sign-off run 07 on the same database, with the slew pins on
+their row, reads SIGNOFF OPEN: 28 checks pass, slack and electrical open.
+Skew across the lanes meets its target; flat timing still fails on the
+top's setup.
 
 Figures below come from the runs named beside them, on the flow of commit
 `2f6e619` for the top's ECO rounds and checks and of earlier commits for
@@ -55,7 +57,7 @@ round of its ECO (variant `eco4`) unless named otherwise.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | FAIL: 28 checks pass; slack open on setup; electrical failed on 3 slew pins, which stand on a row of `signoff/pending` since, with which slack and electrical read open | top sign-off run 06 on ECO round 4, `runs/top_eco_05.rst` |
+| Top sign-off | SIGNOFF PASS | OPEN: 28 checks pass; slack (setup) and electrical (3 slew pins) open, each on a row of `signoff/pending`; run 06, before the slew row, read FAIL on electrical | top sign-off runs 06 and 07 on ECO round 4, `runs/top_eco_05.rst` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
 | Top setup, SS | 0 ps | -72.5 ps, TNS -1.92 ns, 57 endpoints (func); shift met; -68.6 ps on ECO round 2, -35.3 ps before the ECO; -61.1 ps on the fifth round, not taken | top sign-off run 06, `runs/top_eco_05.rst` |
@@ -102,10 +104,10 @@ it, with its figure.
   table, result registers and L0 select), the l2 clock group a balanced
   tree, or the issue path an RTL change proven by `make freeze-check`.
 - **Top slew** (3 pins, 383.1 ps worst at SS). The lanes' Liberty views
-  carry the cell libraries' 320 ps limit on their input pins since this
-  round, and the fourth ECO round repeated the eight nets into them that
-  were over it (up to 886 ps); the legalizer put three of the repeaters up
-  to 36.7 um from their points, and two nets stay over.
+  carry the cell libraries' 320 ps limit on their input pins from the
+  fourth ECO round on, and that round repeated the eight nets into them
+  that were over it (up to 886 ps); the legalizer put three of the
+  repeaters up to 36.7 um from their points, and three pins stay over.
 - **Flat timing.** Skew across the lanes is within the target (89.6 ps at
   SS). Flat setup fails on the top's own issue path (-73.9 ps), and flat
   hold fails by 13.3 ps in shift at FF on `vd_data[159]`, an output whose budget follows
