@@ -293,7 +293,7 @@ A hook for a new block must follow these rules:
 ---------------
 
 The ECO works on the routed database in ORFS variants (``eco`` to
-``eco3`` at the lane, ``eco`` to ``eco5`` at the top) and ends with the stock
+``eco3`` at the lane, ``eco`` to ``eco6`` at the top) and ends with the stock
 report and GDS steps of its variant. Only new, resized and moved cells are
 placed, and only nets whose pins changed are
 routed again. The scripts, run by ``make lane-eco`` and ``make top-eco``,
@@ -320,6 +320,9 @@ are listed below.
                                        judged, split stages, hold at the pin (``eco4``)
    ``eco_top_round5.tcl``    top       The fourth round's steps with buffers of high fanout on setup paths sized up,
                                        each legalized and judged where it stays (``eco5``)
+   ``eco_top_round6.tcl``    top       Setup-path loads of hold cells moved ahead of them, setup-path cells swapped
+                                       to SLVT and sized up in place, repeaters along the channels, hold at the pin
+                                       (``eco6``, with ``eco_top_round6_procs.tcl``)
    ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
    ========================= ========= ======================================================================
 
@@ -347,6 +350,22 @@ keep the extraction. The rules below hold for every round after the first.
   moved: on this block the BUFx6f driving 27 to 75 L0 select pins, sized to
   BUFx12f and legalized where they stood, took setup from -72.5 ps to
   +4.8 ps on the estimate of the fifth round.
+- A cell on a setup path changes flavour before anything moves. The L,
+  R and SL flavours of an ASAP7 cell have the same footprint and pins and
+  differ only in their implant layers, so a swap to SLVT needs no
+  placement and no new route, and its nets keep their extraction. A
+  stronger cell of the same function is taken only where the free span
+  of its row holds it without moving another cell, and its nets keep
+  their extraction too.
+- A net over the slew target at a load 40 um or more from its driver
+  gets repeaters along the channels: of the two L-shaped routes from
+  driver to load, the one with fewer points over a macro, with one
+  repeater for each started 100 um after the first, each at the free
+  place nearest its point. A point halfway on the straight line can lie
+  over a lane.
+- A hold cell's load whose setup slack is under the margin moves to the
+  hold cell's input net, and hold at the pin then gives the endpoints
+  behind it delay cells on branches of their own.
 - A hold cell on a path under the setup margin steps down through the
   smaller hold cells while hold at its output keeps the hold margin. Hold
   is then repaired at the pin: each endpoint under the margin gets a delay

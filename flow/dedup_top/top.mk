@@ -127,6 +127,7 @@ TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
 TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco4
 TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco5
+TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco6
 # The final database of the top, which sign-off and every check read
 TOP_FINAL_RESULTS = $(TOP_ECO4_RESULTS)
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
@@ -205,7 +206,7 @@ define top_eco_extracted_round
 	ECO_DB=$(TOP_WORK)/results/asap7/dedup_top/$(1)/6_final.odb ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
 	ECO_SDC=constraints/dedup_top_flow.sdc LAYER_RC=flow/tech/layer_rc.tcl \
 	ECO_OUT=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log \
-	HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' \
+	HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' DONT_USE='$(TECH_DONT_USE)' \
 	HOLD_MARGIN=12 SETUP_MARGIN=$(5) SETUP_GUARD=$(3) SLEW_TARGET=300 PORT_SKEW_TARGET=$(6) \
 	DELAY_BUFFER=$(firstword $(TECH_CTS_BUFFERS)) CLOCK_REPEATER=$(lastword $(TECH_CTS_BUFFERS)) \
 	ROUTE_THREADS=$(TOP_ECO_CORES) \
@@ -258,3 +259,15 @@ $(TOP_ECO4_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
 # each legalized and judged where it stays, then repairs hold at the pin.
 $(TOP_ECO5_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco4,eco5,0,eco_top_round5.tcl,15,50)
+
+# ==========================================================================
+# Sixth ECO round
+# ==========================================================================
+
+# The sixth round (variant eco6) works on the extraction of the fourth. It
+# moves the setup-path loads of hold cells ahead of them, swaps the cells of
+# setup paths to SLVT in place, sizes cells up where the row has room beside
+# them, puts repeaters along the channels for the nets over the slew
+# target, and repairs hold at the pin.
+$(TOP_ECO6_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
+	$(call top_eco_extracted_round,eco4,eco6,0,eco_top_round6.tcl,15,50)
