@@ -171,9 +171,9 @@ endef
 .PHONY: top-eco top-eco-trial
 top-eco: $(TOP_FINAL_RESULTS)/6_final.odb
 
-# The fifth round, a trial that the final database does not take
-# (runs/top_eco_05.rst)
-top-eco-trial: $(TOP_ECO5_RESULTS)/6_final.odb
+# The fifth and sixth rounds, trials that the final database does not take
+# (runs/top_eco_05.rst, runs/top_eco_06.rst)
+top-eco-trial: $(TOP_ECO5_RESULTS)/6_final.odb $(TOP_ECO6_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -264,10 +264,10 @@ $(TOP_ECO5_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
 # Sixth ECO round
 # ==========================================================================
 
-# The sixth round (variant eco6) works on the extraction of the fourth. It
-# moves the setup-path loads of hold cells ahead of them, swaps the cells of
-# setup paths to SLVT in place, sizes cells up where the row has room beside
-# them, puts repeaters along the channels for the nets over the slew
-# target, and repairs hold at the pin.
+# The sixth round (variant eco6), a trial, works on the extraction of the
+# fourth. It moves the setup-path loads of hold cells ahead of them, swaps
+# the cells of setup paths to SLVT in place, sizes cells up where the row
+# has room beside them, puts repeaters along the channels for the nets over
+# the slew target, and repairs hold at the pin.
 $(TOP_ECO6_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco4,eco6,0,eco_top_round6.tcl,15,50)
