@@ -322,7 +322,7 @@ are listed below.
                                        each legalized and judged where it stays (``eco5``)
    ``eco_top_round6.tcl``    top       Setup-path loads of hold cells moved ahead of them, setup-path cells swapped
                                        to SLVT and sized up in place, repeaters along the channels, hold at the pin
-                                       (``eco6``, with ``eco_top_round6_procs.tcl``)
+                                       (``eco6``, a trial, with ``eco_top_round6_procs.tcl``)
    ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
    ========================= ========= ======================================================================
 
@@ -353,10 +353,12 @@ keep the extraction. The rules below hold for every round after the first.
 - A cell on a setup path changes flavour before anything moves. The L,
   R and SL flavours of an ASAP7 cell have the same footprint and pins and
   differ only in their implant layers, so a swap to SLVT needs no
-  placement and no new route, and its nets keep their extraction. A
-  stronger cell of the same function is taken only where the free span
-  of its row holds it without moving another cell, and its nets keep
-  their extraction too.
+  placement and no new route, and its nets keep their extraction: on the
+  sixth round 170 swaps took the issue path from -62.4 ps to -1.4 ps. A
+  stronger cell taken where the free span of its row holds it moves no
+  other cell, but its pins change, so the router makes its nets again;
+  on the sixth round one such select net, rerouted, left 50 pins over
+  the slew limit at sign-off that the kept extraction had not shown.
 - A net over the slew target at a load 40 um or more from its driver
   gets repeaters along the channels: of the two L-shaped routes from
   driver to load, the one with fewer points over a macro, with one

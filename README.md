@@ -38,7 +38,10 @@ registers, and three nets into the lanes' pins read up to 383.1 ps against
 the 320 ps slew limit, which the lanes' views now carry. Both
 stand on rows of `signoff/pending`. A fifth round that sized the L0
 select buffers up read -61.1 ps of setup but 44 slew pins, and was not
-taken. Top sign-off run 07 on the same database, with the slew pins on
+taken. A sixth, which swapped the issue path's cells to SLVT and sized
+cells up in place, met setup at sign-off (+0.8 ps) but missed hold by
+36.2 ps and left 51 slew pins on nets that its route made again, and was
+not taken either (`runs/top_eco_06.rst`). Top sign-off run 07 on the same database, with the slew pins on
 their row, reads SIGNOFF OPEN: 28 checks pass, slack and electrical open.
 Skew across the lanes meets its target; flat timing still fails on the
 top's setup.
@@ -60,7 +63,7 @@ round of its ECO (variant `eco4`) unless named otherwise.
 | Top sign-off | SIGNOFF PASS | OPEN: 28 checks pass; slack (setup) and electrical (3 slew pins) open, each on a row of `signoff/pending`; run 06, before the slew row, read FAIL on electrical | top sign-off runs 06 and 07 on ECO round 4, `runs/top_eco_05.rst` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
-| Top setup, SS | 0 ps | -72.5 ps, TNS -1.92 ns, 57 endpoints (func); shift met; -68.6 ps on ECO round 2, -35.3 ps before the ECO; -61.1 ps on the fifth round, not taken | top sign-off run 06, `runs/top_eco_05.rst` |
+| Top setup, SS | 0 ps | -72.5 ps, TNS -1.92 ns, 57 endpoints (func); shift met; -68.6 ps on ECO round 2, -35.3 ps before the ECO; -61.1 ps on the fifth round and +0.8 ps on the sixth (with hold -36.2 ps and 51 slew pins), neither taken | top sign-off run 06, `runs/top_eco_05.rst` |
 | Top hold, FF | 0 ps | +12.1 ps in both modes, output hold +27.7 ps; -2.4 ps on ECO round 2 | top sign-off run 06 |
 | Top slew | 320 ps | 3 pins over at SS, nets into lane pins (383.1 ps worst), now limited by the lane views; no standard-cell pin over | top sign-off run 06 |
 | Top port skew | 55.6 ps (5% of the period) | 54.7 ps, none of 1,033 port registers over; 60.0 ps on ECO round 2 | top sign-off run 06 |
@@ -99,7 +102,15 @@ it, with its figure.
   other result registers'. A fifth ECO round sized the select buffers up to
   BUFx12f: its estimate read +4.8 ps, sign-off -61.1 ps with 44 slew pins
   on the net of a buffer that the legalizer moved 24 um, and it was not
-  taken (`runs/top_eco_05.rst`). The select tree needs room among its
+  taken (`runs/top_eco_05.rst`). A sixth round swapped 170 cells of the
+  issue path to SLVT (same footprint and pins, no new route), moved 18
+  setup-path loads of hold cells ahead of them and sized 41 cells up
+  within the free span of their rows: sign-off read setup +0.8 ps on it,
+  but hold -36.2 ps at FF on `scan_in[19]` and 51 slew pins, 50 of them
+  on the select net of a buffer sized in place, both on nets that its
+  restarted route made again (`runs/top_eco_06.rst`). The next round
+  takes the SLVT swaps and hold-cell loads alone and keeps the old wires.
+  Otherwise the select tree needs room among its
   loads (a placement screen beside the L0 column or a bound for the miss
   table, result registers and L0 select), the l2 clock group a balanced
   tree, or the issue path an RTL change proven by `make freeze-check`.
@@ -108,6 +119,9 @@ it, with its figure.
   fourth ECO round on, and that round repeated the eight nets into them
   that were over it (up to 886 ps); the legalizer put three of the
   repeaters up to 36.7 um from their points, and three pins stay over.
+  The sixth round put repeaters along the channels at free places
+  (legalized 0.0 um off), which took the three pins under 300 ps on its
+  estimate; sign-off on it did not read them over.
 - **Flat timing.** Skew across the lanes is within the target (89.6 ps at
   SS). Flat setup fails on the top's own issue path (-73.9 ps), and flat
   hold fails by 13.3 ps in shift at FF on `vd_data[159]`, an output whose budget follows
@@ -159,7 +173,7 @@ is the project's sign-off.
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
 | `make top-eco` | The ECO on the routed top in four rounds, each with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin), each with one detailed route |
-| `make top-eco-trial` | The fifth round `eco5` on the extraction of the fourth (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays), not taken into the final database |
+| `make top-eco-trial` | Two trials on the extraction of the fourth round, not taken into the final database: `eco5` (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays) and `eco6` (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin) |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
@@ -181,9 +195,11 @@ about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
 in three rounds; top synthesis 4 min, floorplan to placement about 15 min,
 clock tree 12 min, global route with its repair about 70 min, detailed route
 about 45 min (peak 26 GB), final 5 min, ECO about 90 min for its first round,
-75 min for the second, 72 min for the third, 60 min for the fourth and
+75 min for the second, 72 min for the third, 60 min for the fourth,
 70 min for the fifth (each about 20 min of edits, 40 to 47 min of
-detailed route at 25 to 27 GB and 8 min of report and GDS); hand-off views
+detailed route at 25 to 27 GB and 8 min of report and GDS) and 190 min
+for the sixth, a trial (95 min of edits, most of it sizing in place and
+hold at the pin, and 95 min of detailed route with one restart); hand-off views
 14 min; sign-off about 25 min at the lane and 40 min at the top; the
 project checks about 30 min. With the checks beside the builds, the lane's
 build, the top's build and its four ECO rounds and the top's sign-off lie
