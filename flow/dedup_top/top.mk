@@ -128,6 +128,8 @@ TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco3
 TOP_ECO4_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco4
 TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco5
 TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco6
+TOP_ECO7_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco7
+TOP_ECO7R_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco7r
 # The final database of the top, which sign-off and every check read
 TOP_FINAL_RESULTS = $(TOP_ECO4_RESULTS)
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
@@ -171,9 +173,9 @@ endef
 .PHONY: top-eco top-eco-trial
 top-eco: $(TOP_FINAL_RESULTS)/6_final.odb
 
-# The fifth and sixth rounds, trials that the final database does not take
-# (runs/top_eco_05.rst, runs/top_eco_06.rst)
-top-eco-trial: $(TOP_ECO5_RESULTS)/6_final.odb $(TOP_ECO6_RESULTS)/6_final.odb
+# The fifth to seventh rounds, trials that the final database does not take
+# (runs/top_eco_05.rst to runs/top_eco_07.rst)
+top-eco-trial: $(TOP_ECO5_RESULTS)/6_final.odb $(TOP_ECO7R_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -206,6 +208,7 @@ define top_eco_extracted_round
 	ECO_DB=$(TOP_WORK)/results/asap7/dedup_top/$(1)/6_final.odb ECO_SPEF=$(TOP_WORK)/results/asap7/dedup_top/$(2)/eco_extracted.spef \
 	ECO_SDC=constraints/dedup_top_flow.sdc LAYER_RC=flow/tech/layer_rc.tcl \
 	ECO_OUT=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log \
+	ECO_MARKERS=$(TOP_WORK)/reports/asap7/dedup_top/$(1)/eco_drc.rpt \
 	HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELLS)' DONT_USE='$(TECH_DONT_USE)' \
 	HOLD_MARGIN=12 SETUP_MARGIN=$(5) SETUP_GUARD=$(3) SLEW_TARGET=300 PORT_SKEW_TARGET=$(6) \
 	DELAY_BUFFER=$(firstword $(TECH_CTS_BUFFERS)) CLOCK_REPEATER=$(lastword $(TECH_CTS_BUFFERS)) \
@@ -271,3 +274,32 @@ $(TOP_ECO5_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
 # the slew target, and repairs hold at the pin.
 $(TOP_ECO6_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco4,eco6,0,eco_top_round6.tcl,15,50)
+
+# ==========================================================================
+# Seventh ECO round
+# ==========================================================================
+
+# The seventh round (variant eco7) works on the extraction of the sixth. It
+# makes the nets with router markers again, clones the driver of a net
+# over the slew target for its farther loads, swaps setup-path cells and
+# their capture registers to SLVT, and repairs hold at the pin.
+$(TOP_ECO7_RESULTS)/6_final.odb: $(TOP_ECO6_RESULTS)/6_final.odb
+	$(call top_eco_extracted_round,eco6,eco7,0,eco_top_round7.tcl,15,50)
+
+# The seventh round's route restarted after a pin without access point and
+# stalled at 249 markers; variant eco7r makes the marked nets again and
+# routes them in a first detailed route of its own
+$(TOP_ECO7R_RESULTS)/6_final.odb: $(TOP_ECO7_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO7R_RESULTS) $(TOP_WORK)/reports/asap7/dedup_top/eco7r
+	ECO_DB=$(TOP_ECO7_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO7R_RESULTS)/6_1_fill.odb \
+	ECO_MARKERS=$(TOP_WORK)/reports/asap7/dedup_top/eco7/eco_drc.rpt \
+	REPORT=$(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log \
+	FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) \
+	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_markers.tcl \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO7R_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO7R_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco7r do-6_final.sdc do-6_report do-gds
