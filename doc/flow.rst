@@ -323,6 +323,13 @@ are listed below.
    ``eco_top_round6.tcl``    top       Setup-path loads of hold cells moved ahead of them, setup-path cells swapped
                                        to SLVT and sized up in place, repeaters along the channels, hold at the pin
                                        (``eco6``, a trial, with ``eco_top_round6_procs.tcl``)
+   ``eco_top_round7.tcl``    top       Nets with router markers made again, a clone of the driver for the farther
+                                       half of a net over the slew target, repeaters along the channels, SLVT swaps
+                                       of setup-path cells and their capture registers and of the useful-skew stages
+                                       ahead of late port registers, hold at the pin (``eco7``, a trial, with
+                                       ``eco_top_round7_procs.tcl``)
+   ``eco_top_markers.tcl``   top       Nets named by a route's markers, and nets without wires, made again and
+                                       routed by a first detailed route in a session of their own (``eco7r``)
    ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
    ========================= ========= ======================================================================
 
@@ -368,6 +375,24 @@ keep the extraction. The rules below hold for every round after the first.
 - A hold cell's load whose setup slack is under the margin moves to the
   hold cell's input net, and hold at the pin then gives the endpoints
   behind it delay cells on branches of their own.
+- A net over the slew target whose driver has a single input splits
+  between the driver and a clone of it, placed at the free place nearest
+  the centre of the farther half of the loads and fed from the driver's
+  input net, so that no stage is added. On the seventh round the L0
+  select net (75 loads, 74 um on M2 and M3, 417 ps at its far pins) fell
+  to 79.6 ps at its loads and setup gained 5.4 ps.
+- A port register later than the target behind a useful-skew delay stage
+  has the stages from that delay down to its clock pin swapped to SLVT,
+  which keeps the clock wires; setup paths that the earlier clock shortens
+  are swapped after it. On the seventh round the delay stage and clock
+  gate of the fill buffer's pin registers took port skew from 64.7 to
+  49.0 ps.
+- A detailed route restarted in the same session after DRT-1231 began
+  from about 12,000 markers on the sixth and seventh rounds, against about
+  1,000 for a first route, and stalled at 16 and 249 markers. The marked
+  nets are then made again and routed by a first detailed route in a
+  session of its own (``eco_top_markers.tcl``): the seventh round's 154
+  marked nets ended with no marker after four iterations.
 - A hold cell on a path under the setup margin steps down through the
   smaller hold cells while hold at its output keeps the hold margin. Hold
   is then repaired at the pin: each endpoint under the margin gets a delay

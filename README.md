@@ -41,14 +41,28 @@ select buffers up read -61.1 ps of setup but 44 slew pins, and was not
 taken. A sixth, which swapped the issue path's cells to SLVT and sized
 cells up in place, met setup at sign-off (+0.8 ps) but missed hold by
 36.2 ps and left 51 slew pins on nets that its route made again, and was
-not taken either (`runs/top_eco_06.rst`). Top sign-off run 07 on the same database, with the slew pins on
+not taken either (`runs/top_eco_06.rst`). A seventh, on the sixth's
+route, cloned the driver of that select net, swapped the fill buffer's
+useful-skew stage to SLVT for port skew and repaired hold at the pin.
+Sign-off's slack, clock and electrical checks on it read setup +12.7 ps,
+hold +10.1 ps at FF and port skew 48.3 ps, all met, with one slew pin at
+332.4 ps, but its route, restarted after a pin without access point,
+stalled at 249 router markers, and it is a trial (`runs/top_eco_07.rst`).
+Its 154 marked nets, made again and routed by a first detailed route in a
+session of their own (`eco7r`), ended with no marker after four iterations;
+sign-off's slack, electrical, clock and routing checks on `eco7r` pass
+(setup +18.0 ps at SS, hold +7.1 ps at FF, no slew pin, port skew 48.5 ps),
+with nothing left under the setup and slew rows. The whole top sign-off,
+DRC, LVS and the project's checks have not been run on it yet, so the
+fourth round stays the final database.
+Top sign-off run 07 on the fourth round, with the slew pins on
 their row, reads SIGNOFF OPEN: 28 checks pass, slack and electrical open.
 Skew across the lanes meets its target; flat timing still fails on the
 top's setup.
 
 Figures below come from the runs named beside them, on the flow of commit
-`2f6e619` for the top's ECO rounds and checks and of earlier commits for
-the rest.
+`2f6e619` for the top's ECO rounds and checks, `5442c38` for the seventh
+round and its marker route, and of earlier commits for the rest.
 `runs/README.rst` lists every run and `signoff/pending` every open item.
 
 ## Targets and measured results
@@ -63,7 +77,7 @@ round of its ECO (variant `eco4`) unless named otherwise.
 | Top sign-off | SIGNOFF PASS | OPEN: 28 checks pass; slack (setup) and electrical (3 slew pins) open, each on a row of `signoff/pending`; run 06, before the slew row, read FAIL on electrical | top sign-off runs 06 and 07 on ECO round 4, `runs/top_eco_05.rst` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
-| Top setup, SS | 0 ps | -72.5 ps, TNS -1.92 ns, 57 endpoints (func); shift met; -68.6 ps on ECO round 2, -35.3 ps before the ECO; -61.1 ps on the fifth round and +0.8 ps on the sixth (with hold -36.2 ps and 51 slew pins), neither taken | top sign-off run 06, `runs/top_eco_05.rst` |
+| Top setup, SS | 0 ps | -72.5 ps, TNS -1.92 ns, 57 endpoints (func); shift met; -68.6 ps on ECO round 2, -35.3 ps before the ECO; -61.1 ps on the fifth round, +0.8 ps on the sixth (with hold -36.2 ps and 51 slew pins) and +12.7 ps on the seventh (hold +10.1 ps, 1 slew pin, 249 router markers), none taken | top sign-off run 06, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
 | Top hold, FF | 0 ps | +12.1 ps in both modes, output hold +27.7 ps; -2.4 ps on ECO round 2 | top sign-off run 06 |
 | Top slew | 320 ps | 3 pins over at SS, nets into lane pins (383.1 ps worst), now limited by the lane views; no standard-cell pin over | top sign-off run 06 |
 | Top port skew | 55.6 ps (5% of the period) | 54.7 ps, none of 1,033 port registers over; 60.0 ps on ECO round 2 | top sign-off run 06 |
@@ -108,8 +122,16 @@ it, with its figure.
   within the free span of their rows: sign-off read setup +0.8 ps on it,
   but hold -36.2 ps at FF on `scan_in[19]` and 51 slew pins, 50 of them
   on the select net of a buffer sized in place, both on nets that its
-  restarted route made again (`runs/top_eco_06.rst`). The next round
-  takes the SLVT swaps and hold-cell loads alone and keeps the old wires.
+  restarted route made again (`runs/top_eco_06.rst`). A seventh round
+  on the sixth's route cloned the driver of that select net for its
+  farther loads (417.1 ps to 79.6 ps at its pins), swapped the fill
+  buffer's useful-skew stage and clock gate to SLVT (port skew 64.7 ps to
+  49.0 ps) and repaired hold at the pin: sign-off read setup +12.7 ps,
+  hold +10.1 ps at FF, port skew 48.3 ps and one slew pin (332.4 ps, on
+  a net with router markers), but its detailed route stopped on a pin
+  without access point in the miss table's densest rows, moved that flop,
+  restarted from 12,002 markers and stalled at 249
+  (`runs/top_eco_07.rst`). The seventh round's marked nets, routed again in a session of their own (`eco7r`), ended with no marker, and sign-off's slack, electrical, clock and routing checks pass on it (setup +18.0 ps, hold +7.1 ps at FF, no slew pin); the whole sign-off and the project's checks on it come next.
   Otherwise the select tree needs room among its
   loads (a placement screen beside the L0 column or a bound for the miss
   table, result registers and L0 select), the l2 clock group a balanced
@@ -173,7 +195,7 @@ is the project's sign-off.
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
 | `make top-eco` | The ECO on the routed top in four rounds, each with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin), each with one detailed route |
-| `make top-eco-trial` | Two trials on the extraction of the fourth round, not taken into the final database: `eco5` (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays) and `eco6` (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin) |
+| `make top-eco-trial` | Trials not taken into the final database: `eco5` on the extraction of the fourth round (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays); `eco6` on the same (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin); `eco7` on the extraction of the sixth (marked nets made again, a driver clone for a net over the slew target, channel repeaters, SLVT swaps for setup and for port skew, hold at the pin); and `eco7r`, the seventh round's marked nets routed again in a session of their own |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
@@ -199,7 +221,10 @@ about 45 min (peak 26 GB), final 5 min, ECO about 90 min for its first round,
 70 min for the fifth (each about 20 min of edits, 40 to 47 min of
 detailed route at 25 to 27 GB and 8 min of report and GDS) and 190 min
 for the sixth, a trial (95 min of edits, most of it sizing in place and
-hold at the pin, and 95 min of detailed route with one restart); hand-off views
+hold at the pin, and 95 min of detailed route with one restart) and
+about 120 min for the seventh, a trial (58 min of edits, most of it hold
+at the pin, 56 min of detailed route with one restart, 7 min of report
+and GDS), and 55 min for its marker route `eco7r` (44 min of detailed route); hand-off views
 14 min; sign-off about 25 min at the lane and 40 min at the top; the
 project checks about 30 min. With the checks beside the builds, the lane's
 build, the top's build and its four ECO rounds and the top's sign-off lie
