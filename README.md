@@ -173,6 +173,11 @@ it, with its figure.
   The lanes' rounds and the top's first ECO round were made before the
   fitted RC table and the new stage margins were adopted, so a rebuild will
   not give the same databases. Release 1.0 has not been made.
+- **ECO scripts repeat themselves.** `duplicates` finds the top ECO
+  round scripts 2 to 7 sharing their set-up (about 100 lines) and their
+  route tail (about 110 lines), and `eco_top_markers.tcl` sharing its
+  route with `eco_top_opens.tcl`. They are not factored into one file of
+  procedures yet.
 - `result_new` is not qualified by the valid bit of L2, so a NEW verdict
   holds one locator until the next operation reaches L2 (design
   specification, section 12). It is the frozen RTL's behavior. The wrap
