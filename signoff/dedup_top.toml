@@ -13,8 +13,8 @@ patience = 4
 
 [files]
 synth = "build/flow/dedup_top/results/asap7/dedup_top/base/1_2_yosys.v"
-odb   = "build/flow/dedup_top/results/asap7/dedup_top/eco4/6_final.odb"
-gds   = "build/flow/dedup_top/results/asap7/dedup_top/eco4/6_final.gds"
+odb   = "build/flow/dedup_top/results/asap7/dedup_top/eco7r/6_final.odb"
+gds   = "build/flow/dedup_top/results/asap7/dedup_top/eco7r/6_final.gds"
 
 # ==========================================================================
 # Modes

@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: scan-lane scan-top scan-selftest
 
 SCAN_LANE_NETLIST ?= build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.v
-SCAN_TOP_NETLIST  ?= build/flow/dedup_top/results/asap7/dedup_top/eco4/6_final.v
+SCAN_TOP_NETLIST  ?= build/flow/dedup_top/results/asap7/dedup_top/eco7r/6_final.v
 SCAN_WORK         ?= build/scan
 SCAN_JOBS         ?= 2
 SCAN_KIT          ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -131,7 +131,7 @@ TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco6
 TOP_ECO7_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco7
 TOP_ECO7R_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco7r
 # The final database of the top, which sign-off and every check read
-TOP_FINAL_RESULTS = $(TOP_ECO4_RESULTS)
+TOP_FINAL_RESULTS = $(TOP_ECO7R_RESULTS)
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's
@@ -173,9 +173,9 @@ endef
 .PHONY: top-eco top-eco-trial
 top-eco: $(TOP_FINAL_RESULTS)/6_final.odb
 
-# The fifth to seventh rounds, trials that the final database does not take
-# (runs/top_eco_05.rst to runs/top_eco_07.rst)
-top-eco-trial: $(TOP_ECO5_RESULTS)/6_final.odb $(TOP_ECO7R_RESULTS)/6_final.odb
+# The fifth round, a trial that the final database does not take
+# (runs/top_eco_05.rst)
+top-eco-trial: $(TOP_ECO5_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 	$(call top_eco_round,$(TOP_RESULTS)/5_route.odb,eco,eco_top.tcl)
@@ -288,7 +288,8 @@ $(TOP_ECO7_RESULTS)/6_final.odb: $(TOP_ECO6_RESULTS)/6_final.odb
 
 # The seventh round's route restarted after a pin without access point and
 # stalled at 249 markers; variant eco7r makes the marked nets again and
-# routes them in a first detailed route of its own
+# routes them in a first detailed route of its own, then gives a net that
+# shares an instance's name (the round's driver clone) a name of its own
 $(TOP_ECO7R_RESULTS)/6_final.odb: $(TOP_ECO7_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO7R_RESULTS) $(TOP_WORK)/reports/asap7/dedup_top/eco7r
 	ECO_DB=$(TOP_ECO7_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO7R_RESULTS)/6_1_fill.odb \
@@ -300,6 +301,10 @@ $(TOP_ECO7R_RESULTS)/6_final.odb: $(TOP_ECO7_RESULTS)/6_final.odb
 	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_markers.tcl \
 	  > $(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log; exit 1; }
+	ECO_DB=$(TOP_ECO7R_RESULTS)/6_1_fill.odb ECO_OUT=$(TOP_ECO7R_RESULTS)/6_1_fill.odb \
+	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_names.tcl \
+	  > $(TOP_WORK)/reports/asap7/dedup_top/eco7r/names.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/eco7r/names.log; exit 1; }
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO7R_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO7R_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco7r do-6_final.sdc do-6_report do-gds

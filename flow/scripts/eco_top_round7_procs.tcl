@@ -121,7 +121,7 @@ proc clone_for_far_loads {target label} {
     set clone [odb::dbInst_create $block $master $clone_name]
     $clone setLocation {*}$place
     $clone setPlacementStatus PLACED
-    set clone_net [odb::dbNet_create $block $clone_name]
+    set clone_net [odb::dbNet_create $block ${clone_name}_out]
     $clone_net setSigType SIGNAL
     [$clone findITerm [$input_mterm getName]] connect $input_net
     foreach iterm [$clone getITerms] {
@@ -134,9 +134,9 @@ proc clone_for_far_loads {target label} {
       $iterm connect $clone_net
     }
     set moved [legalize_cells [list $clone_name]]
-    estimate [list [get_nets $name] [get_nets $clone_name] [get_nets [$input_net getName]]]
+    estimate [list [get_nets $name] [get_nets ${clone_name}_out] [get_nets [$input_net getName]]]
     set after_slack [output_slack [list [$driver getName] $clone_name]]
-    set after_slew [load_slew [list $name $clone_name]]
+    set after_slew [load_slew [list $name ${clone_name}_out]]
     if {$after_slack >= $before_slack && $after_slew <= $target} {
       lappend kept $clone_name
       note [format "  %s: %s cloned for %d of %d loads, legalized %.1f um off; slack %.1f to %.1f ps, load slew %.1f to %.1f ps" \
