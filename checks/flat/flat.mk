@@ -49,6 +49,14 @@ FLAT_TOP_SPEF_SLOW ?= $(or $(FLAT_TOP_SPEF),$(FLAT_TOP_RESULTS)/6_final.spef)
 FLAT_TOP_SPEF_FAST ?= $(or $(FLAT_TOP_SPEF),$(FLAT_TOP_RESULTS)/6_final.spef)
 endif
 
+# The hand-off SDC of each mode: the constraints that chip integration
+# receives. Its port budgets count from the top register that the hand-off
+# chose at the mean clock arrival of the top's registers, as top sign-off
+# counts them with the lanes as macros. The mode SDC, read flat, would
+# count them from the mean over the lanes' registers too.
+FLAT_SDC_FUNC  ?= build/handoff/dedup_top/dedup_top_func.sdc
+FLAT_SDC_SHIFT ?= build/handoff/dedup_top/dedup_top_shift.sdc
+
 # Development only: none times the top's nets without parasitics. The
 # report says so and the verdict is always FAIL.
 FLAT_TOP_PARASITICS ?= spef
@@ -68,7 +76,8 @@ FLAT_ARGUMENTS = --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
 
 # Four sessions, slow and fast by func and shift, two at a time
 flat-timing: $(TECH_MK)
-	python3 $(FLAT_SCRIPTS)/flat_run.py --out $(FLAT_OUT) $(FLAT_ARGUMENTS)
+	python3 $(FLAT_SCRIPTS)/flat_run.py --out $(FLAT_OUT) $(FLAT_ARGUMENTS) \
+	  --sdc-func $(FLAT_SDC_FUNC) --sdc-shift $(FLAT_SDC_SHIFT)
 
 flat-selftest: $(TECH_MK)
 	python3 $(FLAT_SCRIPTS)/flat_selftest.py --out $(FLAT_TEST) $(FLAT_ARGUMENTS)

@@ -188,7 +188,9 @@ if arguments.top_parasitics == "none":
 add("Each session reads the top netlist and the lane netlist under u_lane0 to u_lane3,")
 add("the top SPEF and the lane SPEF once for each instance, and one corner's")
 add("libraries. Clocks are propagated and the mode's SDC is read with the tree")
-add("marked as built.")
+add("marked as built: the hand-off SDC of the mode in make flat-timing, whose port")
+add("budgets count from one top register at the mean clock arrival of the top's")
+add("registers, as top sign-off counts them with the lanes as macros.")
 add("")
 add("Clock arrival is the late arrival of the rising clk edge at a flop's clock")
 add("pin, SDC derates included. Clock gates and SRAM pins are left out. A pair of")
@@ -212,6 +214,8 @@ for corner in ("slow", "fast"):
 add(f"  {'Lane netlist':<16} {arguments.lane_netlist}")
 for corner in ("slow", "fast"):
     add(f"  {'Lane SPEF ' + corner:<16} {getattr(arguments, f'lane_spef_{corner}')}")
+for mode in ("func", "shift"):
+    add(f"  {'SDC ' + mode:<16} {getattr(arguments, f'sdc_{mode}')}")
 add("")
 
 add("Slack and skew (ps)")

@@ -207,8 +207,9 @@ close $handle
 # Constraints
 # ==========================================================================
 
-# The port budgets in the SDC count from the mean clock arrival, which
-# sdc.tcl measures only once the tree is marked as built
+# The port budgets of a mode SDC count from the mean clock arrival, which
+# sdc.tcl measures only once the tree is marked as built; a hand-off SDC
+# names its reference register and needs neither
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 if {[catch {source $sdc} message]} { refuse "source $sdc: $message" }
