@@ -322,14 +322,16 @@ are listed below.
                                        each legalized and judged where it stays (``eco5``)
    ``eco_top_round6.tcl``    top       Setup-path loads of hold cells moved ahead of them, setup-path cells swapped
                                        to SLVT and sized up in place, repeaters along the channels, hold at the pin
-                                       (``eco6``, a trial, with ``eco_top_round6_procs.tcl``)
+                                       (``eco6``, with ``eco_top_round6_procs.tcl``)
    ``eco_top_round7.tcl``    top       Nets with router markers made again, a clone of the driver for the farther
                                        half of a net over the slew target, repeaters along the channels, SLVT swaps
                                        of setup-path cells and their capture registers and of the useful-skew stages
-                                       ahead of late port registers, hold at the pin (``eco7``, a trial, with
+                                       ahead of late port registers, hold at the pin (``eco7``, with
                                        ``eco_top_round7_procs.tcl``)
    ``eco_top_markers.tcl``   top       Nets named by a route's markers, and nets without wires, made again and
                                        routed by a first detailed route in a session of their own (``eco7r``)
+   ``eco_names.tcl``         top       A net that shares an instance's name renamed with the suffix ``_out``, failing
+                                       if a clash remains (``eco7r``, after its route)
    ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
    ========================= ========= ======================================================================
 
@@ -393,6 +395,11 @@ keep the extraction. The rules below hold for every round after the first.
   nets are then made again and routed by a first detailed route in a
   session of its own (``eco_top_markers.tcl``): the seventh round's 154
   marked nets ended with no marker after four iterations.
+- A cell that an ECO creates takes a name of its own and its output net
+  another (``<cell>_out``): a Verilog netlist cannot hold a wire and an
+  instance of one name, and Yosys and Verilator refuse it. The names step
+  after the last route of a chain renames any net that still shares an
+  instance's name.
 - A hold cell on a path under the setup margin steps down through the
   smaller hold cells while hold at its output keeps the hold margin. Hold
   is then repaired at the pin: each endpoint under the margin gets a delay

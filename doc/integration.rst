@@ -60,7 +60,7 @@ The latency from each clock pin to the sinks of each level is given below,
 at SS, TT and FF, as late rising arrivals with an ideal edge at the pin. It
 was measured by ``make handoff`` (``flow/scripts/handoff_views.tcl``, one
 corner per session) on the final databases with their hand-off SPEF, lane
-ECO round 3 (``eco3``) and the top's fourth ECO round (``eco4``). Each cell gives the mean
+ECO round 3 (``eco3``) and the top's final database (``eco7r``). Each cell gives the mean
 with the earliest and latest sink in parentheses, in ps.
 
 .. table:: Clock latency
@@ -68,11 +68,11 @@ with the earliest and latest sink in parentheses, in ps.
    ========== ============ =============== ======= ======================= ======================= =======================
    Level      Clock        Sinks           Count   SS                      TT                      FF
    ========== ============ =============== ======= ======================= ======================= =======================
-   top        ``clk``      top registers   11,079  735.8 (570.7 to 916.2)  558.9 (448.1 to 737.2)  458.9 (377.1 to 631.6)
-   top        ``clk``      SRAMs           8       597.5 (554.5 to 649.0)  452.8 (424.6 to 490.4)  371.2 (351.1 to 401.7)
-   top        ``clk``      lane ``clk``    4       405.3 (372.9 to 459.2)  312.7 (282.6 to 358.1)  259.1 (231.1 to 299.1)
-   top        ``ring_clk`` top registers   63      413.5 (388.6 to 521.3)  318.5 (300.0 to 399.2)  264.8 (250.1 to 328.8)
-   top        ``ring_clk`` lane            4       185.9 (179.8 to 191.5)  157.8 (149.2 to 166.0)  141.8 (129.9 to 152.8)
+   top        ``clk``      top registers   11,079  770.0 (604.1 to 923.0)  585.1 (473.5 to 738.5)  481.1 (398.5 to 630.3)
+   top        ``clk``      SRAMs           8       625.6 (582.4 to 680.1)  474.7 (446.4 to 514.0)  390.0 (369.9 to 421.5)
+   top        ``clk``      lane ``clk``    4       418.9 (387.1 to 479.7)  324.3 (299.2 to 377.0)  270.4 (246.6 to 317.1)
+   top        ``ring_clk`` top registers   63      443.7 (410.2 to 603.2)  344.4 (318.3 to 469.4)  287.9 (266.2 to 391.7)
+   top        ``ring_clk`` lane            4       214.1 (201.7 to 225.7)  183.0 (165.0 to 199.1)  165.1 (143.8 to 183.9)
                            ``ring_clk``
    lane       ``clk``      registers       8,042   369.5 (322.6 to 474.1)  279.4 (244.8 to 362.6)  227.6 (198.7 to 304.9)
    lane       ``clk``      SRAMs           3       237.7 (215.2 to 254.2)  177.8 (161.6 to 187.3)  143.5 (130.9 to 150.3)
@@ -83,9 +83,10 @@ Inside the top, the registers of a lane are clocked at the arrival at its
 ``clk`` pin plus the latency of the lane itself. Each lane pin was set in the
 top's second ECO round from the register pairs across that lane's pins, so
 the pins no longer arrive together. ``make flat-timing``, which times the lane
-registers directly on the fourth round, found lane means of 774 to 864 ps
-against 752 ps for the top at SS, and at most 89.6 ps between the registers
-of any pair across a lane pin (93.2 ps at FF).
+registers directly on the final database with sign-off's SPEF, found lane
+means of 788.8 to 884.7 ps against 786.1 ps for the top at SS, and at most
+77.8 ps between the registers of any pair across a lane pin (87.1 ps at
+FF).
 
 2.3 Resets
 ----------
@@ -301,7 +302,7 @@ comes on top of that.
    ======= ========= ============================= ==============================
    Level   Limit     Measured, each rail           Run
    ======= ========= ============================= ==============================
-   top     1.5%      0.94% (6.60 mV)               top sign-off run 06
+   top     1.5%      0.94% (6.60 mV)               top sign-off run 08
    lane    0.5%      0.36% (2.53 mV)               lane sign-off run 04
    ======= ========= ============================= ==============================
 
@@ -312,7 +313,7 @@ The power of each level at full load and with the clocks running and no
 traffic is listed below, all at TT. The full-load figure of sign-off comes
 from the activity of its workload test. The idle figures come from
 ``make targets-lane`` on lane ECO round 3 and ``make targets-top`` on the
-top's ECO, with set activities (all nets toggling in 20% of cycles at full
+top's final database (``eco7r``), with set activities (all nets toggling in 20% of cycles at full
 load, all nets static and all clock gates closed at idle) for standard cells
 only.
 
@@ -322,11 +323,11 @@ only.
    Level   Full load, sign-off   Standard cells, full   Standard       Idle over
                                  load (set activity)    cells, idle    full load
    ======= ===================== ====================== ============== ==========
-   top     134.7 mW              44.77 mW               1.81 mW        4.1%
+   top     134.7 mW              44.90 mW               1.84 mW        4.1%
    lane    30.4 mW               35.21 mW               1.13 mW        3.2%
    ======= ===================== ====================== ============== ==========
 
-The top's 134.7 mW (top sign-off run 06) contains 132.7 mW of macros, which
+The top's 134.7 mW (top sign-off run 08) contains 132.7 mW of macros, which
 are the four lanes at their own sign-off figure (lane sign-off run 04) and the
 eight SRAMs at the figures of the design specification, section 9. The
 set-activity columns of the top count its own standard cells, without the
@@ -360,15 +361,21 @@ out.
 
 ``make handoff`` builds the views below from the final databases of both
 levels: lane ECO round 3 (``LANE_FINAL_VARIANT``, default ``eco3``) and the
-top's fourth ECO round (``TOP_FINAL_VARIANT``, default ``eco4``).
+top's final database, the marker route of its seventh ECO round
+(``TOP_FINAL_VARIANT``, default ``eco7r``).
 
-The lane is signed off (lane sign-off run 05, SIGNOFF PASS). The top is not.
-Top sign-off on its fourth ECO round (run 07) reads setup 72.5 ps short at
-SS in ``func`` on the issue path into the L0 operation registers, and three
-nets into the lanes' pins over the 320 ps slew limit, at most 383.1 ps at
-SS; hold, port skew and the other checks pass. The top's views carry these
-misses. Each input pin of both levels' Liberty views carries the cell
-libraries' 320 ps transition limit.
+Both levels are signed off: the lane by lane sign-off run 05 and the top
+by top sign-off run 08, each SIGNOFF PASS. Each input pin of both levels'
+Liberty views carries the cell libraries' 320 ps transition limit.
+
+The views' setup and hold arcs are scalars, written with an ideal
+transition at each input pin. Where a net reaches a lane pin slowly, the
+cells behind the pin are slower than the view says: on ``scan_in[5]``
+into ``u_lane1`` (200.2 ps at the pin, a hold cell of 249.8 ps behind
+it) top sign-off reads +85.3 ps of setup and flat timing +0.2 ps. The
+slow pin is the likely cause; it has not been proven by a run of its own.
+Paths into a lane pin are therefore judged by flat timing (``make
+flat-timing``), not by the views alone.
 
 11.2 Views
 ----------
@@ -431,24 +438,26 @@ runs it on seven copies of the lane folder, one intact and six each with
 one view missing or damaged, and passes only if the intact copy passes and
 every damaged one fails at its own step. The worst slacks that the check
 read on the hand-off views are listed below, beside the figures of top
-sign-off run 06 on the top's fourth ECO round and lane sign-off run 04.
+sign-off run 08 on the top's final database and lane sign-off run 04.
 
 .. table:: Slacks read on the hand-off views
 
    ======= ====== ====== ========== ========== ==========================
    Level   Mode   Corner Setup (ps) Hold (ps)  Sign-off setup, hold (ps)
    ======= ====== ====== ========== ========== ==========================
-   top     func   SS     -72.5      +17.7      -72.5, +17.7 (run 06)
-   top     func   FF     +179.2     +12.1      +179.2, +12.1 (run 06)
-   top     shift  SS     +847.6     +48.6      +847.6, +17.7 (run 06)
-   top     shift  FF     +939.7     +17.6      +939.7, +12.1 (run 06)
+   top     func   SS     +14.2      +20.7      +18.0, +20.7 (run 08)
+   top     func   FF     +178.7     +7.1       +177.4, +7.1 (run 08)
+   top     shift  SS     +903.8     +49.1      +898.6, +20.7 (run 08)
+   top     shift  FF     +996.9     +17.4      +996.9, +7.1 (run 08)
    lane    func   SS     +5.4       +23.3      +5.4, +23.3 (run 04)
    lane    func   FF     +165.7     +12.5      +165.1, +12.5 (run 04)
    lane    shift  SS     +106.3     +43.5      +81.6, +23.3 (run 04)
    lane    shift  FF     +463.0     +15.3      +446.2, +12.5 (run 04)
    ======= ====== ====== ========== ========== ==========================
 
-In ``func`` the hand-off views give the sign-off figures within 0.8 ps. In
+In ``func`` the hand-off views give the lane's sign-off figures within
+0.8 ps and the top's within 3.8 ps at SS; the cause of the top's
+difference was not traced. In
 ``shift`` two things differ. Sign-off reports the same hold slack in both
 modes, whereas the hand-off shift SDC read in OpenSTA gives its own, which is
 larger, and the cause was not traced. The lane's setup in ``shift`` differs on
@@ -457,5 +466,5 @@ each corner. Its worst lane path at SS in ``shift`` runs from ``lane_id[1]``
 to the ring node, with the budget placed against a register whose clock
 arrives 430.5 ps after the clock source, whereas the hand-off SDC names
 ``u_egress/sent_valid_q`` for all corners. Hold in ``shift`` at FF on the top
-should therefore be taken from sign-off (+12.1 ps) rather than from the
+should therefore be taken from sign-off (+7.1 ps) rather than from the
 hand-off views. The hand-off views were not run through ``signoff``.

@@ -63,9 +63,10 @@ stage did not produce the figure.
    top_signoff_06  top    sign-off         -72.5     -1,924    +12.1     -          0     -              top_eco_05.rst
    top_eco_05c     top    ECO, trial       -61.1     -1,242    -         -          0     -              top_eco_05.rst
    top_signoff_07  top    sign-off         -72.5     -1,924    +12.1     -          0     -              top_eco_05.rst
-   top_eco_06      top    ECO, trial       +0.8      0         -36.2     -          16    -              top_eco_06.rst
-   top_eco_07      top    ECO, trial       +12.7     0         +10.1     -          249   -              top_eco_07.rst
+   top_eco_06      top    ECO              +0.8      0         -36.2     -          16    -              top_eco_06.rst
+   top_eco_07      top    ECO              +12.7     0         +10.1     -          249   -              top_eco_07.rst
    top_eco_07r     top    ECO route        +18.0     0         +7.1      -          0     -              top_eco_07.rst
+   top_signoff_08  top    sign-off         +18.0     0         +7.1      -          0     -              top_eco_07.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -73,7 +74,7 @@ SS setup, FF hold); the global-route row and the stopped third ECO round
 give the flow's own estimate. Top ECO 05a to 05c are the third, fourth and
 fifth rounds of top ECO 05, read by sign-off's slack checks (05c stopped
 after them); top ECO 06 is the sixth round, read by sign-off's slack and
-electrical checks, with the router's markers left by its route; top ECO 07 is the seventh round, read by sign-off's slack, electrical and clock checks, with the router's markers left by its restarted route, and top ECO 07r its marked nets routed again, read by sign-off's slack, electrical, clock and routing checks; top sign-off run 07 repeats run 06 on the fourth round with
+electrical checks, with the router's markers left by its route; top ECO 07 is the seventh round, read by sign-off's slack, electrical and clock checks, with the router's markers left by its restarted route, and top ECO 07r its marked nets routed again, read by sign-off's slack, electrical, clock and routing checks; top sign-off run 08 is the whole sign-off on it (SIGNOFF PASS) after its names step; top sign-off run 07 repeats run 06 on the fourth round with
 the slew pins on a row of ``signoff/pending``. Lane sign-off run 05 repeats run 04 on the
 same database with the outline goal of the limits files added. Top
 sign-off run 04 failed its ``levels`` check on an old lane sign-off report

@@ -177,6 +177,94 @@ timing, scan, the targets or the hand-off views.
   (249 markers), while a first route of the marked nets in a session of
   its own ends clean in four iterations. The DRT-1231 pins of the sixth
   and seventh rounds lie 2.2 um apart in the same dense rows.
-- Next: make ``eco7r`` the top's final database, run the whole top
-  sign-off on it with its figures recorded, then flat timing, scan, the
-  targets, the hand-off views and the pictures.
+- Flat timing with the mode SDCs counts the top's port budgets from the
+  mean over every register, the lanes' among them (812.2 ps at SS against
+  786.1 ps for the top's own). The hand-off SDC names the top register
+  that sign-off chose at the top's mean, and is what chip integration
+  reads.
+
+6. Final database and sign-off (top sign-off run 08)
+====================================================
+
+``eco7r`` became the top's final database (``TOP_FINAL_RESULTS``, the
+sign-off configuration, the hand-off, flat timing, scan and target
+scripts). The first whole sign-off on it stopped in ``structure`` and
+``crossings``: Yosys refused the netlist, since the round's driver clone
+and its output net were both named ``clone_round7_1``, and Verilator
+refused it in the scan check for the same reason. A names step
+(``flow/scripts/eco_names.tcl``, in the rule of ``eco7r`` after the marker
+route) renamed the net to ``clone_round7_1_out`` with no other change,
+and the variant's report and GDS were made again (6 min). The round's
+clone procedure now names its net so.
+
+Top sign-off run 08 (``signoff run signoff/dedup_top.toml -j 8
+--record``, 46 min, 2,690 s of it in DRC, beside the other checks) reads
+**SIGNOFF PASS**: 29 checks pass, 5 are not applicable.
+
+.. table:: Top sign-off run 08 on ``eco7r``
+
+   ============== ==================================================================
+   Check          Result
+   ============== ==================================================================
+   Setup          +18.0 ps (func, SS), ``im_fill_data[1]`` to
+                  ``u_fill_buffer/pin_fields[1]``; TT +127.3 ps, FF +177.4 ps;
+                  shift +898.6 ps; output setup +51.8 ps
+   Hold           +7.1 ps at FF, ``reply_q[27]`` to the ring node's acknowledge
+                  synchronizer (+17.7 at TT, +20.7 at SS), the same in shift;
+                  output hold +27.3 ps at FF on ``vd_data[124]``
+   Electrical     no pin over 320 ps, worst 309.9 ps at SS; no capacitance over
+   Clocks         port skew 48.5 ps at SS (limit 55.6 ps), 0 of 1,033 port
+                  registers over; clock slew 53.4 ps at TT (limit 60 ps)
+   Layout         routing (0 of 68,591 nets open, 0 shorts), DRC (258 rules), LVS
+   IR drop        0.94% (VDD), 0.94% (VSS), limit 1.5%
+   Power          134.7 mW on the workload at TT
+   Function       bench, coverage, mutants, gate simulation, equivalence, RTL
+   Goals          throughput 10,579 MB/s, die 141,091 um2
+   ============== ==================================================================
+
+Its figures are in ``runs/signoff.csv``.
+
+7. Checks on the final database
+===============================
+
+.. table:: Project checks on ``eco7r``
+
+   ====================== ======================================================
+   Check                  Result
+   ====================== ======================================================
+   ``make flat-timing``   PASS: setup +0.2 ps (func, SS), hold +6.1 ps (func,
+                          FF), +7.0 ps (shift, FF); skew across the lane pins
+                          77.8 ps at SS and 87.1 ps at FF (limit 100 ps); on
+                          sign-off's SPEF and the hand-off SDCs
+   ``make scan-top``      PASS: 20 chains shift
+   ``make handoff``       PASS: views of both levels read back; the top's
+                          hand-off SDC reads setup +14.2 ps and hold +7.1 ps at
+                          func, where sign-off reads +18.0 and +7.1 ps
+   ``make targets-top``   channels 10.4 um, gated flops 99.0%, SLVT 13.8%, idle
+                          power 4.1% pass; RC correlation 41.9% and stage
+                          margins (placement 92.9%, global route 91.6%) fail
+   ====================== ======================================================
+
+Flat timing was run three ways on ``eco7r``:
+
+.. table:: Flat timing on ``eco7r``
+
+   ============================ ============ ============ ==================
+   SPEF, SDC                    Setup SS     Hold FF      Verdict
+   ============================ ============ ============ ==================
+   sign-off's, hand-off         +0.2 ps      +6.1 ps      PASS
+   flow's, hand-off             -0.3 ps      +6.3 ps      FAIL
+   sign-off's, mode             -27.8 ps     -5.9 ps      FAIL
+   ============================ ============ ============ ==================
+
+The worst setup path in each runs from ``scan_in[5]`` through
+``wire3399`` into ``u_lane1`` and its hold cell ``hold9909``
+(HB4xp67, 249.8 ps) to a scan register's SI pin. Top sign-off reads it
+at the lane pin with +85.3 ps (analysis session of OpenSTA on sign-off's
+SPEF of run 08): the lane view's setup arc at ``scan_in[1]`` is a
+scalar, -110.2 ps, written with an ideal transition at the pin, and the
+net reaches the pin with 200.2 ps. The slower hold cell behind a slow
+pin is the likely cause of the 85 ps between them; it has not been
+proven by a run of its own. The hold miss with the mode SDC is the
+output ``vd_data[159]`` in shift at FF, whose budget counts from the
+later mean over all registers.
