@@ -292,9 +292,10 @@ A hook for a new block must follow these rules:
 4.3 ECO scripts
 ---------------
 
-The ECO works on the routed database in ORFS variants (``eco`` to
-``eco3`` at the lane, ``eco`` to ``eco6`` at the top) and ends with the stock
-report and GDS steps of its variant. Only new, resized and moved cells are
+The ECO works on the routed database in ORFS variants, one a round
+(``eco`` to ``eco3`` at the lane; ``eco`` to ``eco4``, ``eco6``, ``eco7``
+and ``eco7r`` at the top), and each round ends with the stock report and
+GDS steps of its variant. Only new, resized and moved cells are
 placed, and only nets whose pins changed are
 routed again. The scripts, run by ``make lane-eco`` and ``make top-eco``,
 are listed below.
@@ -336,7 +337,9 @@ are listed below.
    ========================= ========= ======================================================================
 
 Nets that an edit touches are estimated from placement, and the other nets
-keep the extraction. The rules below hold for every round after the first.
+keep the extraction. The rules below hold for every round after the
+first; the figure after each rule is the measurement that set it, with
+its run record in ``runs/``.
 
 - The estimate of a single net (``est::estimate_parasitic_net``) does not
   mark its delays stale; each estimate is followed by
@@ -344,57 +347,48 @@ keep the extraction. The rules below hold for every round after the first.
   it. The estimate crashes OpenROAD until the resizer is set up, which an
   insertion or a removal does, or a whole estimate from placement read
   back from the extraction.
-- An edit tried and taken back leaves its nets on the estimate, which on
-  this block read up to 32 ps of setup worse than the extraction. After
-  the trial edits every net is read from the extraction again, and only
-  the nets that the round changed are estimated.
-- An edit is judged where the legalizer will put it. A cell placed on a
-  point of a routed, dense region can land far from it: the third round
-  moved the L0 select buffers to the median of their loads on its estimate
-  (setup -68.6 ps to +8.2 ps), but the L0 operation column had no free
-  site, the legalizer put them 17 to 25 um away and one back on its old
-  site, and the route read -72.5 ps. New and moved cells are legalized,
-  with every other cell locked, before their nets are estimated.
-- A buffer of high fanout on a setup path is sized up in place rather than
-  moved: on this block the BUFx6f driving 27 to 75 L0 select pins, sized to
-  BUFx12f and legalized where they stood, took setup from -72.5 ps to
-  +4.8 ps on the estimate of the fifth round.
-- A cell on a setup path changes flavour before anything moves. The L,
-  R and SL flavours of an ASAP7 cell have the same footprint and pins and
-  differ only in their implant layers, so a swap to SLVT needs no
-  placement and no new route, and its nets keep their extraction: on the
-  sixth round 170 swaps took the issue path from -62.4 ps to -1.4 ps. A
-  stronger cell taken where the free span of its row holds it moves no
-  other cell, but its pins change, so the router makes its nets again;
-  on the sixth round one such select net, rerouted, left 50 pins over
-  the slew limit at sign-off that the kept extraction had not shown.
+- After trial edits every net is read from the extraction again, and only
+  the nets that the round changed stay estimated. (An edit taken back left
+  its nets on the estimate, up to 32 ps of setup worse than the
+  extraction.)
+- New and moved cells are legalized, with every other cell locked, before
+  their nets are estimated, so that an edit is judged where it will stay.
+  (Buffers moved onto a full column on the estimate landed 17 to 25 um
+  away: -68.6 ps to +8.2 ps on the estimate, -72.5 ps after the route;
+  top ECO 05.)
+- A buffer of high fanout on a setup path is sized up in place, within the
+  free span of its row, rather than moved. A resized cell's pins change and
+  the router makes its nets again, so its slew is judged after the route.
+  (BUFx6f to BUFx12f: -72.5 to +4.8 ps on the estimate; one rerouted
+  select net left 50 slew pins at sign-off; top ECO 05 and 06.)
+- A cell on a setup path changes flavour before anything moves. The L, R
+  and SL flavours of an ASAP7 cell share footprint and pins and differ
+  only in implant layers, so a swap to SLVT keeps placement, wires and
+  extraction. (170 swaps: -62.4 to -1.4 ps; top ECO 06.)
 - A net over the slew target at a load 40 um or more from its driver
   gets repeaters along the channels: of the two L-shaped routes from
   driver to load, the one with fewer points over a macro, with one
   repeater for each started 100 um after the first, each at the free
-  place nearest its point. A point halfway on the straight line can lie
-  over a lane.
+  place nearest its point. A point on the straight line can lie over a
+  macro.
 - A hold cell's load whose setup slack is under the margin moves to the
   hold cell's input net, and hold at the pin then gives the endpoints
   behind it delay cells on branches of their own.
 - A net over the slew target whose driver has a single input splits
   between the driver and a clone of it, placed at the free place nearest
   the centre of the farther half of the loads and fed from the driver's
-  input net, so that no stage is added. On the seventh round the L0
-  select net (75 loads, 74 um on M2 and M3, 417 ps at its far pins) fell
-  to 79.6 ps at its loads and setup gained 5.4 ps.
+  input net, so that no stage is added. (75 loads, 417 ps at the far
+  pins: 79.6 ps, setup +5.4 ps; top ECO 07.)
 - A port register later than the target behind a useful-skew delay stage
   has the stages from that delay down to its clock pin swapped to SLVT,
   which keeps the clock wires; setup paths that the earlier clock shortens
-  are swapped after it. On the seventh round the delay stage and clock
-  gate of the fill buffer's pin registers took port skew from 64.7 to
-  49.0 ps.
-- A detailed route restarted in the same session after DRT-1231 began
-  from about 12,000 markers on the sixth and seventh rounds, against about
-  1,000 for a first route, and stalled at 16 and 249 markers. The marked
-  nets are then made again and routed by a first detailed route in a
-  session of its own (``eco_top_markers.tcl``): the seventh round's 154
-  marked nets ended with no marker after four iterations.
+  are swapped after it. (Port skew 64.7 to 49.0 ps; top ECO 07.)
+- A detailed route that stops on DRT-1231 and restarts in the same
+  session starts from far more markers than a first route and can stall.
+  The marked nets are then made again and routed by a first detailed route
+  in a session of their own (``eco_top_markers.tcl``). (About 12,000
+  against 1,000 markers at the start; stalled at 249; 154 nets then
+  routed clean in four iterations; top ECO 07.)
 - A cell that an ECO creates takes a name of its own and its output net
   another (``<cell>_out``): a Verilog netlist cannot hold a wire and an
   instance of one name, and Yosys and Verilator refuse it. The names step
@@ -405,8 +399,8 @@ keep the extraction. The rules below hold for every round after the first.
   is then repaired at the pin: each endpoint under the margin gets a delay
   cell of its own ahead of its data pin when that pin's setup slack allows,
   and otherwise ahead of the pin on its worst hold path with the most setup
-  slack. A hold cell at a driver delays every branch of its net, and on
-  this block such cells put up to 128 ps on the issue path.
+  slack. A hold cell at a driver delays every branch of its net. (Up to
+  128 ps on the issue path; top ECO 02.)
 - Moved, resized and new cells are legalized with every other cell
   locked; a cell counts as moved when its location differs from the
   round's start.
@@ -415,9 +409,10 @@ keep the extraction. The rules below hold for every round after the first.
   stored pin vias to the rule.
 - When the detailed route stops at a pin without access point (DRT-1231),
   the cells that the round placed within 3 um of the pin's cell move 2 um
-  off and the route starts again. Destroying the wires of the pin's net
-  instead, on a scan enable with thousands of pins, let the router rework
-  much of the die and left the clock tree about 31 ps later.
+  off, or the pin's own cell when none stands beside it, and the route
+  starts again. Destroying the wires of the pin's net instead lets the
+  router rework much of the die when the net is large. (A scan enable with
+  thousands of pins: the clock tree came out about 31 ps later.)
 
 5. Settings per technology and per block
 ========================================
