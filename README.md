@@ -80,8 +80,8 @@ database (variant `eco7r`) unless named otherwise.
 | Idle power | at most 15% of full load | lane 3.2%, top 4.1% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on `eco7r` |
 | Gated flops | at least 92% | lane 99.6%, top 99.0% | same |
 | SLVT share | at most 32% | lane 20.0%, top 13.8% | same |
-| RC correlation | 90% of nets over 20 um within 10% | lane 54.4%, top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `make targets-lane targets-top` |
-| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top against `eco7r`: synthesis, floorplan and clock tree within, placement 92.9% (308.5 ps), global route 91.6% (145.7 ps) | `runs/stage_margins_01.rst`, `make targets-lane targets-top` |
+| RC correlation | 90% of nets over 20 um within 10% | lane 54.4%, top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
+| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top against `eco7r`: synthesis, floorplan and clock tree within, placement 92.9% (308.5 ps), global route 91.6% (145.7 ps) | `runs/stage_margins_01.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
 | Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on `eco7r` | `make scan-lane scan-top` |
 | Four-state reset | no unknown control output | passes | `make four-state` |
 | Protocol models | pass | both pass | `make model` |
