@@ -233,7 +233,8 @@ four-state:
 #   1. the lane's build;
 #   2. the top's build and hand-off views, with the lane's sign-off and
 #      checks and the checks that need no database beside it;
-#   3. the top's sign-off, with the top's checks beside it.
+#   3. the top's sign-off and then flat timing, which reads sign-off's
+#      netlist and SPEF of both levels, with the top's other checks beside.
 # Each stream writes build/logs/signoff_<stream>.log. A build step that
 # fails stops its stream, a failed check is counted, and the run fails if
 # any step did. Thread counts are pinned: the top's flow 8, the side
@@ -244,8 +245,8 @@ SIGNOFF_TOP_BUILD   = top-views top-synth top-floorplan top-place top-detail top
 SIGNOFF_LANE_CHECKS = signoff-lane targets-lane scan-lane
 SIGNOFF_FREE_CHECKS = targets-selftest scan-selftest flat-selftest four-state latency latency-selftest \
                       handoff-selftest
-SIGNOFF_TOP_CHECKS  = targets-top scan-top flat-timing handoff-check
-SIGNOFF_TOP_SIGNOFF = signoff-top
+SIGNOFF_TOP_CHECKS  = targets-top scan-top handoff-check
+SIGNOFF_TOP_SIGNOFF = signoff-top flat-timing
 SIGNOFF_BUILD       = $(SIGNOFF_LANE_BUILD) $(SIGNOFF_TOP_BUILD)
 SIGNOFF_CHECKS      = $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_SIGNOFF) $(SIGNOFF_FREE_CHECKS) $(SIGNOFF_TOP_CHECKS)
 

@@ -174,8 +174,9 @@ is the project's sign-off.
 
 `make signoff` runs in three stages: the lane's build; then the top's build
 and hand-off views, with the lane's sign-off (at -j 4) and checks and the
-checks that need no database beside it; then the top's sign-off with the
-top's checks beside it. Each stream logs to `build/logs/signoff_<stream>.log`.
+checks that need no database beside it; then the top's sign-off followed
+by flat timing, which reads sign-off's netlists and SPEF, with the top's
+other checks beside them. Each stream logs to `build/logs/signoff_<stream>.log`.
 It has not been run in one piece. Its steps took, on this machine with 4 to 8
 threads (8 in detailed routing), as last run: lane synthesis to placement
 about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
