@@ -267,7 +267,7 @@ $(TOP_ECO5_RESULTS)/6_final.odb: $(TOP_ECO4_RESULTS)/6_final.odb
 # Sixth ECO round
 # ==========================================================================
 
-# The sixth round (variant eco6), a trial, works on the extraction of the
+# The sixth round (variant eco6) works on the extraction of the
 # fourth. It moves the setup-path loads of hold cells ahead of them, swaps
 # the cells of setup paths to SLVT in place, sizes cells up where the row
 # has room beside them, puts repeaters along the channels for the nets over

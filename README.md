@@ -31,8 +31,8 @@ decrement port along the east edge. The routed levels are in
 top passes `signoff` (SIGNOFF PASS, 29 checks, top sign-off run 08) on its
 final database `eco7r`: six ECO rounds on the routed top (the first to
 the fourth, the sixth and the seventh; the fifth was a trial) and a route
-of the nets that the seventh round's route left with markers (`runs/top_eco_05.rst` to
-`runs/top_eco_07.rst`). Setup is met by 18.0 ps at SS, hold by 7.1 ps at
+of the nets that the seventh round's route left with markers
+(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`). Setup is met by 18.0 ps at SS, hold by 7.1 ps at
 FF, port skew is 48.5 ps against 55.6 ps, and DRC, LVS and IR drop pass.
 Flat timing passes in both modes at SS and FF: setup +0.2 ps, hold
 +6.1 ps, and 87.1 ps of skew across the hierarchy against 100 ps.
@@ -46,8 +46,9 @@ not give the same databases. Release 1.0 has not been made. Each item is
 under Open work below and on its row of `signoff/pending`.
 
 Figures below come from the runs named beside them: the top's final
-database on the flow of commits `5442c38` and `f577743` (its names step), its sign-off on `f577743`, flat timing on
-`ba05d97`, and the rest on earlier commits.
+database on the flow of commits `5442c38` and `f577743` (its names step),
+its sign-off on `f577743`, flat timing on `ba05d97`, and the rest on
+earlier commits.
 `runs/README.rst` lists every run and `signoff/pending` every open item.
 
 ## Targets and measured results
