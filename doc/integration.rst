@@ -372,9 +372,11 @@ The views' setup and hold arcs are scalars, written with an ideal
 transition at each input pin. Where a net reaches a lane pin slowly, the
 cells behind the pin are slower than the view says: on ``scan_in[5]``
 into ``u_lane1`` (200.2 ps at the pin, a hold cell of 249.8 ps behind
-it) top sign-off reads +85.3 ps of setup and flat timing +0.2 ps. The
-slow pin is the likely cause; it has not been proven by a run of its own.
-Paths into a lane pin are therefore judged by flat timing (``make
+it) top sign-off reads +85.3 ps of setup and flat timing +0.2 ps. On the
+lane's sign-off SPEF that hold cell takes 119.5 ps at a 20 ps input
+transition and 183.4 ps at 200 ps. The lane's constraints drive each input
+with a ``BUFx2_ASAP7_75t_R`` at the pin; a chip that drives a lane pin
+from farther away slows the cells behind it. Paths into a lane pin are therefore judged by flat timing (``make
 flat-timing``), not by the views alone.
 
 11.2 Views

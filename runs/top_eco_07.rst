@@ -263,8 +263,12 @@ The worst setup path in each runs from ``scan_in[5]`` through
 at the lane pin with +85.3 ps (analysis session of OpenSTA on sign-off's
 SPEF of run 08): the lane view's setup arc at ``scan_in[1]`` is a
 scalar, -110.2 ps, written with an ideal transition at the pin, and the
-net reaches the pin with 200.2 ps. The slower hold cell behind a slow
-pin is the likely cause of the 85 ps between them; it has not been
-proven by a run of its own. The hold miss with the mode SDC is the
+net reaches the pin with 200.2 ps. An analysis session on the lane's
+sign-off SPEF (SS, functional SDC, ``set_assigned_transition`` at the
+hold cell's input) shows the cause: ``hold9909`` takes 119.5 ps at a
+20 ps input transition, the transition of the lane SDC's BUFx2 driver,
+147.8 ps at 100 ps, 183.4 ps at 200 ps and 213.7 ps at 300 ps, and the
+path's lane-level slack falls from +17.1 ps to -47.3 ps at 200 ps. The
+hold miss with the mode SDC is the
 output ``vd_data[159]`` in shift at FF, whose budget counts from the
 later mean over all registers.

@@ -112,10 +112,14 @@ it, with its figure.
   register behind a hold cell of 249.8 ps. Top sign-off reads the same
   path at the lane pin with +85.3 ps. The view's setup arc at
   `scan_in[1]` is a scalar (-110.2 ps), written with an ideal transition
-  at the pin, whereas the net reaches the pin with 200.2 ps, which slows
-  the hold cell behind it; this is the likely cause, and it has not been
-  proven by a run of its own. Views that carry the pins' transition would
-  close the gap; until then flat timing is the check of the lane paths.
+  at the pin, whereas the net reaches the pin with 200.2 ps and slows the
+  hold cell behind it: on the lane's sign-off SPEF that cell takes
+  119.5 ps at a 20 ps input transition and 183.4 ps at 200 ps (OpenSTA
+  analysis session, `set_assigned_transition`). The lane's own SDC drives
+  each input with a BUFx2 at the pin, whereas the top drives this pin
+  from a BUFx12f 65 ps of wire away. Views that carry the pins' transition,
+  or a buffer beside each lane pin, would close the gap; until then flat
+  timing is the check of the lane paths.
   Flat timing now reads the hand-off SDCs, whose port budgets count from
   the top's mean clock arrival, as top sign-off does. Read with the mode
   SDCs flat, which count them from the mean over the lanes' registers as
