@@ -269,6 +269,11 @@ hold cell's input) shows the cause: ``hold9909`` takes 119.5 ps at a
 20 ps input transition, the transition of the lane SDC's BUFx2 driver,
 147.8 ps at 100 ps, 183.4 ps at 200 ps and 213.7 ps at 300 ps, and the
 path's lane-level slack falls from +17.1 ps to -47.3 ps at 200 ps. The
+next flat path, ``wr2_data[107]`` into ``u_lane2`` (73.0 ps at the pin),
+reads +2.2 ps flat and +43.0 ps at the lane pin in top sign-off; the
+slower edge explains part of that gap and the rest was not traced. Of the
+588 lane input pins, 32 see more than 100 ps at SS and 14 more than
+200 ps (worst 293.0 ps). The
 hold miss with the mode SDC is the
 output ``vd_data[159]`` in shift at FF, whose budget counts from the
 later mean over all registers.

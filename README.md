@@ -117,7 +117,10 @@ it, with its figure.
   119.5 ps at a 20 ps input transition and 183.4 ps at 200 ps (OpenSTA
   analysis session, `set_assigned_transition`). The lane's own SDC drives
   each input with a BUFx2 at the pin, whereas the top drives this pin
-  from a BUFx12f 65 ps of wire away. Views that carry the pins' transition,
+  from a BUFx12f 65 ps of wire away. On `wr2_data[107]` into `u_lane2`
+  (73.0 ps at the pin) the two read +43.0 and +2.2 ps; the slower edge
+  explains part of that gap, and the rest was not traced. Of the 588 lane
+  input pins, 32 see more than 100 ps at SS. Views that carry the pins' transition,
   or a buffer beside each lane pin, would close the gap; until then flat
   timing is the check of the lane paths.
   Flat timing now reads the hand-off SDCs, whose port budgets count from
