@@ -172,7 +172,7 @@ is the project's sign-off.
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
-| `make flat-timing flat-selftest` | Flat timing and skew across the hierarchy in `sta`, and its self-test |
+| `make flat-timing flat-selftest` | Flat timing and skew across the hierarchy in `sta`, on sign-off's netlists and SPEF with the hand-off SDCs, and its self-test |
 | `make four-state` | The four-state reset run in Icarus |
 | `make latency latency-selftest` | The verdict latency of requirement 4 on the RTL for the decrement port and each lane, and its self-test |
 | `make handoff handoff-check handoff-selftest` | The hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), their read-back check and its self-test |
