@@ -68,6 +68,7 @@ stage did not produce the figure.
    top_eco_07r     top    ECO route        +18.0     0         +7.1      -          0     -              top_eco_07.rst
    top_signoff_08  top    sign-off         +18.0     0         +7.1      -          0     -              top_eco_07.rst
    correlation_01  both   RC, margins      -         -         -         -          -     -              correlation_01.rst
+   lane_rebuild_01 lane   ECO, stopped     -4.5      -         -3.0      -          0     -              lane_rebuild_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,

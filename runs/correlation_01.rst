@@ -72,6 +72,6 @@ fourth ECO round of the top, and no build has used them yet.
 - The losses against an ECO database measure the ECO as much as the
   stage: the top's global-route stage loses 145.7 ps at its 95th
   percentile against ``eco7r``, and 125.9 ps against the fourth round.
-- A margin is checked only by a build that uses it. The first such build
-  of the lane from a clean checkout is recorded in the README's build
-  notes when it ends.
+- A margin is checked only by a build that uses it. The first such build,
+  the lane's from a clean clone, lost more than its margins at placement
+  and at the clock tree (lane rebuild 01).

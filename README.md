@@ -101,7 +101,11 @@ it, with its figure.
   (55.6% even on routed lengths), and an M2 correction for the estimate's
   pin stubs was worse (`runs/lane_rc_fit_03.rst`).
 - **Stage margins.** The margins were derived from the final databases
-  before the top's fifth to seventh rounds, and no build has used them yet.
+  before the top's fifth to seventh rounds. The lane's rebuild, the first
+  build that used them, lost more than its margins at placement (95th
+  percentile 355.5 ps against 300 ps) and at the clock tree (146.6 ps
+  against 125 ps), and stayed within them at synthesis, floorplan and
+  global route (`runs/lane_rebuild_01.rst`).
   Against `eco7r` the top's placement holds 92.9% of the 1,000 worst
   endpoints within its 300 ps and global route 91.6% within its 80 ps,
   since the ECO rounds took setup from -35.3 ps after the route to
@@ -139,8 +143,13 @@ it, with its figure.
   top's build (about 2.5 hours). The lanes' rounds and the top's first
   ECO round were made before the fitted RC table and the new stage margins
   were adopted, so a rebuild will not give the same databases, and the
-  top's later rounds act on what each round before them measured. Release
-  1.0 has not been made.
+  top's later rounds act on what each round before them measured. The
+  lane's steps, run from a clean clone, reached a routed lane with no
+  router marker in 1 h 48 min (setup -4.5 ps, hold -3.0 ps), but the
+  lane's first ECO round stopped on its own guard: it holds fixed lists
+  of clock splits for the first build's tree, which do not cover the
+  rebuilt tree's clock pins over the slew limit (`runs/lane_rebuild_01.rst`).
+  Release 1.0 has not been made.
 - **ECO scripts repeat themselves.** `duplicates` finds the top ECO
   round scripts 2 to 7 sharing their set-up (about 100 lines) and their
   route tail (about 110 lines), and `eco_top_markers.tcl` sharing its
@@ -205,6 +214,10 @@ and GDS), and 55 min for its marker route `eco7r` (44 min of detailed route) wit
 checks beside the builds, the lane's build, the top's build, its ECO chain
 (the fifth round aside, about 11 hours) and the top's sign-off lie one
 after another: about 19 hours, over the 5 hours that it should take.
+From a clean clone with the present flow, the lane's steps took 1 min of
+synthesis, 10 of floorplan, 5 of placement, 10 of clock tree, 76 of route
+and 6 of final report, and its ECO stopped in its first round
+(`runs/lane_rebuild_01.rst`).
 Detailed routing of the top needs about 27 GB, so no other route runs
 beside it.
 
