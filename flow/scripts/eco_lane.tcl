@@ -193,23 +193,107 @@ set clock_moves {
    {clkbuf_leaf_55_g_context\[0\].u_context\/u_sha256\/datapath_clk}}
 }
 
-# Every sink over the limit must be covered by the edits above
-set covered {}
+# The lists above were written for the first build of the tree. A split
+# or move applies where its driver net and all its sinks exist.
+set fixed_splits {}
 foreach split $clock_splits {
-  foreach pin [lindex $split 3] {
-    dict set covered $pin 1
+  lassign $split name master_name driver_name pin_names
+  set found [expr {[$block findNet $driver_name] ne "NULL"}]
+  foreach pin_name $pin_names {
+    if {![llength [get_pins -quiet $pin_name]]} {
+      set found 0
+    }
+  }
+  if {$found} {
+    lappend fixed_splits $split
+  } else {
+    note "Clock split $name left out: its driver net or a sink is not in this build"
   }
 }
+set clock_splits $fixed_splits
+set fixed_moves {}
 foreach move $clock_moves {
-  dict set covered [lindex $move 0] 1
-}
-set channel [open $::env(SINKS)]
-foreach line [split [read $channel] "\n"] {
-  if {[llength $line] == 3 && ![dict exists $covered [lindex $line 1]]} {
-    error "eco_lane: clock pin [lindex $line 1] ([lindex $line 2] ps) is not covered by the clock edits"
+  lassign $move pin_name leaf_buffer
+  if {[llength [get_pins -quiet $pin_name]] && [$block findInst $leaf_buffer] ne "NULL"} {
+    lappend fixed_moves $move
+  } else {
+    note "Clock move of $pin_name left out: the sink or its leaf buffer is not in this build"
   }
 }
-close $channel
+set clock_moves $fixed_moves
+
+proc covered_sinks {} {
+  upvar #0 clock_splits clock_splits clock_moves clock_moves
+  set covered {}
+  foreach split $clock_splits {
+    foreach pin [lindex $split 3] {
+      dict set covered $pin 1
+    }
+  }
+  foreach move $clock_moves {
+    dict set covered [lindex $move 0] 1
+  }
+  return $covered
+}
+
+proc listed_sinks {} {
+  set sinks {}
+  set channel [open $::env(SINKS)]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 3} {
+      lappend sinks [lrange $line 1 2]
+    }
+  }
+  close $channel
+  return $sinks
+}
+
+# Every other sink over the limit is split off its leaf net with the sinks
+# of that net over the limit. Behind a leaf buffer, the split is a clone of
+# that buffer fed from its input net, so that the sinks keep the tree's
+# depth; behind any other driver (a clock gate or an inverter) it is a
+# BUFx4 fed from the leaf net itself.
+set covered [covered_sinks]
+set groups {}
+foreach sink [listed_sinks] {
+  lassign $sink pin_name slew
+  if {[dict exists $covered $pin_name]} {
+    continue
+  }
+  dict lappend groups [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] $pin_name
+}
+set derived 0
+dict for {leaf pin_names} $groups {
+  set leaf_name [$leaf getName]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set master_name BUFx4_ASAP7_75t_L
+  set driver_name [$leaf getName]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set master_name [[$driver getMaster] getName]
+      set driver_name [[$input getNet] getName]
+    }
+  }
+  # The trailing letter keeps one split's name from being the prefix of another's
+  lappend clock_splits [list clock_slew_split_${derived}_x $master_name $driver_name $pin_names]
+  note "Clock split clock_slew_split_${derived}_x derived: [llength $pin_names] sinks of $leaf_name, $master_name on $driver_name"
+  incr derived
+}
+
+# Every sink over the limit must now be covered
+set covered [covered_sinks]
+foreach sink [listed_sinks] {
+  lassign $sink pin_name slew
+  if {![dict exists $covered $pin_name]} {
+    error "eco_lane: clock pin $pin_name ($slew ps) is not covered by the clock edits"
+  }
+}
 
 # Sinks of another leaf join the first sink's net before the split. The
 # resizer's insert_buffer is used for the split because a net estimate
