@@ -508,12 +508,14 @@ The placed block is completed in these steps:
    lane-final``). Detailed routing runs on ``ROUTE_CORES`` (8) threads and
    the other steps on ``NUM_CORES`` (4).
 2. Mend the misses that remain on the routed database with ECO rounds
-   (``make lane-eco``), each extracted in a separate session. The lane's
-   first round names its clock splits by the nets and sinks of one build
-   of its tree, and stops on a rebuilt tree whose sinks over the slew
-   limit differ (lane rebuild 01). A new block's round takes its clock
-   edits from the sinks that ``eco_clock_slew.tcl`` lists, not from a
-   list written for one build.
+   (``make lane-eco``), each extracted in a separate session. A round
+   takes its clock edits from the sinks that ``eco_clock_slew.tcl``
+   lists: the sinks of one leaf net over the clock-slew limit move to a
+   clone of the leaf buffer at their centre, fed from the buffer's input
+   net, so that they keep the tree's depth. Lists written by hand for one
+   build of a tree apply only where their nets and sinks exist; alone,
+   they stopped the lane's first round on a rebuilt tree (lane rebuild
+   01).
 3. Point ``[files]`` of ``signoff/<block>.toml`` at the final database and
    GDS, and run ``signoff run signoff/<block>.toml`` (``make signoff-lane``).
 4. Run the project checks and their self-tests (``make targets-lane

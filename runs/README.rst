@@ -68,7 +68,8 @@ stage did not produce the figure.
    top_eco_07r     top    ECO route        +18.0     0         +7.1      -          0     -              top_eco_07.rst
    top_signoff_08  top    sign-off         +18.0     0         +7.1      -          0     -              top_eco_07.rst
    correlation_01  both   RC, margins      -         -         -         -          -     -              correlation_01.rst
-   lane_rebuild_01 lane   ECO, stopped     -4.5      -         -3.0      -          0     -              lane_rebuild_01.rst
+   lane_rebuild_1a lane   detailed route   -4.5      -         -3.0      -          0     -              lane_rebuild_01.rst
+   lane_rebuild_1b lane   ECO, stopped     -11.0     -         +12.0     -          654   -              lane_rebuild_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -84,6 +85,11 @@ kept in another output folder of ``build/signoff``, and run 05 followed its
 removal. Top sign-off run
 02 failed only on rows of ``signoff/pending`` that the ECO had left with
 nothing to cover, and run 03 followed their removal.
+
+Lane rebuild 1a is the rebuilt lane's routed base and 1b its first ECO
+round with derived clock edits, read on the round's own extraction with
+the changed nets estimated, and the router's markers of its stalled
+restart.
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed

@@ -2,9 +2,9 @@
 .. correlation_01.rst   RC correlation and stage margins on the final databases
 .. ==========================================================================
 
-=========================================================
+===========================================================
 Correlation 01: RC and stage margins on the final databases
-=========================================================
+===========================================================
 
 1. Runs
 =======

@@ -32,7 +32,8 @@ layer RC table (layer RC fit 03) and the stage margins of stage margins
    clock tree       10
    route            76       0 router markers after the last iteration
    final            6        stock report: worst setup +2.5 ps
-   ECO, round 1     3        stopped, see below
+   ECO, round 1     3        stopped on its clock-edit guard; run again with
+                             derived clock edits below
    ================ ======== =================================================
 
 The routed base, read by the first ECO round on its own extraction
@@ -59,6 +60,40 @@ cover them, and ``make lane-eco`` cannot run on a rebuilt lane until the
 round derives its clock edits from the sinks that ``eco_clock_slew.tcl``
 lists.
 
+**Derived clock edits.** The first round now applies a fixed split or
+move only where its driver net and sinks exist in the build, and splits
+every other sink over the clock-slew limit off its leaf net by a clone
+of the leaf buffer, placed at the sinks' centre and fed from the
+buffer's input net (a BUFx4 on the leaf net behind a gate or inverter).
+On the first build the fixed lists cover every listed sink, so nothing is
+derived there. ``make lane-eco`` was run again on the rebuild (commit
+``c9ac39d``, from 07:41): all five fixed splits and the move applied, and
+six splits were derived (18 sinks of six leaf nets in the chunkers and
+the SHA-256 cores, each a clone of its BUFx12 or BUFx8 leaf buffer). The round's summaries, on its
+extraction with the changed nets estimated:
+
+.. table:: First lane ECO round on the rebuild
+
+   ================= ========== ========== ============= ============== ==========
+   After             Setup (ps) Hold (ps)  Slew > 320 ps Clock > 60 ps  Port skew
+   ================= ========== ========== ============= ============== ==========
+   start             -4.5       -3.0       12            34 (212.0 ps)  75.8 ps
+   clock edits       -11.0      -20.0      12            0 (57.7 ps)    75.8 ps
+   slew repair       -11.0      -20.0      0             0              75.8 ps
+   hold repair       -11.0      +12.0      0             0              75.8 ps
+   ================= ========== ========== ============= ============== ==========
+
+164 cells were placed and 331 nets routed again. The detailed route
+stopped on a pin without access point (DRT-1231,
+``g_context[2].u_context/u_sha256/schedule_q[479]`` SI) and restarted
+with that net made again. The first route had fallen from 2,135 to 654
+markers in two iterations; the restarted route began at 16,840, fell to
+657 by its fourth iteration and read 654 to 657 through its 32nd, when
+the run was ended (09:16), before the session's stop, so rounds 2 and 3 did not run on the rebuild. As on the top's
+sixth and seventh rounds, a route restarted in the same session stalls;
+the lane's chain has no marker route (``eco_top_markers.tcl`` serves the
+top only).
+
 **Stage margins.** ``make targets-lane-margins`` with the rebuild's own
 routed base as the reference (``LANE_TARGET_FINAL`` set to its ``base``
 folder): the first measure of the margins on a build that used them.
@@ -82,9 +117,16 @@ the nets over 20 um within 10% (54.44% on the first build).
 ===========
 
 - The lane's flow rebuilds to a routed database with no router marker
-  in 1 h 48 min, and its setup at the route (-4.5 ps) is close to met,
-  but the lane's first ECO round is bound to the first build's clock
-  tree: the ECO does not run in one piece on a rebuild.
+  in 1 h 48 min, and its setup at the route (-4.5 ps) is close to met.
+  With fixed clock-split lists alone, the lane's first ECO round was
+  bound to the first build's tree and stopped on the rebuild; with clock
+  edits derived from the listed sinks it covered all 34 clock pins over
+  the limit (worst 57.7 ps after them).
+- The first round's setup (-11.0 ps after its edits) and port skew
+  (75.8 ps) are left to the later rounds, as on the first build.
+- The round's route stalled at 654 to 657 markers after its restart on
+  DRT-1231. ``make lane-eco`` does not yet run in one piece on a rebuild:
+  the lane's chain needs the marker route that the top's has.
 - Built with them, placement and the clock tree lose more than their
   margins (95th percentiles 355.5 and 146.6 ps against 300 and 125 ps);
   synthesis, floorplan and global route stay within.

@@ -128,7 +128,7 @@ fail on this database. The stock final report of the variant read setup
 markers fail them.
 
 4. Marker route (``eco7r``)
-==========================
+===========================
 
 ``flow/scripts/eco_top_markers.tcl`` (variant ``eco7r``) read the 249
 markers of the round's route, made their 154 signal nets again, and

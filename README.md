@@ -148,7 +148,11 @@ it, with its figure.
   router marker in 1 h 48 min (setup -4.5 ps, hold -3.0 ps), but the
   lane's first ECO round stopped on its own guard: it holds fixed lists
   of clock splits for the first build's tree, which do not cover the
-  rebuilt tree's clock pins over the slew limit (`runs/lane_rebuild_01.rst`).
+  rebuilt tree's clock pins over the slew limit. With clock edits derived
+  from the listed sinks, the round covered all 34 such pins, but its
+  detailed route, restarted after a pin without access point, stalled at
+  654 to 657 markers; the lane's chain has no marker route yet
+  (`runs/lane_rebuild_01.rst`).
   Release 1.0 has not been made.
 - **ECO scripts repeat themselves.** `duplicates` finds the top ECO
   round scripts 2 to 7 sharing their set-up (about 100 lines) and their
