@@ -110,6 +110,22 @@ LANE_ECO_ROUTE    = HOLD_CELLS='$(TECH_HOLD_CELLS)' FILL_CELLS='$(TECH_FILL_CELL
                     MIN_ROUTING_LAYER=$(TECH_LANE_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_LANE_MAX_LAYER) \
                     MIN_CLK_ROUTING_LAYER=$(TECH_LANE_MIN_CLOCK_LAYER)
 
+# Marker route after an ECO round's route: passes of eco_markers.tcl, each
+# in a session of its own, until one ends clean; the step fails after the
+# third. Arguments: input database, output database, report root of the
+# route before, reports folder, route settings, threads.
+define eco_markers
+	for pass in 1 2 3; do \
+	  if [ $$pass = 1 ]; then db=$(1); before=$(3); else db=$(2); before=$(4)/markers$$((pass - 1)); fi; \
+	  ECO_DB=$$db ECO_OUT=$(2) ECO_MARKERS=$${before}_drc.rpt ECO_STOPPED=$${before}_stopped.txt \
+	  REPORT=$(4)/markers$$pass.rpt ECO_LOG=$(4)/markers$$pass.log $(5) \
+	  openroad -no_init -no_splash -threads $(6) -exit flow/scripts/eco_markers.tcl \
+	    > $(4)/markers$$pass.log 2>&1 || { tail -20 $(4)/markers$$pass.log; exit 1; }; \
+	  if tail -1 $(4)/markers$$pass.rpt | grep -qx "Result: clean"; then break; fi; \
+	  if [ $$pass = 3 ]; then echo "eco_markers: $(2) is not clean after 3 passes"; tail -3 $(4)/markers$$pass.rpt; exit 1; fi; \
+	done
+endef
+
 # Later rounds: extraction of the round before in a session of its own,
 # then the round's script, then the stock report and GDS steps.
 # Arguments: input variant, output variant, script.
@@ -129,6 +145,7 @@ define lane_eco_round
 	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/$(3) \
 	  > $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log 2>&1 \
 	  || { tail -20 $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log; exit 1; }
+	$(call eco_markers,$(LANE_WORK)/results/asap7/dedup_lane/$(2)/6_1_fill.odb,$(LANE_WORK)/results/asap7/dedup_lane/$(2)/6_1_fill.odb,$(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco,$(LANE_WORK)/reports/asap7/dedup_lane/$(2),$(LANE_ECO_ROUTE),$(LANE_ECO_CORES))
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_WORK)/results/asap7/dedup_lane/$(2)/5_route.sdc
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_WORK)/results/asap7/dedup_lane/$(2)/6_1_fill.sdc
 	$(LANE_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
@@ -139,11 +156,12 @@ lane-eco: $(LANE_ECO2_RESULTS)/6_final.odb
 	$(call lane_eco_round,eco2,eco3,eco_lane_round3.tcl)
 
 $(LANE_ECO2_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_final.odb flow/scripts/eco_lane_extract.tcl \
-                                  flow/scripts/eco_lane_round2.tcl
+                                  flow/scripts/eco_lane_round2.tcl flow/scripts/eco_route.tcl flow/scripts/eco_markers.tcl
 	$(call lane_eco_round,eco,eco2,eco_lane_round2.tcl)
 
 $(LANE_ECO_RESULTS)/6_final.odb: $(TECH_MK) $(LANE_RESULTS)/6_final.odb flow/scripts/eco_lane.tcl \
-                                 flow/scripts/eco_clock_slew.tcl flow/scripts/eco_lane_extract.tcl
+                                 flow/scripts/eco_clock_slew.tcl flow/scripts/eco_lane_extract.tcl \
+                                 flow/scripts/eco_route.tcl flow/scripts/eco_markers.tcl
 	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_REPORTS)
 	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SPEF=$(LANE_ECO_SPEF) \
 	EXTRACTION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
@@ -156,6 +174,7 @@ $(LANE_ECO_RESULTS)/6_final.odb: $(TECH_MK) $(LANE_RESULTS)/6_final.odb flow/scr
 	ECO_LOG=$(LANE_ECO_REPORTS)/eco.log HOLD_MARGIN=12 SLEW_TARGET=300 $(LANE_ECO_ROUTE) \
 	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/eco_lane.tcl \
 	  > $(LANE_ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(LANE_ECO_REPORTS)/eco.log; exit 1; }
+	$(call eco_markers,$(LANE_ECO_RESULTS)/6_1_fill.odb,$(LANE_ECO_RESULTS)/6_1_fill.odb,$(LANE_ECO_REPORTS)/eco,$(LANE_ECO_REPORTS),$(LANE_ECO_ROUTE),$(LANE_ECO_CORES))
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/5_route.sdc
 	cp $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
 	$(LANE_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -292,15 +292,7 @@ $(TOP_ECO7_RESULTS)/6_final.odb: $(TOP_ECO6_RESULTS)/6_final.odb
 # shares an instance's name (the round's driver clone) a name of its own
 $(TOP_ECO7R_RESULTS)/6_final.odb: $(TOP_ECO7_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO7R_RESULTS) $(TOP_WORK)/reports/asap7/dedup_top/eco7r
-	ECO_DB=$(TOP_ECO7_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO7R_RESULTS)/6_1_fill.odb \
-	ECO_MARKERS=$(TOP_WORK)/reports/asap7/dedup_top/eco7/eco_drc.rpt \
-	REPORT=$(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log \
-	FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) \
-	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
-	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
-	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_markers.tcl \
-	  > $(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/eco7r/eco.log; exit 1; }
+	$(call eco_markers,$(TOP_ECO7_RESULTS)/6_final.odb,$(TOP_ECO7R_RESULTS)/6_1_fill.odb,$(TOP_WORK)/reports/asap7/dedup_top/eco7/eco,$(TOP_WORK)/reports/asap7/dedup_top/eco7r,FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER),$(TOP_ECO_CORES))
 	ECO_DB=$(TOP_ECO7R_RESULTS)/6_1_fill.odb ECO_OUT=$(TOP_ECO7R_RESULTS)/6_1_fill.odb \
 	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_names.tcl \
 	  > $(TOP_WORK)/reports/asap7/dedup_top/eco7r/names.log 2>&1 \

@@ -1,18 +1,22 @@
 # ==========================================================================
-# eco_top_markers.tcl   Nets that a top ECO route left with markers
+# eco_markers.tcl   Nets that an ECO route left with markers or without wires
 # ==========================================================================
 
 # A detailed route that restarts after a pin without access point
 # (DRT-1231) starts from far more markers than a first route and can stall
-# on them. The nets that the route's report names, and any net left
-# without wires, are made again in a session of their own and routed by a
-# first detailed route. The step fails if any net is still without wires
-# at its end.
+# on them (249 markers at the top's seventh round, 654 at the lane's first
+# on a rebuild). The nets that the route before named in its markers
+# (ECO_MARKERS), and every net left without wires, are made again in a
+# session of their own and routed by a first detailed route (eco_route).
+# ECO_MARKERS may be missing only where the route before stopped on a pin
+# without access point and wrote ECO_STOPPED. The last line of REPORT says
+# whether the pass ended clean ("Result: clean"); the step fails if any net
+# is still without wires after a route that ended.
 
 foreach name {ECO_DB ECO_OUT ECO_LOG FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-              ROUTE_THREADS REPORT ECO_MARKERS} {
+              ROUTE_THREADS REPORT ECO_MARKERS ECO_STOPPED} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts stderr "eco_top_markers: $name is not set"
+    puts stderr "eco_markers: $name is not set"
     exit 2
   }
 }
@@ -45,10 +49,41 @@ proc open_nets {} {
   return $found
 }
 
-source [file join [file dirname [info script]] eco_top_round7_procs.tcl]
+# Signal nets named by a route's marker report
+proc marker_nets {report_file} {
+  upvar #0 block block
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "marker_nets: $name of $report_file is not in the design"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set names [$net getName] 1
+  }
+  return [dict keys $names]
+}
+
 set opens [open_nets]
 note "Nets without wires: [llength $opens]"
-set marked [marker_nets $::env(ECO_MARKERS)]
+if {[file exists $::env(ECO_MARKERS)]} {
+  set marked [marker_nets $::env(ECO_MARKERS)]
+} elseif {[file exists $::env(ECO_STOPPED)]} {
+  set channel [open $::env(ECO_STOPPED)]
+  note "No marker report: the route before stopped at [string trim [read $channel]]"
+  close $channel
+  set marked {}
+} else {
+  error "eco_markers: neither $::env(ECO_MARKERS) nor $::env(ECO_STOPPED) exists"
+}
 note "Signal nets with router markers: [llength $marked]"
 foreach name $marked {
   set net [$block findNet $name]
@@ -57,6 +92,7 @@ foreach name $marked {
   }
 }
 if {![llength $opens]} {
+  note "Result: clean"
   close $report
   write_db $::env(ECO_OUT)
   exit 0
@@ -90,45 +126,9 @@ foreach net $opens {
 note "Nets made again: [dict size $remade]"
 
 global_route -end_incremental
-set_thread_count $::env(ROUTE_THREADS)
 
-# Untouched clock trunks are routed under the LEF's spacing, as in the ECO,
-# and get their rule back after
-set lifted {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![dict exists $remade [$net getName]]} {
-    dict set lifted [$net getName] $rule
-    $net setNonDefaultRule NULL
-  }
-}
-
-set attempt 0
-while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
-  incr attempt
-  set channel [open $::env(ECO_LOG)]
-  set log [read $channel]
-  close $channel
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt > 4 || ![llength $pins]} {
-    error "eco_top_markers: detailed route failed: $message"
-  }
-  set pin_name [lindex $pins end]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_top_markers: detailed route failed at $pin_name, which has no net"
-  }
-  global_route -start_incremental
-  if {[[$iterm getNet] getWire] ne "NULL"} {
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-  }
-  global_route -end_incremental
-  note "Detailed route stopped at $pin_name without access point: its net is rerouted (attempt $attempt)"
-}
-
-dict for {name rule} $lifted {
-  [$block findNet $name] setNonDefaultRule $rule
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+set ended [eco_route $remade]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -136,11 +136,17 @@ check_placement -verbose
 
 set left [open_nets]
 note "Nets without wires after the route: [llength $left]"
-set channel [open [file rootname $::env(REPORT)]_drc.rpt]
-note "Router markers after the route: [regexp -all {violation type} [read $channel]]"
-close $channel
-close $report
-if {[llength $left]} {
-  error "eco_top_markers: [llength $left] nets still have no wires, first [[lindex $left 0] getName]"
+if {!$ended} {
+  note "Result: stopped"
+} else {
+  set channel [open [file rootname $::env(REPORT)]_drc.rpt]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  note "Router markers after the route: $count"
+  if {[llength $left]} {
+    error "eco_markers: [llength $left] nets still have no wires, first [[lindex $left 0] getName]"
+  }
+  note [expr {$count ? "Result: markers $count" : "Result: clean"}]
 }
+close $report
 write_db $::env(ECO_OUT)
