@@ -57,6 +57,9 @@ close $channel
 # built tree
 set ::clock_tree_built 1
 read_sdc $model_sdc
+if {[info exists ::env(VIEW_TRANSITIONS)] && $::env(VIEW_TRANSITIONS) ne ""} {
+  read_sdc $::env(VIEW_TRANSITIONS)
+}
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 

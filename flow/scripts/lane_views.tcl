@@ -92,6 +92,14 @@ if {$clocked} {
 }
 read_sdc $view_sdc
 
+# Context views: the transition that the top delivers at each input
+# (lane_context.tcl), for the setup arcs; hold arcs stay at an ideal one
+set transitions ""
+if {[info exists ::env(VIEW_TRANSITIONS)] && $::env(VIEW_TRANSITIONS) ne ""} {
+  set transitions $::env(VIEW_TRANSITIONS)
+  read_sdc $transitions
+}
+
 # A routed lane is read with its extraction of this corner, or with its
 # only one
 set spef ""
@@ -169,6 +177,7 @@ puts $record "SDC         $::env(LANE_SDC) (set_driving_cell removed)"
 puts $record "Parasitics  $parasitics"
 puts $record "Clocks      [expr {$clocked ? {propagated through the built tree} : {ideal}}]"
 puts $record "Inputs      max_transition $limit ps on $limited pins"
+puts $record "Transitions [expr {$transitions eq {} ? {ideal} : "setup arcs at [file tail $transitions]"}]"
 close $record
 
 utl::info FLW 960 "Lane view $library written from [file tail $::env(LANE_DB)], parasitics $parasitics."
