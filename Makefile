@@ -195,7 +195,7 @@ include flow/dedup_top/top.mk
 include checks/scan/scan.mk
 include checks/targets/targets.mk
 include checks/flat/flat.mk
-include checks/context/context.mk
+include checks/boundary/boundary.mk
 include checks/freeze/freeze.mk
 include checks/latency/latency.mk
 include flow/handoff.mk
@@ -251,10 +251,10 @@ four-state:
 # Every level from a clean checkout to GDS, then sign-off and the project's
 # own checks of the final databases, in three stages:
 #   1. the lane's build;
-#   2. the top's build, the lane's context views and the hand-off views,
+#   2. the top's build, the lane's boundary views and the hand-off views,
 #      with the lane's sign-off and checks and the checks that need no
 #      database beside it;
-#   3. the top's sign-off, then flat timing and the context check, which
+#   3. the top's sign-off, then flat timing and the boundary check, which
 #      read sign-off's netlist and SPEF, with the top's other checks beside.
 # Each stream writes build/logs/signoff_<stream>.log. A build step that
 # fails stops its stream, a failed check is counted, and the run fails if
@@ -262,12 +262,12 @@ four-state:
 # streams 4 (sign-off at -j 4 beside the top's build).
 SIGNOFF_LANE_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco
 SIGNOFF_TOP_BUILD   = top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final \
-                      top-eco top-context handoff
+                      top-eco lane-boundary-views handoff
 SIGNOFF_LANE_CHECKS = signoff-lane targets-lane scan-lane
 SIGNOFF_FREE_CHECKS = targets-selftest scan-selftest flat-selftest four-state latency latency-selftest \
                       handoff-selftest
-SIGNOFF_TOP_CHECKS  = targets-top scan-top handoff-check context-selftest
-SIGNOFF_TOP_SIGNOFF = signoff-top flat-timing context-check
+SIGNOFF_TOP_CHECKS  = targets-top scan-top handoff-check boundary-selftest
+SIGNOFF_TOP_SIGNOFF = signoff-top flat-timing boundary-check
 SIGNOFF_BUILD       = $(SIGNOFF_LANE_BUILD) $(SIGNOFF_TOP_BUILD)
 SIGNOFF_CHECKS      = $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_SIGNOFF) $(SIGNOFF_FREE_CHECKS) $(SIGNOFF_TOP_CHECKS)
 

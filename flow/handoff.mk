@@ -37,10 +37,10 @@ HANDOFF_LANE_DIE := $(call handoff_die,flow/dedup_lane/config.mk)
 HANDOFF_TOP_DIE  := $(call handoff_die,flow/dedup_top/config.mk)
 
 # The lane's Liberty by corner is that of its views (top.mk). The top adds
-# the bloom SRAM and the lane's context views, on which it is signed off.
-HANDOFF_TOP_LIBS_slow    = $(TOP_VIEW_LIBS_slow) $(TECH_SRAM_256X64_LIB) $(TOP_CONTEXT)/dedup_lane_slow.lib
-HANDOFF_TOP_LIBS_typical = $(TOP_VIEW_LIBS_typical) $(TECH_SRAM_256X64_LIB) $(TOP_CONTEXT)/dedup_lane_typical.lib
-HANDOFF_TOP_LIBS_fast    = $(TOP_VIEW_LIBS_fast) $(TECH_SRAM_256X64_LIB) $(TOP_CONTEXT)/dedup_lane_fast.lib
+# the bloom SRAM and the lane's boundary views, on which it is signed off.
+HANDOFF_TOP_LIBS_slow    = $(TOP_VIEW_LIBS_slow) $(TECH_SRAM_256X64_LIB) $(TOP_BOUNDARY)/dedup_lane_slow.lib
+HANDOFF_TOP_LIBS_typical = $(TOP_VIEW_LIBS_typical) $(TECH_SRAM_256X64_LIB) $(TOP_BOUNDARY)/dedup_lane_typical.lib
+HANDOFF_TOP_LIBS_fast    = $(TOP_VIEW_LIBS_fast) $(TECH_SRAM_256X64_LIB) $(TOP_BOUNDARY)/dedup_lane_fast.lib
 
 # ==========================================================================
 # Sessions
@@ -91,9 +91,9 @@ handoff_entry = printf '%s\n  View     %s\n  Source   %s\n  Command  %s\n\n' '$(
 # ==========================================================================
 
 # The lane's LEF is the one that the top was built and signed off on, its
-# Liberty the context views that the top was signed off on (top.mk). Both
+# Liberty the boundary views that the top was signed off on (top.mk). Both
 # are written again from the final database here, the Liberty at the
-# context transitions, and must equal those views byte for byte, or the
+# boundary transitions, and must equal those views byte for byte, or the
 # hand-off stops.
 define handoff_lane_steps
 	@test -f $(HANDOFF_LANE_FINAL)/6_final.odb || { echo "handoff-lane: no $(HANDOFF_LANE_FINAL)/6_final.odb"; exit 1; }
@@ -103,22 +103,22 @@ define handoff_lane_steps
 	$(call handoff_layout,dedup_lane,$(HANDOFF_LANE_FINAL),$(HANDOFF_LANE),$(HANDOFF_LANE_WORK),$(HANDOFF_LANE_WORK)/dedup_lane.lef,)
 	$(foreach mode,func shift,$(call handoff_sdc,dedup_lane,$(HANDOFF_LANE_FINAL),$(HANDOFF_LANE),$(HANDOFF_LANE_WORK),$(mode),,)
 	)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,dedup_lane,$(HANDOFF_LANE_FINAL),$(HANDOFF_LANE),$(HANDOFF_LANE_WORK),$(corner),$(TOP_VIEW_LIBS_$(corner)),$(HANDOFF_LANE_WORK)/dedup_lane_$(corner).lib,,$(TOP_CONTEXT)/transitions_$(corner).sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,dedup_lane,$(HANDOFF_LANE_FINAL),$(HANDOFF_LANE),$(HANDOFF_LANE_WORK),$(corner),$(TOP_VIEW_LIBS_$(corner)),$(HANDOFF_LANE_WORK)/dedup_lane_$(corner).lib,,$(TOP_BOUNDARY)/transitions_$(corner).sdc)
 	)
 	@cmp -s $(HANDOFF_LANE_WORK)/dedup_lane.lef $(TOP_VIEWS)/dedup_lane.lef || \
 	  { echo "handoff-lane: dedup_lane.lef of $(HANDOFF_LANE_FINAL) differs from $(TOP_VIEWS)/dedup_lane.lef, on which the top was built"; exit 1; }
 	cp $(TOP_VIEWS)/dedup_lane.lef $(HANDOFF_LANE)/dedup_lane.lef
 	@for view in $(foreach corner,$(HANDOFF_CORNERS),dedup_lane_$(corner).lib); do \
-	  cmp -s $(HANDOFF_LANE_WORK)/$$view $(TOP_CONTEXT)/$$view || \
-	    { echo "handoff-lane: $$view of $(HANDOFF_LANE_FINAL) differs from $(TOP_CONTEXT)/$$view, on which the top was signed off"; exit 1; }; \
-	  cp $(TOP_CONTEXT)/$$view $(HANDOFF_LANE)/$$view; \
+	  cmp -s $(HANDOFF_LANE_WORK)/$$view $(TOP_BOUNDARY)/$$view || \
+	    { echo "handoff-lane: $$view of $(HANDOFF_LANE_FINAL) differs from $(TOP_BOUNDARY)/$$view, on which the top was signed off"; exit 1; }; \
+	  cp $(TOP_BOUNDARY)/$$view $(HANDOFF_LANE)/$$view; \
 	done
 	@manifest=$(HANDOFF_LANE)/manifest.txt; \
 	echo "# manifest.txt   dedup_lane hand-off views, written by make handoff-lane (flow/handoff.mk)" > $$manifest; \
 	echo "" >> $$manifest; \
 	$(call handoff_entry,$$manifest,dedup_lane.gds,GDS,$(HANDOFF_LANE_FINAL)/6_final.gds,cp of the flow final GDS); \
 	$(call handoff_entry,$$manifest,dedup_lane.lef,LEF abstract,$(TOP_VIEWS)/dedup_lane.lef (make top-views) from $(HANDOFF_LANE_FINAL)/6_final.odb,write_abstract_lef -bloat_occupied_layers in flow/scripts/lane_views.tcl$(comma) equal to flow/scripts/handoff_layout.tcl output); \
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$$manifest,dedup_lane_$(corner).lib,Liberty $(HANDOFF_CORNER_NAME_$(corner))$(comma) setup arcs at the top's input transitions,$(TOP_CONTEXT)/dedup_lane_$(corner).lib (make top-context) from $(HANDOFF_LANE_FINAL)/6_final.odb and $(TOP_CONTEXT)/transitions_$(corner).sdc,write_timing_model in flow/scripts/lane_views.tcl$(comma) equal to flow/scripts/handoff_views.tcl output on dedup_lane.spef);) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$$manifest,dedup_lane_$(corner).lib,Liberty $(HANDOFF_CORNER_NAME_$(corner))$(comma) setup arcs at the top's input transitions,$(TOP_BOUNDARY)/dedup_lane_$(corner).lib (make lane-boundary-views) from $(HANDOFF_LANE_FINAL)/6_final.odb and $(TOP_BOUNDARY)/transitions_$(corner).sdc,write_timing_model in flow/scripts/lane_views.tcl$(comma) equal to flow/scripts/handoff_views.tcl output on dedup_lane.spef);) \
 	$(call handoff_entry,$$manifest,dedup_lane.v,Netlist with scan$(comma) no power pins$(comma) no tap$(comma) fill or decap cells,$(HANDOFF_LANE_FINAL)/6_final.odb,write_verilog in flow/scripts/handoff_layout.tcl); \
 	$(call handoff_entry,$$manifest,dedup_lane.spef,SPEF$(comma) the kit single RC corner$(comma) for SS$(comma) TT and FF,$(HANDOFF_LANE_FINAL)/6_final.odb,extract_parasitics with rcx_patterns.rules and the sign-off via resistances in flow/scripts/handoff_layout.tcl); \
 	$(foreach mode,func shift,$(call handoff_entry,$$manifest,dedup_lane_$(mode).sdc,SDC$(comma) $(mode) mode,constraints/dedup_lane_$(mode).sdc on $(HANDOFF_LANE_FINAL)/6_final.odb with dedup_lane.spef,write_sdc in flow/scripts/handoff_sdc.tcl);) \
@@ -139,7 +139,7 @@ define handoff_top_steps
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_TOP_WORK)
 	cp $(HANDOFF_TOP_FINAL)/6_final.gds $(HANDOFF_TOP)/dedup_top.gds
 	$(call handoff_layout,dedup_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP),$(HANDOFF_TOP_WORK),$(HANDOFF_TOP)/dedup_top.lef,$(HANDOFF_TOP_LOCK))
-	$(foreach mode,func shift,$(call handoff_sdc,dedup_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP),$(HANDOFF_TOP_WORK),$(mode),$(TOP_CONTEXT),$(HANDOFF_TOP_LOCK))
+	$(foreach mode,func shift,$(call handoff_sdc,dedup_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP),$(HANDOFF_TOP_WORK),$(mode),$(TOP_BOUNDARY),$(HANDOFF_TOP_LOCK))
 	)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,dedup_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP),$(HANDOFF_TOP_WORK),$(corner),$(HANDOFF_TOP_LIBS_$(corner)),$(HANDOFF_TOP)/dedup_top_$(corner).lib,$(HANDOFF_TOP_LOCK),)
 	)
@@ -148,7 +148,7 @@ define handoff_top_steps
 	echo "" >> $$manifest; \
 	$(call handoff_entry,$$manifest,dedup_top.gds,GDS with the four lanes merged in,$(HANDOFF_TOP_FINAL)/6_final.gds,cp of the flow final GDS); \
 	$(call handoff_entry,$$manifest,dedup_top.lef,LEF abstract,$(HANDOFF_TOP_FINAL)/6_final.odb,write_abstract_lef -bloat_occupied_layers in flow/scripts/handoff_layout.tcl); \
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$$manifest,dedup_top_$(corner).lib,Liberty $(HANDOFF_CORNER_NAME_$(corner)),$(HANDOFF_TOP_FINAL)/6_final.odb with dedup_top.spef and $(TOP_CONTEXT)/dedup_lane_$(corner).lib,write_timing_model in flow/scripts/handoff_views.tcl);) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$$manifest,dedup_top_$(corner).lib,Liberty $(HANDOFF_CORNER_NAME_$(corner)),$(HANDOFF_TOP_FINAL)/6_final.odb with dedup_top.spef and $(TOP_BOUNDARY)/dedup_lane_$(corner).lib,write_timing_model in flow/scripts/handoff_views.tcl);) \
 	$(call handoff_entry,$$manifest,dedup_top.v,Netlist with scan$(comma) no power pins$(comma) no tap$(comma) fill or decap cells,$(HANDOFF_TOP_FINAL)/6_final.odb,write_verilog in flow/scripts/handoff_layout.tcl); \
 	$(call handoff_entry,$$manifest,dedup_top.spef,SPEF$(comma) the kit single RC corner$(comma) for SS$(comma) TT and FF,$(HANDOFF_TOP_FINAL)/6_final.odb,extract_parasitics with rcx_patterns.rules and the sign-off via resistances in flow/scripts/handoff_layout.tcl); \
 	$(foreach mode,func shift,$(call handoff_entry,$$manifest,dedup_top_$(mode).sdc,SDC$(comma) $(mode) mode,constraints/dedup_top_$(mode).sdc on $(HANDOFF_TOP_FINAL)/6_final.odb with dedup_top.spef,write_sdc in flow/scripts/handoff_sdc.tcl);) \

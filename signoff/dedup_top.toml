@@ -46,7 +46,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "dedup_lane"
 lef  = "build/views/dedup_lane/dedup_lane.lef"
 gds  = "build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.gds"
-lib  = { slow = "build/views/dedup_lane_context/dedup_lane_slow.lib", fast = "build/views/dedup_lane_context/dedup_lane_fast.lib", typical = "build/views/dedup_lane_context/dedup_lane_typical.lib" }
+lib  = { slow = "build/views/dedup_lane_boundary/dedup_lane_slow.lib", fast = "build/views/dedup_lane_boundary/dedup_lane_fast.lib", typical = "build/views/dedup_lane_boundary/dedup_lane_typical.lib" }
 
 # ==========================================================================
 # Scan

@@ -31,8 +31,8 @@ TOP_TARGET_RESULTS  = build/flow/dedup_top/results/asap7/dedup_top/$(TARGET_VARI
 TOP_TARGET_OUT      = build/targets/top/$(TARGET_VARIANT)
 TOP_TARGET_SDC      = constraints/dedup_top_func.sdc
 TOP_TARGET_MACROS   = $(TECH_SRAM_256X128_LIB) $(TECH_SRAM_256X64_LIB)
-TOP_TARGET_SLOW     = $(TECH_SLOW_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_lane_context/dedup_lane_slow.lib
-TOP_TARGET_TYPICAL  = $(TECH_TYPICAL_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_lane_context/dedup_lane_typical.lib
+TOP_TARGET_SLOW     = $(TECH_SLOW_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_lane_boundary/dedup_lane_slow.lib
+TOP_TARGET_TYPICAL  = $(TECH_TYPICAL_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_lane_boundary/dedup_lane_typical.lib
 
 # The top's final database, its ECO on the routed database
 TOP_TARGET_FINAL   ?= build/flow/dedup_top/results/asap7/dedup_top/eco7r

@@ -302,46 +302,46 @@ $(TOP_ECO7R_RESULTS)/6_final.odb: $(TOP_ECO7_RESULTS)/6_final.odb
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco7r do-6_final.sdc do-6_report do-gds
 
 # ==========================================================================
-# Lane context views
+# Lane boundary views
 # ==========================================================================
 
 # The lane views on which the top is built carry setup arcs taken at an
 # ideal input transition. Once the top is final, the transition that it
 # delivers at each lane input (the worst of the four lanes, both edges and
 # both modes, on the final SPEF) is measured at each corner and the lane's
-# Liberty is written again at it (lane_context.tcl, then lane_views.tcl).
-# Top sign-off, the hand-off and the target scripts read these context
-# views; flat timing checks on sign-off's SPEF that no lane input sees more
-# than its context transition. TOP_CONTEXT_MARGIN: the flow's SPEF and
+# Liberty is written again at it (lane_transitions.tcl, then lane_views.tcl).
+# Top sign-off, the hand-off and the target scripts read these boundary
+# views; make boundary-check measures again on sign-off's SPEF that no lane
+# input sees more than its boundary transition. TOP_BOUNDARY_MARGIN: the flow's SPEF and
 # sign-off's gave the same transitions within 0.1% at every lane input on
 # eco7r at SS, and 5% covers a later metal-only edit of a few ps.
-TOP_CONTEXT        = build/views/dedup_lane_context
-TOP_CONTEXT_MARGIN = 0.05
-TOP_CONTEXT_LIBS_slow    = $(TOP_VIEW_LIBS_slow) $(TECH_SRAM_256X64_LIB) $(TOP_VIEWS)/dedup_lane_slow.lib
-TOP_CONTEXT_LIBS_typical = $(TOP_VIEW_LIBS_typical) $(TECH_SRAM_256X64_LIB) $(TOP_VIEWS)/dedup_lane_typical.lib
-TOP_CONTEXT_LIBS_fast    = $(TOP_VIEW_LIBS_fast) $(TECH_SRAM_256X64_LIB) $(TOP_VIEWS)/dedup_lane_fast.lib
+TOP_BOUNDARY        = build/views/dedup_lane_boundary
+TOP_BOUNDARY_MARGIN = 0.05
+TOP_BOUNDARY_LIBS_slow    = $(TOP_VIEW_LIBS_slow) $(TECH_SRAM_256X64_LIB) $(TOP_VIEWS)/dedup_lane_slow.lib
+TOP_BOUNDARY_LIBS_typical = $(TOP_VIEW_LIBS_typical) $(TECH_SRAM_256X64_LIB) $(TOP_VIEWS)/dedup_lane_typical.lib
+TOP_BOUNDARY_LIBS_fast    = $(TOP_VIEW_LIBS_fast) $(TECH_SRAM_256X64_LIB) $(TOP_VIEWS)/dedup_lane_fast.lib
 
-.PHONY: top-context
-top-context: top-context-slow top-context-fast top-context-typical
+.PHONY: lane-boundary-views
+lane-boundary-views: lane-boundary-views-slow lane-boundary-views-fast lane-boundary-views-typical
 
-top-context-%: $(TECH_MK)
-	@test -f $(TOP_FINAL_RESULTS)/6_final.spef || { echo "top-context: no $(TOP_FINAL_RESULTS)/6_final.spef"; exit 1; }
-	@test -n "$(TOP_LANE_DB)" || { echo "top-context: no lane database"; exit 1; }
-	@mkdir -p $(TOP_CONTEXT)
-	@CORNER=$* VIEW_LIBS='$(TOP_CONTEXT_LIBS_$*)' \
+lane-boundary-views-%: $(TECH_MK)
+	@test -f $(TOP_FINAL_RESULTS)/6_final.spef || { echo "lane-boundary-views: no $(TOP_FINAL_RESULTS)/6_final.spef"; exit 1; }
+	@test -n "$(TOP_LANE_DB)" || { echo "lane-boundary-views: no lane database"; exit 1; }
+	@mkdir -p $(TOP_BOUNDARY)
+	@CORNER=$* VIEW_LIBS='$(TOP_BOUNDARY_LIBS_$*)' \
 	TOP_DB=$(TOP_FINAL_RESULTS)/6_final.odb TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
-	TOP_SDCS='constraints/dedup_top_func.sdc constraints/dedup_top_shift.sdc' MARGIN=$(TOP_CONTEXT_MARGIN) \
-	TRANSITIONS=$(TOP_CONTEXT)/transitions_$*.sdc REPORT=$(TOP_CONTEXT)/transitions_$*.rpt \
-	flock /tmp/frostfish_topdb.lock openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/lane_context.tcl \
-	  > $(TOP_CONTEXT)/transitions_$*.log 2>&1 || { tail -20 $(TOP_CONTEXT)/transitions_$*.log; exit 1; }
-	@tail -1 $(TOP_CONTEXT)/transitions_$*.log
+	TOP_SDCS='constraints/dedup_top_func.sdc constraints/dedup_top_shift.sdc' MARGIN=$(TOP_BOUNDARY_MARGIN) \
+	TRANSITIONS=$(TOP_BOUNDARY)/transitions_$*.sdc REPORT=$(TOP_BOUNDARY)/transitions_$*.rpt \
+	flock /tmp/frostfish_topdb.lock openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/lane_transitions.tcl \
+	  > $(TOP_BOUNDARY)/transitions_$*.log 2>&1 || { tail -20 $(TOP_BOUNDARY)/transitions_$*.log; exit 1; }
+	@tail -1 $(TOP_BOUNDARY)/transitions_$*.log
 	@VIEW_CORNER=$* \
 	VIEW_LIBS='$(TOP_VIEW_LIBS_$*)' \
-	VIEW_DIR=$(TOP_CONTEXT) \
-	VIEW_TRANSITIONS=$(TOP_CONTEXT)/transitions_$*.sdc \
+	VIEW_DIR=$(TOP_BOUNDARY) \
+	VIEW_TRANSITIONS=$(TOP_BOUNDARY)/transitions_$*.sdc \
 	LANE_DB=$(TOP_LANE_DB) \
 	LANE_SDC=constraints/dedup_lane_flow.sdc \
 	LAYER_RC=flow/tech/layer_rc.tcl \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/lane_views.tcl \
-	  > $(TOP_CONTEXT)/dedup_lane_$*.log 2>&1 || { tail -20 $(TOP_CONTEXT)/dedup_lane_$*.log; exit 1; }
-	@cat $(TOP_CONTEXT)/dedup_lane_$*.source
+	  > $(TOP_BOUNDARY)/dedup_lane_$*.log 2>&1 || { tail -20 $(TOP_BOUNDARY)/dedup_lane_$*.log; exit 1; }
+	@cat $(TOP_BOUNDARY)/dedup_lane_$*.source

@@ -92,8 +92,8 @@ if {$clocked} {
 }
 read_sdc $view_sdc
 
-# Context views: the transition that the top delivers at each input
-# (lane_context.tcl), for the setup arcs; hold arcs stay at an ideal one
+# Boundary views: the transition that the top delivers at each input
+# (lane_transitions.tcl), for the setup arcs; hold arcs stay at an ideal one
 set transitions ""
 if {[info exists ::env(VIEW_TRANSITIONS)] && $::env(VIEW_TRANSITIONS) ne ""} {
   set transitions $::env(VIEW_TRANSITIONS)

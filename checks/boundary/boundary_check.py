@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# context_check.py   Lane input transitions against the context views
+# boundary_check.py   Lane input transitions against the boundary views
 # ==========================================================================
 
 # Compares, at each corner, the transition that the top delivers at every
-# lane input on sign-off's SPEF (a report of lane_context.tcl, margin 0)
-# with the transition at which the lane's context view was written (the
-# SDC fragment of make top-context). A pin over its written value, a port
-# on one side only, or a line that does not parse fails the check.
+# lane input on sign-off's SPEF (a report of lane_transitions.tcl, margin 0)
+# with the transition at which the lane's boundary view was written (the
+# SDC fragment of make lane-boundary-views). A pin over its written value,
+# a port on one side only, or a line that does not parse fails the check.
 
 import argparse
 import re
@@ -60,13 +60,13 @@ def read_measured(path):
     return values
 
 
-lines = ["Lane input transitions against the context views", ""]
+lines = ["Lane input transitions against the boundary views", ""]
 failures = []
 for entry in arguments.corner:
     try:
         name, written_path, measured_path = entry.split(":")
     except ValueError:
-        sys.exit(f"context_check: --corner {entry} is not NAME:WRITTEN:MEASURED")
+        sys.exit(f"boundary_check: --corner {entry} is not NAME:WRITTEN:MEASURED")
     try:
         written = read_written(written_path)
         measured = read_measured(measured_path)
@@ -93,11 +93,11 @@ for entry in arguments.corner:
     lines.append(f"{name}: {len(measured)} lane inputs, worst {worst[2]:.1f} ps of {worst[3]:.0f} written "
                  f"({100 * worst[0]:.1f}%) at {worst[4]}")
     for port, slew, value, pin in over:
-        failures.append(f"{name}: {pin} sees {slew:.1f} ps, its context view was written at {value:.0f} ps")
+        failures.append(f"{name}: {pin} sees {slew:.1f} ps, its boundary view was written at {value:.0f} ps")
 
 lines.append("")
 lines += [f"  {failure}" for failure in failures]
-lines.append("PASS context-check" if not failures else f"FAIL context-check, {len(failures)} failures")
+lines.append("PASS boundary-check" if not failures else f"FAIL boundary-check, {len(failures)} failures")
 with open(arguments.report, "w") as target:
     target.write("\n".join(lines) + "\n")
 print("\n".join(lines))

@@ -1,28 +1,29 @@
 # ==========================================================================
-# lane_context.tcl   Transition that the top delivers at each lane input
+# lane_transitions.tcl   Transition that the top delivers at each lane input
 # ==========================================================================
 
 # One corner a session. Reads the top's final database with its SPEF and
 # the lane views of the corner, in each mode SDC, and writes for every
 # lane input other than a clock the largest transition over the four lane
 # instances, both edges and both modes, times (1 + MARGIN), as an SDC
-# fragment of set_input_transition -max lines. The lane's context views
+# fragment of set_input_transition -max lines. The lane's boundary views
 # are written with it (lane_views.tcl, VIEW_TRANSITIONS): a view's setup
-# arc is a scalar taken at the pin's transition, so that a view written
-# at an ideal transition reads lane inputs up to 67 ps too early at SS.
+# arc is a scalar taken at the pin's transition, and at the transitions of
+# eco7r the setup arcs of an ideal view were up to 92 ps too small at SS
+# (ring_in_frame; 75 ps on scan_in[2]).
 # Hold arcs stay at an ideal transition, the earlier case for hold.
 #
 # TRANSITIONS   the SDC fragment; REPORT   every pin with its figures
 
 foreach name {CORNER VIEW_LIBS TOP_DB TOP_SPEF TOP_SDCS MARGIN TRANSITIONS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts stderr "lane_context: $name is not set"
+    puts stderr "lane_transitions: $name is not set"
     exit 2
   }
 }
 foreach path [concat $::env(VIEW_LIBS) [list $::env(TOP_DB) $::env(TOP_SPEF)] $::env(TOP_SDCS)] {
   if {![file readable $path]} {
-    puts stderr "lane_context: $path cannot be read"
+    puts stderr "lane_transitions: $path cannot be read"
     exit 2
   }
 }
@@ -57,7 +58,7 @@ foreach sdc $::env(TOP_SDCS) {
     }
   }
   if {$count == 0} {
-    puts stderr "lane_context: no lane input pins in $sdc"
+    puts stderr "lane_transitions: no lane input pins in $sdc"
     exit 2
   }
   set lane_pins $count
@@ -72,7 +73,7 @@ foreach port {clk ring_clk} {
 }
 
 set fragment [open $::env(TRANSITIONS) w]
-puts $fragment "# Lane input transitions at the top, corner $::env(CORNER), written by flow/scripts/lane_context.tcl"
+puts $fragment "# Lane input transitions at the top, corner $::env(CORNER), written by flow/scripts/lane_transitions.tcl"
 puts $fragment "# from [file tail $::env(TOP_DB)] and [file tail $::env(TOP_SPEF)], margin $margin"
 set report [open $::env(REPORT) w]
 puts $report "Corner      $::env(CORNER)"
@@ -96,4 +97,4 @@ foreach row [lsort -real -decreasing -index 1 $rows] {
 }
 close $fragment
 close $report
-puts "lane_context: $::env(CORNER), [dict size $worst] lane inputs, worst [format %.1f [lindex [lindex [lsort -real -decreasing -index 1 $rows] 0] 1]] ps"
+puts "lane_transitions: $::env(CORNER), [dict size $worst] lane inputs, worst [format %.1f [lindex [lindex [lsort -real -decreasing -index 1 $rows] 0] 1]] ps"
