@@ -3,7 +3,7 @@
 # ==========================================================================
 
 foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS
-              HOLD_MARGIN SLEW_TARGET SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+              HOLD_MARGIN SLEW_TARGET PORT_SKEW_TARGET SINKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
               ROUTE_THREADS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_lane: $name is not set"
@@ -248,42 +248,21 @@ proc listed_sinks {} {
   return $sinks
 }
 
-# Every other sink over the limit is split off its leaf net with the sinks
-# of that net over the limit. Behind a leaf buffer, the split is a clone of
-# that buffer fed from its input net, so that the sinks keep the tree's
-# depth; behind any other driver (a clock gate or an inverter) it is a
-# BUFx4 fed from the leaf net itself.
+# Every other sink over the limit is split off its leaf net
+# (eco_clock_split.tcl)
+source [file join [file dirname [info script]] eco_clock_split.tcl]
 set covered [covered_sinks]
-set groups {}
+set uncovered {}
 foreach sink [listed_sinks] {
   lassign $sink pin_name slew
-  if {[dict exists $covered $pin_name]} {
-    continue
+  if {![dict exists $covered $pin_name]} {
+    lappend uncovered $pin_name
   }
-  dict lappend groups [[sta::sta_to_db_pin [get_pins $pin_name]] getNet] $pin_name
 }
-set derived 0
-dict for {leaf pin_names} $groups {
-  set leaf_name [$leaf getName]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set master_name BUFx4_ASAP7_75t_L
-  set driver_name [$leaf getName]
-  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set input [$driver findITerm A]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      set master_name [[$driver getMaster] getName]
-      set driver_name [[$input getNet] getName]
-    }
-  }
-  # The trailing letter keeps one split's name from being the prefix of another's
-  lappend clock_splits [list clock_slew_split_${derived}_x $master_name $driver_name $pin_names]
-  note "Clock split clock_slew_split_${derived}_x derived: [llength $pin_names] sinks of $leaf_name, $master_name on $driver_name"
-  incr derived
+foreach split [clock_split_derive $uncovered clock_slew_split] {
+  lappend clock_splits $split
+  lassign $split name master_name driver_name pin_names
+  note "Clock split $name derived: [llength $pin_names] sinks, $master_name on $driver_name"
 }
 
 # Every sink over the limit must now be covered
@@ -295,43 +274,9 @@ foreach sink [listed_sinks] {
   }
 }
 
-# Sinks of another leaf join the first sink's net before the split. The
-# resizer's insert_buffer is used for the split because a net estimate
-# called ahead of any resizer command crashed (EstimateParasitics).
 set touched {}
 foreach split $clock_splits {
-  lassign $split name master_name driver_name pin_names
-  set first [sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]]
-  set x 0.0
-  set y 0.0
-  foreach pin_name $pin_names {
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    lappend touched [get_nets -of_objects [get_pins $pin_name]]
-    if {[$iterm getNet] ne [$first getNet]} {
-      set net [$first getNet]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  set count [llength $pin_names]
-  insert_buffer -load_pins [get_pins $pin_names] -buffer_cell $master_name \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name $name -net_name $name
-  set buffer [lindex [get_cells ${name}*] 0]
-  set driver [$block findNet $driver_name]
-  set input [[sta::sta_to_db_inst $buffer] findITerm A]
-  if {$driver eq "NULL"} {
-    error "eco_lane: $driver_name not found"
-  }
-  if {[$input getNet] ne $driver} {
-    lappend touched [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
-    $input disconnect
-    $input connect $driver
-  }
-  lappend touched [get_nets $driver_name] [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
-  note "Clock split: $count sinks behind [get_full_name $buffer] ($master_name) on [$driver getName]"
+  lappend touched {*}[clock_split_apply {*}$split]
 }
 
 foreach move $clock_moves {
@@ -348,6 +293,176 @@ foreach net [lsort -unique $touched] {
   est::estimate_parasitic_net $net
 }
 summary "After clock edits"
+
+# ==========================================================================
+# Port registers behind a late clock gate
+# ==========================================================================
+
+# A clock gate whose port registers all arrive more than PORT_SKEW_TARGET
+# after the mean at SS has its clock pin moved up the main tree, one
+# buffer at a time and at most three, while its port registers' mean stays
+# over the target and none of them falls more than the target before the
+# mean. A move that overshoots is taken back. The hold cells on the input
+# paths into the moved registers were laid in against the late clock: a
+# chain of them ahead of a data pin, each driving that pin's path alone,
+# is taken out, and hold is repaired after on the clocks as they now are.
+# (A rebuilt lane: the gated port_data registers 71 to 74 ps after the
+# mean behind three buffer levels; one level up took them to 2 to 6 ps and
+# freed a 182 ps hold cell on an input path that then missed setup by
+# 75 ps.)
+proc port_offsets {} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means slow]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set from_inputs [lmap cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {get_full_name $cell}]
+  set to_outputs [lmap cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {get_full_name $cell}]
+  set offsets {}
+  foreach cell [lsort -unique [concat $from_inputs $to_outputs]] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin eq "" || ![dict exists $latencies $pin]} {
+      continue
+    }
+    dict set offsets [get_full_name $pin] [list [expr {1e12 * ([dict get $latencies $pin slow] - $mean)}] \
+      [expr {$cell in $from_inputs}]]
+  }
+  return $offsets
+}
+
+# Clock gate above a register clock pin through buffers, or ""
+proc clock_gate_of {pin_name} {
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  for {set level 0} {$level < 12} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc group_offsets {pin_names} {
+  set offsets [port_offsets]
+  return [lmap pin_name $pin_names {lindex [dict get $offsets $pin_name] 0}]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+set target $::env(PORT_SKEW_TARGET)
+set offsets [port_offsets]
+set gates {}
+dict for {pin_name figures} $offsets {
+  set gate [clock_gate_of $pin_name]
+  if {$gate ne ""} {
+    dict lappend gates [$gate getName] $pin_name
+  }
+}
+set moved_registers {}
+dict for {gate_name pin_names} $gates {
+  set values [lmap pin_name $pin_names {lindex [dict get $offsets $pin_name] 0}]
+  if {[lindex [lsort -real $values] 0] <= $target} {
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  set clock_pin [$gate findITerm CLK]
+  set moves 0
+  while {$moves < 3 && [mean_of $values] > $target} {
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      note "Port gate $gate_name: no buffer above [$net getName], left at [format %.1f [mean_of $values]] ps"
+      break
+    }
+    set up [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $up
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [get_nets [$up getName]]
+    sta::delays_invalid
+    set trial [group_offsets $pin_names]
+    if {[lindex [lsort -real $trial] 0] < -$target} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      est::estimate_parasitic_net [get_nets [$net getName]]
+      est::estimate_parasitic_net [get_nets [$up getName]]
+      sta::delays_invalid
+      note "Port gate $gate_name: a move onto [$up getName] would put a register [format %.1f [lindex [lsort -real $trial] 0]] ps early, taken back"
+      break
+    }
+    note [format "Port gate %s: clock pin onto %s, %d port registers from %.1f to %.1f ps after the mean" \
+      $gate_name [$up getName] [llength $pin_names] [mean_of $values] [mean_of $trial]]
+    set values $trial
+    incr moves
+  }
+  if {$moves} {
+    foreach pin_name $pin_names {
+      if {[lindex [dict get $offsets $pin_name] 1]} {
+        lappend moved_registers $pin_name
+      }
+    }
+  }
+}
+
+# Hold cells alone on the input paths into the moved registers
+set freed 0
+set data_nets {}
+foreach pin_name $moved_registers {
+  set data [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+  set iterm [$data findITerm D]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {!([string match HB* $master] || ([string match BUF* $master] && [string match hold* [$inst getName]]))} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr freed
+    set net $input
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    dict set data_nets [[$iterm getNet] getName] 1
+  }
+}
+foreach name [dict keys $data_nets] {
+  est::estimate_parasitic_net [get_nets $name]
+}
+sta::delays_invalid
+note "Hold cells taken off the input paths of moved port registers: $freed"
+summary "After port gates"
 
 # ==========================================================================
 # Signal slew
@@ -409,6 +524,14 @@ foreach cell $::env(HOLD_CELLS) {
   set_dont_use $cell
 }
 summary "After hold repair"
+
+# ECO_TRIAL = 1 stops here: the edits' figures, no placement, route or
+# database
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "1"} {
+  note "Trial: stopped before placement, nothing written"
+  close $report
+  exit 0
+}
 
 # ==========================================================================
 # Placement of new and resized cells

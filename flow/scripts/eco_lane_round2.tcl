@@ -1,8 +1,8 @@
 # ==========================================================================
-# eco_lane_round2.tcl   Second lane ECO round, regs root and hold
+# eco_lane_round2.tcl   Second lane ECO round, regs root, clock slew and hold
 # ==========================================================================
 
-foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS HOLD_MARGIN
+foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS HOLD_MARGIN CLOCK_SLEW_TARGET
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_lane_round2: $name is not set"
@@ -157,6 +157,21 @@ foreach net [get_nets {clknet_0_clk_regs clk_regs_reset_root*}] {
 }
 note "Clock root: [get_full_name [lindex $far_loads 0]] behind clk_regs_reset_root (BUFx12)"
 summary "After root buffer"
+
+# ==========================================================================
+# Clock pins over the slew target
+# ==========================================================================
+
+# The first round judges its clock splits on the estimate, and its route
+# can take other pins over the limit (a rebuilt lane: 57.7 ps on the first
+# round's estimate, 62.2 ps on its extraction). Register clock pins over
+# CLOCK_SLEW_TARGET at TT on the extraction are split off their leaf nets
+# here (eco_clock_split.tcl). The first build's worst, 57.1 ps, is under
+# the target of 58 ps, so nothing is split there.
+source [file join [file dirname [info script]] eco_clock_split.tcl]
+set count [clock_split_over $::env(CLOCK_SLEW_TARGET) clock_slew_round2]
+note "Clock pins over $::env(CLOCK_SLEW_TARGET) ps at TT split off their leaf nets: $count"
+summary "After clock splits"
 
 # ==========================================================================
 # Hold

@@ -1,9 +1,9 @@
 # ==========================================================================
-# eco_lane_round3.tcl   Third lane ECO round, hold on routed clocks
+# eco_lane_round3.tcl   Third lane ECO round, clock slew and hold on routed clocks
 # ==========================================================================
 
 foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS HOLD_MARGIN
-              MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
+              CLOCK_SLEW_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_lane_round3: $name is not set"
     exit 2
@@ -128,13 +128,26 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ==========================================================================
+# Clock pins over the slew target
+# ==========================================================================
+
+# The second round's route can take clock pins over the limit again (a
+# rebuilt lane: 62.2 ps before the second round, 67.4 ps after it). Pins
+# over CLOCK_SLEW_TARGET at TT are split off their leaf nets as in the
+# second round; only their leaf nets then carry an estimate.
+source [file join [file dirname [info script]] eco_clock_split.tcl]
+set count [clock_split_over $::env(CLOCK_SLEW_TARGET) clock_slew_round3]
+note "Clock pins over $::env(CLOCK_SLEW_TARGET) ps at TT split off their leaf nets: $count"
+summary "After clock splits"
+
+# ==========================================================================
 # Hold
 # ==========================================================================
 
-# No clock net changes in this round, so every clock arrival is the
-# extracted one. The second round estimated its rerouted root net of the
-# regs group from placement and read 15.0 ps of hold at FF, where sign-off
-# then found three staging read flags 12.6 ps short.
+# Every other clock arrival is the extracted one. The second round
+# estimated its rerouted root net of the regs group from placement and
+# read 15.0 ps of hold at FF, where sign-off then found three staging read
+# flags 12.6 ps short.
 
 foreach cell $::env(HOLD_CELLS) {
   unset_dont_use $cell
