@@ -49,28 +49,7 @@ proc open_nets {} {
   return $found
 }
 
-# Signal nets named by a route's marker report
-proc marker_nets {report_file} {
-  upvar #0 block block
-  set channel [open $report_file]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "marker_nets: $name of $report_file is not in the design"
-    }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set names [$net getName] 1
-  }
-  return [dict keys $names]
-}
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set opens [open_nets]
 note "Nets without wires: [llength $opens]"
@@ -127,7 +106,6 @@ note "Nets made again: [dict size $remade]"
 
 global_route -end_incremental
 
-source [file join [file dirname [info script]] eco_route.tcl]
 set ended [eco_route $remade]
 
 filler_placement $::env(FILL_CELLS)

@@ -2,8 +2,9 @@
 # eco_route.tcl   Detailed route of an ECO round
 # ==========================================================================
 
-# Sourced by the lane ECO rounds and the marker route. Needs ROUTE_THREADS
-# and REPORT; the caller has a proc note and the global block.
+# Sourced by the lane ECO rounds, the marker route and the top's seventh
+# round. eco_route needs ROUTE_THREADS and REPORT; the caller has a proc
+# note and the global block.
 #
 # eco_route changed
 #   changed: dict of the nets routed again, whose rules stay on
@@ -72,4 +73,27 @@ proc eco_route {changed} {
     [$block findNet $name] setNonDefaultRule $rule
   }
   return $ended
+}
+
+# Signal nets named by a route's marker report
+proc marker_nets {report_file} {
+  upvar #0 block block
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "marker_nets: $name of $report_file is not in the design"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set names [$net getName] 1
+  }
+  return [dict keys $names]
 }

@@ -195,28 +195,8 @@ proc swap_capture_registers {margin} {
 # Router markers
 # ==========================================================================
 
-# Signal nets named by the markers of a router report
-proc marker_nets {report_file} {
-  upvar #0 block block
-  set channel [open $report_file]
-  set text [read $channel]
-  close $channel
-  set names {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "marker_nets: $name of $report_file is not in the design"
-    }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set names [$net getName] 1
-  }
-  return [dict keys $names]
-}
+# marker_nets: eco_route.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # ==========================================================================
 # Port skew
