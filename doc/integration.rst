@@ -365,19 +365,45 @@ top's final database, the marker route of its seventh ECO round
 (``TOP_FINAL_VARIANT``, default ``eco7r``).
 
 Both levels are signed off: the lane by lane sign-off run 05 and the top
-by top sign-off run 08, each SIGNOFF PASS. Each input pin of both levels'
+by top sign-off run 09 on the lane's boundary views, each SIGNOFF PASS. Each input pin of both levels'
 Liberty views carries the cell libraries' 320 ps transition limit.
 
-The views' setup and hold arcs are scalars, written with an ideal
-transition at each input pin. Where a net reaches a lane pin slowly, the
-cells behind the pin are slower than the view says: on ``scan_in[5]``
-into ``u_lane1`` (200.2 ps at the pin, a hold cell of 249.8 ps behind
-it) top sign-off reads +85.3 ps of setup and flat timing +0.2 ps. On the
-lane's sign-off SPEF that hold cell takes 119.5 ps at a 20 ps input
-transition and 183.4 ps at 200 ps. The lane's constraints drive each input
-with a ``BUFx2_ASAP7_75t_R`` at the pin; a chip that drives a lane pin
-from farther away slows the cells behind it. Paths into a lane pin are therefore judged by flat timing (``make
-flat-timing``), not by the views alone.
+The views' setup and hold arcs are scalars, each taken at one transition
+at its input pin. Where a net reaches a lane pin slowly, the cells behind
+the pin are slower than a view written at an ideal transition says: on
+the lane's sign-off SPEF the hold cell behind ``scan_in[1]`` takes
+119.5 ps at a 20 ps input transition and 183.4 ps at 200 ps. The lane is
+therefore built into the top on views written at an ideal transition
+(``build/views/dedup_lane``), and signed off in it on boundary views
+(``build/views/dedup_lane_boundary``, ``make lane-boundary-views``),
+whose setup arcs are taken at the transition that the final top delivers
+at each lane input: the worst of the four lanes, both edges and both
+modes, on the top's final SPEF, plus 5%. Their hold arcs stay at an ideal
+transition, which gives the larger hold requirement.
+
+.. table:: Boundary transitions on ``eco7r`` (``make lane-boundary-views``)
+
+   ========= ================= ======================================== ==========================
+   Corner    Lane inputs       Largest transition                       Largest change of a setup
+                                                                        arc against the ideal view
+   ========= ================= ======================================== ==========================
+   SS        145               293.6 ps (``rst_n``, ``u_lane1``)        +91.8 ps (``ring_in_frame``)
+   TT        145               276.0 ps                                 +69.8 ps (``scan_in[1]``)
+   FF        145               266.8 ps                                 +56.9 ps (``scan_in[1]``)
+   ========= ================= ======================================== ==========================
+
+On the path from ``scan_in[5]`` into ``u_lane1`` (200.2 ps at the pin, a
+hold cell of 249.8 ps behind it), top sign-off read +85.3 ps of setup on
+the ideal views (run 08), reads +11.4 ps on the boundary views (run 09),
+and flat timing reads +0.2 ps. The remaining 11.2 ps between the
+boundary view and flat timing were not traced. Paths into a lane pin are
+therefore judged by flat timing (``make flat-timing``) as well.
+``make boundary-check`` measures the transitions again on sign-off's
+SPEF of each corner and fails if a lane input sees more than its boundary
+view was written at; the largest share on ``eco7r`` is 95.4% (FF).
+A chip that drives the top's ports more slowly than the top's SDC
+(``BUFx2_ASAP7_75t_R`` at each input) needs the boundary views written
+again.
 
 11.2 Views
 ----------
@@ -400,9 +426,10 @@ The views of a level and how each was made are listed below.
                                      and signed off on (``make top-views``).
    ``<level>_slow.lib``,             ``write_timing_model``, one corner per session,  OpenROAD: cell of the level, pin names and
    ``_typical.lib``, ``_fast.lib``   on the hand-off SPEF with the flow SDC less its  directions equal to the LEF's
-                                     ``set_driving_cell``. The lane's are the views
-                                     that the top was built and signed off on, the
-                                     top's see each lane through them.
+                                     ``set_driving_cell``. The lane's are the
+                                     boundary views that the top was signed off
+                                     on, with the boundary transitions of the
+                                     corner; the top's see each lane through them.
    ``<level>.v``                     ``write_verilog`` without power pins and         OpenSTA with the kit's Liberty at SS and FF
                                      without tap, fill and decap cells                (the top's with the lane views): every instance
                                                                                       linked
@@ -415,8 +442,9 @@ The views of a level and how each was made are listed below.
    ================================= ================================================ ==================================================
 
 The lane's LEF and Liberty views are written again from its final database by
-``make handoff`` and must equal the views in ``build/views/dedup_lane`` byte
-for byte, or the hand-off stops. Both netlists are equal to the flow's
+``make handoff`` and must equal, byte for byte, the LEF in
+``build/views/dedup_lane`` and the Liberty in
+``build/views/dedup_lane_boundary``, or the hand-off stops. Both netlists are equal to the flow's
 ``6_final.v`` of the same variant, on which the scan check of section 7 ran.
 
 The kit has a single RC corner, so one SPEF serves SS, TT and FF, as in

@@ -27,7 +27,7 @@ dedup_top,hold_slack_ns,0.00714
 dedup_top,max_delays_ns,11.111
 dedup_top,period_ns,1.111
 dedup_top,power_mw,134.711
-dedup_top,setup_slack_ns,0.018048
+dedup_top,setup_slack_ns,0.011367
 dedup_top,synth_cells,37538
 dedup_top,timed_endpoints,47144
 dedup_top,wire_length_um,773749

@@ -28,11 +28,14 @@ decrement port along the east edge. The routed levels are in
 
 **Status: both levels are signed off.** The lane passes `signoff`
 (SIGNOFF PASS, 28 checks, lane sign-off run 05 on its third ECO round). The
-top passes `signoff` (SIGNOFF PASS, 29 checks, top sign-off run 08) on its
+top passes `signoff` (SIGNOFF PASS, 29 checks, top sign-off run 09) on its
 final database `eco7r`: six ECO rounds on the routed top (the first to
 the fourth, the sixth and the seventh; the fifth was a trial) and a route
 of the nets that the seventh round's route left with markers
-(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`). Setup is met by 18.0 ps at SS, hold by 7.1 ps at
+(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`). It is timed there
+through the lane's boundary views, whose setup arcs are taken at the
+transition that the top delivers at each lane input
+(`runs/boundary_views_01.rst`). Setup is met by 11.4 ps at SS, hold by 7.1 ps at
 FF, port skew is 48.5 ps against 55.6 ps, and DRC, LVS and IR drop pass.
 Flat timing passes in both modes at SS and FF: setup +0.2 ps, hold
 +6.1 ps, and 87.1 ps of skew across the hierarchy against 100 ps.
@@ -60,15 +63,15 @@ database (variant `eco7r`) unless named otherwise.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | PASS: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 08 on `eco7r`, `runs/top_eco_07.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | PASS: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 09 on `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/signoff.csv` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
-| Top setup, SS | 0 ps | +18.0 ps (func), +898.6 ps (shift); -72.5 ps on the fourth ECO round, -35.3 ps before the ECO | top sign-off run 08, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
-| Top hold, FF | 0 ps | +7.1 ps in both modes (SS +20.7, TT +17.7), output hold +27.3 ps | top sign-off run 08 |
-| Top slew | 320 ps | no pin over at any corner, worst 309.9 ps at SS | top sign-off run 08 |
-| Top port skew | 55.6 ps (5% of the period) | 48.5 ps at SS, none of 1,033 port registers over; clock-pin slew 53.4 ps at TT against 60 ps | top sign-off run 08 |
-| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 08 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 08 |
+| Top setup, SS | 0 ps | +11.4 ps (func, `scan_in[5]` into `u_lane1` on the boundary views; +18.0 ps on the ideal views, run 08), +898.6 ps (shift); -72.5 ps on the fourth ECO round, -35.3 ps before the ECO | top sign-off run 09, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
+| Top hold, FF | 0 ps | +7.1 ps in both modes (SS +20.7, TT +17.7), output hold +27.3 ps | top sign-off run 09 |
+| Top slew | 320 ps | no pin over at any corner, worst 309.9 ps at SS | top sign-off run 09 |
+| Top port skew | 55.6 ps (5% of the period) | 48.5 ps at SS, none of 1,033 port registers over; clock-pin slew 53.4 ps at TT against 60 ps | top sign-off run 09 |
+| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 09 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 09 |
 | Outline | lane at most 23,700 um2, top at most 143,900 um2 | lane 23,235 um2 (107.568 x 216.0 um), top 141,091 um2 (317.088 x 444.96 um, 1.403:1) | sign-off goals |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Verdict latency without a fetch | 5 cycles | decrement 5; each lane 6 from its record's first top register, 5 from the second | `make latency` |
@@ -111,23 +114,23 @@ it, with its figure.
   since the ECO rounds took setup from -35.3 ps after the route to
   +18.0 ps. At the lane's placement they raise the SLVT share from 22.7% to
   30.9% (`runs/stage_margins_01.rst`).
-- **Flat timing margin and the lane's Liberty view.** Flat timing passes
+- **Flat timing margin and the lane's Liberty views.** Flat timing passes
   with +0.2 ps of setup at SS, on `scan_in[5]` into `u_lane1`'s scan
-  register behind a hold cell of 249.8 ps. Top sign-off reads the same
-  path at the lane pin with +85.3 ps. The view's setup arc at
-  `scan_in[1]` is a scalar (-110.2 ps), written with an ideal transition
-  at the pin, whereas the net reaches the pin with 200.2 ps and slows the
-  hold cell behind it: on the lane's sign-off SPEF that cell takes
-  119.5 ps at a 20 ps input transition and 183.4 ps at 200 ps (OpenSTA
-  analysis session, `set_assigned_transition`). The lane's own SDC drives
-  each input with a BUFx2 at the pin, whereas the top drives this pin
-  from a BUFx12f 65 ps of wire away. On `wr2_data[107]` into `u_lane2`
-  (73.0 ps at the pin) the two read +43.0 and +2.2 ps; the slower edge
-  explains part of that gap, and the rest was not traced. Of the 588 lane
-  input pins, 32 see more than 100 ps at SS. Views that carry the pins' transition,
-  or a buffer beside each lane pin, would close the gap; until then flat
-  timing is the check of the lane paths.
-  Flat timing now reads the hand-off SDCs, whose port budgets count from
+  register behind a hold cell of 249.8 ps. The lane's Liberty views carry
+  scalar setup arcs (OpenSTA's `write_timing_model`), each taken at one
+  input transition. On views written at an ideal transition top sign-off
+  read that path at +85.3 ps (run 08), as the net reaches the pin with
+  200.2 ps and slows the hold cell behind it (119.5 ps at a 20 ps input
+  transition, 183.4 ps at 200 ps, on the lane's sign-off SPEF). The top is
+  now signed off on boundary views, written at the transition that the
+  final top delivers at each lane input plus 5% (`make
+  lane-boundary-views`), and reads +11.4 ps there (run 09). The remaining
+  11.2 ps against flat timing were not traced. `make boundary-check`
+  fails if sign-off's SPEF gives a lane input more transition than its
+  view was written at. The views hold only at this top's transitions, and
+  flat timing stays the check of the lane paths
+  (`runs/boundary_views_01.rst`).
+  Flat timing reads the hand-off SDCs, whose port budgets count from
   the top's mean clock arrival, as top sign-off does. Read with the mode
   SDCs flat, which count them from the mean over the lanes' registers as
   well (25.9 ps later at SS), it gives setup -28.0 ps on the same path and
@@ -154,11 +157,14 @@ it, with its figure.
   654 to 657 markers; the lane's chain has no marker route yet
   (`runs/lane_rebuild_01.rst`).
   Release 1.0 has not been made.
-- **ECO scripts repeat themselves.** `duplicates` finds the top ECO
-  round scripts 2 to 7 sharing their set-up (about 100 lines) and their
-  route tail (about 110 lines), and `eco_top_markers.tcl` sharing its
-  route with `eco_top_opens.tcl`. They are not factored into one file of
-  procedures yet.
+- **ECO scripts repeat themselves.** The lane rounds now share their
+  detailed route (`eco_route.tcl`) and clock splits
+  (`eco_clock_split.tcl`), and both levels one marker route
+  (`eco_markers.tcl`). `duplicates` still finds the top ECO round scripts
+  2 to 7 sharing their set-up (about 100 lines) and their route tail
+  (about 110 lines), and `eco_markers.tcl` sharing its search for nets
+  without wires and its remaking of nets with `eco_top_opens.tcl` and the
+  top rounds' route tails. These are not factored yet.
 - `result_new` is not qualified by the valid bit of L2, so a NEW verdict
   holds one locator until the next operation reaches L2 (design
   specification, section 12). It is the frozen RTL's behavior. The wrap
@@ -179,6 +185,7 @@ is the project's sign-off.
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at both levels, then every project check below; fails if any check fails |
 | `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
+| `make lane-boundary-views` | The transition that the top's final database delivers at each lane input, and the lane's Liberty written again at it, one corner a session (`build/views/dedup_lane_boundary`, read by top sign-off, the hand-off and the target scripts) |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
 | `make top-eco` | The ECO on the routed top, each round with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin); `eco6` on the extraction of the fourth (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin); `eco7` on the extraction of the sixth (marked nets made again, a driver clone for a net over the slew target, channel repeaters, SLVT swaps for setup and for port skew, hold at the pin); and `eco7r`, the final database: the seventh round's marked nets routed again in a session of their own, then a names step |
 | `make top-eco-trial` | The fifth round, a trial not taken into the final database: `eco5` on the extraction of the fourth round (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays) |
@@ -186,6 +193,7 @@ is the project's sign-off.
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
 | `make flat-timing flat-selftest` | Flat timing and skew across the hierarchy in `sta`, on sign-off's netlists and SPEF with the hand-off SDCs, and its self-test |
+| `make boundary-check boundary-selftest` | The lane inputs' transitions on sign-off's SPEF against those of the boundary views, and its self-test on halved, garbled and missing inputs |
 | `make four-state` | The four-state reset run in Icarus |
 | `make latency latency-selftest` | The verdict latency of requirement 4 on the RTL for the decrement port and each lane, and its self-test |
 | `make handoff handoff-check handoff-selftest` | The hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), their read-back check and its self-test |
@@ -193,11 +201,12 @@ is the project's sign-off.
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make images` | The layout pictures under `runs/images/` |
 
-`make signoff` runs in three stages: the lane's build; then the top's build
-and hand-off views, with the lane's sign-off (at -j 4) and checks and the
-checks that need no database beside it; then the top's sign-off followed
-by flat timing, which reads sign-off's netlists and SPEF, with the top's
-other checks beside them. Each stream logs to `build/logs/signoff_<stream>.log`.
+`make signoff` runs in three stages: the lane's build; then the top's build,
+the lane's boundary views and the hand-off views, with the lane's sign-off
+(at -j 4) and checks and the checks that need no database beside it; then
+the top's sign-off followed by flat timing and the boundary check, which
+read sign-off's netlists and SPEF, with the top's other checks beside
+them. Each stream logs to `build/logs/signoff_<stream>.log`.
 It has not been run in one piece. Its steps took, on this machine with 4 to 8
 threads (8 in detailed routing), as last run: lane synthesis to placement
 about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
