@@ -468,48 +468,8 @@ summary "After port gates"
 # Signal slew
 # ==========================================================================
 
-repair_design
-sta::delays_invalid
-
-# repair_design judges each net by its own estimate, which leaves some nets
-# that are over the limit on the extracted parasitics. Their loads more than
-# 10 um from the driver move behind a buffer beside the driver.
-set far_master BUFx6f_ASAP7_75t_L
-set far_nets {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input" || [corner_slew $pin slow] <= $::env(SLEW_TARGET)} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  dict set far_nets [get_full_name $net] $net
-}
-set far_split 0
-dict for {net_name net} $far_nets {
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    note "Slew: $net_name has no single driver, left as it is"
-    continue
-  }
-  set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-  set far {}
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $driver_x) + abs(([$box yMin] + [$box yMax]) / 2 - $driver_y)}]
-    if {$distance > 10 * $dbu} {
-      lappend far $load
-    }
-  }
-  if {![llength $far]} {
-    set far [get_pins -of_objects $net -filter "direction == input"]
-  }
-  insert_buffer -load_pins $far -buffer_cell $far_master \
-    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
-    -buffer_name slew_split_$far_split -net_name slew_split_$far_split
-  note "Slew: [llength $far] loads of $net_name behind slew_split_$far_split"
-  incr far_split
-}
+source [file join [file dirname [info script]] eco_slew.tcl]
+slew_repair $::env(SLEW_TARGET) slew_split
 summary "After slew repair"
 
 # ==========================================================================

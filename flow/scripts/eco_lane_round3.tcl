@@ -1,9 +1,9 @@
 # ==========================================================================
-# eco_lane_round3.tcl   Third lane ECO round, clock slew and hold on routed clocks
+# eco_lane_round3.tcl   Third lane ECO round, clock slew, slew and hold
 # ==========================================================================
 
 foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS HOLD_MARGIN
-              CLOCK_SLEW_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
+              CLOCK_SLEW_TARGET SLEW_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_lane_round3: $name is not set"
     exit 2
@@ -139,6 +139,17 @@ source [file join [file dirname [info script]] eco_clock_split.tcl]
 set count [clock_split_over $::env(CLOCK_SLEW_TARGET) clock_slew_round3]
 note "Clock pins over $::env(CLOCK_SLEW_TARGET) ps at TT split off their leaf nets: $count"
 summary "After clock splits"
+
+# ==========================================================================
+# Signal slew
+# ==========================================================================
+
+# The earlier rounds' routes can leave signal pins over the limit (a
+# rebuilt lane: 3 pins over 320 ps at SS after the first round's route).
+# The last round repairs them as the first does (eco_slew.tcl).
+source [file join [file dirname [info script]] eco_slew.tcl]
+slew_repair $::env(SLEW_TARGET) slew_split_round3
+summary "After slew repair"
 
 # ==========================================================================
 # Hold
