@@ -84,15 +84,13 @@ foreach stage $chain {
   if {$gap - $delay < -10.0} {
     break
   }
-  set stage_net [[$inst findITerm Y] getNet]
-  foreach iterm [$stage_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $clock_net
-    }
+  # The resizer takes the stage out: destroyed in odb, it left the
+  # estimator inconsistent, and the next estimate stopped with EST-0104
+  set name [$inst getName]
+  if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+    error "global_route_post_top: stage $name not found"
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $stage_net
+  remove_buffers [get_cells $name]
   set gap [expr {$gap - $delay}]
   incr removed
 }
