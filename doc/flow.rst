@@ -329,8 +329,11 @@ are listed below.
                                        of setup-path cells and their capture registers and of the useful-skew stages
                                        ahead of late port registers, hold at the pin (``eco7``, with
                                        ``eco_top_round7_procs.tcl``)
-   ``eco_top_markers.tcl``   top       Nets named by a route's markers, and nets without wires, made again and
-                                       routed by a first detailed route in a session of their own (``eco7r``)
+   ``eco_route.tcl``         lane      The detailed route of a lane round: untouched clock trunks routed under the
+                                       LEF's spacing; a stop at a pin without access point left to the marker route
+   ``eco_markers.tcl``       lane, top Nets named by a route's markers, and nets without wires, made again and
+                                       routed by a first detailed route in a session of their own, in up to three
+                                       passes (make function ``eco_markers``, after each lane round and in ``eco7r``)
    ``eco_names.tcl``         top       A net that shares an instance's name renamed with the suffix ``_out``, failing
                                        if a clash remains (``eco7r``, after its route)
    ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
@@ -386,9 +389,16 @@ its run record in ``runs/``.
 - A detailed route that stops on DRT-1231 and restarts in the same
   session starts from far more markers than a first route and can stall.
   The marked nets are then made again and routed by a first detailed route
-  in a session of their own (``eco_top_markers.tcl``). (About 12,000
+  in a session of their own (``eco_markers.tcl``). (About 12,000
   against 1,000 markers at the start; stalled at 249; 154 nets then
-  routed clean in four iterations; top ECO 07.)
+  routed clean in four iterations; top ECO 07.) A lane round therefore
+  does not restart its route: it notes the pin, takes the wires off the
+  pin's net and leaves every net without wires to the marker route
+  (``eco_route.tcl``). Each round ends with the marker route, which
+  passes at once when the round's route ended clean, and fails the round
+  after three passes that leave markers. (The lane's first round on a
+  rebuild restarted in the same session from 16,840 markers and stalled
+  at 654; lane rebuild 01.)
 - A cell that an ECO creates takes a name of its own and its output net
   another (``<cell>_out``): a Verilog netlist cannot hold a wire and an
   instance of one name, and Yosys and Verilator refuse it. The names step
@@ -406,10 +416,12 @@ its run record in ``runs/``.
   round's start.
 - Untouched clock trunks are routed under the LEF spacing and get their
   double-spacing rule back afterwards, because the router holds their
-  stored pin vias to the rule.
-- When the detailed route stops at a pin without access point (DRT-1231),
-  the cells that the round placed within 3 um of the pin's cell move 2 um
-  off, or the pin's own cell when none stands beside it, and the route
+  stored pin vias to the rule. (The lane's first round on a rebuild:
+  2,135 markers after the first iteration with the rule on, 1,432 with it
+  lifted and none after five iterations; lane rebuild 02.)
+- When the detailed route of a top round stops at a pin without access
+  point (DRT-1231), the cells that the round placed within 3 um of the
+  pin's cell move 2 um off, or the pin's own cell when none stands beside it, and the route
   starts again. Destroying the wires of the pin's net instead lets the
   router rework much of the die when the net is large. (A scan enable with
   thousands of pins: the clock tree came out about 31 ps later.)
@@ -515,7 +527,13 @@ The placed block is completed in these steps:
    net, so that they keep the tree's depth. Lists written by hand for one
    build of a tree apply only where their nets and sinks exist; alone,
    they stopped the lane's first round on a rebuilt tree (lane rebuild
-   01).
+   01). A clock gate whose port registers all arrive later than the port
+   skew target has its clock pin moved up the main tree, and the hold
+   cells that were laid in on their input paths against the late clock
+   come out before hold is repaired again (lane rebuild 02). The later
+   rounds split clock pins over 58 ps at TT on their own extraction,
+   since a route can take pins that the first round left under the limit
+   over it.
 3. Point ``[files]`` of ``signoff/<block>.toml`` at the final database and
    GDS, and run ``signoff run signoff/<block>.toml`` (``make signoff-lane``).
 4. Run the project checks and their self-tests (``make targets-lane
@@ -526,3 +544,16 @@ The placed block is completed in these steps:
 
 A detailed route of a block the size of the top needs about 27 GB and must
 run alone on the machine.
+
+A hardened block is timed in its parent through Liberty views whose setup
+and hold arcs are scalars, each taken at the transition that the view's
+SDC sets at the input (OpenSTA's ``write_timing_model``). The parent is
+built on views taken at an ideal transition, which it needs before it is
+routed, and signed off on boundary views: once the parent is final,
+``make lane-boundary-views`` measures the transition at every input of
+the block (the worst instance, both edges and modes, plus 5%) and writes
+the block's Liberty again with it as ``set_input_transition -max``; hold
+arcs stay at an ideal transition. ``make boundary-check`` repeats the
+measurement on sign-off's SPEF. (Setup arcs up to 92 ps larger at SS on
+the lane; top setup +18.0 ps on ideal views, +11.4 ps on boundary views,
++0.2 ps flat; boundary views 01.)

@@ -302,7 +302,7 @@ comes on top of that.
    ======= ========= ============================= ==============================
    Level   Limit     Measured, each rail           Run
    ======= ========= ============================= ==============================
-   top     1.5%      0.94% (6.60 mV)               top sign-off run 08
+   top     1.5%      0.94% (6.60 mV)               top sign-off run 09
    lane    0.5%      0.36% (2.53 mV)               lane sign-off run 04
    ======= ========= ============================= ==============================
 
@@ -327,7 +327,7 @@ only.
    lane    30.4 mW               35.21 mW               1.13 mW        3.2%
    ======= ===================== ====================== ============== ==========
 
-The top's 134.7 mW (top sign-off run 08) contains 132.7 mW of macros, which
+The top's 134.7 mW (top sign-off run 09) contains 132.7 mW of macros, which
 are the four lanes at their own sign-off figure (lane sign-off run 04) and the
 eight SRAMs at the figures of the design specification, section 9. The
 set-activity columns of the top count its own standard cells, without the
@@ -468,17 +468,17 @@ runs it on seven copies of the lane folder, one intact and six each with
 one view missing or damaged, and passes only if the intact copy passes and
 every damaged one fails at its own step. The worst slacks that the check
 read on the hand-off views are listed below, beside the figures of top
-sign-off run 08 on the top's final database and lane sign-off run 04.
+sign-off run 09 on the top's final database and lane sign-off run 04.
 
 .. table:: Slacks read on the hand-off views
 
    ======= ====== ====== ========== ========== ==========================
    Level   Mode   Corner Setup (ps) Hold (ps)  Sign-off setup, hold (ps)
    ======= ====== ====== ========== ========== ==========================
-   top     func   SS     +14.2      +20.7      +18.0, +20.7 (run 08)
-   top     func   FF     +178.7     +7.1       +177.4, +7.1 (run 08)
-   top     shift  SS     +903.8     +49.1      +898.6, +20.7 (run 08)
-   top     shift  FF     +996.9     +17.4      +996.9, +7.1 (run 08)
+   top     func   SS     +7.5       +20.7      +11.4, +20.7 (run 09)
+   top     func   FF     +178.7     +7.1       +177.4, +7.1 (run 09)
+   top     shift  SS     +903.8     +49.1      +898.6, +20.7 (run 09)
+   top     shift  FF     +996.9     +17.4      +996.9, +7.1 (run 09)
    lane    func   SS     +5.4       +23.3      +5.4, +23.3 (run 04)
    lane    func   FF     +165.7     +12.5      +165.1, +12.5 (run 04)
    lane    shift  SS     +106.3     +43.5      +81.6, +23.3 (run 04)
@@ -486,7 +486,7 @@ sign-off run 08 on the top's final database and lane sign-off run 04.
    ======= ====== ====== ========== ========== ==========================
 
 In ``func`` the hand-off views give the lane's sign-off figures within
-0.8 ps and the top's within 3.8 ps at SS; the cause of the top's
+0.8 ps and the top's within 3.9 ps at SS; the cause of the top's
 difference was not traced. In
 ``shift`` two things differ. Sign-off reports the same hold slack in both
 modes, whereas the hand-off shift SDC read in OpenSTA gives its own, which is

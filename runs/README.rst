@@ -70,6 +70,10 @@ stage did not produce the figure.
    correlation_01  both   RC, margins      -         -         -         -          -     -              correlation_01.rst
    lane_rebuild_1a lane   detailed route   -4.5      -         -3.0      -          0     -              lane_rebuild_01.rst
    lane_rebuild_1b lane   ECO, stopped     -11.0     -         +12.0     -          654   -              lane_rebuild_01.rst
+   top_signoff_09  top    sign-off         +11.4     0         +7.1      -          0     -              boundary_views_01.rst
+   lane_rebuild_2a lane   ECO route        -50.4     -         +12.4     -          0     -              lane_rebuild_02.rst
+   lane_rebuild_2b lane   sign-off         -20.1     -44.9     +14.3     -          0     -              lane_rebuild_02.rst
+   top_rebuild_01  top    global route     -38.0     -         -110.5    0          -     -              top_rebuild_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -77,7 +81,7 @@ SS setup, FF hold); the global-route row and the stopped third ECO round
 give the flow's own estimate. Top ECO 05a to 05c are the third, fourth and
 fifth rounds of top ECO 05, read by sign-off's slack checks (05c stopped
 after them); top ECO 06 is the sixth round, read by sign-off's slack and
-electrical checks, with the router's markers left by its route; top ECO 07 is the seventh round, read by sign-off's slack, electrical and clock checks, with the router's markers left by its restarted route, and top ECO 07r its marked nets routed again, read by sign-off's slack, electrical, clock and routing checks; top sign-off run 08 is the whole sign-off on it (SIGNOFF PASS) after its names step; top sign-off run 07 repeats run 06 on the fourth round with
+electrical checks, with the router's markers left by its route; top ECO 07 is the seventh round, read by sign-off's slack, electrical and clock checks, with the router's markers left by its restarted route, and top ECO 07r its marked nets routed again, read by sign-off's slack, electrical, clock and routing checks; top sign-off run 08 is the whole sign-off on it (SIGNOFF PASS) after its names step, and run 09 the same on the lane's boundary views (SIGNOFF PASS); top sign-off run 07 repeats run 06 on the fourth round with
 the slew pins on a row of ``signoff/pending``. Lane sign-off run 05 repeats run 04 on the
 same database with the outline goal of the limits files added. Top
 sign-off run 04 failed its ``levels`` check on an old lane sign-off report
@@ -90,6 +94,11 @@ Lane rebuild 1a is the rebuilt lane's routed base and 1b its first ECO
 round with derived clock edits, read on the round's own extraction with
 the changed nets estimated, and the router's markers of its stalled
 restart.
+Lane rebuild 2a is the whole lane ECO chain on the rebuild with the
+marker route, read on the third round's extraction of the second round's
+result; 2b is the chain with derived port-gate and clock-slew edits, read
+by sign-off in the rebuild's clone (SIGNOFF FAIL on slack, clocks and
+electrical). Top rebuild 01 gives the flow's own global-route metrics.
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed

@@ -43,15 +43,20 @@ Flat timing passes in both modes at SS and FF: setup +0.2 ps, hold
 Open: the RC correlation and stage-margin targets, the lane path's latency
 (6 cycles against 5), and the build. `make signoff` has not run in one
 piece from a clean checkout; its steps add up to about 19 hours against
-the 5 hours that it should take, and the lanes' ECO rounds were made before
-the fitted RC table and the stage margins were adopted, so a rebuild will
-not give the same databases. Release 1.0 has not been made. Each item is
+the 5 hours that it should take, and the signed-off databases' ECO rounds
+were made before the fitted RC table and the stage margins were adopted,
+so a rebuild does not give the same databases. On a rebuild from a clean
+clone the lane's ECO chain now runs in one piece, and the rebuilt lane
+passes 24 sign-off checks and misses three by a little
+(`runs/lane_rebuild_02.rst`); the rebuilt top reaches global route
+(`runs/top_rebuild_01.rst`). Release 1.0 has not been made. Each item is
 under Open work below and on its row of `signoff/pending`.
 
 Figures below come from the runs named beside them: the top's final
 database on the flow of commits `5442c38` and `f577743` (its names step),
-its sign-off on `f577743`, flat timing on `ba05d97`, and the rest on
-earlier commits.
+its sign-off on `ce39b6a` (run 09, the lane's boundary views), flat timing
+and the hand-off on `d555c22`, the rebuilds on the commits that their
+records name, and the rest on earlier commits.
 `runs/README.rst` lists every run and `signoff/pending` every open item.
 
 ## Targets and measured results
@@ -85,7 +90,7 @@ database (variant `eco7r`) unless named otherwise.
 | Gated flops | at least 92% | lane 99.6%, top 99.0% | same |
 | SLVT share | at most 32% | lane 20.0%, top 13.8% | same |
 | RC correlation | 90% of nets over 20 um within 10% | lane 54.4%, top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
-| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top against `eco7r`: synthesis, floorplan and clock tree within, placement 92.9% (308.5 ps), global route 91.6% (145.7 ps) | `runs/stage_margins_01.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
+| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top against `eco7r` on the boundary views: synthesis, floorplan and clock tree within, placement 92.8% (308.6 ps), global route 90.0% (152.5 ps) | `runs/stage_margins_01.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
 | Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on `eco7r` | `make scan-lane scan-top` |
 | Four-state reset | no unknown control output | passes | `make four-state` |
 | Protocol models | pass | both pass | `make model` |
@@ -109,10 +114,12 @@ it, with its figure.
   percentile 355.5 ps against 300 ps) and at the clock tree (146.6 ps
   against 125 ps), and stayed within them at synthesis, floorplan and
   global route (`runs/lane_rebuild_01.rst`).
-  Against `eco7r` the top's placement holds 92.9% of the 1,000 worst
-  endpoints within its 300 ps and global route 91.6% within its 80 ps,
-  since the ECO rounds took setup from -35.3 ps after the route to
-  +18.0 ps. At the lane's placement they raise the SLVT share from 22.7% to
+  Against `eco7r`, timed on the boundary views, the top's placement holds
+  92.8% of the 1,000 worst endpoints within its 300 ps and global route
+  90.0% within its 80 ps, since the ECO rounds took setup from -35.3 ps
+  after the route to +11.4 ps. With the margins, the top's clock-tree
+  step took 101 minutes on a rebuild against 13 on the first build
+  (`runs/top_rebuild_01.rst`). At the lane's placement they raise the SLVT share from 22.7% to
   30.9% (`runs/stage_margins_01.rst`).
 - **Flat timing margin and the lane's Liberty views.** Flat timing passes
   with +0.2 ps of setup at SS, on `scan_in[5]` into `u_lane1`'s scan
@@ -143,19 +150,23 @@ it, with its figure.
   checkout. Its steps add up to about 19 hours, against the 5 hours that
   it should take: the top's ECO chain (six rounds and a marker route, about
   11 hours) lies after the lane's build and ECO (about 3.5 hours) and the
-  top's build (about 2.5 hours). The lanes' rounds and the top's first
-  ECO round were made before the fitted RC table and the new stage margins
-  were adopted, so a rebuild will not give the same databases, and the
-  top's later rounds act on what each round before them measured. The
-  lane's steps, run from a clean clone, reached a routed lane with no
-  router marker in 1 h 48 min (setup -4.5 ps, hold -3.0 ps), but the
-  lane's first ECO round stopped on its own guard: it holds fixed lists
-  of clock splits for the first build's tree, which do not cover the
-  rebuilt tree's clock pins over the slew limit. With clock edits derived
-  from the listed sinks, the round covered all 34 such pins, but its
-  detailed route, restarted after a pin without access point, stalled at
-  654 to 657 markers; the lane's chain has no marker route yet
-  (`runs/lane_rebuild_01.rst`).
+  top's build (about 2.5 hours). The signed-off databases' lane rounds and
+  top rounds were made before the fitted RC table and the new stage
+  margins were adopted, so a rebuild does not give the same databases.
+  From a clean clone, the lane's steps reached a routed lane in 1 h 48 min
+  (`runs/lane_rebuild_01.rst`), and `make lane-eco` now runs on it in one
+  piece in about 1 h 40 min (`runs/lane_rebuild_02.rst`): each round's
+  route ends clean, a stop on a pin without access point is made good by
+  the marker route in a session of its own, a late port gate moves up the
+  main tree, and the later rounds split clock pins over 58 ps. The rebuilt
+  lane passes 24 sign-off checks and fails three, all on the ingress input
+  paths and the regs group: setup -20.1 ps on `wr_data[13]` (hold cells
+  left ahead of an input buffer), port skew 56.7 ps against 55.6 ps on
+  `u_ingress/ready_q`, and 4 hold-cell pins over 320 ps. The top's flow,
+  rebuilt on the signed-off lane views, reaches global route with no
+  overflow and setup -38.0 ps once its global-route hook takes a lane
+  delay stage out with `remove_buffers`; the top's detailed route and ECO
+  chain were not run on it (`runs/top_rebuild_01.rst`).
   Release 1.0 has not been made.
 - **ECO scripts repeat themselves.** The lane rounds now share their
   detailed route (`eco_route.tcl`) and clock splits
@@ -223,14 +234,17 @@ at the pin, 56 min of detailed route with one restart, 7 min of report
 and GDS), and 55 min for its marker route `eco7r` (44 min of detailed route) with
 6 min for its names step, report and GDS made again; hand-off views
 14 min; sign-off about 25 min at the lane and 46 min at the top (run 08,
--j 8, 2,690 s of it in DRC); the project checks about 30 min. With the
-checks beside the builds, the lane's build, the top's build, its ECO chain
+-j 8, 2,690 s of it in DRC; run 09 85 min at -j 4, 5,106 s in DRC); the
+project checks about 30 min. With the checks beside the builds, the lane's build, the top's build, its ECO chain
 (the fifth round aside, about 11 hours) and the top's sign-off lie one
 after another: about 19 hours, over the 5 hours that it should take.
 From a clean clone with the present flow, the lane's steps took 1 min of
 synthesis, 10 of floorplan, 5 of placement, 10 of clock tree, 76 of route
-and 6 of final report, and its ECO stopped in its first round
-(`runs/lane_rebuild_01.rst`).
+and 6 of final report (`runs/lane_rebuild_01.rst`), its ECO 27, 43 and
+30 min for its three rounds and its sign-off 19 min at -j 6
+(`runs/lane_rebuild_02.rst`); the top's 2 min of synthesis, 14 of
+floorplan, 14 of placement, 101 of clock tree and 58 of global route
+(`runs/top_rebuild_01.rst`).
 Detailed routing of the top needs about 27 GB, so no other route runs
 beside it.
 
