@@ -153,6 +153,25 @@ fail. DRC, LVS, routing, IR drop, power and the function checks pass.
 
 Hold at FF is +14.3 ps, and the other figures are within their limits.
 
+**Project targets** (``make targets-lane`` in the clone, on run 2b's
+third round):
+
+.. table:: Targets on the rebuilt lane
+
+   ================= ======================================== ==========================
+   Target            Rebuilt lane                             First build (ECO round 3)
+   ================= ======================================== ==========================
+   Utilization       57.90%, over the 57% bound (fail)        56.9%
+   Gated flops       99.57%                                   99.6%
+   SLVT share        26.01%                                   20.0%
+   Idle power        3.35%                                    3.2%
+   RC correlation    54.70% (fail)                            54.4%
+   Stage margins     placement 85.8% (95th percentile         clock tree 90.7%
+                     415.8 ps), clock tree 85.0% (146.1 ps);  (138.4 ps)
+                     synthesis, floorplan, global route
+                     within (fail)
+   ================= ======================================== ==========================
+
 5. Findings
 ===========
 
@@ -183,6 +202,9 @@ Hold at FF is +14.3 ps, and the other figures are within their limits.
     round's estimate after it); no round splits a late port register that
     is not behind a gate.
 
+- Of the project's targets the rebuilt lane also misses utilization
+  (57.90% against the 57% bound: the rebuild's clock tree, repairs and
+  ECO cells) beside the RC correlation and the stage margins.
 - The second round's estimate of setup was 44 to 47 ps better than the
   extraction of its result (run 2a -6.0 against -50.4 ps, run 2b +27.3
   against -19.4 ps); its marker route remade 734 and 918 nets.

@@ -162,7 +162,8 @@ it, with its figure.
   lane passes 24 sign-off checks and fails three, all on the ingress input
   paths and the regs group: setup -20.1 ps on `wr_data[13]` (hold cells
   left ahead of an input buffer), port skew 56.7 ps against 55.6 ps on
-  `u_ingress/ready_q`, and 4 hold-cell pins over 320 ps. The top's flow,
+  `u_ingress/ready_q`, and 4 hold-cell pins over 320 ps; of the project's
+  targets it also misses utilization (57.90% against 57%). The top's flow,
   rebuilt on the signed-off lane views, reaches global route with no
   overflow and setup -38.0 ps once its global-route hook takes a lane
   delay stage out with `remove_buffers`; the top's detailed route and ECO
