@@ -533,10 +533,10 @@ The placed block is completed in these steps:
    come out before hold is repaired again (lane rebuild 02). The later
    rounds split clock pins over 58 ps at TT on their own extraction,
    since a route can take pins that the first round left under the limit
-   over it, and the last round repairs signal slew again. On the rebuilt
-   lane the chain still left three misses for the next edits: hold cells
-   ahead of an input buffer, hold cells laid in after the last slew
-   repair, and a late port register outside a gate (lane rebuild 02).
+   over it, and the last round repairs signal slew again. The chain does
+   not yet free hold cells ahead of an input buffer, repair slew after its
+   last hold repair, or split a late port register outside a gate; each
+   left a miss on the rebuilt lane (lane rebuild 02).
 3. Point ``[files]`` of ``signoff/<block>.toml`` at the final database and
    GDS, and run ``signoff run signoff/<block>.toml`` (``make signoff-lane``).
 4. Run the project checks and their self-tests (``make targets-lane
