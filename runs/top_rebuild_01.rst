@@ -14,7 +14,9 @@ A clean clone of commit ``a539c2b`` in a folder of its own under
 of ``make signoff`` one after another, at the flow's pinned thread counts
 (4, and 8 in detailed routing): ``tech``, ``top-synth``,
 ``top-floorplan``, ``top-place``, ``top-detail``, ``top-cts``, then the
-flow's global route (``do-5_1_grt``). The lane views were not rebuilt:
+flow's global route (``do-5_1_grt``) and, once the lane's rebuild had
+finished its detailed routes, the rest of ``top-route``
+(``do-5_2_route``, ``do-5_3_fillcell``, ``do-5_route``) at 8 threads. The lane views were not rebuilt:
 the views in ``build/views/dedup_lane``, on which the first top was built
 and from which the lane was signed off, were copied in, so that the run
 measures the top's own flow. It is the first top build with the fitted
@@ -42,6 +44,8 @@ rebuild (lane rebuild 02), the top's sign-off and checks ran beside it.
    global route     58           with the hook mended: no overflow,
                                  setup -38.0 ps and hold -110.5 ps (the
                                  flow's own metrics)
+   detailed route   79           12,408 markers after the first iteration,
+                                 none after the seventh; peak 23.7 GB
    ================ ============ ===========================================
 
 The first build's clock tree took 13 minutes, before the stage margins
@@ -66,9 +70,10 @@ no overflow on any layer (16.7% of the resources used).
 3. Findings
 ===========
 
-- The top's flow rebuilds to global route with no overflow, and its
-  setup there (-38.0 ps) is close to the first build's after route
-  (-35.3 ps, top route 03).
+- The top's flow rebuilds to a routed database with no overflow and no
+  router marker, and its setup at global route (-38.0 ps) is close to the
+  first build's after route (-35.3 ps, top route 03). The routed base's
+  final report, sign-off and the ECO chain were not run on it.
 - The hook's odb edit of the lane delay chain could not run on a rebuild;
   it is mended, and the first build, which took no stage off, is
   unaffected.

@@ -48,7 +48,7 @@ were made before the fitted RC table and the stage margins were adopted,
 so a rebuild does not give the same databases. On a rebuild from a clean
 clone the lane's ECO chain now runs in one piece, and the rebuilt lane
 passes 24 sign-off checks and misses three by a little
-(`runs/lane_rebuild_02.rst`); the rebuilt top reaches global route
+(`runs/lane_rebuild_02.rst`); the rebuilt top routes with no marker
 (`runs/top_rebuild_01.rst`). Release 1.0 has not been made. Each item is
 under Open work below and on its row of `signoff/pending`.
 
@@ -166,8 +166,9 @@ it, with its figure.
   targets it also misses utilization (57.90% against 57%). The top's flow,
   rebuilt on the signed-off lane views, reaches global route with no
   overflow and setup -38.0 ps once its global-route hook takes a lane
-  delay stage out with `remove_buffers`; the top's detailed route and ECO
-  chain were not run on it (`runs/top_rebuild_01.rst`).
+  delay stage out with `remove_buffers`, and its detailed route ends with
+  no marker in 79 min; its final report, sign-off and ECO chain were not
+  run on it (`runs/top_rebuild_01.rst`).
   Release 1.0 has not been made.
 - **ECO scripts repeat themselves.** The lane rounds now share their
   detailed route (`eco_route.tcl`) and clock splits
@@ -244,8 +245,8 @@ synthesis, 10 of floorplan, 5 of placement, 10 of clock tree, 76 of route
 and 6 of final report (`runs/lane_rebuild_01.rst`), its ECO 27, 43 and
 30 min for its three rounds and its sign-off 19 min at -j 6
 (`runs/lane_rebuild_02.rst`); the top's 2 min of synthesis, 14 of
-floorplan, 14 of placement, 101 of clock tree and 58 of global route
-(`runs/top_rebuild_01.rst`).
+floorplan, 14 of placement, 101 of clock tree, 58 of global route and 79
+of detailed route (`runs/top_rebuild_01.rst`).
 Detailed routing of the top needs about 27 GB, so no other route runs
 beside it.
 
