@@ -141,7 +141,7 @@ define lane_eco_round
 	ECO_SPEF=$(LANE_WORK)/results/asap7/dedup_lane/$(2)/eco_extracted.spef ECO_SDC=constraints/dedup_lane_flow.sdc \
 	LAYER_RC=flow/tech/layer_rc.tcl ECO_OUT=$(LANE_WORK)/results/asap7/dedup_lane/$(2)/6_1_fill.odb \
 	REPORT=$(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.rpt ECO_LOG=$(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log \
-	HOLD_MARGIN=15 CLOCK_SLEW_TARGET=58 SLEW_TARGET=300 $(LANE_ECO_ROUTE) \
+	HOLD_MARGIN=15 CLOCK_SLEW_TARGET=58 SLEW_TARGET=300 PORT_SKEW_TARGET=45 $(LANE_ECO_ROUTE) \
 	openroad -no_init -no_splash -threads $(LANE_ECO_CORES) -exit flow/scripts/$(3) \
 	  > $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log 2>&1 \
 	  || { tail -20 $(LANE_WORK)/reports/asap7/dedup_lane/$(2)/eco.log; exit 1; }
@@ -162,7 +162,7 @@ $(LANE_ECO2_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_final.odb flow/scripts/e
 
 $(LANE_ECO_RESULTS)/6_final.odb: $(TECH_MK) $(LANE_RESULTS)/6_final.odb flow/scripts/eco_lane.tcl \
                                  flow/scripts/eco_clock_slew.tcl flow/scripts/eco_lane_extract.tcl \
-                                 flow/scripts/eco_clock_split.tcl flow/scripts/eco_slew.tcl \
+                                 flow/scripts/eco_clock_split.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_port.tcl \
                                  flow/scripts/eco_route.tcl flow/scripts/eco_markers.tcl
 	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_REPORTS)
 	ECO_DB=$(LANE_RESULTS)/6_final.odb ECO_SPEF=$(LANE_ECO_SPEF) \

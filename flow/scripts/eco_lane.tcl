@@ -310,52 +310,7 @@ summary "After clock edits"
 # mean behind three buffer levels; one level up took them to 2 to 6 ps and
 # freed a 182 ps hold cell on an input path that then missed setup by
 # 75 ps.)
-proc port_offsets {} {
-  lassign [::clock_arrival::measure clk] name latencies means
-  set mean [dict get $means slow]
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en test_mode}} {
-      lappend inputs $port
-    }
-  }
-  set from_inputs [lmap cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {get_full_name $cell}]
-  set to_outputs [lmap cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {get_full_name $cell}]
-  set offsets {}
-  foreach cell [lsort -unique [concat $from_inputs $to_outputs]] {
-    set pin [get_pins -quiet $cell/CLK]
-    if {$pin eq "" || ![dict exists $latencies $pin]} {
-      continue
-    }
-    dict set offsets [get_full_name $pin] [list [expr {1e12 * ([dict get $latencies $pin slow] - $mean)}] \
-      [expr {$cell in $from_inputs}]]
-  }
-  return $offsets
-}
-
-# Clock gate above a register clock pin through buffers, or ""
-proc clock_gate_of {pin_name} {
-  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-  for {set level 0} {$level < 12} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master] && ![string match HB* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] eco_port.tcl]
 
 proc group_offsets {pin_names} {
   set offsets [port_offsets]
@@ -421,7 +376,11 @@ dict for {gate_name pin_names} $gates {
   }
 }
 
-# Hold cells alone on the input paths into the moved registers
+# Hold cells alone on the input paths into the moved registers, from the
+# data pin back to the port: a single-load buffer that is not a hold cell
+# (the port's input buffer) is passed and kept. (A rebuilt lane: four hold
+# cells between wr_data[13] and its input buffer input49 stayed when the
+# walk stopped at input49, and the path missed setup by 20.1 ps.)
 set freed 0
 set data_nets {}
 foreach pin_name $moved_registers {
@@ -431,21 +390,31 @@ foreach pin_name $moved_registers {
     continue
   }
   set net [$iterm getNet]
-  while {$net ne "NULL"} {
+  set steps 0
+  while {$net ne "NULL" && $steps < 16} {
+    incr steps
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
       break
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {!([string match HB* $master] || ([string match BUF* $master] && [string match hold* [$inst getName]]))} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
       break
     }
-    set input [[$inst findITerm A] getNet]
+    if {!([string match HB* $master] || ([string match BUF* $master] && [string match hold* [$inst getName]]))} {
+      if {![string match BUF* $master]} {
+        break
+      }
+      set net $input
+      continue
+    }
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} {
         $load disconnect
         $load connect $input
+        dict set data_nets "[[$load getInst] getName]/[[$load getMTerm] getName]" 1
       }
     }
     odb::dbInst_destroy $inst
@@ -453,12 +422,12 @@ foreach pin_name $moved_registers {
     incr freed
     set net $input
   }
-  if {[$iterm getNet] ne "NULL"} {
-    dict set data_nets [[$iterm getNet] getName] 1
-  }
 }
 foreach name [dict keys $data_nets] {
-  est::estimate_parasitic_net [get_nets $name]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
 }
 sta::delays_invalid
 note "Hold cells taken off the input paths of moved port registers: $freed"
@@ -484,6 +453,20 @@ foreach cell $::env(HOLD_CELLS) {
   set_dont_use $cell
 }
 summary "After hold repair"
+
+# Hold cells can drive a pin over the slew target (a rebuilt lane: two
+# hold cells of the last round at 410.0 and 402.6 ps at SS, where sign-off
+# allows 320): slew is repaired again after hold, and hold once more on
+# what that changed
+slew_repair $::env(SLEW_TARGET) slew_split_after_hold
+foreach cell $::env(HOLD_CELLS) {
+  unset_dont_use $cell
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+foreach cell $::env(HOLD_CELLS) {
+  set_dont_use $cell
+}
+summary "After second slew and hold repair"
 
 # ECO_TRIAL = 1 stops here: the edits' figures, no placement, route or
 # database

@@ -1,9 +1,9 @@
 # ==========================================================================
-# eco_lane_round3.tcl   Third lane ECO round, clock slew, slew and hold
+# eco_lane_round3.tcl   Third lane ECO round, clock slew, port skew, slew and hold
 # ==========================================================================
 
 foreach name {LIBERTY_TCL ECO_DB ECO_SPEF ECO_SDC ECO_OUT ECO_LOG LAYER_RC FILL_CELLS HOLD_CELLS HOLD_MARGIN
-              CLOCK_SLEW_TARGET SLEW_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
+              CLOCK_SLEW_TARGET SLEW_TARGET PORT_SKEW_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_lane_round3: $name is not set"
     exit 2
@@ -141,6 +141,19 @@ note "Clock pins over $::env(CLOCK_SLEW_TARGET) ps at TT split off their leaf ne
 summary "After clock splits"
 
 # ==========================================================================
+# Late port registers
+# ==========================================================================
+
+# The routes of the earlier rounds move port registers that no round has
+# split (a rebuilt lane: u_ingress/ready_q 56.7 ps after the mean after the
+# second round). Those over PORT_SKEW_TARGET at SS are lifted up their
+# tree (eco_port.tcl), before hold is repaired on the clocks as they are.
+source [file join [file dirname [info script]] eco_port.tcl]
+set lifted [port_register_lift $::env(PORT_SKEW_TARGET)]
+note "Clock nets changed by port register lifts: [llength $lifted]"
+summary "After port register lifts"
+
+# ==========================================================================
 # Signal slew
 # ==========================================================================
 
@@ -168,6 +181,28 @@ foreach cell $::env(HOLD_CELLS) {
   set_dont_use $cell
 }
 summary "After hold repair"
+
+# Hold cells can drive a pin over the slew target (a rebuilt lane: two
+# hold cells of the last round at 410.0 and 402.6 ps at SS, where sign-off
+# allows 320): slew is repaired again after hold, and hold once more on
+# what that changed
+slew_repair $::env(SLEW_TARGET) slew_split_round3_after_hold
+foreach cell $::env(HOLD_CELLS) {
+  unset_dont_use $cell
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+foreach cell $::env(HOLD_CELLS) {
+  set_dont_use $cell
+}
+summary "After second slew and hold repair"
+
+# ECO_TRIAL = 1 stops here: the edits' figures, no placement, route or
+# database
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "1"} {
+  note "Trial: stopped before placement, nothing written"
+  close $report
+  exit 0
+}
 
 # ==========================================================================
 # Placement of new cells
