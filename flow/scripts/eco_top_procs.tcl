@@ -158,3 +158,21 @@ proc new_stage {load_iterm} {
   }
   error "eco_top: no driver on [$net getName] after insert_buffer"
 }
+
+# Clock arrival of the rising edge at a pin, in ps
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [expr {1e12 * [dict get $times clk $corner]}]
+}
+
+# Instance that drives the net of an iterm, or ""
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}

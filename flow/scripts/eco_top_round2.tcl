@@ -31,23 +31,6 @@ est::set_parasitics_src placement
 set report [open $::env(REPORT) w]
 source [file join [file dirname [info script]] eco_top_procs.tcl]
 
-# Clock arrival of the rising edge at a pin, in ps
-proc clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  return [expr {1e12 * [dict get $times clk $corner]}]
-}
-
-proc driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
-
 proc estimate {nets} {
   foreach net [lsort -unique $nets] {
     est::estimate_parasitic_net $net

@@ -1,6 +1,9 @@
 # ==========================================================================
-# eco_top_round3_procs.tcl   Buffer placement and hold repair at the pin
+# eco_top_round3_procs.tcl   Buffer placement, hold repair at the pin, legalization
 # ==========================================================================
+
+# Sourced by the third and later top rounds. legalize_edited calls the
+# round's own proc edited, which tells the cells that the round changed.
 
 # The estimate of a net does not mark its delays stale: without the
 # invalidation, moves were judged on the timing from before them.
@@ -509,5 +512,60 @@ proc set_up_estimates {spef} {
   estimate_parasitics -placement
   foreach corner {slow fast typical} {
     read_spef -corner $corner $spef
+  }
+}
+
+# New, resized and moved cells are legalized with every other cell locked
+proc legalize_edited {} {
+  upvar #0 block block
+  set locked {}
+  set movable 0
+  foreach inst [$block getInsts] {
+    if {![edited $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr movable
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  if {[catch {detailed_placement} message]} {
+    note "Legalization with the default search failed ($message), widened to 150 um"
+    detailed_placement -max_displacement {150 150}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $movable
+}
+
+# Each net whose pins changed or moved is made again while the incremental
+# route runs, so that it gets a guide even when all its pins lie in one
+# global-routing cell. Marked in place, such nets got none and were left
+# open.
+proc remake_nets {names} {
+  upvar #0 block block
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set fresh [odb::dbNet_create $block "${name}_remade"]
+    $fresh setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $fresh setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
   }
 }

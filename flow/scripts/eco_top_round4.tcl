@@ -32,23 +32,6 @@ set report [open $::env(REPORT) w]
 source [file join [file dirname [info script]] eco_top_procs.tcl]
 source [file join [file dirname [info script]] eco_top_round3_procs.tcl]
 
-# Clock arrival of the rising edge at a pin, in ps
-proc clock_arrival {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  return [expr {1e12 * [dict get $times clk $corner]}]
-}
-
-proc driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
-
 summary "Before"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -66,61 +49,6 @@ proc edited {inst} {
   set name [$inst getName]
   return [expr {![dict exists $masters $name]
                 || [dict get $masters $name] ne "[[$inst getMaster] getName] [$inst getLocation]"}]
-}
-
-# New, resized and moved cells are legalized with every other cell locked
-proc legalize_edited {} {
-  upvar #0 block block
-  set locked {}
-  set movable 0
-  foreach inst [$block getInsts] {
-    if {![edited $inst]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      incr movable
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  if {[catch {detailed_placement} message]} {
-    note "Legalization with the default search failed ($message), widened to 150 um"
-    detailed_placement -max_displacement {150 150}
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  return $movable
-}
-
-# Each net whose pins changed or moved is made again while the incremental
-# route runs, so that it gets a guide even when all its pins lie in one
-# global-routing cell. Marked in place, such nets got none and were left
-# open.
-proc remake_nets {names} {
-  upvar #0 block block
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set fresh [odb::dbNet_create $block "${name}_remade"]
-    $fresh setSigType [$net getSigType]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $fresh setNonDefaultRule [$net getNonDefaultRule]
-    }
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
-  }
 }
 
 # ==========================================================================
