@@ -382,6 +382,7 @@ dict for {gate_name pin_names} $gates {
 # cells between wr_data[13] and its input buffer input49 stayed when the
 # walk stopped at input49, and the path missed setup by 20.1 ps.)
 set freed 0
+set empty_nets {}
 set data_nets {}
 foreach pin_name $moved_registers {
   set data [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
@@ -418,7 +419,7 @@ foreach pin_name $moved_registers {
       }
     }
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    lappend empty_nets $net
     incr freed
     set net $input
   }
@@ -526,6 +527,14 @@ foreach name [dict keys $changed_nets] {
 note "Nets rerouted: [dict size $changed_nets]"
 
 global_route -end_incremental
+
+# Nets emptied by the freed hold cells go only now: destroyed while the
+# incremental global route ran, they crashed it (a rebuilt lane, 404 nets:
+# a segmentation fault in its update of the dirty routes; with the nets
+# kept until after it, it ended)
+foreach net $empty_nets {
+  odb::dbNet_destroy $net
+}
 
 source [file join [file dirname [info script]] eco_route.tcl]
 eco_route $changed_nets
