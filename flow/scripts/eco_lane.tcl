@@ -376,11 +376,9 @@ dict for {gate_name pin_names} $gates {
   }
 }
 
-# Hold cells alone on the input paths into the moved registers, from the
-# data pin back to the port: a single-load buffer that is not a hold cell
-# (the port's input buffer) is passed and kept. (A rebuilt lane: four hold
-# cells between wr_data[13] and its input buffer input49 stayed when the
-# walk stopped at input49, and the path missed setup by 20.1 ps.)
+# Hold cells alone on the input paths of moved registers, back to the
+# port. A single-load buffer on the way (the input buffer) is passed and
+# kept.
 set freed 0
 set empty_nets {}
 set data_nets {}
@@ -455,10 +453,8 @@ foreach cell $::env(HOLD_CELLS) {
 }
 summary "After hold repair"
 
-# Hold cells can drive a pin over the slew target (a rebuilt lane: two
-# hold cells of the last round at 410.0 and 402.6 ps at SS, where sign-off
-# allows 320): slew is repaired again after hold, and hold once more on
-# what that changed
+# Hold cells can drive pins over the slew target, so slew is repaired
+# again and hold once more.
 slew_repair $::env(SLEW_TARGET) slew_split_after_hold
 foreach cell $::env(HOLD_CELLS) {
   unset_dont_use $cell
@@ -528,10 +524,8 @@ note "Nets rerouted: [dict size $changed_nets]"
 
 global_route -end_incremental
 
-# Nets emptied by the freed hold cells go only now: destroyed while the
-# incremental global route ran, they crashed it (a rebuilt lane, 404 nets:
-# a segmentation fault in its update of the dirty routes; with the nets
-# kept until after it, it ended)
+# Nets emptied by the freed hold cells are destroyed only now, because
+# destroying them during the incremental route crashes the global router.
 foreach net $empty_nets {
   odb::dbNet_destroy $net
 }

@@ -144,10 +144,8 @@ summary "After clock splits"
 # Late port registers
 # ==========================================================================
 
-# The routes of the earlier rounds move port registers that no round has
-# split (a rebuilt lane: u_ingress/ready_q 56.7 ps after the mean after the
-# second round). Those over PORT_SKEW_TARGET at SS are lifted up their
-# tree (eco_port.tcl), before hold is repaired on the clocks as they are.
+# The earlier routes can leave ungated port registers late. They are
+# lifted up their tree before hold is repaired.
 source [file join [file dirname [info script]] eco_port.tcl]
 set lifted [port_register_lift $::env(PORT_SKEW_TARGET)]
 note "Clock nets changed by port register lifts: [llength $lifted]"
@@ -182,10 +180,8 @@ foreach cell $::env(HOLD_CELLS) {
 }
 summary "After hold repair"
 
-# Hold cells can drive a pin over the slew target (a rebuilt lane: two
-# hold cells of the last round at 410.0 and 402.6 ps at SS, where sign-off
-# allows 320): slew is repaired again after hold, and hold once more on
-# what that changed
+# Hold cells can drive pins over the slew target, so slew is repaired
+# again and hold once more.
 slew_repair $::env(SLEW_TARGET) slew_split_round3_after_hold
 foreach cell $::env(HOLD_CELLS) {
   unset_dont_use $cell

@@ -63,14 +63,10 @@ proc port_estimate {buffer_name} {
   sta::delays_invalid
 }
 
-# port_register_lift target
-#   A port register more than target ps after the mean at SS that is not
-#   behind a clock gate has its clock pin moved onto the input net of the
-#   buffer that drives it, at most twice, while it stays over the target;
-#   a move that puts it more than target ps before the mean is taken back.
-#   (A rebuilt lane: u_ingress/ready_q 56.7 ps after the mean on a split
-#   buffer of the regs group, against sign-off's 55.6 ps.) Returns the
-#   clock nets changed.
+# Late ungated port registers up the tree
+#   A port register more than target ps after the mean at SS moves its
+#   clock pin above the buffer that drives it, at most twice. A move that
+#   puts it more than target ps early is taken back.
 proc port_register_lift {target} {
   upvar #0 block block
   set touched {}
