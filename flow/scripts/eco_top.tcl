@@ -79,6 +79,7 @@ foreach pin [port_register_pins] {
   dict set port_pins [get_full_name $pin] 1
 }
 set split_count 0
+set port_chains {}
 dict for {net_name over} $split_nets {
   set db_net [[lindex $over 0] getNet]
   set driver ""
@@ -163,6 +164,7 @@ dict for {net_name over} $split_nets {
         lappend touched [get_nets -of_objects [get_pins [$stage getName]/A]]
         set lifted_to ", driven from [$upper getName] as it holds port registers"
       }
+      lappend port_chains [list [$stage getName] [lmap pin $pins {get_full_name $pin}]]
     }
     note "Clock slew: $count pins of $net_name behind a new buffer, [format %.1f $seed_distance] um from the driver at most, $repeaters repeaters$lifted_to"
     incr split_count
@@ -171,6 +173,94 @@ dict for {net_name over} $split_nets {
 foreach net [lsort -unique $touched] {
   est::estimate_parasitic_net $net
 }
+
+# A far group with port registers gets a chain of stages, which can make
+# them late even when driven from above the leaf. The chain's input then
+# climbs the tree one buffer at a time, at most eight, while one of them
+# is over the target. A climb that makes one early by more than the target
+# is taken back.
+proc group_offsets {pin_names} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means slow]
+  set offsets {}
+  foreach pin_name $pin_names {
+    set pin [get_pins $pin_name]
+    if {[dict exists $latencies $pin]} {
+      lappend offsets [expr {1e12 * ([dict get $latencies $pin slow] - $mean)}]
+    }
+  }
+  return [lsort -real $offsets]
+}
+proc chain_estimate {stage_name} {
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins $stage_name/A]]
+  sta::delays_invalid
+}
+foreach chain $port_chains {
+  lassign $chain stage_name pin_names
+  set offsets [group_offsets $pin_names]
+  if {![llength $offsets]} {
+    continue
+  }
+  set input [[$block findInst $stage_name] findITerm A]
+  set climbs 0
+  while {$climbs < 8 && [lindex $offsets end] > $::env(PORT_SKEW_TARGET)} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set driver_name [[$driver getInst] getName]
+    $input disconnect
+    $input connect $upper
+    chain_estimate $stage_name
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver_name/A]]
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver_name/Y]]
+    set trial [group_offsets $pin_names]
+    if {[lindex $trial 0] < -$::env(PORT_SKEW_TARGET)} {
+      $input disconnect
+      $input connect $net
+      chain_estimate $stage_name
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver_name/A]]
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver_name/Y]]
+      note [format "Clock slew: chain %s onto %s would put a port register %.1f ps before the mean, taken back" \
+        $stage_name [$upper getName] [expr {-[lindex $trial 0]}]]
+      break
+    }
+    note [format "Clock slew: chain %s onto %s, its port registers %.1f to %.1f ps after the mean at most" \
+      $stage_name [$upper getName] [lindex $offsets end] [lindex $trial end]]
+    set offsets $trial
+    incr climbs
+  }
+}
+
+# Buffers that the splits left without loads
+set dead_names [lmap net $touched {get_full_name $net}]
+while {[llength $dead_names]} {
+  set upstream {}
+  foreach name [lsort -unique $dead_names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    note "Clock slew: [$inst getName] drives no load after the splits, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL" && [llength [$input getITerms]]} {
+      lappend upstream [$input getName]
+      set other [lindex [$input getITerms] 0]
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]]
+    }
+  }
+  set dead_names $upstream
+}
+sta::delays_invalid
 summary "After clock splits"
 
 # ==========================================================================
@@ -178,8 +268,9 @@ summary "After clock splits"
 # ==========================================================================
 
 # A clk port register that arrives earlier than the target before the mean
-# gets delay stages ahead of its clock pin. Registers behind a clock gate
-# are left to their gate. One that arrives late is only reported: moving
+# gets delay stages ahead of its clock pin, behind a clock gate too. Late
+# registers behind a clock gate are left to their gate. One that arrives
+# late and has no gate is only reported: moving
 # such registers onto an earlier tree net, tried on the top of route 01
 # and route 03, broke hold by 70 to 130 ps, since their new arrival could
 # not be estimated well enough before the net was routed. Arrivals are the
@@ -224,7 +315,7 @@ foreach pin [port_register_pins] {
   if {abs($late) <= $::env(PORT_SKEW_TARGET)} {
     continue
   }
-  if {![ungated $pin]} {
+  if {$late > 0 && ![ungated $pin]} {
     incr gated_count
     if {abs($late) > abs($gated_worst)} {
       set gated_worst $late
