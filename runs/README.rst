@@ -74,6 +74,7 @@ stage did not produce the figure.
    lane_rebuild_2a lane   ECO route        -50.4     -         +12.4     -          0     -              lane_rebuild_02.rst
    lane_rebuild_2b lane   sign-off         -20.1     -44.9     +14.3     -          0     -              lane_rebuild_02.rst
    top_rebuild_01  top    detailed route   -38.0     -         -110.5    0          0     -              top_rebuild_01.rst
+   lane_rebuild_03 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_03.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -99,6 +100,10 @@ marker route, read on the third round's extraction of the second round's
 result; 2b is the chain with derived port-gate and clock-slew edits, read
 by sign-off in the rebuild's clone (SIGNOFF FAIL on slack, clocks and
 electrical). Top rebuild 01 gives the flow's own global-route metrics and the detailed router's markers.
+Lane rebuild 03 is the lane ECO chain on the same rebuild with the hold
+cells freed back to the port, slew repaired after hold and late port
+registers lifted, read by sign-off in the rebuild's clone (every design
+check passes; ``record`` fails on the first build's figures).
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed
