@@ -930,7 +930,8 @@ findings of the design-review record that they cover.
        lanes in consecutive slots, both bloom pairings, two digests equal in
        row and tag, the undo decrement, a decrement with another locator,
        victim choice, count saturation, beats for context 3, unknown
-       registers, the five-cycle latency.
+       registers, the five-cycle latency, the hashing rate of a chunk
+       staged behind a padded one.
      - 1, 2, 3, 5, 7, 13, 15, 16
    * - ``test=order``
      - One miss held while 256 further chunks of its context pass,
@@ -955,7 +956,8 @@ findings of the design-review record that they cover.
      - 1, 6
    * - ``test=reset_core``
      - Core resets at minimum, random and long length in traffic, an access
-       in the first ready cycle, ring reads during the reset.
+       in the first ready cycle, ring reads during the reset, an unknown
+       register read while a read left waiting by the reset is answered.
      - 4
    * - ``test=reset_ring``
      - Ring resets at minimum length cutting frames, a reset in every cycle
@@ -987,7 +989,7 @@ requirements and the checks that cover them are listed below.
    * - Chunk boundaries at 2, 8 and 32 KiB, SHA-256 fingerprints
      - every run, ``test=reset_ring`` for the 32 KiB limit
    * - Peak hashing rate, throughput at least 10,300 MB/s
-     - ``test=workload``, goal in the top limits
+     - ``test=workload``, ``test=directed``, goal in the top limits
    * - Bloom prefilter and bucket cache outcomes
      - ``test=directed``, ``test=stress``
    * - One operation every two cycles, also on one bucket

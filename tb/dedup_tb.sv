@@ -70,6 +70,10 @@ module dedup_tb;
   // Samples after rst_n falls before every lane output must show the reset
   localparam int RESET_ACT_SAMPLES = 7;
 
+  // Hashing-rate check
+  localparam int BLOCK_CYCLES = 65;
+  localparam int STAGE_GAP    = 100;
+
   // ========================================================================
   // Run settings
   // ========================================================================
@@ -1688,6 +1692,45 @@ module dedup_tb;
       expect_verdict("decrement of an unknown digest", verdict, CODE_NOT_FOUND, verdict[287:256]);
     endtask
 
+    // The second block of chunk A, 80 bytes, waits for the engine until about
+    // 130 cycles after A's last beat, with the chunker empty from cycle 80.
+    // Chunk B, written STAGE_GAP cycles after that beat, reaches the chunker
+    // inside the wait, so its one block must start as A's last block ends.
+    task automatic check_engine_busy(int lane, int ctx);
+      logic [319:0] verdict;
+      int           first_id;
+      int           second_id;
+      int           misses;
+      int           spacing;
+
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        wait_alone();
+        misses = im.miss_total;
+        for (int beat = 0; beat < 5; beat++)
+          queue_beat(lane, ctx, {next_random(), next_random()}, beat == 4);
+        first_id = last_chunk_id(lane, ctx);
+        while (!beats_sent())
+          @(posedge clk);
+
+        wait_cycles(STAGE_GAP);
+        for (int beat = 0; beat < 3; beat++)
+          queue_beat(lane, ctx, {next_random(), next_random()}, beat == 2);
+        second_id = last_chunk_id(lane, ctx);
+        wait_chunk(first_id, verdict);
+        wait_chunk(second_id, verdict);
+
+        // A fetch adds its own delay to one of the verdicts
+        if (im.miss_total == misses) begin
+          spacing = int'(chunk_verdict_at[second_id] - chunk_verdict_at[first_id]);
+          if (spacing != BLOCK_CYCLES)
+            fail($sformatf("lane %0d context %0d: a one-block chunk staged behind a chunk waiting for the engine gave its verdict %0d cycles after it, expected %0d",
+                           lane, ctx, spacing, BLOCK_CYCLES));
+          return;
+        end
+      end
+      fail($sformatf("lane %0d context %0d: every chunk pair of the hashing-rate check needed a fetch", lane, ctx));
+    endtask
+
     // ======================================================================
     // Tests
     // ======================================================================
@@ -2069,6 +2112,10 @@ module dedup_tb;
               queue_beat(lane, ctx, {next_random(), next_random()}, beat == 1);
         drain(20000);
       end
+
+      // Hashing rate behind a padded chunk
+      for (int ctx = 0; ctx < CONTEXTS; ctx++)
+        check_engine_busy(0, ctx);
 
       drain(20000);
       if (latency_checks < 5)
@@ -2481,6 +2528,38 @@ module dedup_tb;
       decrement_rate    = 150;
     endtask
 
+    // The lane leaves a core reset about 29 ring cycles after rst_n rises,
+    // and the all-ones answer of the waiting read crosses back two or three
+    // cycles later. Released 27 to 33 ring cycles after that read starts, the
+    // answer crosses while the gap field of the next frame, a read of an
+    // unknown register, passes the node.
+    task automatic check_waiting_answer(int release_offset);
+      logic [31:0] value;
+      bit          was_lost;
+      int          waiting_id;
+      int          unknown_id;
+
+      core_reset_begin();
+      wait_cycles(20);
+      waiting_id = ring.post(3'(0), 1'b0, REG_BEATS, '0);
+      unknown_id = ring.post(3'(0), 1'b0, 4'd5, '0);
+      while (ring.last_start_id != waiting_id)
+        @(posedge ring_clk);
+      while (ring.cycle < ring.last_start + release_offset)
+        @(posedge ring_clk);
+      core_reset_end();
+
+      ring.wait_result(waiting_id, value, was_lost);
+      if (was_lost)
+        fail("ring read lost in a core reset");
+      expect_register("read in a core reset", 0, value, 32'hFFFF_FFFF);
+      ring.wait_result(unknown_id, value, was_lost);
+      if (was_lost)
+        fail("ring read of an unknown register lost after a core reset");
+      expect_register("unknown register 5 behind a waiting read", 0, value, 0);
+      wait_ports_open(5000);
+    endtask
+
     task automatic test_reset_core();
       logic [31:0] value;
       int          ids [2];
@@ -2537,6 +2616,11 @@ module dedup_tb;
         read_register(3'(1), REG_BEATS, value);
         expect_register("beats after a core reset", 1, value, 0);
       end
+
+      // Answer of a read left waiting by a core reset, at three release
+      // points seven ring cycles apart around the gap field
+      for (int offset = 23; offset <= 37; offset += 7)
+        check_waiting_answer(offset);
 
       // Reset with every context idle in the middle of a chunk, its first
       // blocks hashed, then one short chunk on each context
