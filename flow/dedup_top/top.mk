@@ -116,8 +116,9 @@ top-final: $(TECH_MK)
 
 # The last clock-slew, slew, setup and hold misses are mended on the routed
 # top by flow/scripts/eco_top.tcl (variant eco), which places only new and
-# resized cells and routes only their nets; flow/scripts/eco_top_opens.tcl
-# then routes the nets that it left without wires. It starts from the routed
+# resized cells and routes only their nets; the marker route
+# (eco_markers.tcl) then routes the nets that it left with markers or
+# without wires. It starts from the routed
 # database, so it does not wait for the base's own final report and GDS
 # (top-final), which only the RC correlation check reads.
 TOP_ECO_CORES   = 8
@@ -157,14 +158,7 @@ define top_eco_round
 	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/$(3) \
 	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
-	ECO_DB=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb ECO_OUT=$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb \
-	REPORT=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_opens.rpt ECO_LOG=$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_opens.log \
-	FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) \
-	MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) \
-	MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER) \
-	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/eco_top_opens.tcl \
-	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_opens.log 2>&1 \
-	  || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco_opens.log; exit 1; }
+	$(call eco_markers,$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb,$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb,$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco,$(TOP_WORK)/reports/asap7/dedup_top/$(2),FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER),$(TOP_ECO_CORES))
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.sdc
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds
