@@ -307,11 +307,14 @@ are listed below.
    ========================= ========= ======================================================================
    ``eco_lane_extract.tcl``  lane, top Extraction of a routed round with the sign-off rules and via resistances
    ``eco_clock_slew.tcl``    lane      Clock pins over the slew limit at the typical corner
-   ``eco_lane.tcl``          lane      Clock-pin slew and port-skew splits, signal slew and hold (``eco``)
-   ``eco_lane_round2.tcl``   lane      Root buffer of the ``regs`` clock group and hold (``eco2``)
-   ``eco_lane_round3.tcl``   lane      Hold on the extracted clocks (``eco3``)
-   ``eco_top.tcl``           top       Clock splits, port-skew stages, slew, setup and hold (``eco``)
-   ``eco_top_opens.tcl``     top       Nets left without wires made again and routed, failing if one remains
+   ``eco_lane.tcl``          lane      Clock-pin slew and port-skew splits, late port gates moved up their tree with
+                                       the hold cells on their input paths freed, signal slew and hold (``eco``)
+   ``eco_lane_round2.tcl``   lane      Root buffer of the ``regs`` clock group, clock splits and hold (``eco2``)
+   ``eco_lane_round3.tcl``   lane      Clock splits, late port registers lifted up their tree, signal slew and hold
+                                       on the extracted clocks (``eco3``)
+   ``eco_port.tcl``          lane      Port register offsets from the mean arrival, and the lift of late ones
+   ``eco_top.tcl``           top       Clock splits (chains that hold port registers climb the tree), port-skew
+                                       stages, slew, setup and hold (``eco``)
    ``eco_top_round2.tcl``    top       Hold cells off setup paths, lane clock pins, port skew, slew, setup, hold (``eco2``)
    ``lane_boundary_latency`` top       Latency inside the lane to the registers behind each lane pin
    ``eco_top_round3.tcl``    top       Repeaters on long nets, split stages ahead of late port registers, setup-path
@@ -329,11 +332,13 @@ are listed below.
                                        of setup-path cells and their capture registers and of the useful-skew stages
                                        ahead of late port registers, hold at the pin (``eco7``, with
                                        ``eco_top_round7_procs.tcl``)
-   ``eco_route.tcl``         lane      The detailed route of a lane round: untouched clock trunks routed under the
-                                       LEF's spacing; a stop at a pin without access point left to the marker route
+   ``eco_route.tcl``         lane, top The detailed route of a lane round, the top's first and seventh rounds:
+                                       untouched clock trunks routed under the LEF's spacing; a stop at a pin without
+                                       access point left to the marker route
    ``eco_markers.tcl``       lane, top Nets named by a route's markers, and nets without wires, made again and
                                        routed by a first detailed route in a session of their own, in up to three
-                                       passes (make function ``eco_markers``, after each lane round and in ``eco7r``)
+                                       passes (make function ``eco_markers``, after each lane round, the top's first
+                                       round and in ``eco7r``)
    ``eco_names.tcl``         top       A net that shares an instance's name renamed with the suffix ``_out``, failing
                                        if a clash remains (``eco7r``, after its route)
    ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
@@ -419,6 +424,28 @@ its run record in ``runs/``.
   stored pin vias to the rule. (The lane's first round on a rebuild:
   2,135 markers after the first iteration with the rule on, 1,432 with it
   lifted and none after five iterations; lane rebuild 02.)
+- Hold cells on the input path of a port register whose clock moved
+  earlier are freed back to the port, through the input buffer, which
+  stays. Hold is then repaired on the clocks as they are. (Four hold cells
+  ahead of ``input49`` left ``wr_data[13]`` 20.1 ps short of setup at
+  sign-off when the walk stopped at the buffer; lane rebuild 02.)
+- Nets that freed cells leave empty are destroyed only after the
+  incremental global route. (Destroyed during it, 404 such nets crashed
+  the global router in its update of the dirty routes; lane rebuild 03.)
+- Slew is repaired again after hold repair, and hold once more, since
+  hold cells can drive pins over the limit. (Two hold cells of the last
+  lane round at 410.0 and 402.6 ps; lane rebuild 02.)
+- An ungated port register over the port-skew target in the last lane
+  round moves its clock pin above the buffer that drives it, at most
+  twice, and a move that makes it early by more than the target is taken
+  back. (``u_ingress/ready_q`` 56.7 ps late; lane rebuild 02.)
+- A clock-split chain of the top's first round that holds port registers
+  climbs the tree one buffer at a time, at most eight, while one of them
+  is over the port-skew target, and a buffer that the splits leave with
+  no load is removed. (The reset synchronizer, 142.8 um from its leaf,
+  188.2 ps late behind four stages and 43.0 ps after six climbs on the
+  estimate; its emptied wire buffer stopped the route with DRT-0222; top
+  rebuild 02.)
 - When the detailed route of a top round stops at a pin without access
   point (DRT-1231), the cells that the round placed within 3 um of the
   pin's cell move 2 um off, or the pin's own cell when none stands beside it, and the route

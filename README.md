@@ -46,10 +46,13 @@ piece from a clean checkout; its steps add up to about 19 hours against
 the 5 hours that it should take, and the signed-off databases' ECO rounds
 were made before the fitted RC table and the stage margins were adopted,
 so a rebuild does not give the same databases. On a rebuild from a clean
-clone the lane's ECO chain now runs in one piece, and the rebuilt lane
-passes 24 sign-off checks and misses three by a little
-(`runs/lane_rebuild_02.rst`); the rebuilt top routes with no marker
-(`runs/top_rebuild_01.rst`). Release 1.0 has not been made. Each item is
+clone the lane's ECO chain runs in one piece in 82 minutes, and sign-off
+passes every design check on the rebuilt lane; only `record` fails, since
+`runs/signoff.csv` holds the first build's figures
+(`runs/lane_rebuild_03.rst`). The rebuilt top routes with no marker and
+misses sign-off at its base on a few items, which its first ECO round
+mends on its estimate (`runs/top_rebuild_01.rst`,
+`runs/top_rebuild_02.rst`). Release 1.0 has not been made. Each item is
 under Open work below and on its row of `signoff/pending`.
 
 Figures below come from the runs named beside them: the top's final
@@ -81,7 +84,7 @@ database (variant `eco7r`) unless named otherwise.
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Verdict latency without a fetch | 5 cycles | decrement 5; each lane 6 from its record's first top register, 5 from the second | `make latency` |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% of lines, 627 of 628 branches | sign-off coverage, `make ci` |
-| Mutants | 26 of 30, 14 of 20 control | lane 26 and 19, top 30 and 20 | sign-off mutants, `make ci` |
+| Mutants | 26 of 30, 14 of 20 control | lane 28 and 20, top 30 and 20 | sign-off mutants (lane: `signoff run --only mutants` on `6c56024`), `make ci` |
 | Cells | lane 58,985 and top 37,538 (corrected planned size, design specification, section 1) | lane 58,985 synthesized, 54,113 placed, 62,196 after the ECO; top 37,538 synthesized, 39,805 placed | `runs/lane_synth_01.rst`, `runs/stage_margins_01.rst` |
 | Lane utilization | 54% at placement (design specification, section 6.1) | 52.5% placed, 56.9% after the ECO | `make targets-lane` on ECO round 3 |
 | Top channels | at most 12 um | 10.4 um widest | `make targets-top` on `eco7r` |
@@ -154,30 +157,41 @@ it, with its figure.
   top rounds were made before the fitted RC table and the new stage
   margins were adopted, so a rebuild does not give the same databases.
   From a clean clone, the lane's steps reached a routed lane in 1 h 48 min
-  (`runs/lane_rebuild_01.rst`), and `make lane-eco` now runs on it in one
-  piece in about 1 h 40 min (`runs/lane_rebuild_02.rst`): each round's
-  route ends clean, a stop on a pin without access point is made good by
-  the marker route in a session of its own, a late port gate moves up the
-  main tree, and the later rounds split clock pins over 58 ps. The rebuilt
-  lane passes 24 sign-off checks and fails three, all on the ingress input
-  paths and the regs group: setup -20.1 ps on `wr_data[13]` (hold cells
-  left ahead of an input buffer), port skew 56.7 ps against 55.6 ps on
-  `u_ingress/ready_q`, and 4 hold-cell pins over 320 ps; of the project's
-  targets it also misses utilization (57.90% against 57%). The top's flow,
+  (`runs/lane_rebuild_01.rst`), and `make lane-eco` runs on it in one
+  piece in 82 min (`runs/lane_rebuild_03.rst`): each round's route ends
+  clean, a stop on a pin without access point is made good by the marker
+  route in a session of its own, a late port gate moves up the main tree
+  and frees the hold cells on its input paths back to the ports, slew is
+  repaired again after hold, and the last round lifts late port
+  registers. Sign-off passes every design check on the rebuilt lane
+  (setup +62.6 ps, hold +11.7 ps) and fails only `record`, which holds
+  the first build's figures; of the project's targets it misses
+  utilization (57.79% against 57%) beside the RC correlation and the
+  stage margins. The top's flow,
   rebuilt on the signed-off lane views, reaches global route with no
   overflow and setup -38.0 ps once its global-route hook takes a lane
   delay stage out with `remove_buffers`, and its detailed route ends with
-  no marker in 79 min; its final report, sign-off and ECO chain were not
-  run on it (`runs/top_rebuild_01.rst`).
+  no marker in 79 min (`runs/top_rebuild_01.rst`). At its base sign-off
+  reads setup -20.9 ps on 5 endpoints, hold -36.8 ps at FF, 215 slew
+  pins, 54 clock pins over 60 ps and port skew 87.1 ps; the first ECO
+  round mends them all on its estimate (`runs/top_rebuild_02.rst`).
   Release 1.0 has not been made.
-- **ECO scripts repeat themselves.** The lane rounds now share their
-  detailed route (`eco_route.tcl`) and clock splits
-  (`eco_clock_split.tcl`), and both levels one marker route
-  (`eco_markers.tcl`). `duplicates` still finds the top ECO round scripts
-  2 to 7 sharing their set-up (about 100 lines) and their route tail
-  (about 110 lines), and `eco_markers.tcl` sharing its search for nets
-  without wires and its remaking of nets with `eco_top_opens.tcl` and the
-  top rounds' route tails. These are not factored yet.
+- **ECO scripts repeat themselves.** The lane rounds share their
+  detailed route (`eco_route.tcl`), clock splits (`eco_clock_split.tcl`)
+  and port offsets (`eco_port.tcl`); both levels share one marker route
+  (`eco_markers.tcl`), and the top's first round now routes through
+  `eco_route.tcl` too. The top rounds 2 to 7 define their clock arrival,
+  driver, legalization and net remaking procs once. They still repeat
+  their set-up and their route tails, which are not factored yet.
+- **Two lane mutants survive** the bench (sign-off's mutants check passes
+  with 28 of 30). One sets `record_valid_d` of a SHA-256 engine on the
+  first edge of a reset that meets a chunk's last final step; the engine
+  clears it on the next edge and the lane's reset lasts at least 256
+  cycles, so no port of `dedup_top` shows it. The other drops the reset
+  term from the enable of the staging row registers; every reset clears
+  them from any state that simulation reaches, and only a random start
+  shows the loss (2 of 6 seeds lost bytes in lane 3, context 2). The
+  bench runs start from the tool's own state, so no check catches it.
 - `result_new` is not qualified by the valid bit of L2, so a NEW verdict
   holds one locator until the next operation reaches L2 (design
   specification, section 12). It is the frozen RTL's behavior. The wrap
@@ -242,9 +256,9 @@ project checks about 30 min. With the checks beside the builds, the lane's build
 after another: about 19 hours, over the 5 hours that it should take.
 From a clean clone with the present flow, the lane's steps took 1 min of
 synthesis, 10 of floorplan, 5 of placement, 10 of clock tree, 76 of route
-and 6 of final report (`runs/lane_rebuild_01.rst`), its ECO 27, 43 and
-30 min for its three rounds and its sign-off 19 min at -j 6
-(`runs/lane_rebuild_02.rst`); the top's 2 min of synthesis, 14 of
+and 6 of final report (`runs/lane_rebuild_01.rst`), its ECO 33, 31 and
+18 min for its three rounds and its sign-off 14 min at -j 6
+(`runs/lane_rebuild_03.rst`); the top's 2 min of synthesis, 14 of
 floorplan, 14 of placement, 101 of clock tree, 58 of global route and 79
 of detailed route (`runs/top_rebuild_01.rst`).
 Detailed routing of the top needs about 27 GB, so no other route runs
