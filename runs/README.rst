@@ -75,6 +75,8 @@ stage did not produce the figure.
    lane_rebuild_2b lane   sign-off         -20.1     -44.9     +14.3     -          0     -              lane_rebuild_02.rst
    top_rebuild_01  top    detailed route   -38.0     -         -110.5    0          0     -              top_rebuild_01.rst
    lane_rebuild_03 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_03.rst
+   top_rebuild_2a  top    sign-off         -20.9     -         -36.8     -          0     -              top_rebuild_02.rst
+   top_rebuild_2b  top    sign-off         -69.0     -1,587    -10.3     -          0     -              top_rebuild_02.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -103,7 +105,10 @@ electrical). Top rebuild 01 gives the flow's own global-route metrics and the de
 Lane rebuild 03 is the lane ECO chain on the same rebuild with the hold
 cells freed back to the port, slew repaired after hold and late port
 registers lifted, read by sign-off in the rebuild's clone (every design
-check passes; ``record`` fails on the first build's figures).
+check passes; ``record`` fails on the first build's figures). Top rebuild
+2a is the rebuilt top's routed base and 2b its first ECO round after the
+marker route, each read by sign-off's slack, clock and electrical checks
+in the rebuild's clone on the views that the top was built on.
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed

@@ -89,6 +89,75 @@ The third whole run's route reached 257 markers after two iterations
    [ERROR DRT-1231] Pin g_lane_port\[0\].u_transport/record_data\[161\]$_DFF_P_/SI does not have access point
 
 The round then took the wires off that pin's net and restarted the route
-in the same session, which started from 11,084 markers. Commit ``05ef5ab``
-gives the round the lane's route instead (``eco_route.tcl``, then the
-marker route in a session of its own); it has not yet run at the top.
+in the same session, which started from 11,084 markers and stalled:
+
+.. code-block:: text
+
+   Number of violations: 6472 257 | restart: 11084 1351 741 218 186 186 ... 186 (iterations 6 to 64)
+
+This is the stall that the lane's rounds and ``eco7r`` avoid. Commit
+``05ef5ab`` gives the round their route (``eco_route.tcl``, then the
+marker route in a session of its own). The round's stalled database was
+then given that marker route by hand, as the new recipe runs it (the
+round's own open-net step was ended before it wrote anything): 129 nets
+without wires and 35 nets with markers were made again and routed,
+1,531, 97 and 84 markers after the first three iterations.
+
+4. Sign-off after the first round
+=================================
+
+``signoff run`` with the configuration pointed at the round's
+``6_final`` and the views that the top was built on: the layout, logic and
+timing checks at ``-j 6``, and ``drc`` alone at ``-j 8`` beside it.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 27 pins over; worst scan_hold_93210524/A 0.9459 ns (at most 0.32), hold33639/Y 0.9234 ns
+                      capacitance/func/SS: 2 pins over; worst hold33639/Y 39.06 fF (at most 23.04)
+   FAIL  slack        setup/func/SS: -0.069026 ns, g_lane_port[0].u_transport/record_data[281]$_DFF_P_/QN to
+                      u_lookup/u_pipeline/l0_operation[234]$_DFF_P_/D; 57 of 23738 endpoints miss, by 1.587 ns in all
+                      hold/func/FF: -0.010331 ns, g_lane_port[0].u_lane_port/record_data[111] to
+                      g_lane_port[0].u_transport/record_data[111]; 26 of 23729 endpoints miss
+   PASS  size, placement, structure, grid, equiv, parasitics, rtl, corners, crossings, lvs, routing, macros,
+         gatesim, power, ir
+
+.. table:: Rebuilt top before and after the first round
+
+   ================== ======================== ========================== ======================
+   Figure             Base                     First round, estimate      First round, sign-off
+   ================== ======================== ========================== ======================
+   Setup, func SS     -20.9 ps, 5 endpoints    +1.5 ps                    -69.0 ps, 57 endpoints
+   Hold, FF           -36.8 ps, 134 endpoints  +12.0 ps                   -10.3 ps, 26 endpoints
+   Slew pins, SS      215                      0                          27
+   Capacitance pins   1                        -                          2
+   ================== ======================== ========================== ======================
+
+The worst setup path runs from a lane's transport register through
+``u_issue`` and ``u_arbiter`` into the L0 operation select, the select that
+the first build's worst paths also reached (top route 03). It carries two hold cells at
+its start, ``hold33156`` (BUFx2) and ``hold21444`` (HB4xp67, 184.9 ps), and
+a clone that setup repair made, ``clone33327``, 219.9 ps into 22 loads
+after the route. The slew and capacitance pins are at hold cells that the
+round's hold repair placed and the route then lengthened. These are the
+misses that the first build's second to seventh rounds took off (hold
+cells off setup paths, hold cells stepped down, hold at the pin, repeaters
+and SLVT swaps).
+
+5. Findings
+===========
+
+- With the fitted RC table and the stage margins the rebuilt top's base
+  is much nearer sign-off than the first build's (setup -20.9 against
+  -141.6 ps).
+- The first round still loses on the route what it gains on its estimate
+  (setup +1.5 ps estimated, -69.0 ps signed off), as the first build's
+  first round did, because its hold repair lays hold cells on setup paths
+  and its setup repair clones drivers whose loads the route then spreads.
+  One round does not close the rebuilt top; the later rounds were not run
+  on it.
+- A clock-split chain that holds port registers must climb the tree, and
+  a buffer that the splits empty must go, or the round cannot route.
+- The route of a top round must not restart in its own session after
+  DRT-1231: the restart stalled at 186 markers for 58 iterations, and the
+  marker route in a session of its own then routed 164 nets clean in four
+  iterations.

@@ -50,8 +50,10 @@ clone the lane's ECO chain runs in one piece in 82 minutes, and sign-off
 passes every design check on the rebuilt lane; only `record` fails, since
 `runs/signoff.csv` holds the first build's figures
 (`runs/lane_rebuild_03.rst`). The rebuilt top routes with no marker and
-misses sign-off at its base on a few items, which its first ECO round
-mends on its estimate (`runs/top_rebuild_01.rst`,
+misses sign-off at its base on a few items (setup -20.9 ps on 5
+endpoints). Its first ECO round mends them on its estimate but reads
+setup -69.0 ps at sign-off after its route, so the later rounds, not yet
+run on it, are still needed (`runs/top_rebuild_01.rst`,
 `runs/top_rebuild_02.rst`). Release 1.0 has not been made. Each item is
 under Open work below and on its row of `signoff/pending`.
 
@@ -173,8 +175,11 @@ it, with its figure.
   delay stage out with `remove_buffers`, and its detailed route ends with
   no marker in 79 min (`runs/top_rebuild_01.rst`). At its base sign-off
   reads setup -20.9 ps on 5 endpoints, hold -36.8 ps at FF, 215 slew
-  pins, 54 clock pins over 60 ps and port skew 87.1 ps; the first ECO
-  round mends them all on its estimate (`runs/top_rebuild_02.rst`).
+  pins, 54 clock pins over 60 ps and port skew 87.1 ps. The first ECO
+  round mends them all on its estimate, and after its route and the
+  marker route sign-off reads setup -69.0 ps on 57 endpoints, hold
+  -10.3 ps at FF and 27 slew pins: its hold cells and a clone on the
+  issue path, which the later rounds take off (`runs/top_rebuild_02.rst`).
   Release 1.0 has not been made.
 - **ECO scripts repeat themselves.** The lane rounds share their
   detailed route (`eco_route.tcl`), clock splits (`eco_clock_split.tcl`)
