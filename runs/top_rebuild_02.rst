@@ -118,8 +118,11 @@ timing checks at ``-j 6``, and ``drc`` alone at ``-j 8`` beside it.
                       u_lookup/u_pipeline/l0_operation[234]$_DFF_P_/D; 57 of 23738 endpoints miss, by 1.587 ns in all
                       hold/func/FF: -0.010331 ns, g_lane_port[0].u_lane_port/record_data[111] to
                       g_lane_port[0].u_transport/record_data[111]; 26 of 23729 endpoints miss
+   PASS  clocks       16 of 16 items passed, 1160 s
+           port_skew/func/SS/clk: 0.043219 ns (at most 0.05555), u_request_queue/out_data[61]$_DFFE_PP_/CLK
+           slew/func/TT: 46.868 ps (at most 60), g_lane_port[1].u_transport/record_valid$_SDFF_PP0_/CLK
    PASS  size, placement, structure, grid, equiv, parasitics, rtl, corners, crossings, lvs, routing, macros,
-         gatesim, power, ir
+         gatesim, power, ir, constrained, sdc, exceptions
 
 .. table:: Rebuilt top before and after the first round
 
@@ -130,6 +133,8 @@ timing checks at ``-j 6``, and ``drc`` alone at ``-j 8`` beside it.
    Hold, FF           -36.8 ps, 134 endpoints  +12.0 ps                   -10.3 ps, 26 endpoints
    Slew pins, SS      215                      0                          27
    Capacitance pins   1                        -                          2
+   Port skew, SS      87.1 ps                  54.7 ps                    43.2 ps
+   Clock-pin slew, TT 134.8 ps, 54 pins        47.2 ps                    46.9 ps
    ================== ======================== ========================== ======================
 
 The worst setup path runs from a lane's transport register through
@@ -155,8 +160,10 @@ and SLVT swaps).
   and its setup repair clones drivers whose loads the route then spreads.
   One round does not close the rebuilt top; the later rounds were not run
   on it.
-- A clock-split chain that holds port registers must climb the tree, and
-  a buffer that the splits empty must go, or the round cannot route.
+- The round's clock edits hold after the route: port skew 87.1 to
+  43.2 ps and clock-pin slew 134.8 to 46.9 ps at sign-off. A clock-split
+  chain that holds port registers must climb the tree, and a buffer that
+  the splits empty must go, or the round cannot route.
 - The route of a top round must not restart in its own session after
   DRT-1231: the restart stalled at 186 markers for 58 iterations, and the
   marker route in a session of its own then routed 164 nets clean in four
