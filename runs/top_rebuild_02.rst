@@ -103,6 +103,12 @@ round's own open-net step was ended before it wrote anything): 129 nets
 without wires and 35 nets with markers were made again and routed,
 1,531, 97 and 84 markers after the first three iterations.
 
+The third whole run took 52 min of extraction and edits (hold repair
+most of it), 39 min of detailed route with its stalled restart, 30 min of
+marker route and 4 min of report and GDS, with peaks of 26.4 GB in the
+route. Its sign-off took 19 min for the timing, layout and logic checks
+at ``-j 6``.
+
 4. Sign-off after the first round
 =================================
 

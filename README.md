@@ -267,7 +267,9 @@ and 6 of final report (`runs/lane_rebuild_01.rst`), its ECO 33, 31 and
 18 min for its three rounds and its sign-off 14 min at -j 6
 (`runs/lane_rebuild_03.rst`); the top's 2 min of synthesis, 14 of
 floorplan, 14 of placement, 101 of clock tree, 58 of global route and 79
-of detailed route (`runs/top_rebuild_01.rst`).
+of detailed route (`runs/top_rebuild_01.rst`), and its first ECO round
+52 min of edits, 39 of detailed route, 30 of marker route and 4 of report
+and GDS (`runs/top_rebuild_02.rst`).
 Detailed routing of the top needs about 27 GB, so no other route runs
 beside it.
 
