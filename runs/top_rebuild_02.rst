@@ -107,7 +107,7 @@ The third whole run took 52 min of extraction and edits (hold repair
 most of it), 39 min of detailed route with its stalled restart, 30 min of
 marker route and 4 min of report and GDS, with peaks of 26.4 GB in the
 route. Its sign-off took 19 min for the timing, layout and logic checks
-at ``-j 6``.
+at ``-j 6``, and 26 min for DRC at ``-j 8`` beside them.
 
 4. Sign-off after the first round
 =================================
@@ -129,6 +129,7 @@ timing checks at ``-j 6``, and ``drc`` alone at ``-j 8`` beside it.
            slew/func/TT: 46.868 ps (at most 60), g_lane_port[1].u_transport/record_valid$_SDFF_PP0_/CLK
    PASS  size, placement, structure, grid, equiv, parasitics, rtl, corners, crossings, lvs, routing, macros,
          gatesim, power, ir, constrained, sdc, exceptions
+   PASS  drc          3 of 3 items passed, 1556 s   (run of its own at -j 8)
 
 .. table:: Rebuilt top before and after the first round
 

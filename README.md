@@ -180,8 +180,8 @@ it, with its figure.
   marker route sign-off reads setup -69.0 ps on 57 endpoints, hold
   -10.3 ps at FF and 27 slew pins: its hold cells and a clone on the
   issue path, which the later rounds take off. Its clock edits hold
-  (port skew 43.2 ps, clock-pin slew 46.9 ps), and routing, LVS and IR
-  drop pass (`runs/top_rebuild_02.rst`).
+  (port skew 43.2 ps, clock-pin slew 46.9 ps), and routing, DRC, LVS and
+  IR drop pass (`runs/top_rebuild_02.rst`).
   Release 1.0 has not been made.
 - **ECO scripts repeat themselves.** The lane rounds share their
   detailed route (`eco_route.tcl`), clock splits (`eco_clock_split.tcl`)
