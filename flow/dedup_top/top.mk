@@ -185,7 +185,8 @@ $(TOP_ECO_RESULTS)/6_final.odb: | $(TECH_MK)
 # mends slew and repairs setup, then hold off the critical nets. Every net
 # that it changes is made again inside the incremental global route, so one
 # detailed route serves.
-# One round on the extraction of the round before.
+# One round on the extraction of the round before; its route ends with the
+# marker route, as the first round's does.
 # Arguments: input variant, output variant, setup guard of the hold repair,
 # round script, setup margin in ps, port skew target in ps.
 define top_eco_extracted_round
@@ -212,6 +213,7 @@ define top_eco_extracted_round
 	openroad -no_init -no_splash -threads $(TOP_ECO_CORES) -exit flow/scripts/$(4) \
 	  > $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log 2>&1 || { tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
 	@test -f $(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb || { echo "top-eco: the round wrote no database"; tail -20 $(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco.log; exit 1; }
+	$(call eco_markers,$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb,$(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.odb,$(TOP_WORK)/reports/asap7/dedup_top/$(2)/eco,$(TOP_WORK)/reports/asap7/dedup_top/$(2),FILL_CELLS='$(TECH_FILL_CELLS)' ROUTE_THREADS=$(TOP_ECO_CORES) MIN_ROUTING_LAYER=$(TECH_TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TECH_TOP_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(TECH_TOP_MIN_CLOCK_LAYER),$(TOP_ECO_CORES))
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_WORK)/results/asap7/dedup_top/$(2)/6_1_fill.sdc
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(2) do-6_final.sdc do-6_report do-gds

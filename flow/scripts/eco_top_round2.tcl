@@ -612,68 +612,16 @@ foreach name [dict keys $changed_nets] {
 note "Nets rerouted: [dict size $changed_nets]"
 
 global_route -end_incremental
-set_thread_count $::env(ROUTE_THREADS)
 
-# The router stores the pin vias of a clock trunk without the trunk's
-# double-spacing rule, and an incremental route that reads them back holds
-# them to the rule. Untouched trunks are routed under the LEF's spacing,
-# as sign-off checks them, and get their rule back after.
-set lifted {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
-    dict set lifted [$net getName] $rule
-    $net setNonDefaultRule NULL
-  }
-}
-note "Clock trunks routed under the LEF's spacing: [dict size $lifted]"
-
-# A pin that loses its access point stops the router (DRT-1231). Its net
-# loses its wires too and the route starts again.
-set attempt 0
-while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
-  incr attempt
-  set channel [open $::env(ECO_LOG)]
-  set log [read $channel]
-  close $channel
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt > 4 || ![llength $pins]} {
-    error "eco_top_round2: detailed route failed: $message"
-  }
-  set pin_name [lindex $pins end]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_top_round2: detailed route failed at $pin_name, which has no net"
-  }
-  global_route -start_incremental
-  if {[[$iterm getNet] getWire] ne "NULL"} {
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-  }
-  global_route -end_incremental
-  note "Detailed route stopped at $pin_name without access point: its net is rerouted (attempt $attempt)"
-}
-
-dict for {name rule} $lifted {
-  [$block findNet $name] setNonDefaultRule $rule
-}
+# A stop at a pin without access point is left to the marker route, in a
+# session of its own, since a route restarted here starts from far more
+# markers (eco_route.tcl)
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route $changed_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-set open_count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr open_count
-    note "Open: [$net getName]"
-  }
-}
-note "Nets without wires after the route: $open_count"
 close $report
-if {$open_count} {
-  error "eco_top_round2: $open_count nets have no wires"
-}
+
 write_db $::env(ECO_OUT)

@@ -199,99 +199,16 @@ remake_nets [dict keys $changed_nets]
 note "Nets rerouted: [dict size $changed_nets]"
 
 global_route -end_incremental
-set_thread_count $::env(ROUTE_THREADS)
 
-# The router stores the pin vias of a clock trunk without the trunk's
-# double-spacing rule, and an incremental route that reads them back holds
-# them to the rule. Untouched trunks are routed under the LEF's spacing,
-# as sign-off checks them, and get their rule back after.
-set lifted {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
-    dict set lifted [$net getName] $rule
-    $net setNonDefaultRule NULL
-  }
-}
-note "Clock trunks routed under the LEF's spacing: [dict size $lifted]"
-
-# A pin that loses its access point stops the router (DRT-1231). The cells
-# that this round placed within 3 um of the pin's cell move 2 um further
-# off, their nets are made again, and the route starts again. Rerouting the
-# pin's own net instead, on a scan enable, let the router rework much of
-# the die.
-set attempt 0
-while {[catch {detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -verbose 1} message]} {
-  incr attempt
-  set channel [open $::env(ECO_LOG)]
-  set log [read $channel]
-  close $channel
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt > 3 || ![llength $pins]} {
-    error "eco_top_round3: detailed route failed: $message"
-  }
-  set pin_name [lindex $pins end]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    error "eco_top_round3: detailed route failed at $pin_name, which is not in the design"
-  }
-  set victim [[$iterm getInst] getBBox]
-  set reach [expr {int(3.0 * $dbu)}]
-  set step [expr {int(2.0 * $dbu)}]
-  set centre_x [expr {([$victim xMin] + [$victim xMax]) / 2}]
-  global_route -start_incremental
-  set nudged {}
-  foreach inst [$block getInsts] {
-    if {![edited $inst] || [$inst getMaster] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] < [$victim xMin] - $reach || [$box xMin] > [$victim xMax] + $reach
-        || [$box yMax] < [$victim yMin] - $reach || [$box yMin] > [$victim yMax] + $reach} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set away [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x ? -$step : $step}]
-    $inst setLocation [expr {$x + $away}] $y
-    lappend nudged [$inst getName]
-  }
-  if {![llength $nudged]} {
-    error "eco_top_round3: detailed route failed at $pin_name, with no cell of this round beside it"
-  }
-  set before_nudge [net_signatures]
-  legalize_edited
-  set moved_nets {}
-  dict for {name members} [net_signatures] {
-    if {[dict exists $before_nudge $name] && [dict get $before_nudge $name] ne $members} {
-      lappend moved_nets $name
-    }
-  }
-  remake_nets $moved_nets
-  global_route -end_incremental
-  note "Detailed route stopped at $pin_name without access point: [join $nudged {, }] moved off, [llength $moved_nets] nets made again (attempt $attempt)"
-}
-
-dict for {name rule} $lifted {
-  [$block findNet $name] setNonDefaultRule $rule
-}
+# A stop at a pin without access point is left to the marker route, in a
+# session of its own, since a route restarted here starts from far more
+# markers (eco_route.tcl)
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route $changed_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-set open_count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr open_count
-    note "Open: [$net getName]"
-  }
-}
-note "Nets without wires after the route: $open_count"
 close $report
-if {$open_count} {
-  error "eco_top_round3: $open_count nets have no wires"
-}
+
 write_db $::env(ECO_OUT)
