@@ -332,13 +332,13 @@ are listed below.
                                        of setup-path cells and their capture registers and of the useful-skew stages
                                        ahead of late port registers, hold at the pin (``eco7``, with
                                        ``eco_top_round7_procs.tcl``)
-   ``eco_route.tcl``         lane, top The detailed route of a lane round, the top's first and seventh rounds:
+   ``eco_route.tcl``         lane, top The detailed route of every lane and top round:
                                        untouched clock trunks routed under the LEF's spacing; a stop at a pin without
                                        access point left to the marker route
    ``eco_markers.tcl``       lane, top Nets named by a route's markers, and nets without wires, made again and
                                        routed by a first detailed route in a session of their own, in up to three
-                                       passes (make function ``eco_markers``, after each lane round, the top's first
-                                       round and in ``eco7r``)
+                                       passes (make function ``eco_markers``, after each lane and top round and in
+                                       ``eco7r``)
    ``eco_names.tcl``         top       A net that shares an instance's name renamed with the suffix ``_out``, failing
                                        if a clash remains (``eco7r``, after its route)
    ``liberty_limits.tcl``    lane, top Transition limit of the cell libraries on the input pins of a timing model
@@ -396,8 +396,8 @@ its run record in ``runs/``.
   The marked nets are then made again and routed by a first detailed route
   in a session of their own (``eco_markers.tcl``). (About 12,000
   against 1,000 markers at the start; stalled at 249; 154 nets then
-  routed clean in four iterations; top ECO 07.) A lane round therefore
-  does not restart its route: it notes the pin, takes the wires off the
+  routed clean in four iterations; top ECO 07.) No round therefore
+  restarts its route: it notes the pin, takes the wires off the
   pin's net and leaves every net without wires to the marker route
   (``eco_route.tcl``). Each round ends with the marker route, which
   passes at once when the round's route ended clean, and fails the round
