@@ -59,28 +59,6 @@ proc clock_source {iterm} {
   return ""
 }
 
-# The clock gate a clock pin is fed from, through buffers and inverters;
-# empty for a pin on the ungated tree
-proc clock_gate {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # The flop whose D follows a first stage, through buffers and inverters
 proc next_stage {flop} {
   set net [[$flop findITerm QN] getNet]
@@ -175,7 +153,7 @@ foreach inst $flops {
     lappend unit [next_stage $inst]
   }
   lassign [center_of $inst] x y
-  dict lappend units_by_clock $clock [list $x $y $unit [clock_gate [$inst findITerm CLK]]]
+  dict lappend units_by_clock $clock [list $x $y $unit]
 }
 
 # ==========================================================================
@@ -204,33 +182,6 @@ proc serpentine {units upward band} {
   return $order
 }
 
-# A half strip is walked one clock gate's flops at a time, the gates in
-# the order of their mean height. A shift between two gates' subtrees
-# carries their insertion difference as skew: on the lane's rebuild, whose
-# chains were walked by place alone, 3,544 of 4,286 hops between gates
-# needed hold cells against 35 of 2,324 hops under one clock leaf, and the
-# scan paths held 5,516 of its 6,458 hold cells (535 um2, 2.3% of the core).
-proc gated_serpentine {units upward band} {
-  set groups {}
-  foreach unit $units {
-    dict lappend groups [lindex $unit 3] $unit
-  }
-  set keyed {}
-  dict for {gate members} $groups {
-    set sum 0
-    foreach unit $members {
-      incr sum [lindex $unit 1]
-    }
-    set mean [expr {$sum / [llength $members]}]
-    lappend keyed [list [expr {$upward ? $mean : -$mean}] $gate]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    set order [concat $order [serpentine [dict get $groups [lindex $item 1]] $upward $band]]
-  }
-  return $order
-}
-
 set band [expr {round(2.16 * $dbu)}]
 set chains {}
 dict for {clock units} $units_by_clock {
@@ -251,8 +202,8 @@ dict for {clock units} $units_by_clock {
     set last [expr {($strip + 1) * $total / $strips - 1}]
     set strip_units [lrange $units $first $last]
     set half [expr {[llength $strip_units] / 2}]
-    set order [concat [gated_serpentine [lrange $strip_units 0 [expr {$half - 1}]] 1 $band] \
-                      [gated_serpentine [lrange $strip_units $half end] 0 $band]]
+    set order [concat [serpentine [lrange $strip_units 0 [expr {$half - 1}]] 1 $band] \
+                      [serpentine [lrange $strip_units $half end] 0 $band]]
     dict set chains [lindex [lsort -integer $members] $strip] $order
   }
 }
