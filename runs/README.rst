@@ -77,6 +77,7 @@ stage did not produce the figure.
    lane_rebuild_03 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_03.rst
    top_rebuild_2a  top    sign-off         -20.9     -         -36.8     -          0     -              top_rebuild_02.rst
    top_rebuild_2b  top    sign-off         -69.0     -1,587    -10.3     -          0     -              top_rebuild_02.rst
+   lane_scan_1     lane   global route     -         -         -         GRT-0232   -     -              lane_scan_order_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
