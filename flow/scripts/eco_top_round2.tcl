@@ -236,6 +236,7 @@ dict for {cell stages} $wanted {
 set arrival [top_arrivals]
 set arrivals {}
 set targets {}
+set held {}
 test_inputs func
 foreach lane $lanes {
   set present [clock_arrival $lane/clk slow]
@@ -265,6 +266,7 @@ foreach lane $lanes {
   if {$target < $floor} {
     note [format "Lane clock: %s held at %.1f ps by its input setup slack (%.1f ps), above the pair limit %.1f ps" $lane $floor $slack $high]
     set target $floor
+    dict set held $lane 1
   }
   dict set targets $lane $target
   note [format "Lane clock: %s pin at %.1f ps, pairs allow %.1f to %.1f ps, input setup slack %.1f ps, target %.1f ps" \
@@ -272,43 +274,52 @@ foreach lane $lanes {
 }
 test_inputs free
 
-set earliest 0.0
-foreach lane $lanes {
-  set earliest [expr {min($earliest, [dict get $targets $lane] - [dict get $arrivals $lane])}]
+# The chain's stages are taken out one at a time, from the root down,
+# while the lane furthest above its target stays more than half a stage
+# above it. Each lane pin then gets delay stages one at a time while it
+# lies more than half its last stage below its target, or below it at all
+# where the setup slack into the lane holds the target. Both are measured:
+# a delay stage beside a pin buffer adds far less than a chain stage,
+# whose wire it does not have (on a rebuild, 2 stages reckoned at
+# 30.1 ps each left u_lane2 35 ps below its target and u_lane3 25 ps
+# above its pair limit).
+proc farthest_above {} {
+  upvar #0 lanes lanes targets targets
+  set worst -1e9
+  foreach lane $lanes {
+    set worst [expr {max($worst, [clock_arrival $lane/clk slow] - [dict get $targets $lane])}]
+  }
+  return $worst
 }
-set bypass [expr {max(0, min([llength $chain] - 1, int(ceil(-$earliest / $stage_delay - 0.5))))}]
-note [format "Lane chain: %d stages, %.1f ps each, %d taken out for a shift of %.1f ps" [llength $chain] $stage_delay $bypass $earliest]
-
-if {$bypass > 0} {
-  set kept [lindex $chain $bypass]
-  set kept_net [[$kept findITerm Y] getNet]
+set bypass 0
+while {$bypass < [llength $chain] - 1 && [farthest_above] > $stage_delay / 2.0} {
+  set gone [lindex $chain $bypass]
+  set kept_net [[[lindex $chain [expr {$bypass + 1}]] findITerm Y] getNet]
   set root_input [$root findITerm A]
   $root_input disconnect
   $root_input connect $kept_net
-  foreach inst [lrange $chain 0 [expr {$bypass - 1}]] {
-    set output [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {![llength [$output getITerms]]} {
-      odb::dbNet_destroy $output
-    }
+  set output [[$gone findITerm Y] getNet]
+  odb::dbInst_destroy $gone
+  if {![llength [$output getITerms]]} {
+    odb::dbNet_destroy $output
   }
   estimate [list [get_nets [$kept_net getName]]]
+  incr bypass
 }
+note [format "Lane chain: %d stages, %.1f ps each, %d taken out, farthest lane %.1f ps above its target" \
+  [llength $chain] $stage_delay $bypass [farthest_above]]
 
-set arrivals {}
-foreach lane $lanes {
-  dict set arrivals $lane [clock_arrival $lane/clk slow]
-}
 set delay_count 0
 foreach lane $lanes {
-  set stages [expr {int(round(([dict get $targets $lane] - [dict get $arrivals $lane]) / $stage_delay))}]
-  if {$stages <= 0} {
-    continue
-  }
+  set target [dict get $targets $lane]
+  set present [clock_arrival $lane/clk slow]
+  set step [expr {$stage_delay / 2.0}]
   set pin_buffer [driver_of [[$block findInst $lane] findITerm clk]]
   set input [$pin_buffer findITerm A]
   set place [centre $input]
-  for {set index 0} {$index < $stages} {incr index} {
+  set stages 0
+  set short [expr {[dict exists $held $lane] ? 0.0 : $step / 2.0}]
+  while {$stages < 8 && $present < $target - $short} {
     set name clk_lane_delay_$delay_count
     insert_buffer -load_pins [get_pins [$pin_buffer getName]/A] -buffer_cell $::env(DELAY_BUFFER) \
       -location $place -buffer_name $name -net_name $name
@@ -316,9 +327,18 @@ foreach lane $lanes {
     estimate [list [get_nets -of_objects [get_pins [$pin_buffer getName]/A]]]
     set pin_buffer $new
     set input [$new findITerm A]
+    set arrived [clock_arrival $lane/clk slow]
+    set step [expr {max(1.0, $arrived - $present)}]
+    set present $arrived
+    if {![dict exists $held $lane]} {
+      set short [expr {$step / 2.0}]
+    }
+    incr stages
     incr delay_count
   }
-  note "Lane clock: $stages delay stages ahead of the pin buffer of $lane"
+  if {$stages} {
+    note [format "Lane clock: %d delay stages ahead of the pin buffer of %s, the last %.1f ps" $stages $lane $step]
+  }
 }
 set arrivals {}
 foreach lane $lanes {
