@@ -379,6 +379,12 @@ its run record in ``runs/``.
   repeater for each started 100 um after the first, each at the free
   place nearest its point. A point on the straight line can lie over a
   macro.
+- Clock delay is measured after each stage that an edit adds or takes
+  out, not reckoned from a stage delay read elsewhere. (A delay stage
+  beside a lane's pin buffer adds 24.1 ps against the 30.1 ps of a stage
+  of the lanes' chain; reckoned, two stages left ``u_lane2`` 35 ps early
+  and setup at -95.3 ps, measured -61.1 ps on the round's estimate; top
+  rebuild 03.)
 - A hold cell's load whose setup slack is under the margin moves to the
   hold cell's input net, and hold at the pin then gives the endpoints
   behind it delay cells on branches of their own.
