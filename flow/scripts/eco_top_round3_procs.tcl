@@ -569,3 +569,128 @@ proc remake_nets {names} {
     $fresh rename $name
   }
 }
+
+# ==========================================================================
+# Clock-gate skew
+# ==========================================================================
+
+# Registers clocked through a clock gate's output, over buffers and
+# inverters: their instance names
+proc gate_sinks {gate} {
+  upvar #0 block block
+  set found {}
+  set frontier [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+  for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend found [$inst getName]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Worst of a pin property over pins, in ps; 1e9 when no pin has one
+proc worst_of {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value]} {
+      set worst [expr {min($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+# Setup at capture and launch, and hold at capture, of a gate's registers:
+# the capture pins are their data pins and the gate's enables
+proc gate_slacks {gate sinks} {
+  set captures [get_pins -quiet [list $gate/ENA $gate/SE]]
+  set launches {}
+  foreach sink $sinks {
+    foreach name {D} {
+      set pin [get_pins -quiet $sink/$name]
+      if {$pin ne ""} {
+        lappend captures $pin
+      }
+    }
+    foreach name {Q QN} {
+      set pin [get_pins -quiet $sink/$name]
+      if {$pin ne ""} {
+        lappend launches $pin
+      }
+    }
+  }
+  test_inputs func
+  set capture [worst_of $captures slack_max]
+  set launch [worst_of $launches slack_max]
+  test_inputs free
+  set hold [worst_of $captures slack_min]
+  return [list $capture $launch $hold]
+}
+
+# A clock gate whose registers miss setup where they capture, while the
+# paths that they launch have slack to spare, takes delay stages ahead of
+# its clock pin, one at a time and measured, until capture meets setup, or
+# launch would fall under the setup margin or hold at capture under the
+# lower of the hold margin and its value before. A stage that crosses a
+# limit is taken out again. Returns the names of the stages kept.
+proc skew_clock_gates {setup_margin hold_margin buffer label} {
+  upvar #0 block block
+  set kept {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    set gate [$inst getName]
+    set sinks [gate_sinks $gate]
+    if {![llength $sinks]} {
+      continue
+    }
+    lassign [gate_slacks $gate $sinks] capture launch hold
+    if {$capture >= 0.0 || $launch < $setup_margin - $capture} {
+      continue
+    }
+    set hold_floor [expr {min($hold, $hold_margin)}]
+    set start $capture
+    set stages 0
+    while {$stages < 6 && $capture < 0.0} {
+      set clock_pin [get_pins $gate/CLK]
+      set before [clock_arrival $gate/CLK slow]
+      set name ${label}_[incr count]
+      insert_buffer -load_pins $clock_pin -buffer_cell $buffer \
+        -location [centre [sta::sta_to_db_pin $clock_pin]] -buffer_name $name -net_name $name
+      set stage [new_stage [sta::sta_to_db_pin $clock_pin]]
+      legalize_cells [list [$stage getName]]
+      estimate [list [get_nets -of_objects [get_pins [$stage getName]/A]] [get_nets -of_objects $clock_pin]]
+      set step [expr {[clock_arrival $gate/CLK slow] - $before}]
+      lassign [gate_slacks $gate $sinks] next_capture next_launch next_hold
+      if {$next_launch < $setup_margin || $next_hold < $hold_floor || $next_capture <= $capture} {
+        set upstream [get_full_name [get_nets -of_objects [get_pins [$stage getName]/A]]]
+        remove_buffers [$stage getName]
+        estimate [list [get_nets $upstream]]
+        note [format "Gate skew: %s, a stage of %.1f ps taken out again (capture %.1f, launch %.1f, hold %.1f ps)" \
+          $gate $step $next_capture $next_launch $next_hold]
+        break
+      }
+      lassign [list $next_capture $next_launch $next_hold] capture launch hold
+      lappend kept [$stage getName]
+      incr stages
+    }
+    note [format "Gate skew: %s (%d registers), %d stages, capture %.1f to %.1f ps, launch %.1f ps, hold %.1f ps" \
+      $gate [llength $sinks] $stages $start $capture $launch $hold]
+  }
+  return $kept
+}

@@ -123,6 +123,14 @@ note "Nets on the extraction again, but the [restore_extraction $::env(ECO_SPEF)
 summary "After extraction"
 
 # ==========================================================================
+# Clock-gate skew
+# ==========================================================================
+
+set gate_stages [skew_clock_gates $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(DELAY_BUFFER) clk_gate_skew]
+note "Gate skew: [llength $gate_stages] delay stages kept"
+summary "After gate skew"
+
+# ==========================================================================
 # Hold
 # ==========================================================================
 
