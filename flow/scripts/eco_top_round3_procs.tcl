@@ -583,6 +583,9 @@ proc gate_sinks {gate} {
   for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
     set next {}
     foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
