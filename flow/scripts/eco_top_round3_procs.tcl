@@ -646,10 +646,14 @@ proc gate_slacks {gate sinks} {
 # A clock gate whose registers miss setup where they capture, while the
 # paths that they launch have slack to spare, takes delay stages ahead of
 # its clock pin, one at a time and measured, until capture meets setup, or
-# launch would fall under the setup margin or hold at capture under the
-# lower of the hold margin and its value before. A stage that crosses a
-# limit is taken out again. Returns the names of the stages kept.
-proc skew_clock_gates {setup_margin hold_margin buffer label} {
+# launch would fall under the setup margin or hold at capture more than a
+# hold cell's delay under the lower of the hold margin and its value
+# before, which the round's hold repair at the pin then makes good. A stage
+# that crosses a limit is taken out again. (On the rebuilt top's second
+# round, the L0 gate's first stage of 34.4 ps took its capture from -80.4
+# to -55.1 ps and hold at capture from 12.3 to -16.2 ps.) Returns the
+# names of the stages kept.
+proc skew_clock_gates {setup_margin hold_margin hold_cell buffer label} {
   upvar #0 block block
   set kept {}
   set count 0
@@ -666,7 +670,7 @@ proc skew_clock_gates {setup_margin hold_margin buffer label} {
     if {$capture >= 0.0 || $launch < $setup_margin - $capture} {
       continue
     }
-    set hold_floor [expr {min($hold, $hold_margin)}]
+    set hold_floor [expr {min($hold, $hold_margin) - $hold_cell}]
     set start $capture
     set stages 0
     while {$stages < 6 && $capture < 0.0} {

@@ -126,7 +126,8 @@ summary "After extraction"
 # Clock-gate skew
 # ==========================================================================
 
-set gate_stages [skew_clock_gates $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(DELAY_BUFFER) clk_gate_skew]
+# The smallest hold cell costs up to 30 ps at SS on a short net
+set gate_stages [skew_clock_gates $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) 35.0 $::env(DELAY_BUFFER) clk_gate_skew]
 note "Gate skew: [llength $gate_stages] delay stages kept"
 summary "After gate skew"
 
