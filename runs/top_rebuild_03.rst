@@ -152,3 +152,45 @@ of it and drives 44.3 fF of wire to ``place6507``, which reads 209.3 ps.
 The split put the buffer at the driver, not along the wire; moving the
 buffers of setup paths to their loads and repeating long nets is the third
 round's work.
+
+5. Third round (``f3e62f4``)
+============================
+
+62 min in all (23:43 to 00:45): 28 min of extraction and edits, 27.3 min
+of detailed route (179 nets made again, no marker after its fifth
+iteration, peak 26.4 GB), a marker pass that read no marker, and 4 min of
+report and GDS.
+
+.. table:: Round 3 on its estimate
+
+   ====================== ========= ============ ==========
+   Step                   Setup     Hold FF      Slew pins
+   ====================== ========= ============ ==========
+   start (round 2b's      -80.4     -14.2        11
+   extraction)
+   long nets (11          -33.8     -14.2        3
+   repeaters)
+   buffers of setup paths -33.9     -14.2        3
+   moved (10)
+   hold cells stepped     -31.2     -14.2        3
+   down, extraction again
+   hold at the pin (69    -31.2     +12.0        11
+   delay cells)
+   ====================== ========= ============ ==========
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 80 pins over; worst u_lane2/wr_data[99] 0.8304 ns (at most 0.32),
+                      hold_round3_3134656/Y 0.8203 ns
+                      capacitance/func/SS: 17 pins over; worst hold_round3_3134656/Y 34.96 fF (at most 23.04)
+   FAIL  slack        32 of 33 items passed
+                      setup/func/SS: -0.20646 ns, wr2_data[126] to u_lane2/wr_data[126];
+                      72 of 23738 endpoints miss, by 3.113 ns in all
+   PASS  parasitics   3 of 3 items passed
+
+The hold misses that round 2b left at FF were on the write path into
+``u_lane2`` (``wr2_data[0]`` to ``u_lane2/wr_data[0]``), whose clock the
+balance holds late. Hold at the pin put HB1xp67 cells on those nets, and
+after the route such a cell drives 32.0 fF to the lane pin: 394.4 ps, a
+740 ps transition and setup -206.5 ps. The estimate had read 11 slew pins.
+The L0 select path stood at -31.2 ps on the estimate.
