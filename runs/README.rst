@@ -78,6 +78,9 @@ stage did not produce the figure.
    top_rebuild_2a  top    sign-off         -20.9     -         -36.8     -          0     -              top_rebuild_02.rst
    top_rebuild_2b  top    sign-off         -69.0     -1,587    -10.3     -          0     -              top_rebuild_02.rst
    lane_scan_1     lane   global route     -         -         -         GRT-0232   -     -              lane_scan_order_01.rst
+   top_rebuild_3a  top    sign-off         -55.0     -567      -4.3      -          -     -              top_rebuild_03.rst
+   top_rebuild_3b  top    sign-off         -80.4     -682      -11.3     -          -     -              top_rebuild_03.rst
+   top_rebuild_3c  top    sign-off         -206.5    -3,113    met       -          -     -              top_rebuild_03.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -93,6 +96,10 @@ kept in another output folder of ``build/signoff``, and run 05 followed its
 removal. Top sign-off run
 02 failed only on rows of ``signoff/pending`` that the ECO had left with
 nothing to cover, and run 03 followed their removal.
+
+Top rebuild 3a and 3b are the rebuilt top's second round before and after
+its lane clock balance was measured, and 3c its third round, each read by
+sign-off's parasitics, slack, clocks and electrical checks.
 
 Lane rebuild 1a is the rebuilt lane's routed base and 1b its first ECO
 round with derived clock edits, read on the round's own extraction with

@@ -194,3 +194,17 @@ balance holds late. Hold at the pin put HB1xp67 cells on those nets, and
 after the route such a cell drives 32.0 fF to the lane pin: 394.4 ps, a
 740 ps transition and setup -206.5 ps. The estimate had read 11 slew pins.
 The L0 select path stood at -31.2 ps on the estimate.
+
+6. Long nets ahead of the lane clock balance, a trial
+=====================================================
+
+A trial of round 2 that repeats long nets, the nets into the lanes among
+them, before the balance (the fourth round's ``repeat_long_nets`` in two
+legalized passes, 33 repeaters) and stops after the balance: the setup
+slack into ``u_lane2`` went from -61.9 to -39.3 ps, so the lane was still
+held at 470.8 ps, 93 ps above its pair limit, and the balance ended as on
+the committed rule (setup -61.1 ps, 2 slew pins against 26). The change was
+not kept. ``u_lane2``'s clock is held by the port paths into it
+(``scan_in[8]`` behind a 0.556 ns input delay), which a repeater does not
+mend; its pair limit and those paths' setup cannot both be met by the lane
+clock alone on this placement.

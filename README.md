@@ -51,10 +51,13 @@ passes every design check on the rebuilt lane; only `record` fails, since
 `runs/signoff.csv` holds the first build's figures
 (`runs/lane_rebuild_03.rst`). The rebuilt top routes with no marker and
 misses sign-off at its base on a few items (setup -20.9 ps on 5
-endpoints). Its first ECO round mends them on its estimate but reads
-setup -69.0 ps at sign-off after its route, so the later rounds, not yet
-run on it, are still needed (`runs/top_rebuild_01.rst`,
-`runs/top_rebuild_02.rst`). Release 1.0 has not been made. Each item is
+endpoints). Its first three ECO rounds each route clean in under an hour
+after the first, and its clocks pass sign-off after each, but setup
+still misses after the third (-206.5 ps on the write path into
+`u_lane2`, whose clock the lane clock balance holds late for the port
+paths into it, and whose hold cells the route then lengthened), so the
+chain has not closed the rebuilt top (`runs/top_rebuild_01.rst` to
+`runs/top_rebuild_03.rst`). Release 1.0 has not been made. Each item is
 under Open work below and on its row of `signoff/pending`.
 
 Figures below come from the runs named beside them: the top's final
@@ -181,15 +184,32 @@ it, with its figure.
   -10.3 ps at FF and 27 slew pins: its hold cells and a clone on the
   issue path, which the later rounds take off. Its clock edits hold
   (port skew 43.2 ps, clock-pin slew 46.9 ps), and routing, DRC, LVS and
-  IR drop pass (`runs/top_rebuild_02.rst`).
+  IR drop pass (`runs/top_rebuild_02.rst`). The second round (46 min)
+  reads setup -80.4 ps at sign-off on the issue path into the L0 select,
+  where its slew split drives 44.3 fF to a buffer 209.3 ps away, and the
+  third (62 min) mends that on its estimate but reads -206.5 ps on the
+  write path into `u_lane2`. Both balance the lanes' clock pins, and
+  `u_lane2`'s stays held 106 ps above its pair limit by the setup slack
+  of the port paths into it (`scan_in[8]` behind a 0.556 ns input
+  delay); the hold cells that its late clock calls for on the write path
+  are what the route lengthened. Repeating long nets ahead of the
+  balance took that slack only from -61.9 to -39.3 ps. The L0 operation
+  registers capture late and launch with +250 ps to spare, so the fourth
+  round now delays their clock gate (`runs/top_rebuild_03.rst`).
   Release 1.0 has not been made.
+- **Lane utilization on a rebuild.** 5,516 of the rebuilt lane's 6,458
+  hold cells (535 um2, 2.3% of the core) are on scan paths, 3,544 of
+  them on hops between two clock gates' subtrees. Stitching the chains
+  one clock gate at a time halved the clock tree's hold repair, but the
+  lane's global route then failed on congestion after its repair, and
+  the change was taken back (`runs/lane_scan_order_01.rst`).
 - **ECO scripts repeat themselves.** The lane rounds share their
   detailed route (`eco_route.tcl`), clock splits (`eco_clock_split.tcl`)
   and port offsets (`eco_port.tcl`); both levels share one marker route
-  (`eco_markers.tcl`), and the top's first round now routes through
-  `eco_route.tcl` too. The top rounds 2 to 7 define their clock arrival,
-  driver, legalization and net remaking procs once. They still repeat
-  their set-up and their route tails, which are not factored yet.
+  (`eco_markers.tcl`), and every top round now routes through
+  `eco_route.tcl` and ends with the marker route. The top rounds 2 to 7
+  define their clock arrival, driver, legalization and net remaking procs
+  once. They still repeat their set-up, which is not factored yet.
 - **Two lane mutants survive** the bench (sign-off's mutants check passes
   with 28 of 30). One sets `record_valid_d` of a SHA-256 engine on the
   first edge of a reset that meets a chunk's last final step; the engine
@@ -269,9 +289,10 @@ and 6 of final report (`runs/lane_rebuild_01.rst`), its ECO 33, 31 and
 floorplan, 14 of placement, 101 of clock tree, 58 of global route and 79
 of detailed route (`runs/top_rebuild_01.rst`), and its first ECO round
 52 min of edits, 39 of detailed route, 30 of marker route and 4 of report
-and GDS (`runs/top_rebuild_02.rst`).
-Detailed routing of the top needs about 27 GB, so no other route runs
-beside it.
+and GDS (`runs/top_rebuild_02.rst`), its second 46 min and its third
+62 min, each with about 28 min of detailed route (`runs/top_rebuild_03.rst`).
+Detailed routing of the top needs about 27 GB (29.2 GB at the rebuilt
+top's second round), so no other route runs beside it.
 
 Results go under `build/`, which is not committed.
 
