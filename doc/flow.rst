@@ -321,8 +321,7 @@ are listed below.
                                        buffers to their loads, hold cells on setup paths stepped down, hold at the pin
                                        (``eco3``)
    ``eco_top_round4.tcl``    top       Repeaters on long nets and into the lanes' pins, each legalized before it is
-                                       judged, split stages, delay ahead of a clock gate whose registers miss setup
-                                       where they capture, hold at the pin (``eco4``)
+                                       judged, split stages, hold at the pin (``eco4``)
    ``eco_top_round5.tcl``    top       The fourth round's steps with buffers of high fanout on setup paths sized up,
                                        each legalized and judged where it stays (``eco5``)
    ``eco_top_round6.tcl``    top       Setup-path loads of hold cells moved ahead of them, setup-path cells swapped
@@ -386,15 +385,6 @@ its run record in ``runs/``.
   of the lanes' chain; reckoned, two stages left ``u_lane2`` 35 ps early
   and setup at -95.3 ps, measured -61.1 ps on the round's estimate; top
   rebuild 03.)
-- A clock gate whose registers miss setup where they capture, while the
-  paths that they launch have slack to spare, takes delay stages ahead of
-  its clock pin, one at a time, each legalized and measured, as long as
-  capture improves, launch stays over the setup margin, and hold at
-  capture stays within one hold cell's delay of its margin, which hold at
-  the pin then makes good. (The L0 gate of the rebuilt top: capture -28.0
-  to -2.7 ps with one stage of 26.8 ps, launch +250.7 ps, hold -16.2 ps
-  before hold repair; a second stage would have left hold at -44.4 ps;
-  top rebuild 03.)
 - A hold cell's load whose setup slack is under the margin moves to the
   hold cell's input net, and hold at the pin then gives the endpoints
   behind it delay cells on branches of their own.

@@ -208,3 +208,44 @@ not kept. ``u_lane2``'s clock is held by the port paths into it
 (``scan_in[8]`` behind a 0.556 ns input delay), which a repeater does not
 mend; its pair limit and those paths' setup cannot both be met by the lane
 clock alone on this placement.
+
+7. Clock-gate delay in the fourth round, a trial
+================================================
+
+The third round's extraction showed the L0 operation registers capturing
+at -80.4 ps while the paths that they launch had +279.4 ps, their gate's
+clock arriving 130 ps before the miss table's. Commits ``6760950``,
+``4784ab3`` and ``f827942`` gave the fourth round a step that delays such
+a clock gate: a stage at a time ahead of its clock pin, legalized and
+measured, kept while capture improves, launch stays over the setup margin
+and hold at capture within one hold cell's delay (35 ps) of its margin.
+
+The fourth round ran on them from 00:45. On its estimate:
+
+.. table:: Round 4 on its estimate, with the clock-gate delay
+
+   ======================== ========= ================== ==========
+   Step                     Setup     Hold SS/TT/FF      Slew pins
+   ======================== ========= ================== ==========
+   start (round 3's         -207.9    12.4/13.0/11.1     80
+   extraction)
+   long nets                -28.0     12.4/13.0/11.1     1
+   clock-gate delay         -51.0     -16.2/-2.5/-5.6    1
+   ======================== ========= ================== ==========
+
+One stage went ahead of each of three gates: the L0 gate (363 registers,
+capture -28.0 to -2.7 ps, launch +250.7 ps), the request queue's head gate
+(296, -36.7 to -13.8 ps) and the verdict queue's head gate (320, -30.1 to
+-6.4 ps), each 24.8 to 26.8 ps. Every register that the step measures
+improved, yet the worst setup of the top fell from -28.0 to -51.0 ps, on
+endpoints that the step does not measure. They were not traced: a session
+that compared every endpoint's slack before and after the step stopped on
+an infinite slack in its own comparison. The hold repair at the pin that
+follows then ran for more than 100 minutes on the registers of the three
+gates (the third round's took a few minutes for 68 endpoints) and had not
+ended when this record was written; the round was left running and its
+result is not recorded.
+
+The step was taken out of the flow again (this record's commit), since
+it made the estimate worse by a cause not found and cost the hold repair
+over an hour.

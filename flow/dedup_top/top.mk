@@ -244,9 +244,8 @@ $(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.odb
 # The fourth round (variant eco4) works on the extraction of the third. It
 # repeats long nets and the nets into the lanes' pins, which the lanes'
 # views limit, legalizing each repeater before it is judged; bypasses split
-# stages ahead of late port registers; delays a clock gate whose registers
-# miss setup where they capture but launch with slack to spare; and
-# repairs hold at the pin.
+# stages ahead of late port registers; and repairs hold at the pin. It
+# leaves the issue path as the third round left it.
 $(TOP_ECO4_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.odb
 	$(call top_eco_extracted_round,eco3,eco4,0,eco_top_round4.tcl,15,50)
 

@@ -123,15 +123,6 @@ note "Nets on the extraction again, but the [restore_extraction $::env(ECO_SPEF)
 summary "After extraction"
 
 # ==========================================================================
-# Clock-gate skew
-# ==========================================================================
-
-# The smallest hold cell costs up to 30 ps at SS on a short net
-set gate_stages [skew_clock_gates $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) 35.0 $::env(DELAY_BUFFER) clk_gate_skew]
-note "Gate skew: [llength $gate_stages] delay stages kept"
-summary "After gate skew"
-
-# ==========================================================================
 # Hold
 # ==========================================================================
 
