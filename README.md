@@ -194,8 +194,10 @@ it, with its figure.
   delay); the hold cells that its late clock calls for on the write path
   are what the route lengthened. Repeating long nets ahead of the
   balance took that slack only from -61.9 to -39.3 ps. The L0 operation
-  registers capture late and launch with +250 ps to spare, so the fourth
-  round now delays their clock gate (`runs/top_rebuild_03.rst`).
+  registers capture late and launch with +250 ps to spare; a step of the
+  fourth round that delayed their clock gate improved them but left the
+  top's worst setup on its estimate at -51.0 ps against -28.0 ps, by a
+  cause not traced, and was taken out again (`runs/top_rebuild_03.rst`).
   Release 1.0 has not been made.
 - **Lane utilization on a rebuild.** 5,516 of the rebuilt lane's 6,458
   hold cells (535 um2, 2.3% of the core) are on scan paths, 3,544 of
