@@ -15,7 +15,7 @@ built on, from the first round's routed database (variant ``eco``). Each
 round is its make target (``make <work>/eco2/6_final.odb`` and on), at
 the pinned eight threads. Each is read by ``signoff run`` with the top's
 configuration pointed at the round's ``6_final`` and at those views,
-``--only parasitics,slack,clocks,electrical -j 6``, beside the next round.
+``--only parasitics,slack,clocks,electrical -j 6``, beside other runs.
 
 Commit ``f3e62f4`` ends rounds 2 to 7 as round 1 ends: ``eco_route.tcl``
 routes once, and a stop on a pin without access point is left to the
@@ -243,9 +243,28 @@ that compared every endpoint's slack before and after the step stopped on
 an infinite slack in its own comparison. The hold repair at the pin that
 follows then ran for more than 100 minutes on the registers of the three
 gates (the third round's took a few minutes for 68 endpoints) and had not
-ended when this record was written; the round was left running and its
-result is not recorded.
+ended at 02:27, when the round was stopped before its route; it has no
+result.
 
 The step was taken out of the flow again (this record's commit), since
 it made the estimate worse by a cause not found and cost the hold repair
 over an hour.
+
+8. Findings
+===========
+
+- With one route each and the marker route after it, the second and third
+  rounds take 46 and 62 minutes on the rebuild, against 75 and 72 on the
+  first build, and each routes clean.
+- The lane clock balance must measure its stages, and it must meet two
+  bounds that conflict on this placement: the pair limit of the skew
+  across the hierarchy, and the setup of the port paths into the lane. On
+  the rebuild ``u_lane2`` stays 106 ps above its pair limit, so flat
+  timing's skew check would fail there (flat timing was not run on these
+  rounds), and its late clock calls for hold cells on the write path,
+  which the third round's route lengthened into its worst setup.
+- Each round's estimate still parts from its sign-off: 2b -13.8 against
+  -80.4 ps, the third round -31.2 against -206.5 ps, on buffers and hold
+  cells that the legalizer or the route put away from their loads.
+- The rebuilt top is not closed after three rounds; the fourth, sixth and
+  seventh were not run on it.
