@@ -268,7 +268,8 @@ SIGNOFF_TOP_BUILD   = top-views top-synth top-floorplan top-place top-detail top
 SIGNOFF_LANE_CHECKS = signoff-lane targets-lane scan-lane
 SIGNOFF_FREE_CHECKS = targets-selftest scan-selftest flat-selftest four-state latency latency-selftest \
                       handoff-selftest
-SIGNOFF_TOP_CHECKS  = targets-top scan-top handoff-check boundary-selftest
+SIGNOFF_TOP_CHECKS  = targets-top scan-top scan-func-inputs scan-func-inputs-selftest handoff-check \
+                      boundary-selftest
 SIGNOFF_TOP_SIGNOFF = signoff-top flat-timing boundary-check
 SIGNOFF_BUILD       = $(SIGNOFF_LANE_BUILD) $(SIGNOFF_TOP_BUILD)
 SIGNOFF_CHECKS      = $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_SIGNOFF) $(SIGNOFF_FREE_CHECKS) $(SIGNOFF_TOP_CHECKS)

@@ -24,3 +24,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/dedup_top_common.sdc
+
+# ==========================================================================
+# Scan inputs
+# ==========================================================================
+
+# The scan inputs have a budget in shift mode only (design specification,
+# section 8.3). Functional mode holds scan_en at 0, and every load of a scan
+# input is the scan-data pin of a scan flop whose scan enable follows
+# scan_en, so nothing that a scan input carries is captured here; make
+# scan-func-inputs proves it on the final netlists of both levels. Their
+# setup is timed in shift mode at 10 ns; their hold check stays here.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -1,10 +1,10 @@
 # ==========================================================================
-# scan.mk   Scan shift simulation of the final netlists
+# scan.mk   Scan shift simulation and scan input proof
 # ==========================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan-lane scan-top scan-selftest
+.PHONY: scan-lane scan-top scan-selftest scan-func-inputs scan-func-inputs-selftest
 
 SCAN_LANE_NETLIST ?= build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.v
 SCAN_TOP_NETLIST  ?= build/flow/dedup_top/results/asap7/dedup_top/eco7r/6_final.v
@@ -38,3 +38,13 @@ scan-top:
 scan-selftest:
 	python3 -B checks/scan/scan_selftest.py --netlist $(SCAN_LANE_NETLIST) \
 	  --clocks "$(SCAN_LANE_CLOCKS)" $(SCAN_COMMON) --work $(SCAN_WORK)/selftest
+
+# Proof behind the functional-mode false path from scan_in
+scan-func-inputs:
+	python3 -B checks/scan/scan_func_inputs.py --netlist $(SCAN_TOP_NETLIST) \
+	  --lane-netlist $(SCAN_LANE_NETLIST) --kit $(SCAN_KIT) --macros $(SCAN_MACROS)
+
+scan-func-inputs-selftest:
+	python3 -B checks/scan/scan_func_inputs_selftest.py --netlist $(SCAN_TOP_NETLIST) \
+	  --lane-netlist $(SCAN_LANE_NETLIST) --kit $(SCAN_KIT) --macros $(SCAN_MACROS) \
+	  --work $(SCAN_WORK)/func_inputs_selftest
