@@ -33,6 +33,9 @@ source constraints/dedup_top_common.sdc
 # section 8.3). Functional mode holds scan_en at 0, and every load of a scan
 # input is the scan-data pin of a scan flop whose scan enable follows
 # scan_en, so nothing that a scan input carries is captured here; make
-# scan-func-inputs proves it on the final netlists of both levels. Their
-# setup is timed in shift mode at 10 ns; their hold check stays here.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# scan-func-inputs proves it on the final netlists of both levels. The clk
+# chains' inputs are given nine core cycles, the 10 ns of the shift clock,
+# and keep their hold check at the launch edge. A multicycle path keeps them
+# clocked inputs, where a false path would make them asynchronous ones.
+set_multicycle_path -setup 9 -from [get_ports $core_scan_inputs]
+set_multicycle_path -hold  8 -from [get_ports $core_scan_inputs]

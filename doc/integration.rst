@@ -217,6 +217,13 @@ lengths were traced on the top's final netlist by ``make scan-top``, which
 shifted a pattern through every chain without error. They are listed below.
 An inverted chain returns the complement of the bits shifted in.
 
+In ``func`` the scan inputs reach only the scan-data pins of scan flops whose
+enable follows ``scan_en``, so the block's functional SDC gives the setup
+paths from the ``clk`` chains' inputs nine core cycles (the 10 ns of the
+shift clock) and keeps their hold check. ``make scan-func-inputs``
+proves this on the final netlists of both levels. A parent must hold
+``scan_en`` at 0 in its own functional mode for the multicycle path to stand.
+
 .. table:: Scan chains
 
    ============== ================= ============ ======== ==========

@@ -745,8 +745,8 @@ takes the budget of its interface.
 
 The scan budget applies in ``shift``. In ``func``, ``scan_en`` is 0 and every
 load of a scan input is the scan-data pin of a scan flop whose enable follows
-``scan_en``, so the setup paths from the scan inputs are false there, while
-their hold check stays. With 467 to 634 ps left, each port of
+``scan_en``, so the scan inputs of the ``clk`` chains are given nine core
+cycles there, the 10 ns of the shift clock, and keep their hold check. With 467 to 634 ps left, each port of
 the top's logic is registered next to its pin. A ``ready`` input instead
 selects the next state of its queue's pin register and pointers, because a
 register at the pin would break the handshake rules of the interface

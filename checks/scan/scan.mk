@@ -39,7 +39,7 @@ scan-selftest:
 	python3 -B checks/scan/scan_selftest.py --netlist $(SCAN_LANE_NETLIST) \
 	  --clocks "$(SCAN_LANE_CLOCKS)" $(SCAN_COMMON) --work $(SCAN_WORK)/selftest
 
-# Proof behind the functional-mode false path from scan_in
+# Proof behind the functional-mode multicycle path from scan_in
 scan-func-inputs:
 	python3 -B checks/scan/scan_func_inputs.py --netlist $(SCAN_TOP_NETLIST) \
 	  --lane-netlist $(SCAN_LANE_NETLIST) --kit $(SCAN_KIT) --macros $(SCAN_MACROS)

@@ -243,11 +243,12 @@ is the project's sign-off.
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
 | `make lane-boundary-views` | The transition that the top's final database delivers at each lane input, and the lane's Liberty written again at it, one corner a session (`build/views/dedup_lane_boundary`, read by top sign-off, the hand-off and the target scripts) |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
-| `make top-eco` | The ECO on the routed top, each round with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin); `eco6` on the extraction of the fourth (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin); `eco7` on the extraction of the sixth (marked nets made again, a driver clone for a net over the slew target, channel repeaters, SLVT swaps for setup and for port skew, hold at the pin); and `eco7r`, the final database: the seventh round's marked nets routed again in a session of their own, then a names step |
+| `make top-eco` | The ECO on the routed top, each round with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths and ahead of the lanes, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin); `eco6` on the extraction of the fourth (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin); `eco7` on the extraction of the sixth (marked nets made again, a driver clone for a net over the slew target, channel repeaters, SLVT swaps for setup and for port skew, hold at the pin); and `eco7r`, the final database: the seventh round's marked nets routed again in a session of their own, then a names step |
 | `make top-eco-trial` | The fifth round, a trial not taken into the final database: `eco5` on the extraction of the fourth round (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays) |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
 | `make scan-lane scan-top scan-selftest` | Scan shift simulation through every chain of the final netlists, and its self-test |
+| `make scan-func-inputs scan-func-inputs-selftest` | The proof behind the functional-mode multicycle path from the scan inputs: on the final netlists of both levels, every load of a scan input is the scan-data pin of a scan flop (or a lane's scan input) whose enable follows `scan_en`; and its self-test on moved, retied, inverted and missing inputs |
 | `make flat-timing flat-selftest` | Flat timing and skew across the hierarchy in `sta`, on sign-off's netlists and SPEF with the hand-off SDCs, and its self-test |
 | `make boundary-check boundary-selftest` | The lane inputs' transitions on sign-off's SPEF against those of the boundary views, and its self-test on halved, garbled and missing inputs |
 | `make four-state` | The four-state reset run in Icarus |
