@@ -315,7 +315,8 @@ are listed below.
    ``eco_port.tcl``          lane      Port register offsets from the mean arrival, and the lift of late ones
    ``eco_top.tcl``           top       Clock splits (chains that hold port registers climb the tree), port-skew
                                        stages, slew, setup and hold (``eco``)
-   ``eco_top_round2.tcl``    top       Hold cells off setup paths, lane clock pins, port skew, slew, setup, hold (``eco2``)
+   ``eco_top_round2.tcl``    top       Hold cells off setup paths and ahead of the lanes, lane clock pins, port skew,
+                                       slew, setup, hold (``eco2``)
    ``lane_boundary_latency`` top       Latency inside the lane to the registers behind each lane pin
    ``eco_top_round3.tcl``    top       Repeaters on long nets, split stages ahead of late port registers, setup-path
                                        buffers to their loads, hold cells on setup paths stepped down, hold at the pin
@@ -385,6 +386,14 @@ its run record in ``runs/``.
   of the lanes' chain; reckoned, two stages left ``u_lane2`` 35 ps early
   and setup at -95.3 ps, measured -61.1 ps on the round's estimate; top
   rebuild 03.)
+- A hold cell whose output reaches only lane inputs, through buffers,
+  comes out ahead of the lane clock balance, and goes back where hold at
+  those inputs then falls under the margin in some corner. Such a cell
+  sets the floor of its lane's clock through the setup of its path. (69
+  of 72 came out, among them an HB4xp67 of 186 ps on the write path into
+  ``u_lane2`` with 54 ps of hold to spare without it; every lane then
+  reached its target within 9 ps, where ``u_lane2`` had been held 81 ps
+  above its pair limit; top rebuild 04.)
 - A hold cell's load whose setup slack is under the margin moves to the
   hold cell's input net, and hold at the pin then gives the endpoints
   behind it delay cells on branches of their own.

@@ -85,6 +85,95 @@ test_inputs free
 summary "After hold buffers out"
 
 # ==========================================================================
+# Hold cells ahead of the lanes
+# ==========================================================================
+
+# Earlier stages left hold cells on port paths into the lanes that hold no
+# longer needs on the extraction. On the rebuilt top an HB4xp67 of 186 ps on
+# the write path into u_lane2 left 54 ps of hold to spare without it, and
+# that path's setup held the lane's clock 81 ps above its pair limit. Each
+# hold cell whose output reaches only lane inputs, through buffers, is taken
+# out, and put back where hold at those pins falls under the margin in some
+# corner with the test inputs free.
+proc lane_input_loads {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {$master eq "dedup_lane"} {
+        lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        return {}
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_hold {pins} {
+  set worst 1e9
+  foreach name $pins {
+    foreach corner {slow typical fast} {
+      set path [find_timing_paths -path_delay min -to [get_pins $name] -corner $corner -group_path_count 1]
+      if {$path ne ""} {
+        set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+      }
+    }
+  }
+  return $worst
+}
+
+set lane_hold_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hold_masters} {
+    set pins [lane_input_loads $inst]
+    if {[llength $pins]} {
+      lappend lane_hold_cells [list [$inst getName] $pins]
+    }
+  }
+}
+set freed 0
+foreach entry $lane_hold_cells {
+  lassign $entry name pins
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set place [centre [$inst findITerm Y]]
+  set input_net [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+  set output_net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  remove_buffers $name
+  estimate [lmap net [list $input_net $output_net] {set found [get_nets -quiet $net]; if {$found eq ""} continue; set found}]
+  set hold [worst_hold $pins]
+  if {$hold < $::env(HOLD_MARGIN)} {
+    insert_buffer -load_pins [lmap load $loads {get_pins $load}] -buffer_cell $master -location $place \
+      -buffer_name $name -net_name $output_net
+    set back [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $loads 0]]] -filter "direction == output"]]
+    estimate [list [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+      [get_nets -of_objects [get_pins [get_full_name $back]/A]]]
+  } else {
+    incr freed
+  }
+}
+note [format "Hold cells ahead of the lanes: %d of %d taken out" $freed [llength $lane_hold_cells]]
+summary "After lane hold cells out"
+
+# ==========================================================================
 # Lane clock balance
 # ==========================================================================
 
