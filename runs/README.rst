@@ -81,6 +81,9 @@ stage did not produce the figure.
    top_rebuild_3a  top    sign-off         -55.0     -567      -4.3      -          -     -              top_rebuild_03.rst
    top_rebuild_3b  top    sign-off         -80.4     -682      -11.3     -          -     -              top_rebuild_03.rst
    top_rebuild_3c  top    sign-off         -206.5    -3,113    met       -          -     -              top_rebuild_03.rst
+   top_signoff_10  top    sign-off         +18.0     0         +7.1      -          0     -              top_rebuild_04.rst
+   top_signoff_11  top    sign-off         +18.0     0         +7.1      -          0     -              top_rebuild_04.rst
+   top_rebuild_4a  top    sign-off         -17.3     -455      +4.3      -          -     -              top_rebuild_04.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -100,6 +103,13 @@ nothing to cover, and run 03 followed their removal.
 Top rebuild 3a and 3b are the rebuilt top's second round before and after
 its lane clock balance was measured, and 3c its third round, each read by
 sign-off's parasitics, slack, clocks and electrical checks.
+
+Top sign-off runs 10 and 11 read the first build's final top once the scan
+inputs' setup in func was relaxed: run 10 with a false path failed only
+``crossings``, which took the scan inputs as asynchronous, and run 11 with a
+multicycle path passed (SIGNOFF PASS, recorded in ``signoff.csv``). Top
+rebuild 4a is the rebuilt top's second round with that multicycle path and
+the hold cells ahead of the lanes taken out, read like 3a to 3c.
 
 Lane rebuild 1a is the rebuilt lane's routed base and 1b its first ECO
 round with derived clock edits, read on the round's own extraction with

@@ -21,13 +21,14 @@ dedup_top,bench_window_start_ns,4809.8
 dedup_top,cell_area_um2,9145.76
 dedup_top,core_area_um2,140024
 dedup_top,die_area_um2,141091
-dedup_top,excepted_endpoints,164
-dedup_top,exceptions,11
+dedup_top,excepted_endpoints,194
+dedup_top,exceptions,13
 dedup_top,hold_slack_ns,0.00714
 dedup_top,max_delays_ns,11.111
+dedup_top,multicycles,17
 dedup_top,period_ns,1.111
 dedup_top,power_mw,134.711
-dedup_top,setup_slack_ns,0.011367
+dedup_top,setup_slack_ns,0.018048
 dedup_top,synth_cells,37538
 dedup_top,timed_endpoints,47144
 dedup_top,wire_length_um,773749

@@ -1,0 +1,155 @@
+.. ==========================================================================
+.. top_rebuild_04.rst   Rebuilt top: scan inputs and lane hold cells
+.. ==========================================================================
+
+===========================================================
+Top rebuild 04: scan inputs in func and lane hold cells
+===========================================================
+
+1. Runs
+=======
+
+The runs continue top rebuild 03 in its clean clone under ``/var/cache``,
+from the first round's routed database (variant ``eco``) of the rebuilt
+top, on the lane views that the top was built on. Each round is its make
+target at the pinned eight threads. The round databases of rebuild 03 were
+kept beside them as ``eco2b`` and ``eco3b``. Each round is read by
+``signoff run`` with the top's configuration pointed at the round's
+``6_final`` and at those views, ``--only parasitics,slack,clocks,electrical``
+at -j 3, beside the next round.
+
+2. Scan inputs in func
+======================
+
+Rebuild 03 left ``u_lane2``'s clock held 106 ps above its pair limit by the
+setup of ``scan_in[8]`` into the lane. The top's func SDC gave the scan
+inputs half the core period, and the lane's view times its ``scan_in`` pins
+against ``clk`` whatever ``scan_en`` holds, so sign-off timed the path in
+func too:
+
+.. code-block:: text
+
+   Startpoint: scan_in[8] (input port clocked by clk)
+   Endpoint: u_lane2 (rising edge-triggered flip-flop clocked by clk)
+
+The specification gives the scan ports a budget in shift only (design
+specification, section 8.3). With ``scan_en`` held at 0, every load of a
+scan input is the scan-data pin of a scan flop whose enable follows
+``scan_en``. ``make scan-func-inputs`` proves this on both final netlists
+of the first build:
+
+.. code-block:: text
+
+   scan_func_inputs: dedup_top   bits  20  SI loads    4  lane pins  16
+   scan_func_inputs: dedup_lane  bits   4  SI loads    4  lane pins   0
+   PASS
+
+Its self-test fails a load moved to a D pin, an enable tied to another
+net, an enable behind an inverter and a missing netlist, each with its own
+message.
+
+Commit ``0129fa5`` made the setup paths from the scan inputs false in func.
+Sign-off of the first build's final top on it (``-j 4 --record``, 57 min)
+passed 28 checks, with setup +18.0 ps against +11.4 ps in run 09, and failed
+``crossings``, since a false path makes a port an asynchronous input there.
+The figures that it wrote to ``runs/signoff.csv`` were not kept.
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed, 294 s
+           fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[14] (asynchronous)
+           to u_lane3.scan_in[2] (clk), scan_in[15] (asynchronous) to u_lane3.scan_in[3] (ring_clk)
+
+Commit ``ab4202c`` gives the inputs of the ``clk`` chains nine core cycles
+in func instead, the 10 ns of the shift clock, with their hold check at the
+launch edge. ``crossings`` then passes on the first build, and the early
+run passes ``exceptions``, ``constrained`` and ``sdc``. Top sign-off run
+11 on that commit (``-j 4 --record``, 58 min):
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed
+   setup/func/SS: 0.018048 ns (at least 0), im_fill_data[1] to u_fill_buffer/pin_fields[1]$_DFF_P_/D
+   SIGNOFF PASS dedup_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other figure equals run 09 (hold +7.1 ps at FF, port skew 48.5 ps,
+IR drop 0.94%). ``make handoff`` and ``make flat-timing`` on it pass in
+15 min. Flat timing reads setup +2.2 ps at SS on ``wr2_data[107]`` into
+``u_lane2``'s ingress register, which sign-off reads at +19.3 ps on the
+boundary views, hold +6.1 ps at FF, and 77.8 and 87.1 ps of skew across
+the hierarchy.
+
+3. Hold cells ahead of the lanes
+================================
+
+With the scan inputs relaxed, a trial of the second round that stops after
+the lane clock balance (``ECO_STOP_AFTER_LANES=1``, four threads) still
+held ``u_lane2`` at 459.3 ps, 81 ps above its pair limit, by the write
+path into it:
+
+.. code-block:: text
+
+   wr2_data[55] (in)                     99.4   1386.6
+   hold33600/Y (HB4xp67_ASAP7_75t_R)    186.2   1572.8
+   input996/Y (BUFx2_ASAP7_75t_L)        34.3   1607.1
+   u_lane2/wr_data[55] (dedup_lane)       0.2   1607.3
+   slack (MET)                                    21.5
+
+At FF the same path kept 116.4 ps of hold, 54 ps more than the hold cell's
+own delay. Earlier stages had laid such cells on the write paths, and the
+second round took out only those under the setup margin. Commit
+``cff9fc3`` takes out every hold cell whose output reaches only lane
+inputs through buffers, and puts it back where hold at those inputs then
+falls under the margin in some corner, before the balance.
+
+.. table:: Lane clock balance trials on the first round's extraction (SS, ps)
+
+   ============================== ======== ======== ======== ======== =======
+   Balance                        u_lane0  u_lane1  u_lane2  u_lane3  Setup
+   ============================== ======== ======== ======== ======== =======
+   targets                        358.9    378.1    377.8    353.6
+   rebuild 03, as committed       368.3    417.9    484.3    354.7    -61.1
+   scan inputs relaxed            368.3    369.7    460.2    354.7    -61.1
+   and lane hold cells out        366.9    368.5    386.8    354.0    -61.1
+   ============================== ======== ======== ======== ======== =======
+
+69 of the 72 hold cells ahead of the lanes came out. No lane is held any
+more, each lies within 9 ps of its target, and the worst setup stays on
+the issue path.
+
+4. Second round (2c)
+====================
+
+46 min in all: 25 s of extraction and lane boundary latency, 41.6 min of
+edits and route (28.5 min of detailed route, peak 26.0 GB), a marker pass
+that read no marker, and 3.6 min of report and GDS.
+
+.. table:: Round 2c on its estimate
+
+   ====================== ========= ================== ==========
+   Step                   Setup     Hold SS/TT/FF      Slew pins
+   ====================== ========= ================== ==========
+   start (round 1's       -69.0     12.1/10.7/-10.3    27
+   extraction)
+   hold cells off setup   -61.1     -33.8/-34.2/-33.3  26
+   paths (7)
+   lane hold cells (69)   -61.1     -33.8/-34.2/-33.3  26
+   lane clock balance     -61.1     -33.8/-34.2/-33.3  26
+   slew repair            -61.1     -33.8/-34.2/-33.3  0
+   setup repair           -6.3      -33.8/-34.2/-33.3  0
+   hold repair            -6.3      12.4/12.0/12.0     0
+   ====================== ========= ================== ==========
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 11 pins over; worst scan_hold_112010712/A 0.5524 ns (at most 0.32),
+                      hold34729/Y 0.5302 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.017316 ns (at least 0), im_req_ready to
+                      u_request_queue/out_data[93]$_DFFE_PP_/D; 63 of 23718 endpoints miss, by 0.4551 ns in all
+   PASS  parasitics   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed, 1902 s
+
+Hold passes at every corner (+4.3 ps at FF). Against rebuild 03's second
+round (setup -80.4 ps, hold -11.3 ps) the estimate and sign-off now agree
+within 11 ps on setup.
+

@@ -28,16 +28,16 @@ decrement port along the east edge. The routed levels are in
 
 **Status: both levels are signed off.** The lane passes `signoff`
 (SIGNOFF PASS, 28 checks, lane sign-off run 05 on its third ECO round). The
-top passes `signoff` (SIGNOFF PASS, 29 checks, top sign-off run 09) on its
+top passes `signoff` (SIGNOFF PASS, 29 checks, top sign-off run 11) on its
 final database `eco7r`: six ECO rounds on the routed top (the first to
 the fourth, the sixth and the seventh; the fifth was a trial) and a route
 of the nets that the seventh round's route left with markers
 (`runs/top_eco_05.rst` to `runs/top_eco_07.rst`). It is timed there
 through the lane's boundary views, whose setup arcs are taken at the
 transition that the top delivers at each lane input
-(`runs/boundary_views_01.rst`). Setup is met by 11.4 ps at SS, hold by 7.1 ps at
+(`runs/boundary_views_01.rst`). Setup is met by 18.0 ps at SS, hold by 7.1 ps at
 FF, port skew is 48.5 ps against 55.6 ps, and DRC, LVS and IR drop pass.
-Flat timing passes in both modes at SS and FF: setup +0.2 ps, hold
+Flat timing passes in both modes at SS and FF: setup +2.2 ps, hold
 +6.1 ps, and 87.1 ps of skew across the hierarchy against 100 ps.
 
 Open: the RC correlation and stage-margin targets, the lane path's latency
@@ -62,8 +62,8 @@ under Open work below and on its row of `signoff/pending`.
 
 Figures below come from the runs named beside them: the top's final
 database on the flow of commits `5442c38` and `f577743` (its names step),
-its sign-off on `ce39b6a` (run 09, the lane's boundary views), flat timing
-and the hand-off on `d555c22`, the rebuilds on the commits that their
+its sign-off on `ab4202c` (run 11, the lane's boundary views), flat timing
+and the hand-off on `ab4202c`, the rebuilds on the commits that their
 records name, and the rest on earlier commits.
 `runs/README.rst` lists every run and `signoff/pending` every open item.
 
@@ -76,15 +76,15 @@ database (variant `eco7r`) unless named otherwise.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | PASS: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 09 on `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | PASS: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 11 on `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/top_rebuild_04.rst`, `runs/signoff.csv` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
-| Top setup, SS | 0 ps | +11.4 ps (func, `scan_in[5]` into `u_lane1` on the boundary views; +18.0 ps on the ideal views, run 08), +898.6 ps (shift); -72.5 ps on the fourth ECO round, -35.3 ps before the ECO | top sign-off run 09, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
-| Top hold, FF | 0 ps | +7.1 ps in both modes (SS +20.7, TT +17.7), output hold +27.3 ps | top sign-off run 09 |
-| Top slew | 320 ps | no pin over at any corner, worst 309.9 ps at SS | top sign-off run 09 |
-| Top port skew | 55.6 ps (5% of the period) | 48.5 ps at SS, none of 1,033 port registers over; clock-pin slew 53.4 ps at TT against 60 ps | top sign-off run 09 |
-| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 09 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 09 |
+| Top setup, SS | 0 ps | +18.0 ps (func, `im_fill_data[1]` into the fill buffer; +11.4 ps in run 09 on `scan_in[5]` into `u_lane1`, before the scan inputs of the `clk` chains took nine cycles in func), +898.6 ps (shift); -72.5 ps on the fourth ECO round, -35.3 ps before the ECO | top sign-off run 11, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
+| Top hold, FF | 0 ps | +7.1 ps in both modes (SS +20.7, TT +17.7), output hold +27.3 ps | top sign-off run 11 |
+| Top slew | 320 ps | no pin over at any corner, worst 309.9 ps at SS | top sign-off run 11 |
+| Top port skew | 55.6 ps (5% of the period) | 48.5 ps at SS, none of 1,033 port registers over; clock-pin slew 53.4 ps at TT against 60 ps | top sign-off run 11 |
+| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 11 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 11 |
 | Outline | lane at most 23,700 um2, top at most 143,900 um2 | lane 23,235 um2 (107.568 x 216.0 um), top 141,091 um2 (317.088 x 444.96 um, 1.403:1) | sign-off goals |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Verdict latency without a fetch | 5 cycles | decrement 5; each lane 6 from its record's first top register, 5 from the second | `make latency` |
@@ -93,7 +93,7 @@ database (variant `eco7r`) unless named otherwise.
 | Cells | lane 58,985 and top 37,538 (corrected planned size, design specification, section 1) | lane 58,985 synthesized, 54,113 placed, 62,196 after the ECO; top 37,538 synthesized, 39,805 placed | `runs/lane_synth_01.rst`, `runs/stage_margins_01.rst` |
 | Lane utilization | 54% at placement (design specification, section 6.1) | 52.5% placed, 56.9% after the ECO | `make targets-lane` on ECO round 3 |
 | Top channels | at most 12 um | 10.4 um widest | `make targets-top` on `eco7r` |
-| Skew across hierarchy | 100 ps | 77.8 ps at SS, 87.1 ps at FF (174.1 and 152.3 ps after ECO round 1); flat setup +0.2 ps (func, SS), flat hold +6.1 ps (func, FF), both modes pass at both corners | `make flat-timing` on `eco7r` with sign-off's SPEF and the hand-off SDCs |
+| Skew across hierarchy | 100 ps | 77.8 ps at SS, 87.1 ps at FF (174.1 and 152.3 ps after ECO round 1); flat setup +2.2 ps (func, SS, `wr2_data[107]` into `u_lane2`), flat hold +6.1 ps (func, FF), both modes pass at both corners | `make flat-timing` on `eco7r` with sign-off's SPEF and the hand-off SDCs |
 | Idle power | at most 15% of full load | lane 3.2%, top 4.1% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on `eco7r` |
 | Gated flops | at least 92% | lane 99.6%, top 99.0% | same |
 | SLVT share | at most 32% | lane 20.0%, top 13.8% | same |
@@ -130,8 +130,12 @@ it, with its figure.
   (`runs/top_rebuild_01.rst`). At the lane's placement they raise the SLVT share from 22.7% to
   30.9% (`runs/stage_margins_01.rst`).
 - **Flat timing margin and the lane's Liberty views.** Flat timing passes
-  with +0.2 ps of setup at SS, on `scan_in[5]` into `u_lane1`'s scan
-  register behind a hold cell of 249.8 ps. The lane's Liberty views carry
+  with +2.2 ps of setup at SS, on `wr2_data[107]` into `u_lane2`'s ingress
+  register, which top sign-off reads at +19.3 ps on the boundary views
+  (run 11); the 17.1 ps between them were not traced. Until the scan
+  inputs of the `clk` chains took nine cycles in func, the worst flat path
+  was `scan_in[5]` into `u_lane1`'s scan register behind a hold cell of
+  249.8 ps, at +0.2 ps. The lane's Liberty views carry
   scalar setup arcs (OpenSTA's `write_timing_model`), each taken at one
   input transition. On views written at an ideal transition top sign-off
   read that path at +85.3 ps (run 08), as the net reaches the pin with
@@ -139,7 +143,7 @@ it, with its figure.
   transition, 183.4 ps at 200 ps, on the lane's sign-off SPEF). The top is
   now signed off on boundary views, written at the transition that the
   final top delivers at each lane input plus 5% (`make
-  lane-boundary-views`), and reads +11.4 ps there (run 09). The remaining
+  lane-boundary-views`), and read +11.4 ps there (run 09). The remaining
   11.2 ps against flat timing were not traced. `make boundary-check`
   fails if sign-off's SPEF gives a lane input more transition than its
   view was written at. The views hold only at this top's transitions, and
