@@ -153,3 +153,49 @@ Hold passes at every corner (+4.3 ps at FF). Against rebuild 03's second
 round (setup -80.4 ps, hold -11.3 ps) the estimate and sign-off now agree
 within 11 ps on setup.
 
+5. Third round (3c)
+===================
+
+64 min in all, with 27.1 min of detailed route (peak 26.1 GB) and a
+marker pass that read no marker. The round moved 10 buffers on setup paths
+to their loads and repaired hold at the pin on 89 endpoints.
+
+.. table:: Round 3c on its estimate
+
+   ====================== ========= ================== ==========
+   Step                   Setup     Hold SS/TT/FF      Slew pins
+   ====================== ========= ================== ==========
+   start (2c's            -17.5     12.4/11.8/4.3      11
+   extraction)
+   long nets (9)          -17.5     12.4/11.8/4.3      1
+   setup-path buffers     -7.6      12.4/11.8/4.3      1
+   hold at the pin (89)   -7.4      12.4/12.3/12.0     1
+   ====================== ========= ================== ==========
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 2 pins over; worst u_lookup/slew_repeater_round3_334827/A 0.3288 ns
+                      (at most 0.32), input1034/A 0.3251 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.014499 ns (at least 0), u_lookup/u_miss_table/follower_valid[2]$_SDFFE_PP0P_/QN
+                      to u_lookup/u_pipeline/l0_operation[184]$_DFF_P_/D; 31 of 23738 endpoints miss, by 0.1218 ns in all
+   PASS  parasitics   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed, 1892 s
+
+Hold passes at every corner. The estimate read the start of the round
+within 0.2 ps of the second round's sign-off, and its end within 7 ps of
+the third's. What remains is the issue path into the L0 select, which the
+fourth round leaves as it is and the sixth and seventh work on, and two
+pins a few ps over the slew limit.
+
+Flat timing of this round, with hand-off SDCs written from it by
+``handoff_sdc.tcl`` and sign-off's SPEF of the top, the lane read from its
+final netlist and the flow's SPEF (``make flat-timing`` with the round's
+files named, 10 min), fails only the top's own setup (-14.5 ps, the issue
+path). The skew across the hierarchy is 63.2 ps at SS and 64.3 ps at FF,
+against 77.8 and 87.1 ps on the first build:
+
+.. code-block:: text
+
+   Corner/mode   Setup WNS    Setup TNS   Hold WNS     Hold TNS Cross setup Cross hold Cross skew
+   slow/func         -14.5       -138.0       12.4          0.0        20.7       59.2       63.2
+   fast/func         174.2          0.0        7.6          0.0       212.7        7.6       64.3
