@@ -476,11 +476,22 @@ proc repeat_along_channels {target master label} {
       continue
     }
     set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    if {[$db_net getSigType] eq "CLOCK"} {
       continue
     }
-    set from [centre [sta::sta_to_db_pin $driver]]
+    if {[llength $driver] == 1} {
+      set from [centre [sta::sta_to_db_pin $driver]]
+    } elseif {[llength $driver] == 0 && [llength [$db_net getBTerms]] == 1} {
+      # An input port drives the whole net through its driving cell alone,
+      # as where a hold cell ahead of a lane came out (input1034/A, 325 ps)
+      set port_box [[lindex [$db_net getBTerms] 0] getBBox]
+      set from [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+        [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+    } else {
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     set box [$iterm getBBox]
     set to [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
