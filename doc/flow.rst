@@ -379,7 +379,10 @@ its run record in ``runs/``.
   driver to load, the one with fewer points over a macro, with one
   repeater for each started 100 um after the first, each at the free
   place nearest its point. A point on the straight line can lie over a
-  macro.
+  macro. An input port that drives its net alone counts as its driver.
+  (Once the second round had taken the hold cells off the write paths
+  into ``u_lane2``, a port drove 120 um to the lane's input buffer, 325.1
+  ps at sign-off; one repeater took it to 15.6 ps; top rebuild 04.)
 - Clock delay is measured after each stage that an edit adds or takes
   out, not reckoned from a stage delay read elsewhere. (A delay stage
   beside a lane's pin buffer adds 24.1 ps against the 30.1 ps of a stage

@@ -85,6 +85,7 @@ stage did not produce the figure.
    top_signoff_11  top    sign-off         +18.0     0         +7.1      -          0     -              top_rebuild_04.rst
    top_rebuild_4a  top    sign-off         -17.3     -455      +4.3      -          -     -              top_rebuild_04.rst
    top_rebuild_4b  top    sign-off         -14.5     -122      +11.3     -          -     -              top_rebuild_04.rst
+   top_rebuild_4c  top    sign-off         -14.5     -122      +11.3     -          -     -              top_rebuild_04.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -110,8 +111,8 @@ inputs' setup in func was relaxed: run 10 with a false path failed only
 ``crossings``, which took the scan inputs as asynchronous, and run 11 with a
 multicycle path passed (SIGNOFF PASS, recorded in ``signoff.csv``). Top
 rebuild 4a is the rebuilt top's second round with that multicycle path and
-the hold cells ahead of the lanes taken out, and 4b its third round, read
-like 3a to 3c.
+the hold cells ahead of the lanes taken out, 4b its third round and 4c
+its fourth, read like 3a to 3c.
 
 Lane rebuild 1a is the rebuilt lane's routed base and 1b its first ECO
 round with derived clock edits, read on the round's own extraction with

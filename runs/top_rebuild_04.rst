@@ -199,3 +199,28 @@ against 77.8 and 87.1 ps on the first build:
    Corner/mode   Setup WNS    Setup TNS   Hold WNS     Hold TNS Cross setup Cross hold Cross skew
    slow/func         -14.5       -138.0       12.4          0.0        20.7       59.2       63.2
    fast/func         174.2          0.0        7.6          0.0       212.7        7.6       64.3
+
+6. Fourth round (4c)
+====================
+
+38 min in all, 26.5 min of it in detailed route (peak 26.0 GB). The round
+put one repeater on a long net and six delay cells for hold at the pin;
+its route changed 14 nets.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 1 pins over; worst input1034/A 0.3251 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.014497 ns (at least 0), u_lookup/u_miss_table/follower_valid[2]$_SDFFE_PP0P_/QN
+                      to u_lookup/u_pipeline/l0_operation[184]$_DFF_P_/D; 31 of 23738 endpoints miss, by 0.1218 ns in all
+   PASS  parasitics   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed, 1921 s
+
+Hold passes (+11.3 ps at FF). ``input1034`` is the input buffer of ``wr2_data[8]`` beside ``u_lane2``.
+Its hold cell came out in the second round, and the port then drove the
+whole 120 um of the net. The channel repeaters of the sixth and seventh
+rounds took only nets with a cell as their driver. Commit ``1de43f7``
+lets them take a net that an input port drives alone. A session on this
+round's database that stops after the repeaters put one on each of 7
+such nets over the 300 ps target, and took ``input1034/A`` from 325.1 to
+15.6 ps, with +55.0 ps of setup on the path. The seventh round ran with
+the change; the sixth had started before it.
