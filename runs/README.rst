@@ -85,7 +85,7 @@ stage did not produce the figure.
    top_signoff_11  top    sign-off         +18.0     0         +7.1      -          0     -              top_rebuild_04.rst
    top_rebuild_4a  top    sign-off         -17.3     -455      +4.3      -          -     -              top_rebuild_04.rst
    top_rebuild_4b  top    sign-off         -14.5     -122      +11.3     -          -     -              top_rebuild_04.rst
-   top_rebuild_4c  top    sign-off         -14.5     -122      +11.3     -          -     -              top_rebuild_04.rst
+   top_rebuild_4c  top    sign-off         -14.5     -122      +12.0     -          -     -              top_rebuild_04.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,

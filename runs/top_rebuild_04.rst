@@ -215,7 +215,7 @@ its route changed 14 nets.
    PASS  parasitics   3 of 3 items passed
    PASS  clocks       16 of 16 items passed, 1921 s
 
-Hold passes (+11.3 ps at FF). ``input1034`` is the input buffer of ``wr2_data[8]`` beside ``u_lane2``.
+Hold passes (+12.0 ps at FF). ``input1034`` is the input buffer of ``wr2_data[8]`` beside ``u_lane2``.
 Its hold cell came out in the second round, and the port then drove the
 whole 120 um of the net. The channel repeaters of the sixth and seventh
 rounds took only nets with a cell as their driver. Commit ``1de43f7``
