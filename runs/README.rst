@@ -86,6 +86,8 @@ stage did not produce the figure.
    top_rebuild_4a  top    sign-off         -17.3     -455      +4.3      -          -     -              top_rebuild_04.rst
    top_rebuild_4b  top    sign-off         -14.5     -122      +11.3     -          -     -              top_rebuild_04.rst
    top_rebuild_4c  top    sign-off         -14.5     -122      +12.0     -          -     -              top_rebuild_04.rst
+   top_rebuild_4d  top    sign-off         -9.2      -66       +11.7     -          -     -              top_rebuild_04.rst
+   top_rebuild_4e  top    sign-off         -9.2      -66       +12.0     -          0     -              top_rebuild_04.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -111,8 +113,8 @@ inputs' setup in func was relaxed: run 10 with a false path failed only
 ``crossings``, which took the scan inputs as asynchronous, and run 11 with a
 multicycle path passed (SIGNOFF PASS, recorded in ``signoff.csv``). Top
 rebuild 4a is the rebuilt top's second round with that multicycle path and
-the hold cells ahead of the lanes taken out, 4b its third round and 4c
-its fourth, read like 3a to 3c.
+the hold cells ahead of the lanes taken out, 4b to 4d its third, fourth
+and sixth rounds and 4e its final database ``eco7r``, read like 3a to 3c.
 
 Lane rebuild 1a is the rebuilt lane's routed base and 1b its first ECO
 round with derived clock edits, read on the round's own extraction with

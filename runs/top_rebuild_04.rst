@@ -224,3 +224,99 @@ round's database that stops after the repeaters put one on each of 7
 such nets over the 300 ps target, and took ``input1034/A`` from 325.1 to
 15.6 ps, with +55.0 ps of setup on the path. The seventh round ran with
 the change; the sixth had started before it.
+
+7. Sixth round (6c)
+===================
+
+45 min in all, 26.9 min of it in detailed route (peak 26.6 GB). The
+round swapped 75 cells of the issue path to SLVT (-14.5 to -6.3 ps on its
+estimate), sized 13 buffers up in place and put one repeater along a
+channel; no hold cell was needed.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 1 pins over; worst input1034/A 0.3251 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.009218 ns (at least 0), im_req_ready to
+                      u_request_queue/out_data[279]$_DFFE_PP_/D; 25 of 23738 endpoints miss, by 0.06639 ns in all
+   PASS  parasitics   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed, 1872 s
+
+Hold passes (+11.7 ps at FF). The issue path now meets, and the worst
+path runs from the ``im_req_ready`` port, behind its 611 ps budget, to the
+request queue's pin registers, whose clock arrives early:
+
+.. code-block:: text
+
+                              0.6110    1.3976 v input external delay
+     1   25.6595    0.1555    0.0852    1.4828 v im_req_ready (in)
+     ...                                          (7 SLVT stages)
+                    0.0116    0.0001    1.7253 v u_request_queue/out_data[279]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)
+     ...
+     8    4.5562    0.0161    0.0326    1.7625 ^ clkbuf_leaf_4_u_request_queue/head_clk/Y (BUFx8_ASAP7_75t_L)
+                    0.0162    0.0005    1.7630 ^ u_request_queue/out_data[279]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+                                       -0.0092   slack (VIOLATED)
+
+Every cell on the path is already SLVT, so the seventh round's swaps find
+nothing to take. The queue's head gate carries one useful-skew stage from
+the second round's port skew step. A session on ``eco7r`` with sign-off's
+SPEF found the ``im_req_data`` outputs that these registers launch at
++209.8 ps, so a later clock at the gate would cost nothing there. The
+same session read hold at the registers' D pins from the port at
++14.6 ps, but on the SS SPEF in every corner, so the fast corner's hold
+that a later clock tightens is not known. The rounds have no step that
+weighs the two; none was written.
+
+8. Seventh round and marker route (7c, 7rc)
+===========================================
+
+The seventh round took 43 min (26.8 min of detailed route, peak 26.6 GB)
+and the marker route with the names step and report 4 min more; neither
+route left a marker, and no net was renamed. The fourth round to ``eco7r``
+ran as one ``make`` of 2 h 12 min. The round put a repeater on each of the
+7 port-driven write nets over 300 ps, found no cell of the worst paths
+left to swap to SLVT, and ended at -9.5 ps on its estimate.
+
+Sign-off of ``eco7r`` (``--only parasitics,slack,clocks,electrical``, -j 8):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 89 s
+   PASS  electrical   13 of 13 items passed, 89 s
+   FAIL  slack        setup/func/SS: -0.009218 ns (at least 0), im_req_ready to
+                      u_request_queue/out_data[279]$_DFFE_PP_/D; 25 of 23738 endpoints miss, by 0.06639 ns in all
+   PASS  clocks       16 of 16 items passed, 988 s
+
+Hold passes at +12.0 ps (FF), port skew is 39.6 ps and clock-pin slew
+46.9 ps at TT. The 25 misses are the ``im_req_ready`` paths of section 7,
+which the seventh round did not change. DRC, LVS, IR drop and the checks
+of function were not run on the rebuild.
+
+Flat timing of ``eco7r``, made as for the third round (10 min), fails only
+the top's own setup, on the same ports:
+
+.. code-block:: text
+
+   Corner/mode   Setup WNS    Setup TNS   Hold WNS     Hold TNS Cross setup Cross hold Cross skew
+   slow/func          -9.5        -74.7       12.4          0.0        20.8       59.2       63.2
+   fast/func         176.2          0.0        8.6          0.0       212.3        8.6       64.3
+   fast/shift       1004.2          0.0        7.0          0.0      4248.5        8.6       64.3
+
+9. Findings
+===========
+
+- The scan inputs of the ``clk`` chains are timed in func with nine core
+  cycles, proven on the netlists by ``make scan-func-inputs``. A false
+  path would have served timing but failed sign-off's ``crossings``.
+- A hold cell that an earlier stage laid on a path into a lane can set
+  that lane's clock floor long after hold stops needing it. Taking such
+  cells out ahead of the balance let every lane reach its target, and the
+  skew across the hierarchy fell from a conflict of 106 ps over the pair
+  limit to 63.2 ps in all.
+- Each round's estimate now reads the next round's start within a few ps
+  (2c -6.3 against -17.3 ps at sign-off, 3c -7.4 against -14.5, 6c -6.6
+  against -9.2, 7c -9.5 against -9.2).
+- The rebuilt top's chain to ``eco7r`` runs in one ``make`` and routes
+  clean in every round, and misses only setup by 9.2 ps on 25 paths from
+  ``im_req_ready``. No round weighs a later clock at a gate against the
+  hold of the same port paths, so the miss stays open. DRC, LVS and IR
+  drop were not run on the rebuild.

@@ -42,7 +42,7 @@ Flat timing passes in both modes at SS and FF: setup +2.2 ps, hold
 
 Open: the RC correlation and stage-margin targets, the lane path's latency
 (6 cycles against 5), and the build. `make signoff` has not run in one
-piece from a clean checkout; its steps add up to about 19 hours against
+piece from a clean checkout; its steps add up to about 15 hours against
 the 5 hours that it should take, and the signed-off databases' ECO rounds
 were made before the fitted RC table and the stage margins were adopted,
 so a rebuild does not give the same databases. On a rebuild from a clean
@@ -51,13 +51,17 @@ passes every design check on the rebuilt lane; only `record` fails, since
 `runs/signoff.csv` holds the first build's figures
 (`runs/lane_rebuild_03.rst`). The rebuilt top routes with no marker and
 misses sign-off at its base on a few items (setup -20.9 ps on 5
-endpoints). Its first three ECO rounds each route clean in under an hour
-after the first, and its clocks pass sign-off after each, but setup
-still misses after the third (-206.5 ps on the write path into
-`u_lane2`, whose clock the lane clock balance holds late for the port
-paths into it, and whose hold cells the route then lengthened), so the
-chain has not closed the rebuilt top (`runs/top_rebuild_01.rst` to
-`runs/top_rebuild_03.rst`). Release 1.0 has not been made. Each item is
+endpoints). Its whole ECO chain now runs, each round routing clean in
+38 to 64 minutes, and from the second round on clocks and hold pass at
+sign-off after each.
+Two causes that had held `u_lane2`'s clock late were mended: the scan
+inputs were timed at the core period in func, and hold cells that
+earlier stages had laid on the write paths into the lanes set the lanes'
+setup floor. The skew across the hierarchy is 63.2 ps on the rebuild.
+Setup still misses by 9.2 ps after the sixth round, from the
+`im_req_ready` port into the request queue's pin registers, so the
+rebuilt top is not signed off (`runs/top_rebuild_01.rst` to
+`runs/top_rebuild_04.rst`). Release 1.0 has not been made. Each item is
 under Open work below and on its row of `signoff/pending`.
 
 Figures below come from the runs named beside them: the top's final
@@ -159,10 +163,11 @@ it, with its figure.
   clock pins up to 165 ps apart. Regions beside each lane were not made;
   skew across the hierarchy meets its target without them.
 - **Build.** `make signoff` has not been run in one piece from a clean
-  checkout. Its steps add up to about 19 hours, against the 5 hours that
-  it should take: the top's ECO chain (six rounds and a marker route, about
-  11 hours) lies after the lane's build and ECO (about 3.5 hours) and the
-  top's build (about 2.5 hours). The signed-off databases' lane rounds and
+  checkout. Its steps, as measured on the rebuild, add up to about 15
+  hours against the 5 hours that it should take: the top's ECO chain (six
+  rounds and a marker route, about 6 hours on the rebuild and 11 on the
+  first build) lies after the lane's build and ECO (3.2 hours) and the
+  top's build (4.5 hours, 101 minutes of it in the clock tree). The signed-off databases' lane rounds and
   top rounds were made before the fitted RC table and the new stage
   margins were adopted, so a rebuild does not give the same databases.
   From a clean clone, the lane's steps reached a routed lane in 1 h 48 min
@@ -188,20 +193,27 @@ it, with its figure.
   -10.3 ps at FF and 27 slew pins: its hold cells and a clone on the
   issue path, which the later rounds take off. Its clock edits hold
   (port skew 43.2 ps, clock-pin slew 46.9 ps), and routing, DRC, LVS and
-  IR drop pass (`runs/top_rebuild_02.rst`). The second round (46 min)
-  reads setup -80.4 ps at sign-off on the issue path into the L0 select,
-  where its slew split drives 44.3 fF to a buffer 209.3 ps away, and the
-  third (62 min) mends that on its estimate but reads -206.5 ps on the
-  write path into `u_lane2`. Both balance the lanes' clock pins, and
-  `u_lane2`'s stays held 106 ps above its pair limit by the setup slack
-  of the port paths into it (`scan_in[8]` behind a 0.556 ns input
-  delay); the hold cells that its late clock calls for on the write path
-  are what the route lengthened. Repeating long nets ahead of the
-  balance took that slack only from -61.9 to -39.3 ps. The L0 operation
-  registers capture late and launch with +250 ps to spare; a step of the
-  fourth round that delayed their clock gate improved them but left the
-  top's worst setup on its estimate at -51.0 ps against -28.0 ps, by a
-  cause not traced, and was taken out again (`runs/top_rebuild_03.rst`).
+  IR drop pass (`runs/top_rebuild_02.rst`). In rebuild 03 the second and
+  third rounds read setup -80.4 and -206.5 ps at sign-off, as the lane
+  clock balance held `u_lane2`'s clock 106 ps above its pair limit for
+  the setup of the port paths into it (`runs/top_rebuild_03.rst`). Two
+  causes were found (`runs/top_rebuild_04.rst`). The func SDC timed the
+  scan inputs at the core period, though they reach only scan-data pins
+  that `scan_en` holds; the `clk` chains' inputs now take nine cycles
+  there, proven by `make scan-func-inputs`. Hold cells that earlier
+  stages had laid on the write paths into the lanes were no longer needed
+  for hold but set the lanes' setup floor; the second round now takes
+  them out. Every lane then meets its clock target within 9 ps, and flat
+  timing after the third round reads 63.2 ps of skew across the hierarchy
+  at SS and 64.3 ps at FF. Sign-off reads setup -17.3 ps after the second
+  round, -14.5 ps after the third and fourth on the issue path into the
+  L0 select, and -9.2 ps after the sixth, whose SLVT swaps mend the issue
+  path, on 25 paths from the `im_req_ready` port into the request queue's
+  pin registers, whose cells are all SLVT already and whose clock is
+  early. Hold and clocks pass after each round. The `im_req_data`
+  outputs that those registers launch keep 209.8 ps, so a later clock at
+  the queue's head gate would cost nothing there; the hold of the same
+  port paths, which a later clock tightens, was not measured at FF.
   Release 1.0 has not been made.
 - **Lane utilization on a rebuild.** 5,516 of the rebuilt lane's 6,458
   hold cells (535 um2, 2.3% of the core) are on scan paths, 3,544 of
@@ -298,6 +310,13 @@ of detailed route (`runs/top_rebuild_01.rst`), and its first ECO round
 52 min of edits, 39 of detailed route, 30 of marker route and 4 of report
 and GDS (`runs/top_rebuild_02.rst`), its second 46 min and its third
 62 min, each with about 28 min of detailed route (`runs/top_rebuild_03.rst`).
+With the rounds of rebuild 04 the second took 46 min, the third 64, the
+fourth 38, the sixth 45 and the seventh 43, each with 26 to 29 min of
+detailed route, and the marker route, names step and report of `eco7r` 4
+min, so the top's ECO chain from the first round's database takes about
+4 h; sign-off's parasitics, slack, clocks and electrical checks of a round
+took 17 min at -j 8 and about 32 min at -j 3 (`runs/top_rebuild_04.rst`).
+Measured on the rebuild, the steps in order add up to about 15 hours.
 Detailed routing of the top needs about 27 GB (29.2 GB at the rebuilt
 top's second round), so no other route runs beside it.
 
