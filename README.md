@@ -102,7 +102,7 @@ database (variant `eco7r`) unless named otherwise.
 | Gated flops | at least 92% | lane 99.6%, top 99.0% | same |
 | SLVT share | at most 32% | lane 20.0%, top 13.8% | same |
 | RC correlation | 90% of nets over 20 um within 10% | lane 54.4%, top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
-| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top against `eco7r` on the boundary views: synthesis, floorplan and clock tree within, placement 92.8% (308.6 ps), global route 90.0% (152.5 ps) | `runs/stage_margins_01.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
+| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top against `eco7r` on the boundary views: synthesis, floorplan and clock tree within, placement 92.9% (308.5 ps), global route 90.0% (153.0 ps) | `runs/stage_margins_01.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` (the top's margins again after top sign-off run 11) |
 | Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on `eco7r` | `make scan-lane scan-top` |
 | Four-state reset | no unknown control output | passes | `make four-state` |
 | Protocol models | pass | both pass | `make model` |
@@ -126,10 +126,11 @@ it, with its figure.
   percentile 355.5 ps against 300 ps) and at the clock tree (146.6 ps
   against 125 ps), and stayed within them at synthesis, floorplan and
   global route (`runs/lane_rebuild_01.rst`).
-  Against `eco7r`, timed on the boundary views, the top's placement holds
-  92.8% of the 1,000 worst endpoints within its 300 ps and global route
-  90.0% within its 80 ps, since the ECO rounds took setup from -35.3 ps
-  after the route to +11.4 ps. With the margins, the top's clock-tree
+  Against `eco7r`, the top's placement holds 92.9% of the 1,000 worst
+  endpoints within its 300 ps and global route 90.0% within its 80 ps
+  (`make targets-top-margins` with the constraints of top sign-off run
+  11), since the ECO rounds took setup from -35.3 ps after the route to
+  +18.0 ps. With the margins, the top's clock-tree
   step took 101 minutes on a rebuild against 13 on the first build
   (`runs/top_rebuild_01.rst`). At the lane's placement they raise the SLVT share from 22.7% to
   30.9% (`runs/stage_margins_01.rst`).
