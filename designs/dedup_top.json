@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=directed",
       "+test=order",
+      "+test=early_fill",
       "+test=arbiter",
       "+test=ranges",
       "+test=stress +seed=1",

@@ -941,6 +941,13 @@ findings of the design-review record that they cover.
        decrements waiting on the held row, all four miss-table entries in
        use.
      - 14
+   * - ``test=early_fill``
+     - A MISS held at ``im_req`` under an all-ones bloom while FILLs for
+       all four tags arrive, its own tag last, one cycle after it appears
+       and again later after a core reset. ``fill_errors`` counts all four,
+       no verdict leaves before the MISS is taken, and the FILL that then
+       answers it is accepted.
+     - none
    * - ``test=arbiter``
      - Records of all four lanes held behind BLOOM_END, two and three
        contexts of one lane finishing together, an idle lane, after power-on
@@ -998,7 +1005,8 @@ requirements and the checks that cover them are listed below.
    * - One operation every two cycles, also on one bucket
      - ``test=directed``, pipeline model
    * - Misses and fills with the index manager
-     - ``test=directed``, ``test=order``, ``test=ranges``, message model
+     - ``test=directed``, ``test=order``, ``test=early_fill``,
+       ``test=ranges``, message model
    * - Verdict within 5 cycles without a fetch
      - ``test=directed``, ``test=ranges``
    * - Chunker hash update and boundary test in one cycle

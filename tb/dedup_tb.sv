@@ -2243,6 +2243,145 @@ module dedup_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // FILLs ahead of their MISS
+    // ----------------------------------------------------------------------
+
+    // A tag is outstanding from the transfer of its MISS until its FILL is
+    // taken, so FILLs that arrive while the MISS still waits in the request
+    // queue are all ignored, the one with the waiting MISS's tag included.
+    task automatic early_fill_round(int delay);
+      logic [255:0] digest;
+      logic [511:0] fill;
+      logic [31:0]  value;
+      logic [1:0]   tag;
+      logic [1:0]   offsets [4] = '{2'd3, 2'd1, 2'd2, 2'd0};
+      bit           held;
+      bit           early;
+      int           lane;
+      int           ctx;
+      int           id;
+      int           misses;
+      int           waited;
+
+      // One lookup, its MISS held at im_req
+      im.ready_percent = 0;
+      lane   = random_range(0, LANES - 1);
+      ctx    = random_range(0, CONTEXTS - 1);
+      misses = im.miss_total;
+      queue_beat(lane, ctx, {next_random(), next_random()}, 1);
+      id     = last_chunk_id(lane, ctx);
+      digest = expected_chunks[lane][ctx].items[$].digest;
+
+      waited = 0;
+      while (im_req_valid !== 1'b1 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (im_req_valid !== 1'b1) begin
+        fail("a lookup under an all-ones bloom sent no request to the index manager");
+        return;
+      end
+      if (im_req_data[511:508] != REQ_MISS || im_req_data[255:0] != digest) begin
+        fail($sformatf("request held at im_req is of type %0d for digest %h, expected a MISS for %h",
+                       im_req_data[511:508], im_req_data[255:0], digest));
+        return;
+      end
+      tag = im_req_data[257:256];
+      note($sformatf("MISS of tag %0d held at im_req, FILLs for tags %0d, %0d, %0d and %0d start at cycle %0d",
+                     tag, tag + offsets[0], tag + offsets[1], tag + offsets[2], tag + offsets[3], delay));
+
+      // Four FILLs with found 0, the held tag last
+      held = 1;
+      fork
+        begin
+          wait_cycles(delay - 1);
+          for (int index = 0; index < 4; index++) begin
+            fill = '0;
+            fill[511:508] = FILL_FILL;
+            fill[1:0]     = tag + offsets[index];
+            im.push_raw_fill(fill);
+          end
+          waited = 0;
+          while (im.fills_waiting() > 0 && waited < 20) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (im.fills_waiting() > 0)
+            fail($sformatf("%0d of the four FILLs ahead of the MISS were not taken on im_fill within 20 cycles",
+                           im.fills_waiting()));
+          wait_cycles(20);
+          read_register(NODE_TOP, REG_FILL_ERRORS, value);
+          expect_register("fill_errors after four FILLs ahead of their MISS", NODE_TOP, value, 4);
+
+          // Release the MISS
+          im.ready_percent = 100;
+          waited = 0;
+          while (im.miss_total == misses && waited < 100) begin
+            @(posedge clk);
+            waited++;
+          end
+          held = 0;
+        end
+        begin
+          while (held) begin
+            @(posedge clk);
+            if (held && (chunk_verdicts.exists(id) || (vd_valid === 1'b1 && vd_data[255:0] == digest))) begin
+              fail($sformatf("verdict for the chunk on lane %0d context %0d left while its MISS of tag %0d waited in the request queue",
+                             lane, ctx, tag));
+              break;
+            end
+          end
+        end
+      join
+      if (im.miss_total == misses) begin
+        fail("the held MISS was not transferred within 100 cycles of im_req_ready rising");
+        return;
+      end
+
+      // Its own FILL, then the verdict
+      early  = chunk_verdicts.exists(id);
+      waited = 0;
+      while (im.outstanding_misses() > 0 && waited < 100) begin
+        @(posedge clk);
+        waited++;
+        if (!early && im.outstanding_misses() > 0 && chunk_verdicts.exists(id)) begin
+          fail($sformatf("verdict for the chunk on lane %0d context %0d left before the FILL of tag %0d was taken",
+                         lane, ctx, tag));
+          early = 1;
+        end
+      end
+      if (im.outstanding_misses() > 0) begin
+        fail($sformatf("the FILL of tag %0d was not taken on im_fill within 100 cycles of its MISS", tag));
+        return;
+      end
+      wait_cycles(20);
+      read_register(NODE_TOP, REG_FILL_ERRORS, value);
+      expect_register("fill_errors after the FILL of the transferred MISS", NODE_TOP, value, 4);
+      if (!chunk_verdicts.exists(id)) begin
+        fail($sformatf("the chunk on lane %0d context %0d got no verdict after the FILL of tag %0d was taken",
+                       lane, ctx, tag));
+        return;
+      end
+      expect_verdict("lookup whose MISS was held", chunk_verdicts[id], CODE_NEW, chunk_verdicts[id][287:256]);
+    endtask
+
+    task automatic test_early_fill();
+      int later;
+
+      time_limit_us = 30.0;
+      later         = random_range(2, 20);
+      im.image_mode = IMAGE_NONE;
+      power_on();
+      early_fill_round(1);
+      drain(2000);
+
+      // Again after a core reset, the FILLs later
+      core_reset(16);
+      wait_ports_open(5000);
+      early_fill_round(later);
+    endtask
+
+    // ----------------------------------------------------------------------
     // Lane round robin behind the start-up gate
     // ----------------------------------------------------------------------
 
@@ -3056,6 +3195,7 @@ module dedup_tb;
       "workload":   steps.test_workload();
       "directed":   steps.test_directed();
       "order":      steps.test_order();
+      "early_fill": steps.test_early_fill();
       "arbiter":    steps.test_arbiter();
       "ranges":     steps.test_ranges();
       "stress":     steps.test_stress();

@@ -161,6 +161,10 @@ module tb_index_manager (
     return total;
   endfunction
 
+  function automatic int fills_waiting();
+    return fills.size() + int'(offer_active);
+  endfunction
+
   function automatic bit idle();
     return fills.size() == 0 && !offer_active && outstanding_misses() == 0 && responses_pending == 0;
   endfunction
