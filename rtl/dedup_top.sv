@@ -352,7 +352,9 @@ module dedup_top (
   // Index fills
   // ========================================================================
 
-  logic [3:0]       outstanding;
+  logic [3:0]       entry_waiting;
+  logic             miss_sent;
+  logic [1:0]       miss_tag;
   logic [3:0]       replay_take;
   logic [3:0]       place_full;
   logic [3:0]       place_found;
@@ -377,7 +379,9 @@ module dedup_top (
     .im_fill_ready       (im_fill_ready),
     .fill_type           (im_fill_data[511:508]),
     .fill_fields         (im_fill_data[95:0]),
-    .outstanding         (outstanding),
+    .entry_waiting       (entry_waiting),
+    .miss_sent           (miss_sent),
+    .miss_tag            (miss_tag),
     .replay_take         (replay_take),
     .place_full          (place_full),
     .place_found         (place_found),
@@ -457,7 +461,7 @@ module dedup_top (
     .decrement_valid     (decrement_valid),
     .decrement_data      (decrement_data),
     .decrement_take      (decrement_take),
-    .outstanding         (outstanding),
+    .outstanding         (entry_waiting),
     .replay_take         (replay_take),
     .place_full          (place_full),
     .place_found         (place_found),
@@ -538,19 +542,21 @@ module dedup_top (
 
   logic [3:0] status;
   logic       verdict_sent;
-  logic       miss_sent;
 
   assign status = {ports_open, bloom_end_seen, two_held, rows_done};
 
   // Transfers are counted a cycle late, which keeps the ready pins off the
-  // counters' clock-gate enables
+  // counters' clock-gate enables. The fill buffer takes the MISS transfer
+  // and its tag from here as well.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       verdict_sent <= 1'b0;
       miss_sent    <= 1'b0;
+      miss_tag     <= 2'd0;
     end else begin
       verdict_sent <= vd_valid & vd_ready;
       miss_sent    <= im_req_valid & im_req_ready & (request_head[295:292] == 4'd1);
+      miss_tag     <= request_head[257:256];
     end
   end
 

@@ -13,7 +13,9 @@ module top_fill_buffer (
   input  logic [3:0]       fill_type,
   input  logic [95:0]      fill_fields,
 
-  input  logic [3:0]       outstanding,
+  input  logic [3:0]       entry_waiting,
+  input  logic             miss_sent,
+  input  logic [1:0]       miss_tag,
   input  logic [3:0]       replay_take,
   output logic [3:0]       place_full,
   output logic [3:0]       place_found,
@@ -76,10 +78,11 @@ module top_fill_buffer (
   // ========================================================================
   // The decode runs one cycle after the transfer. A FILL is taken only if its
   // tag was outstanding at the transfer and still is, so a FILL at the edge
-  // that lists its tag, or at the edge whose replay empties its place, is
-  // still counted as an error.
+  // that transfers its MISS, or at the edge whose replay empties its place,
+  // is still counted as an error.
 
   logic [1:0] fill_tag;
+  logic [3:0] outstanding;
   logic [3:0] outstanding_last;
   logic       is_fill;
   logic       fill_ok;
@@ -111,6 +114,32 @@ module top_fill_buffer (
       outstanding_last <= outstanding;
       bloom_end_seen   <= bloom_end_seen | end_load;
       fill_error       <= error_next;
+    end
+  end
+
+  // ========================================================================
+  // Outstanding tags
+  // ========================================================================
+  // A miss-table entry waits for its FILL from the edge that lists it, but
+  // its tag is outstanding only once its MISS has left on im_req. The
+  // transfer arrives here a cycle late through miss_sent, so the tag counts
+  // as outstanding in that cycle as well.
+
+  logic [3:0] requested;
+  logic [3:0] sent_now;
+
+  for (genvar tag = 0; tag < 4; tag++) begin : g_outstanding
+    assign sent_now[tag]    = miss_sent & (miss_tag == 2'(tag));
+    assign outstanding[tag] = entry_waiting[tag] & (requested[tag] | sent_now[tag]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        requested[tag] <= 1'b0;
+      end else if (place_load[tag]) begin
+        requested[tag] <= 1'b0;
+      end else if (sent_now[tag]) begin
+        requested[tag] <= 1'b1;
+      end
     end
   end
 
