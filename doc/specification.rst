@@ -101,8 +101,13 @@ names. Their figures in each mode are listed below.
    ============ ====== ========= ================= ================
 
 The two clocks are asynchronous in both modes. The mode is set by case
-analysis on ``scan_en`` and ``test_mode``, which are 0 in ``func`` and 1 in
-``shift``. In ``shift`` the tester drives both clocks at 100 MHz. Each scan
+analysis on ``test_mode``, which is 0 in ``func`` and 1 in ``shift``, and on
+``scan_en``, which is 0 in ``func``. In ``shift`` the constraints time
+``scan_en`` as an input against both clocks with a budget of 0, as the flow
+constraints do, because the kit's clock gates pass no rising edge while their
+SE pin is held at 1. The capture cycle is then timed at the shift clock as
+well. In ``shift`` the tester drives both
+clocks at 100 MHz. Each scan
 chain holds registers of one clock only, so no lockup latch is needed.
 
 The only paths between the clocks are the crossings of section 2.3. They are
@@ -1087,8 +1092,9 @@ checks passed (lane 26 of 30 and 19 of 20, top 29 of 30 and 20 of 20).
 
 A later change of the RTL needs a reason from a report, a review or a failing
 test, and is recorded with it. The changes made since the freeze (commit
-``16e9b8f``) are listed below. Their reasons come from the sign-off timing of
-the routed top (top route 01, -141.6 ps at SS on 327 endpoints).
+``16e9b8f`` for the first four) are listed below. The reasons of the first
+four come from the sign-off timing of the routed top (top route 01,
+-141.6 ps at SS on 327 endpoints).
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1125,9 +1131,20 @@ the routed top (top route 01, -141.6 ps at SS on 327 endpoints).
      - The same ready pins reached the counters' clock-gate enables.
      - A counter read sees a transfer one cycle later. A transfer in the
        cycle before a clear now counts after the clear.
+   * - A FILL is taken only for a tag whose MISS has been transferred. The
+       fill buffer keeps a bit for each tag, which the MISS transfer sets
+       and the taking of the FILL clears, and takes the transfer and its
+       tag a cycle late from the ``misses`` counter's register.
+     - A failing test (``test=early_fill``). A FILL for a listed tag whose
+       MISS still waited in the request queue was taken as its answer, and
+       the MISS left afterwards for an entry that was by then free.
+     - A FILL for a tag whose MISS has not been transferred is ignored and
+       counted in ``fill_errors`` (interface specification, section 4.2).
 
-The first three changes were checked against the frozen RTL by formal
-equivalence (``make freeze-check``, in CI). The issue checks, grants, takes,
+The fifth change alters the behavior at the ports. It is checked by
+``test=early_fill``, which fails on the RTL before it, and by the other
+testbench runs. The first three changes were checked against the frozen RTL
+by formal equivalence (``make freeze-check``, in CI). The issue checks, grants, takes,
 arbiter state and, whenever an operation issues, the L0 operation were proven
 equal in one step from any register state, except in the count's wrap. Both
 queue sizes were proven equal at the pins by k-induction, under the claim
