@@ -18,9 +18,8 @@ set_input_delay {*}$core_clock -min 0 $test_inputs
 set_input_delay {*}$ring_clock -max 0 $test_inputs -add_delay
 set_input_delay {*}$ring_clock -min 0 $test_inputs -add_delay
 
-# Sign-off holds scan_en and test_mode constant in each mode, so no path
-# from them is ever signed off. They are free here only so that the shift
-# paths into the scan inputs are timed and repaired for hold. Their own
-# paths to every scan flop and lane would otherwise be repaired for setup
-# at the functional clock.
-set_false_path -from $test_inputs
+# Sign-off holds test_mode constant in each mode and times scan_en in shift
+# mode only, at the 10 ns shift clock. Their setup here would be repaired at
+# the functional clock, so only the hold of scan_en is kept.
+set_false_path -setup -from $test_inputs
+set_false_path -hold  -from [get_ports test_mode]

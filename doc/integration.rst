@@ -30,8 +30,9 @@ registered itself (design specification, section 8.3).
 
 Bits 292 to 507 of ``im_req_data`` are driven to 0 by tie cells, and bits 96
 to 507 of ``im_fill_data`` connect to nothing inside the block. These pins
-have no timing arc in the top's Liberty views, and neither have ``scan_en``
-and ``test_mode``, which are constant in each mode.
+have no timing arc in the top's Liberty views, and neither has ``test_mode``,
+which is constant in each mode. ``scan_en`` has a hold arc only, because the
+views are written from the flow constraints, which time it for hold alone.
 
 2. Clocks and resets
 ====================

@@ -214,15 +214,6 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 if {[catch {source $sdc} message]} { refuse "source $sdc: $message" }
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1 by
-# case analysis, which leaves every gated register untimed in shift mode.
-# The test inputs are freed again, so that the gates pass both edges. The
-# functional paths are then timed at the shift clock too, which only adds
-# pessimism.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} { refuse "clock [get_name $clock] is not propagated after the SDC" }
 }

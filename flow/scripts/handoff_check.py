@@ -220,6 +220,9 @@ def selftest(folder, level, out):
         ("sdc_unknown_port", "sdc_func",
          lambda path: append(path, "set_input_delay 1 -clock [get_clocks clk] [get_ports no_such_port]\n"),
          ["func_slow", "func_fast"]),
+        ("sdc_scan_enable_held", "sdc_shift",
+         lambda path: append(path, "set_case_analysis 1 [get_ports scan_en]\n"),
+         ["shift_slow", "shift_fast"]),
         ("netlist_unknown_cell", "netlist", unknown_cell, ["func_slow", "shift_fast"]),
         ("gds_truncated", "gds", truncate, ["gds"]),
     ]

@@ -176,7 +176,39 @@ if {$::env(CHECK_STEP) eq "timing"} {
     }
     set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
     set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-    format "%s, worst setup %.1f ps, worst hold %.1f ps" [file tail $::env(SDC)] $setup $hold
+
+    # A flop is clocked in this mode when one of its data pins has a setup
+    # check. The kit's clock gates pass no rising edge under a constant SE,
+    # and the flops behind them then have none. The SRAMs are left out,
+    # since test mode holds their enables.
+    set registers {}
+    set clocked {}
+    foreach pin [all_registers -data_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {![string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+        continue
+      }
+      set register [get_full_name $cell]
+      dict set registers $register 1
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        dict set clocked $register 1
+      }
+    }
+    set unclocked {}
+    foreach register [dict keys $registers] {
+      if {![dict exists $clocked $register]} {
+        lappend unclocked $register
+      }
+    }
+    if {![dict size $registers]} {
+      error "no flops found"
+    }
+    if {[llength $unclocked]} {
+      error "[llength $unclocked] of [dict size $registers] flops have no setup check (first [lrange $unclocked 0 2])"
+    }
+    format "%s, worst setup %.1f ps, worst hold %.1f ps, %d flops clocked" \
+      [file tail $::env(SDC)] $setup $hold [dict size $registers]
   }
 }
 
