@@ -289,7 +289,8 @@ request, because a RANGE that waits stops the DECREMENTs behind it that would
 free locators. A FILL gives the index manager's entry for the digest of the
 miss with that tag, or ``found`` = 0 when it holds none. The index manager
 must send exactly one FILL for each MISS, and only for a tag that is
-outstanding. A fill for a tag that is not outstanding, any other type, and a
+outstanding. A tag is outstanding from the transfer of its MISS until its FILL
+is taken. A fill for a tag that is not outstanding, any other type, and a
 BLOOM_ROW after BLOOM_END are ignored and counted in the ring register
 ``fill_errors``. A GRANT while two ranges are held, a GRANT of 0 locators and
 a second BLOOM_END are ignored without a count.
@@ -317,7 +318,7 @@ a chunk inserted after the image was built.
 ------------------
 
 The engine holds a current and a next range. Each NEW verdict takes the next
-locator of the current range. When the NEW verdict that takes the last locator
+locator of the current range. Locators of a range count modulo 2^32. When the NEW verdict that takes the last locator
 of the current range is registered, the next range becomes current, and one
 RANGE request enters the request queue in the next cycle that carries no other
 request. An operation that could end as NEW issues only while enough locators
@@ -458,15 +459,18 @@ The outcomes of a decrement are listed below.
                                                                  DECREMENT.
    Match with count 255, match with another locator, or no match MISS, then replay after the fill
    Replay, found, same locator                                   The fill's count ``c`` is used.
-                                                                 ``FREED`` if ``c`` = 1 and the
-                                                                 entry is freed, else
-                                                                 ``DECREMENTED`` and the entry is
-                                                                 installed with ``min(c-1, 255)``.
-                                                                 UPDATE DECREMENT.
+                                                                 ``FREED`` if ``c`` = 1, and the
+                                                                 entry that matches the
+                                                                 operation's tag, if any, is
+                                                                 freed, else ``DECREMENTED`` and
+                                                                 the entry is installed with
+                                                                 ``min(c-1, 255)``. UPDATE
+                                                                 DECREMENT.
    Replay, found, other locator                                  ``NOT_FOUND`` with the operation's
                                                                  locator. The fill's entry is
                                                                  installed. No update.
-   Replay, not found                                             ``NOT_FOUND``. No update.
+   Replay, not found                                             ``NOT_FOUND`` with the operation's
+                                                                 locator. No update.
    ============================================================= ==================================
 
 The bloom is not read for a decrement. Bloom bits are set only by inserts and
@@ -510,7 +514,8 @@ enters L0.
 - Order on a row is the order of entry into L0.
 
 Operations on one bucket row therefore complete in the order in which they
-were accepted. Operations on different rows may overtake each other, so
+issue, which keeps the chunk order of a context and is free between the
+decrement port and the lanes and between contexts. Operations on different rows may overtake each other, so
 verdicts can leave out of order, and each carries its lane, context and
 sequence number. Two operations on one row accepted in consecutive slots see
 each other's changes, and so do operations that share only a bloom word.
@@ -529,7 +534,10 @@ so the verdict is valid five cycles after the edge at which ``dec_valid`` and
 ``dec_ready`` were both 1. A lane's record is registered first beside the lane
 and then, one cycle later, beside the issue logic, because it crosses the die
 between the two. Its verdict therefore leaves six cycles after the lane's
-``fp_data`` was first registered in the top. The update request of a change
+``fp_data`` was first registered in the top. A replay enters L0 at the second
+edge after its FILL's transfer, or at the first free slot after it, so with an
+idle pipeline its verdict is valid six cycles after that transfer. The update
+request of a change
 enters the request queue in the same cycle as its verdict enters the verdict
 register. Back-pressure on ``vd_ready`` or ``im_req_ready`` stops new
 operations from issuing and never drops a verdict or a request.
@@ -564,9 +572,9 @@ The addressed node replaces the data field of a read with the register's
 value. If the value has not crossed from the ``clk`` domain by the time the
 data field reaches the node, which happens when the core is in reset, the
 node sends ``0xFFFFFFFF`` instead. A write takes effect within 10 ``clk``
-cycles after the frame has passed. A frame to an unknown register reads 0 and
-a write to it does nothing. Accesses may be repeated without harm, since a
-write only clears a counter.
+cycles after the frame has passed the addressed node. A frame to an unknown
+register reads 0, also during a core reset, and a write to it does nothing.
+Accesses may be repeated without harm, since a write only clears a counter.
 
 7.2 Registers
 -------------
@@ -577,13 +585,13 @@ listed below.
 
 .. table:: Lane registers (node = lane number)
 
-   ======== ================= =================================
+   ======== ================= =========================================
    Register Name              Content
-   ======== ================= =================================
+   ======== ================= =========================================
    0        ``chunks``        Fingerprint records sent
    1        ``dropped_beats`` Beats dropped for context 3
-   2        ``beats``         Beats accepted on contexts 0 to 2
-   ======== ================= =================================
+   2        ``beats``         Transfers on ``wr`` with ``wr_ctx`` 0 to 2
+   ======== ================= =========================================
 
 .. table:: Top registers (node = 4)
 
@@ -597,6 +605,9 @@ listed below.
    2        ``misses``      MISS requests sent
    3        ``fill_errors`` Fills ignored (section 4.2)
    ======== =============== ========================================
+
+A counter counts its event one ``clk`` cycle after the transfer, and
+``fill_errors`` two cycles after the fill's transfer.
 
 8. Resets
 =========

@@ -26,43 +26,45 @@ locator are placed above the SRAM columns, and the verdict queue and
 decrement port along the east edge. The routed levels are in
 `runs/images/dedup_top_routed.png` and `runs/images/dedup_lane_routed.png`.
 
-**Status: both levels are signed off.** The lane passes `signoff`
-(SIGNOFF PASS, 28 checks, lane sign-off run 05 on its third ECO round). The
-top passes `signoff` (SIGNOFF PASS, 29 checks, top sign-off run 11) on its
-final database `eco7r`: six ECO rounds on the routed top (the first to
-the fourth, the sixth and the seventh; the fifth was a trial) and a route
-of the nets that the seventh round's route left with markers
-(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`). It is timed there
-through the lane's boundary views, whose setup arcs are taken at the
-transition that the top delivers at each lane input
-(`runs/boundary_views_01.rst`). Setup is met by 18.0 ps at SS, hold by 7.1 ps at
-FF, port skew is 48.5 ps against 55.6 ps, and DRC, LVS and IR drop pass.
-Flat timing passes in both modes at SS and FF: setup +2.2 ps, hold
-+6.1 ps, and 87.1 ps of skew across the hierarchy against 100 ps.
+**Status: the design is not signed off.** It is signed off when one
+`make signoff` run from a clean checkout gives SIGNOFF PASS at both levels
+and the project's scripts pass, and `make signoff` has never run in one
+piece. `signoff/pending` holds `rc_correlation`, `stage_margins`, `latency`,
+`handoff_views` and `build`.
 
-Open: the RC correlation and stage-margin targets, the lane path's latency
-(6 cycles against 5), and the build. `make signoff` has not run in one
-piece from a clean checkout; its steps add up to about 15 hours against
-the 5 hours that it should take, and the signed-off databases' ECO rounds
-were made before the fitted RC table and the stage margins were adopted,
-so a rebuild does not give the same databases. On a rebuild from a clean
-clone the lane's ECO chain runs in one piece in 82 minutes, and sign-off
-passes every design check on the rebuilt lane; only `record` fails, since
+The databases of the first build passed `signoff`: the lane on its third
+ECO round (SIGNOFF PASS, 28 checks, lane sign-off run 05) and the top on its
+final database `eco7r` (SIGNOFF PASS, 29 checks, top sign-off run 11). The
+top's database came from six ECO rounds on the routed top (the first to the
+fourth, the sixth and the seventh; the fifth was a trial) and a route of
+the nets that the seventh round's route left with markers
+(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`), and was timed through
+the lane's boundary views (`runs/boundary_views_01.rst`). Setup was met
+there by 18.0 ps at SS, hold by 7.1 ps at FF, port skew was 48.5 ps
+against 55.6 ps, and DRC, LVS and IR drop passed. Flat timing passed in
+both modes at SS and FF with setup +2.2 ps, hold +6.1 ps and 87.1 ps of
+skew across the hierarchy against 100 ps.
+
+The committed flow cannot remake those databases. Their ECO rounds were
+made before the fitted RC table and the stage margins were adopted, and
+they predate two changes of the present sources. The top now takes a FILL
+only once the MISS of its tag has been transferred, and the shift-mode
+constraints of both levels leave `scan_en` free, so that the kit's clock
+gates pass the clock (design specification, sections 2.1 and 12). No
+database of the present sources has been signed off.
+
+A rebuild from a clean clone was run on the sources before those two
+changes. The lane's ECO chain ran in one piece in 82 minutes, and sign-off
+passed every design check on the rebuilt lane; only `record` failed, since
 `runs/signoff.csv` holds the first build's figures
-(`runs/lane_rebuild_03.rst`). The rebuilt top routes with no marker and
-misses sign-off at its base on a few items (setup -20.9 ps on 5
-endpoints). Its whole ECO chain now runs, each round routing clean in
-38 to 64 minutes, and from the second round on clocks and hold pass at
-sign-off after each.
-Two causes that had held `u_lane2`'s clock late were mended: the scan
-inputs were timed at the core period in func, and hold cells that
-earlier stages had laid on the write paths into the lanes set the lanes'
-setup floor. The skew across the hierarchy is 63.2 ps on the rebuild.
-Setup still misses by 9.2 ps after the sixth round, from the
-`im_req_ready` port into the request queue's pin registers, so the
-rebuilt top is not signed off (`runs/top_rebuild_01.rst` to
-`runs/top_rebuild_04.rst`). Release 1.0 has not been made. Each item is
-under Open work below and on its row of `signoff/pending`.
+(`runs/lane_rebuild_03.rst`). The rebuilt top routed with no marker, ran
+its whole ECO chain with each round routing clean in 38 to 64 minutes,
+and after the last round missed only setup, by 9.2 ps on 25 paths from
+the `im_req_ready` port into the request queue's pin registers
+(`runs/top_rebuild_01.rst` to `runs/top_rebuild_04.rst`). The steps of
+`make signoff` add up to about 15 hours against the 5 hours that it
+should take. Release 1.0 has not been made. Each item is under Open work
+below and on its row of `signoff/pending`.
 
 Figures below come from the runs named beside them: the top's final
 database on the flow of commits `5442c38` and `f577743` (its names step),
@@ -79,8 +81,8 @@ database (variant `eco7r`) unless named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | PASS: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 11 on `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/top_rebuild_04.rst`, `runs/signoff.csv` |
+| Lane sign-off | SIGNOFF PASS | not signed off. The first build's database passed: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on the first build's ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | not signed off. The first build's database passed: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 11 on the first build's `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/signoff.csv` |
 | Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
 | Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
 | Top setup, SS | 0 ps | +18.0 ps (func, `im_fill_data[1]` into the fill buffer; +11.4 ps in run 09 on `scan_in[5]` into `u_lane1`, before the scan inputs of the `clk` chains took nine cycles in func), +898.6 ps (shift); -72.5 ps on the fourth ECO round, -35.3 ps before the ECO | top sign-off run 11, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
