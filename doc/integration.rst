@@ -470,11 +470,13 @@ views place the budgets with the register of their own corner.
 
 ``make handoff`` ends with the read-back check of each folder
 (``flow/scripts/handoff_check.py``, also ``make handoff-check``). It fails
-if a view is missing or empty, if any tool step ends in an error, or if a
-warning is printed while a hand-off view is read. ``make handoff-selftest``
-runs it on seven copies of the lane folder, one intact and six each with
-one view missing or damaged, and passes only if the intact copy passes and
-every damaged one fails at its own step. The worst slacks that the check
+if a view is missing or empty, if any tool step ends in an error, if a
+warning is printed while a hand-off view is read, or if a flop has no setup
+check in a mode, as happens behind the kit's clock gates when ``scan_en`` is
+held at 1. ``make handoff-selftest`` runs it on eight copies of the lane
+folder, one intact and seven each with one view missing or damaged, and
+passes only if the intact copy passes and every damaged one fails at its own
+step. The worst slacks that the check
 read on the hand-off views are listed below, beside the figures of top
 sign-off run 09 on the top's final database and lane sign-off run 04.
 
