@@ -113,10 +113,11 @@ set_output_delay {*}$ring_clock -min 0          [get_ports scan_out[3]]
 # The ring node's handshakes cross between clk and ring_clk through two-stage
 # synchronizers. One core period bounds the data, so held data settles before
 # its synchronized qualifier arrives.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set core_period [get_property [get_clocks clk] period]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Same bound for the return direction of the handshakes
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

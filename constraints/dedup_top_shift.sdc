@@ -25,13 +25,12 @@ source constraints/dedup_top_common.sdc
 # Scan enable
 # ==========================================================================
 
-# scan_en is a timed input here, not a constant. The kit's clock gates pass
-# no rising edge while SE is held at 1, which would leave every gated flop
-# without a clock. It is timed against both clocks, as in the flow, and its
-# budget of 0 keeps its paths into the other clock's registers within the
-# crossings' bound. The capture cycle is then timed at the shift clock too.
+# scan_en is a timed input here, not a constant, with the scan ports' budget.
+# The kit's clock gates pass no rising edge while SE is held at 1, which
+# would leave every gated flop without a clock. The capture cycle is then
+# timed at the shift clock as well.
 set test_enable [get_ports scan_en]
-set_input_delay {*}$core_clock -max 0 $test_enable
-set_input_delay {*}$core_clock -min 0 $test_enable
-set_input_delay {*}$ring_clock -max 0 $test_enable -add_delay
-set_input_delay {*}$ring_clock -min 0 $test_enable -add_delay
+set_input_delay {*}$core_clock -max $core_half $test_enable
+set_input_delay {*}$core_clock -min 0         $test_enable
+set_input_delay {*}$ring_clock -max $ring_half $test_enable -add_delay
+set_input_delay {*}$ring_clock -min 0         $test_enable -add_delay

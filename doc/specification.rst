@@ -103,16 +103,16 @@ names. Their figures in each mode are listed below.
 The two clocks are asynchronous in both modes. The mode is set by case
 analysis on ``test_mode``, which is 0 in ``func`` and 1 in ``shift``, and on
 ``scan_en``, which is 0 in ``func``. In ``shift`` the constraints time
-``scan_en`` as an input against both clocks with a budget of 0, as the flow
-constraints do, because the kit's clock gates pass no rising edge while their
-SE pin is held at 1. The capture cycle is then timed at the shift clock as
-well. In ``shift`` the tester drives both
+``scan_en`` as an input against both clocks with the scan ports' budget,
+because the kit's clock gates pass no rising edge while their SE pin is held
+at 1. The capture cycle is then timed at the shift clock as well. In ``shift`` the tester drives both
 clocks at 100 MHz. Each scan
 chain holds registers of one clock only, so no lockup latch is needed.
 
 The only paths between the clocks are the crossings of section 2.3. They are
-bounded by a maximum delay of 1.111 ns that ignores clock latency, in both
-modes, and are not checked for hold. One core period is enough because each
+bounded by a maximum delay of one core period that ignores clock latency
+(1.111 ns in ``func``, 10 ns in ``shift``), and are not checked for hold. One
+core period is enough because each
 crossing holds its data steady until its synchronized request or acknowledge
 arrives.
 

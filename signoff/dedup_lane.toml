@@ -154,3 +154,10 @@ output_ns = [0.0, 5.2]
 name      = "*"
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# In shift mode scan_en is timed as an input against both clocks, with the
+# scan ports' budget
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 5.2]

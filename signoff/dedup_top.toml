@@ -324,3 +324,10 @@ input_ns  = [0.0, 0.5555]
 name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.5555]
+
+# In shift mode scan_en is timed as an input against both clocks, with the
+# scan ports' budget
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
