@@ -372,8 +372,12 @@ levels: lane ECO round 3 (``LANE_FINAL_VARIANT``, default ``eco3``) and the
 top's final database, the marker route of its seventh ECO round
 (``TOP_FINAL_VARIANT``, default ``eco7r``).
 
-Both levels are signed off: the lane by lane sign-off run 05 and the top
-by top sign-off run 09 on the lane's boundary views, each SIGNOFF PASS. Each input pin of both levels'
+The lane of the present sources is signed off: its rebuilt ECO round 3
+passed lane sign-off run 07 (SIGNOFF PASS). The top of the present sources
+has not been built to its final database, so no hand-off of the present
+sources has been made, and the top's figures in this section come from the
+first build's final database (top sign-off runs 09 and 11), whose RTL and
+shift constraints predate the present ones. Each input pin of both levels'
 Liberty views carries the cell libraries' 320 ps transition limit.
 
 The views' setup and hold arcs are scalars, each taken at one transition
@@ -476,35 +480,52 @@ check in a mode, as happens behind the kit's clock gates when ``scan_en`` is
 held at 1. ``make handoff-selftest`` runs it on eight copies of the lane
 folder, one intact and seven each with one view missing or damaged, and
 passes only if the intact copy passes and every damaged one fails at its own
-step. The worst slacks that the check
-read on the hand-off views are listed below, beside the figures of top
-sign-off run 09 on the top's final database and lane sign-off run 04.
+step.
+
+The shift SDC leaves ``scan_en`` free with an input delay (design
+specification, section 2.1). Held at 1 by case analysis, as in the first
+build's shift SDC, it holds the SE pin of every clock gate, and OpenSTA then
+disables the arc of the kit's ``ICGx*`` cells that carries the rising edge of
+GCLK, so every register behind a gate has no clock. On the rebuilt lane that
+SDC leaves 8,068 of 8,100 flops without a setup check, and the check fails
+on it; ``signoff`` mends the arc in its own copy of the Liberty, so sign-off
+was not affected (run record Shift constraints 01).
+
+The worst slacks that the check reads are listed below, beside sign-off's.
+The lane rows come from the hand-off steps run by hand on the rebuilt lane
+(netlist, SPEF and SDCs as ``make handoff`` writes them, the check's timing
+step at SS and FF), since ``make handoff`` also needs the top's final
+database. The top rows come from ``make handoff`` on the first build, with
+the shift SDC that held ``scan_en`` at 1.
 
 .. table:: Slacks read on the hand-off views
 
    ======= ====== ====== ========== ========== ==========================
    Level   Mode   Corner Setup (ps) Hold (ps)  Sign-off setup, hold (ps)
    ======= ====== ====== ========== ========== ==========================
+   lane    func   SS     +62.3      +16.4      +62.6, +16.4 (run 07)
+   lane    func   FF     +206.3     +10.4      +204.3, +11.7 (run 07)
+   lane    shift  SS     +3657.5    +25.0      +3657.8, +25.0 (run 07)
+   lane    shift  FF     +3955.2    +10.4      +3953.2, +11.7 (run 07)
    top     func   SS     +7.5       +20.7      +11.4, +20.7 (run 09)
    top     func   FF     +178.7     +7.1       +177.4, +7.1 (run 09)
    top     shift  SS     +903.8     +49.1      +898.6, +20.7 (run 09)
    top     shift  FF     +996.9     +17.4      +996.9, +7.1 (run 09)
-   lane    func   SS     +5.4       +23.3      +5.4, +23.3 (run 04)
-   lane    func   FF     +165.7     +12.5      +165.1, +12.5 (run 04)
-   lane    shift  SS     +106.3     +43.5      +81.6, +23.3 (run 04)
-   lane    shift  FF     +463.0     +15.3      +446.2, +12.5 (run 04)
    ======= ====== ====== ========== ========== ==========================
 
-In ``func`` the hand-off views give the lane's sign-off figures within
-0.8 ps and the top's within 3.9 ps at SS; the cause of the top's
-difference was not traced. In
-``shift`` two things differ. Sign-off reports the same hold slack in both
-modes, whereas the hand-off shift SDC read in OpenSTA gives its own, which is
-larger, and the cause was not traced. The lane's setup in ``shift`` differs on
-the paths from the ports, because sign-off takes another reference register at
-each corner. Its worst lane path at SS in ``shift`` runs from ``lane_id[1]``
-to the ring node, with the budget placed against a register whose clock
-arrives 430.5 ps after the clock source, whereas the hand-off SDC names
-``u_egress/sent_valid_q`` for all corners. Hold in ``shift`` at FF on the top
-should therefore be taken from sign-off (+7.1 ps) rather than from the
-hand-off views. The hand-off views were not run through ``signoff``.
+On the lane, the hand-off views and sign-off agree within 0.3 ps at SS in
+both modes. At FF both modes read the same hold path, from ``scan_in[0]``
+into a scan-data pin, 1.3 ps apart: its input delay counts from a reference
+register's clock arrival, which sign-off chooses again at each corner,
+whereas the hand-off SDC names one register for all corners (section
+11.2). Shift hold equals func hold in both readings, as every register is
+timed in both modes. Shift setup is set by ``scan_en`` at its 5.2 ns
+budget.
+
+The top rows show what the earlier shift SDC did: the check then read
+shift hold only on the ungated flops (1.0% of the top's), +49.1 ps at SS
+and +17.4 ps at FF, against sign-off's +20.7 and +7.1 ps. Top shift hold
+should be taken from sign-off until the top of the present sources is
+handed off. In ``func`` the top's hand-off views read setup 3.9 ps below
+sign-off at SS; the cause of that difference was not traced. The hand-off
+views were not run through ``signoff``.

@@ -2,19 +2,19 @@ name,figure,value
 dedup_lane,bench_throughput_mbps,10578.6
 dedup_lane,bench_window_end_ns,27029.8
 dedup_lane,bench_window_start_ns,4809.8
-dedup_lane,cell_area_um2,8658.1
+dedup_lane,cell_area_um2,8861.83
 dedup_lane,core_area_um2,22817.6
 dedup_lane,die_area_um2,23234.7
-dedup_lane,excepted_endpoints,192
-dedup_lane,exceptions,8
-dedup_lane,hold_slack_ns,0.012489
-dedup_lane,max_delays_ns,1.111
+dedup_lane,excepted_endpoints,16606
+dedup_lane,exceptions,7
+dedup_lane,hold_slack_ns,0.011747
+dedup_lane,max_delays_ns,11.111
 dedup_lane,period_ns,1.111
-dedup_lane,power_mw,30.3612
-dedup_lane,setup_slack_ns,0.00538
+dedup_lane,power_mw,31.2974
+dedup_lane,setup_slack_ns,0.062598
 dedup_lane,synth_cells,58985
-dedup_lane,timed_endpoints,33225
-dedup_lane,wire_length_um,354678
+dedup_lane,timed_endpoints,41432
+dedup_lane,wire_length_um,366109
 dedup_top,bench_throughput_mbps,10578.6
 dedup_top,bench_window_end_ns,27029.8
 dedup_top,bench_window_start_ns,4809.8
