@@ -88,6 +88,9 @@ stage did not produce the figure.
    top_rebuild_4c  top    sign-off         -14.5     -122      +12.0     -          -     -              top_rebuild_04.rst
    top_rebuild_4d  top    sign-off         -9.2      -66       +11.7     -          -     -              top_rebuild_04.rst
    top_rebuild_4e  top    sign-off         -9.2      -66       +12.0     -          0     -              top_rebuild_04.rst
+   lane_signoff_06 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_04.rst
+   lane_signoff_07 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_04.rst
+   shift_sdc_01    lane   hand-off views   +62.3     -         +10.4     -          -     -              shift_constraints_01.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -132,6 +135,13 @@ check passes; ``record`` fails on the first build's figures). Top rebuild
 2a is the rebuilt top's routed base and 2b its first ECO round after the
 marker route, each read by sign-off's slack, clock and electrical checks
 in the rebuild's clone on the views that the top was built on.
+
+Lane sign-off runs 06 and 07 read the lane rebuilt on the present
+sources (its ECO round 3): run 06 failed only ``record``, which held the
+first build's figures, and run 07, the same with ``--record``, passed
+(SIGNOFF PASS, recorded in ``signoff.csv``). Shift SDC 01 gives the worst
+func slacks at SS setup and FF hold that the hand-off read-back check reads
+on that lane's hand-off views; its shift slacks are in its record.
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed

@@ -32,80 +32,87 @@ and the project's scripts pass, and `make signoff` has never run in one
 piece. `signoff/pending` holds `rc_correlation`, `stage_margins`, `latency`,
 `handoff_views` and `build`.
 
-The databases of the first build passed `signoff`: the lane on its third
-ECO round (SIGNOFF PASS, 28 checks, lane sign-off run 05) and the top on its
-final database `eco7r` (SIGNOFF PASS, 29 checks, top sign-off run 11). The
-top's database came from six ECO rounds on the routed top (the first to the
-fourth, the sixth and the seventh; the fifth was a trial) and a route of
-the nets that the seventh round's route left with markers
-(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`), and was timed through
-the lane's boundary views (`runs/boundary_views_01.rst`). Setup was met
-there by 18.0 ps at SS, hold by 7.1 ps at FF, port skew was 48.5 ps
-against 55.6 ps, and DRC, LVS and IR drop passed. Flat timing passed in
-both modes at SS and FF with setup +2.2 ps, hold +6.1 ps and 87.1 ps of
-skew across the hierarchy against 100 ps.
+The present sources differ from those of the first build in two ways. The
+top takes a FILL only once the MISS of its tag has been transferred, and
+the shift-mode constraints of both levels leave `scan_en` free, so that
+the kit's clock gates pass the clock (design specification, sections 2.1
+and 12).
 
-The committed flow cannot remake those databases. Their ECO rounds were
-made before the fitted RC table and the stage margins were adopted, and
-they predate two changes of the present sources. The top now takes a FILL
-only once the MISS of its tag has been transferred, and the shift-mode
-constraints of both levels leave `scan_en` free, so that the kit's clock
-gates pass the clock (design specification, sections 2.1 and 12). No
-database of the present sources has been signed off.
+The lane of the present sources is signed off. It was built from an empty
+build folder by the committed flow (`make lane-place lane-cts lane-route
+lane-final lane-eco`, commit `cfc9cfd`, whose lane sources and flow equal
+the present ones), and its third ECO round passed lane sign-off run 07
+(SIGNOFF PASS, 28 checks, figures recorded in `runs/signoff.csv`): setup
++62.6 ps at SS, hold +11.7 ps at FF, port skew 41.8 ps against 55.6 ps,
+IR drop 0.46%, DRC, LVS and routing clean (`runs/lane_rebuild_04.rst`).
+The hand-off read-back check times all 8,100 of its flops in both modes
+with the present shift SDC, and fails on the earlier one, which left
+8,068 without a setup check (`runs/shift_constraints_01.rst`).
 
-A rebuild from a clean clone was run on the sources before those two
-changes. The lane's ECO chain ran in one piece in 82 minutes, and sign-off
-passed every design check on the rebuilt lane; only `record` failed, since
-`runs/signoff.csv` holds the first build's figures
-(`runs/lane_rebuild_03.rst`). The rebuilt top routed with no marker, ran
-its whole ECO chain with each round routing clean in 38 to 64 minutes,
-and after the last round missed only setup, by 9.2 ps on 25 paths from
-the `im_req_ready` port into the request queue's pin registers
-(`runs/top_rebuild_01.rst` to `runs/top_rebuild_04.rst`). The steps of
-`make signoff` add up to about 15 hours against the 5 hours that it
-should take. Release 1.0 has not been made. Each item is under Open work
-below and on its row of `signoff/pending`.
+The top of the present sources is being rebuilt on that lane's views
+(commit `5f2045a`): synthesis, floorplan, placement, clock tree and global
+route are done, its detailed route and ECO chain are not. No top database
+of the present sources has been signed off. The top of the first build
+passed top sign-off run 11 on its final database `eco7r` (SIGNOFF PASS, 29
+checks; setup +18.0 ps at SS, hold +7.1 ps at FF, port skew 48.5 ps) and
+flat timing (setup +2.2 ps, hold +6.1 ps, 87.1 ps of skew across the
+hierarchy against 100 ps), but it predates both changes, and its ECO
+rounds were made before the fitted RC table and the stage margins were
+adopted, so the committed flow cannot remake it
+(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`,
+`runs/boundary_views_01.rst`). The last rebuild of the top, on the
+sources before the two changes, ran its whole ECO chain and missed only
+setup, by 9.2 ps on 25 paths from the `im_req_ready` port into the
+request queue's pin registers (`runs/top_rebuild_01.rst` to
+`runs/top_rebuild_04.rst`). The steps of `make signoff` add up to about
+15 hours against the 5 hours that it should take. Release 1.0 has not
+been made. Each item is under Open work below and on its row of
+`signoff/pending`.
 
-Figures below come from the runs named beside them: the top's final
-database on the flow of commits `5442c38` and `f577743` (its names step),
-its sign-off on `ab4202c` (run 11, the lane's boundary views), flat timing
-and the hand-off on `ab4202c`, the rebuilds on the commits that their
-records name, and the rest on earlier commits.
-`runs/README.rst` lists every run and `signoff/pending` every open item.
+Figures below come from the runs named beside them: the lane's from its
+rebuild on `cfc9cfd` and lane sign-off run 07 unless named otherwise; the
+top's from the first build's final database on the flow of commits
+`5442c38` and `f577743` (its names step), its sign-off on `ab4202c` (run
+11, the lane's boundary views), flat timing and the hand-off on `ab4202c`,
+the rebuilds on the commits that their records name, and the rest on
+earlier commits. `runs/README.rst` lists every run and `signoff/pending`
+every open item.
 
 ## Targets and measured results
 
 Each target of the specification is given below with its measured result
-and the run that gave it. Runs of the top after route 03 are on its final
-database (variant `eco7r`) unless named otherwise.
+and the run that gave it. Lane figures are of the lane rebuilt on the
+present sources (its ECO round 3). Top figures are of the first build's
+final database (variant `eco7r`), which predates the present sources,
+unless named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | not signed off. The first build's database passed: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 05 on the first build's ECO round 3, `runs/lane_eco_03.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | not signed off. The first build's database passed: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 11 on the first build's `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/signoff.csv` |
-| Lane setup, SS | 0 ps | +5.4 ps (func), +81.6 ps (shift) | lane sign-off run 05 |
-| Lane hold, FF | 0 ps | +12.5 ps in both modes (SS +23.3, TT +21.0) | lane sign-off run 05 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS on the present sources: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 07 on the rebuilt lane's ECO round 3, `runs/lane_rebuild_04.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | not signed off: the top of the present sources is being rebuilt. The first build's database passed: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 11 on the first build's `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/signoff.csv` |
+| Lane setup, SS | 0 ps | +62.6 ps (func, `wr_data[115]` into `u_ingress`), +3657.8 ps (shift, `scan_en`) | lane sign-off run 07 |
+| Lane hold, FF | 0 ps | +11.7 ps in both modes (func SS +16.4, TT +20.6; shift SS +25.0) | lane sign-off run 07 |
 | Top setup, SS | 0 ps | +18.0 ps (func, `im_fill_data[1]` into the fill buffer; +11.4 ps in run 09 on `scan_in[5]` into `u_lane1`, before the scan inputs of the `clk` chains took nine cycles in func), +898.6 ps (shift); -72.5 ps on the fourth ECO round, -35.3 ps before the ECO | top sign-off run 11, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
 | Top hold, FF | 0 ps | +7.1 ps in both modes (SS +20.7, TT +17.7), output hold +27.3 ps | top sign-off run 11 |
 | Top slew | 320 ps | no pin over at any corner, worst 309.9 ps at SS | top sign-off run 11 |
 | Top port skew | 55.6 ps (5% of the period) | 48.5 ps at SS, none of 1,033 port registers over; clock-pin slew 53.4 ps at TT against 60 ps | top sign-off run 11 |
-| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 05, top sign-off run 11 |
-| Static IR drop | 0.5% lane, 1.5% top | lane 0.36%; top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 05, top sign-off run 11 |
+| Routing and DRC | clean | lane and top: 0 router markers; sign-off routing (0 opens, 0 shorts), DRC (258 rules) and LVS pass at both levels | lane sign-off run 07, top sign-off run 11 |
+| Static IR drop | 0.5% lane, 1.5% top | lane 0.46% (VDD) and 0.42% (VSS); top 0.94% (VDD) and 0.94% (VSS) | lane sign-off run 07, top sign-off run 11 |
 | Outline | lane at most 23,700 um2, top at most 143,900 um2 | lane 23,235 um2 (107.568 x 216.0 um), top 141,091 um2 (317.088 x 444.96 um, 1.403:1) | sign-off goals |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Verdict latency without a fetch | 5 cycles | decrement 5; each lane 6 from its record's first top register, 5 from the second | `make latency` |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 100% of lines, 627 of 628 branches | sign-off coverage, `make ci` |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 and 20, top 30 and 20 | sign-off mutants (lane: `signoff run --only mutants` on `6c56024`), `make ci` |
-| Cells | lane 58,985 and top 37,538 (corrected planned size, design specification, section 1) | lane 58,985 synthesized, 54,113 placed, 62,196 after the ECO; top 37,538 synthesized, 39,805 placed | `runs/lane_synth_01.rst`, `runs/stage_margins_01.rst` |
-| Lane utilization | 54% at placement (design specification, section 6.1) | 52.5% placed, 56.9% after the ECO | `make targets-lane` on ECO round 3 |
+| Mutants | 26 of 30, 14 of 20 control | lane 28 (27 caught, one proved equivalent) and 20, top 30 and 20 | sign-off mutants (lane: lane sign-off run 07), `make ci` |
+| Cells | lane 58,985 and top 37,538 (corrected planned size, design specification, section 1) | lane 58,985 synthesized; first build: lane 54,113 placed, 62,196 after the ECO; top 37,538 synthesized, 39,805 placed | `runs/lane_synth_01.rst`, `runs/stage_margins_01.rst`, lane sign-off run 07 |
+| Lane utilization | 54% at placement (design specification, section 6.1) | 52.56% placed, 57.79% after the ECO, over the check's 57% bound at the final database (fail) | `make targets-lane` on the rebuilt lane's ECO round 3 |
 | Top channels | at most 12 um | 10.4 um widest | `make targets-top` on `eco7r` |
 | Skew across hierarchy | 100 ps | 77.8 ps at SS, 87.1 ps at FF (174.1 and 152.3 ps after ECO round 1); flat setup +2.2 ps (func, SS, `wr2_data[107]` into `u_lane2`), flat hold +6.1 ps (func, FF), both modes pass at both corners | `make flat-timing` on `eco7r` with sign-off's SPEF and the hand-off SDCs |
-| Idle power | at most 15% of full load | lane 3.2%, top 4.1% (estimate, set activities) | `make targets-lane` on ECO round 3, `make targets-top` on `eco7r` |
-| Gated flops | at least 92% | lane 99.6%, top 99.0% | same |
-| SLVT share | at most 32% | lane 20.0%, top 13.8% | same |
-| RC correlation | 90% of nets over 20 um within 10% | lane 54.4%, top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
-| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane all stages within but the clock tree, 90.7% (95th percentile 138.4 ps); top against `eco7r` on the boundary views: synthesis, floorplan and clock tree within, placement 92.9% (308.5 ps), global route 90.0% (153.0 ps) | `runs/stage_margins_01.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` (the top's margins again after top sign-off run 11) |
-| Scan chains | every chain shifts | 4 lane chains pass on ECO round 3; 20 top chains pass on `eco7r` | `make scan-lane scan-top` |
+| Idle power | at most 15% of full load | lane 3.34%, top 4.1% (estimate, set activities) | `make targets-lane` on the rebuilt lane's ECO round 3, `make targets-top` on the first build's `eco7r` |
+| Gated flops | at least 92% | lane 99.57%, top 99.0% | same |
+| SLVT share | at most 32% | lane 26.12%, top 13.8% | same |
+| RC correlation | 90% of nets over 20 um within 10% | lane 54.70% (54.4% on the first build), top 41.9% with the fitted table adopted (42.3% and 31.5% with the platform's) | `runs/lane_rc_fit_03.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` |
+| Stage margins | 95% of the 1,000 worst endpoints within each margin | margins derived from the final databases (synthesis 665, floorplan 655, placement 300, clock tree 125, global route 80, route 5 ps); lane (rebuilt, against its ECO round 3) synthesis, floorplan and global route within, placement 90.9% (348.0 ps), clock tree 88.3% (139.6 ps); top against `eco7r` on the boundary views: synthesis, floorplan and clock tree within, placement 92.9% (308.5 ps), global route 90.0% (153.0 ps) | `runs/stage_margins_01.rst`, `runs/correlation_01.rst`, `make targets-lane targets-top` (the top's margins again after top sign-off run 11) |
+| Scan chains | every chain shifts | 4 lane chains pass on the rebuilt lane's ECO round 3; 20 top chains pass on the first build's `eco7r` | `make scan-lane scan-top` |
 | Four-state reset | no unknown control output | passes | `make four-state` |
 | Protocol models | pass | both pass | `make model` |
 
@@ -127,7 +134,11 @@ it, with its figure.
   build that used them, lost more than its margins at placement (95th
   percentile 355.5 ps against 300 ps) and at the clock tree (146.6 ps
   against 125 ps), and stayed within them at synthesis, floorplan and
-  global route (`runs/lane_rebuild_01.rst`).
+  global route (`runs/lane_rebuild_01.rst`). Against its own final
+  database the lane of the present sources holds 90.9% of the 1,000
+  worst endpoints within the placement margin (95th percentile 348.0 ps)
+  and 88.3% within the clock tree's (139.6 ps), and the other stages
+  within (`runs/lane_rebuild_04.rst`).
   Against `eco7r`, the top's placement holds 92.9% of the 1,000 worst
   endpoints within its 300 ps and global route 90.0% within its 80 ps
   (`make targets-top-margins` with the constraints of top sign-off run
@@ -170,21 +181,23 @@ it, with its figure.
   hours against the 5 hours that it should take: the top's ECO chain (six
   rounds and a marker route, about 6 hours on the rebuild and 11 on the
   first build) lies after the lane's build and ECO (3.2 hours) and the
-  top's build (4.5 hours, 101 minutes of it in the clock tree). The signed-off databases' lane rounds and
-  top rounds were made before the fitted RC table and the new stage
-  margins were adopted, so a rebuild does not give the same databases.
+  top's build (4.5 hours, 101 minutes of it in the clock tree). The first build's top, which passed top
+  sign-off run 11, was made before the fitted RC table and the new stage
+  margins were adopted, so a rebuild does not give the same database.
   From a clean clone, the lane's steps reached a routed lane in 1 h 48 min
   (`runs/lane_rebuild_01.rst`), and `make lane-eco` runs on it in one
-  piece in 82 min (`runs/lane_rebuild_03.rst`): each round's route ends
-  clean, a stop on a pin without access point is made good by the marker
-  route in a session of its own, a late port gate moves up the main tree
-  and frees the hold cells on its input paths back to the ports, slew is
-  repaired again after hold, and the last round lifts late port
-  registers. Sign-off passes every design check on the rebuilt lane
-  (setup +62.6 ps, hold +11.7 ps) and fails only `record`, which holds
-  the first build's figures; of the project's targets it misses
-  utilization (57.79% against 57%) beside the RC correlation and the
-  stage margins. The top's flow,
+  piece in 82 min (`runs/lane_rebuild_03.rst`). From an empty build
+  folder, on the present sources, the committed lane steps gave the
+  database of lane rebuild 03 figure for figure, in 406 minutes against
+  about 190 before (the cause was not traced), and it passed lane
+  sign-off run 07 (`runs/lane_rebuild_04.rst`); of the project's targets
+  it misses utilization (57.79% against 57%) beside the RC correlation
+  and the stage margins. The top of the present sources is being rebuilt
+  on that lane's views (commit `5f2045a`): floorplan 32 min, placement
+  32 min, clock tree 82 min and global route 100 min, which ends with no
+  overflow, setup -23.3 ps and hold -49.9 ps (the flow's own metrics);
+  its detailed route was cut by a stop and is being run again. On the
+  sources before, the top's flow,
   rebuilt on the signed-off lane views, reaches global route with no
   overflow and setup -38.0 ps once its global-route hook takes a lane
   delay stage out with `remove_buffers`, and its detailed route ends with
