@@ -91,6 +91,7 @@ stage did not produce the figure.
    lane_signoff_06 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_04.rst
    lane_signoff_07 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_04.rst
    shift_sdc_01    lane   hand-off views   +62.3     -         +10.4     -          -     -              shift_constraints_01.rst
+   top_rebuild_5a  top    sign-off         -14.5     -15       -218.3    -          0     -              top_rebuild_05.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -142,6 +143,10 @@ first build's figures, and run 07, the same with ``--record``, passed
 (SIGNOFF PASS, recorded in ``signoff.csv``). Shift SDC 01 gives the worst
 func slacks at SS setup and FF hold that the hand-off read-back check reads
 on that lane's hand-off views; its shift slacks are in its record.
+
+Top rebuild 5a is the routed base of the top of the present sources,
+read by sign-off's parasitics, slack, clocks and electrical checks on the
+lane views that it was built on.
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed

@@ -50,9 +50,13 @@ with the present shift SDC, and fails on the earlier one, which left
 8,068 without a setup check (`runs/shift_constraints_01.rst`).
 
 The top of the present sources is being rebuilt on that lane's views
-(commit `5f2045a`): synthesis, floorplan, placement, clock tree and global
-route are done, its detailed route and ECO chain are not. No top database
-of the present sources has been signed off. The top of the first build
+(commit `5f2045a`). Its routed base has no router marker and reads setup
+-14.5 ps at SS and hold -218.3 ps at FF in sign-off, with 190 slew pins,
+45 clock pins over 60 ps and port skew 70.5 ps; the first ECO round's
+estimate takes setup to +4.5 ps, hold to +12.0 ps and slew to 12 pins,
+and its marker route had not ended when the run stopped
+(`runs/top_rebuild_05.rst`). No top database of the present sources has
+been signed off. The top of the first build
 passed top sign-off run 11 on its final database `eco7r` (SIGNOFF PASS, 29
 checks; setup +18.0 ps at SS, hold +7.1 ps at FF, port skew 48.5 ps) and
 flat timing (setup +2.2 ps, hold +6.1 ps, 87.1 ps of skew across the
@@ -194,9 +198,12 @@ it, with its figure.
   it misses utilization (57.79% against 57%) beside the RC correlation
   and the stage margins. The top of the present sources is being rebuilt
   on that lane's views (commit `5f2045a`): floorplan 32 min, placement
-  32 min, clock tree 82 min and global route 100 min, which ends with no
-  overflow, setup -23.3 ps and hold -49.9 ps (the flow's own metrics);
-  its detailed route was cut by a stop and is being run again. On the
+  32 min, clock tree 82 min, global route 100 min (no overflow, setup
+  -23.3 ps and hold -49.9 ps on the flow's own metrics), detailed route
+  152 min with no marker, and the first ECO round's edits and route
+  56 min. Its marker route stopped on a pin without access point after
+  84 minutes, which discards the pass, and its second pass was cut by the
+  end of the session (`runs/top_rebuild_05.rst`). On the
   sources before, the top's flow,
   rebuilt on the signed-off lane views, reaches global route with no
   overflow and setup -38.0 ps once its global-route hook takes a lane
