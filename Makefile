@@ -231,16 +231,33 @@ early-lane: lane-place
 early-top: top-views top-synth
 	signoff run signoff/dedup_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_early_top
 
-# Each step stops the run on its first failure, so the closing line only
-# appears when every step has passed
-CI_STEPS = function-lane function-top freeze-check lane-place lane-floorplan-check early-lane early-top four-state
+# Two streams run side by side, the function checks at -j $(SIGNOFF_CORES)
+# beside the lane flow at $(NUM_CORES) threads with its early sign-off at
+# -j $(CI_FLOW_SIGNOFF_CORES). Each stream stops on its first failure and
+# writes build/logs/ci_<stream>.log, which is printed once both have ended.
+CI_FUNCTION_STEPS     = function-lane function-top freeze-check four-state
+CI_FLOW_STEPS         = lane-place lane-floorplan-check early-lane early-top
+CI_FLOW_SIGNOFF_CORES = 4
+
+# Arguments: stream name, steps, make variables of the stream
+define ci_stream
+( log=build/logs/ci_$(1).log; : > $$log; \
+  for step in $(2); do \
+    echo "=== ci $(1): $$step $$(date -u +%H:%M:%S)" >> $$log; \
+    $(MAKE) --no-print-directory $(3) $$step >> $$log 2>&1 || { echo "ci: $$step failed" >> $$log; exit 1; }; \
+  done; \
+  echo "=== ci $(1): done $$(date -u +%H:%M:%S)" >> $$log )
+endef
 
 ci: tech
-	@for step in $(CI_STEPS); do \
-	  echo "=== ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
-	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@mkdir -p build/logs
+	@$(call ci_stream,function,$(CI_FUNCTION_STEPS)) & function=$$!; \
+	$(call ci_stream,flow,$(CI_FLOW_STEPS),SIGNOFF_CORES=$(CI_FLOW_SIGNOFF_CORES)); flow=$$?; \
+	wait $$function; function=$$?; \
+	cat build/logs/ci_function.log build/logs/ci_flow.log; \
+	failed=$$(grep -h "^ci: .* failed" build/logs/ci_function.log build/logs/ci_flow.log | sed 's/^ci: //; s/ failed$$//' | tr '\n' ' '); \
+	if [ $$function -ne 0 ] || [ $$flow -ne 0 ]; then echo "ci: failed: $$failed"; exit 1; fi; \
+	echo "ci: $(words $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)) passed, 0 failed"
 
 .PHONY: four-state
 four-state:
@@ -260,8 +277,9 @@ four-state:
 #      read sign-off's netlist and SPEF, with the top's other checks beside.
 # Each stream writes build/logs/signoff_<stream>.log. A build step that
 # fails stops its stream, a failed check is counted, and the run fails if
-# any step did. Thread counts are pinned: the top's flow 8, the side
-# streams 4 (sign-off at -j 4 beside the top's build).
+# any step did. Thread counts are pinned: the top's flow 4, its detailed
+# route and ECO rounds 12, the side streams 4 (sign-off at -j 4 beside the
+# top's build).
 SIGNOFF_LANE_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco
 SIGNOFF_TOP_BUILD   = top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final \
                       top-eco lane-boundary-views handoff

@@ -563,7 +563,8 @@ The placed block is completed in these steps:
 
 1. Build the clock tree, route and finish (``make lane-cts lane-route
    lane-final``). Detailed routing runs on ``ROUTE_CORES`` (8) threads and
-   the other steps on ``NUM_CORES`` (4).
+   the other steps on ``NUM_CORES`` (4). The top's detailed route and ECO
+   rounds run alone and take ``TOP_ROUTE_CORES`` (12).
 2. Mend the misses that remain on the routed database with ECO rounds
    (``make lane-eco``), each extracted in a separate session. A round
    takes its clock edits from the sinks that ``eco_clock_slew.tcl``

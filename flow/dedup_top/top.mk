@@ -87,7 +87,10 @@ top-clean:
 # Clock tree, routing and final
 # ==========================================================================
 
-TOP_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(TOP_ORFS))
+# The top's detailed route and ECO rounds run alone, after the lane's
+# checks have ended, so they take 12 threads
+TOP_ROUTE_CORES = 12
+TOP_ROUTE = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ROUTE_CORES),$(TOP_ORFS))
 
 .PHONY: top-cts top-route top-final
 
@@ -121,7 +124,7 @@ top-final: $(TECH_MK)
 # without wires. It starts from the routed
 # database, so it does not wait for the base's own final report and GDS
 # (top-final), which only the RC correlation check reads.
-TOP_ECO_CORES   = 8
+TOP_ECO_CORES   = $(TOP_ROUTE_CORES)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco2
 TOP_ECO2_REPORTS = $(TOP_WORK)/reports/asap7/dedup_top/eco2

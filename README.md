@@ -276,7 +276,7 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: `signoff` function checks with coverage and mutants at both levels, the formal check of the RTL changed after the freeze, the lane flow through global placement with its checks, `signoff --early` at both levels, the four-state reset run |
+| `make ci` | The test command of CI, in two streams side by side: `signoff` function checks with coverage and mutants at both levels, the formal check of the RTL changed after the freeze and the four-state reset run; and the lane flow through global placement with its checks and `signoff --early` at both levels. Each stream logs to `build/logs/ci_<stream>.log` |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at both levels, then every project check below; fails if any check fails |
 | `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
