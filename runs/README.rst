@@ -92,6 +92,8 @@ stage did not produce the figure.
    lane_signoff_07 lane   sign-off         +62.6     0         +11.7     -          0     8,862          lane_rebuild_04.rst
    shift_sdc_01    lane   hand-off views   +62.3     -         +10.4     -          -     -              shift_constraints_01.rst
    top_rebuild_5a  top    sign-off         -14.5     -15       -218.3    -          0     -              top_rebuild_05.rst
+   lane_rebuild_5a lane   ECO round 1      +37.0     -         +12.0     -          0     -              lane_rebuild_05.rst
+   lane_rebuild_5b lane   ECO round 2      +66.8     -         +15.0     -          0     -              lane_rebuild_05.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -147,6 +149,11 @@ on that lane's hand-off views; its shift slacks are in its record.
 Top rebuild 5a is the routed base of the top of the present sources,
 read by sign-off's parasitics, slack, clocks and electrical checks on the
 lane views that it was built on.
+
+Lane rebuild 5a and 5b are the first two ECO rounds of the lane built
+again from an empty build folder, on the rounds' own estimates (``eco.rpt``,
+hold at FF) with the marker route's count. They equal the rounds of lane
+rebuild 04.
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed

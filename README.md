@@ -49,14 +49,18 @@ The hand-off read-back check times all 8,100 of its flops in both modes
 with the present shift SDC, and fails on the earlier one, which left
 8,068 without a setup check (`runs/shift_constraints_01.rst`).
 
-The top of the present sources is being rebuilt on that lane's views
-(commit `5f2045a`). Its routed base has no router marker and reads setup
--14.5 ps at SS and hold -218.3 ps at FF in sign-off, with 190 slew pins,
-45 clock pins over 60 ps and port skew 70.5 ps; the first ECO round's
-estimate takes setup to +4.5 ps, hold to +12.0 ps and slew to 12 pins,
-and its marker route had not ended when the run stopped
-(`runs/top_rebuild_05.rst`). No top database of the present sources has
-been signed off. The top of the first build
+The top of the present sources was rebuilt on that lane's views (commit
+`5f2045a`) up to its first ECO round. Its routed base has no router
+marker and reads setup -14.5 ps at SS and hold -218.3 ps at FF in
+sign-off, with 190 slew pins, 45 clock pins over 60 ps and port skew
+70.5 ps; the first ECO round's estimate takes setup to +4.5 ps, hold to
++12.0 ps and slew to 12 pins, and its marker route had not ended when
+the run stopped (`runs/top_rebuild_05.rst`). The build folder was empty
+at the start of the next run, so that top and its lane are gone. The
+lane was built again from the empty folder and gave lane rebuild 04's
+routed base and first two ECO rounds figure for figure
+(`runs/lane_rebuild_05.rst`); the top waits on its last round. No top
+database of the present sources has been signed off. The top of the first build
 passed top sign-off run 11 on its final database `eco7r` (SIGNOFF PASS, 29
 checks; setup +18.0 ps at SS, hold +7.1 ps at FF, port skew 48.5 ps) and
 flat timing (setup +2.2 ps, hold +6.1 ps, 87.1 ps of skew across the
@@ -93,7 +97,7 @@ unless named otherwise.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS on the present sources: 28 checks pass, 6 not applicable, the outline goal among them | lane sign-off run 07 on the rebuilt lane's ECO round 3, `runs/lane_rebuild_04.rst`, `runs/signoff.csv` |
-| Top sign-off | SIGNOFF PASS | not signed off: the top of the present sources is being rebuilt. The first build's database passed: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 11 on the first build's `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/signoff.csv` |
+| Top sign-off | SIGNOFF PASS | not signed off: no top database of the present sources has been completed. The first build's database passed: 29 checks pass, 5 not applicable, the outline goal among them | top sign-off run 11 on the first build's `eco7r` with the lane's boundary views, `runs/boundary_views_01.rst`, `runs/signoff.csv` |
 | Lane setup, SS | 0 ps | +62.6 ps (func, `wr_data[115]` into `u_ingress`), +3657.8 ps (shift, `scan_en`) | lane sign-off run 07 |
 | Lane hold, FF | 0 ps | +11.7 ps in both modes (func SS +16.4, TT +20.6; shift SS +25.0) | lane sign-off run 07 |
 | Top setup, SS | 0 ps | +18.0 ps (func, `im_fill_data[1]` into the fill buffer; +11.4 ps in run 09 on `scan_in[5]` into `u_lane1`, before the scan inputs of the `clk` chains took nine cycles in func), +898.6 ps (shift); -72.5 ps on the fourth ECO round, -35.3 ps before the ECO | top sign-off run 11, `runs/top_eco_05.rst` to `runs/top_eco_07.rst` |
@@ -196,8 +200,11 @@ it, with its figure.
   about 190 before (the cause was not traced), and it passed lane
   sign-off run 07 (`runs/lane_rebuild_04.rst`); of the project's targets
   it misses utilization (57.79% against 57%) beside the RC correlation
-  and the stage margins. The top of the present sources is being rebuilt
-  on that lane's views (commit `5f2045a`): floorplan 32 min, placement
+  and the stage margins. The same steps, from an empty build folder
+  again, gave that lane's routed base in 171 minutes and its first two
+  ECO rounds figure for figure (`runs/lane_rebuild_05.rst`). The top of
+  the present sources was rebuilt on that lane's views (commit
+  `5f2045a`), and its databases were lost with the build folder: floorplan 32 min, placement
   32 min, clock tree 82 min, global route 100 min (no overflow, setup
   -23.3 ps and hold -49.9 ps on the flow's own metrics), detailed route
   152 min with no marker, and the first ECO round's edits and route
