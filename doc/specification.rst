@@ -937,6 +937,9 @@ findings of the design-review record that they cover.
        the interface specification, section 6.3, one absent digest from two
        lanes in consecutive slots, both bloom pairings, two digests equal in
        row and tag, the undo decrement, a decrement with another locator,
+       the row that each NOT_FOUND leaves (the fill's entry installed when
+       it finds the digest, the row kept when it does not), seen by the
+       MISS requests and the latency of the operations that follow,
        victim choice, count saturation, beats for context 3, unknown
        registers, the five-cycle latency, the hashing rate of a chunk
        staged behind a padded one.
@@ -1153,8 +1156,8 @@ was not reached within 20 cycles of a reset in a bounded run, which is no
 proof that it cannot occur. The testbench then passed at both levels with the
 mutant scores unchanged. One branch of the new free-entry check (a release and
 an allocation in the same cycle) is not reached by the testbench, because both
-come from the one result in the update cycle, so the top's branch coverage is
-627 of 628.
+come from the one result in the update cycle, so the top's branch coverage on
+the present sources is 631 of 632 (sign-off coverage in ``make ci``).
 
 A review of the change found that ``result_new`` is not qualified by the
 valid bit of L2, so a NEW verdict counts against the locators until the

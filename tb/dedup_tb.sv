@@ -874,7 +874,13 @@ module dedup_tb;
       else
         track_entry(digest, locator, 1);
     end
-    else
+    // NOT_FOUND comes only from a replay after a fill (interface
+    // specification, section 6.3). A fill that finds the digest under
+    // another locator installs that entry in its row; one that finds
+    // nothing leaves the row as it was.
+    else if (code == CODE_NOT_FOUND && ref_locator.exists(digest))
+      track_entry(digest, ref_locator[digest], 1);
+    else if (code != CODE_NOT_FOUND)
       track_entry(digest, locator, 0);
   endfunction
 
@@ -1831,6 +1837,7 @@ module dedup_tb;
       int           probe_id;
       int           waiting_id;
       int           slot;
+      int           misses;
       int           ids[$];
       int           cover_ids[$];
       logic [31:0]  cover_locators[$];
@@ -1974,6 +1981,16 @@ module dedup_tb;
       expect_verdict("undo of a false tag hit", verdict, CODE_DECREMENTED, locator);
       expect_count("undo of a false tag hit", locator, 1);
 
+      // A fill that finds nothing leaves the row: the A1 entry, which A2's
+      // tag matches under another locator, stays and is freed without a MISS
+      misses = im.misses_for(message_digest[MSG_A1]);
+      decrement(message_digest[MSG_A2], ~locator, verdict);
+      expect_verdict("A2, never stored, with another locator", verdict, CODE_NOT_FOUND, ~locator);
+      expect_misses("A2, never stored, with another locator", MSG_A2, 1);
+      decrement(message_digest[MSG_A1], locator, verdict);
+      expect_verdict("A1 after a fill that found nothing on its row", verdict, CODE_FREED, locator);
+      expect_misses("A1 after a fill that found nothing on its row", MSG_A1, misses);
+
       // An insert replaces the entry with its tag
       lookup(2, 0, MSG_B1, verdict);
       expect_verdict("B1", verdict, CODE_NEW, verdict[287:256]);
@@ -1997,8 +2014,16 @@ module dedup_tb;
       decrement(message_digest[MSG_B1], locator_b1, verdict);
       expect_verdict("B1 decrement behind the B2 entry", verdict, CODE_FREED, locator_b1);
       expect_misses("B1 decrement behind the B2 entry", MSG_B1, 1);
+
+      // The FREED emptied the tag's entry. A fill that finds B2 under
+      // another locator installs B2's entry, which the lookup then hits
+      // without a MISS.
+      decrement(message_digest[MSG_B2], locator_b1, verdict);
+      expect_verdict("B2 decrement with the freed B1 locator", verdict, CODE_NOT_FOUND, locator_b1);
+      expect_misses("B2 decrement with the freed B1 locator", MSG_B2, 2);
       lookup(1, 1, MSG_B2, verdict);
       expect_verdict("B2 after B1 was freed", verdict, CODE_DUPLICATE, locator_b2);
+      expect_misses("B2 on the entry that its NOT_FOUND installed", MSG_B2, 2);
 
       // Victim choice in a full bucket row
       slot = 0;

@@ -109,7 +109,7 @@ unless named otherwise.
 | Outline | lane at most 23,700 um2, top at most 143,900 um2 | lane 23,235 um2 (107.568 x 216.0 um), top 141,091 um2 (317.088 x 444.96 um, 1.403:1) | sign-off goals |
 | Throughput | at least 10,300 MB/s | 10,579 MB/s | `test=workload` in sign-off |
 | Verdict latency without a fetch | 5 cycles | decrement 5; each lane 6 from its record's first top register, 5 from the second | `make latency` |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 100% of lines, 627 of 628 branches | sign-off coverage, `make ci` |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 100% of lines (1,123), 631 of 632 branches | sign-off coverage, `make ci` on the present sources |
 | Mutants | 26 of 30, 14 of 20 control | lane 28 (27 caught, one proved equivalent) and 20, top 30 and 20 | sign-off mutants (lane: lane sign-off run 07), `make ci` |
 | Cells | lane 58,985 and top 37,538 (corrected planned size, design specification, section 1) | lane 58,985 synthesized; first build: lane 54,113 placed, 62,196 after the ECO; top 37,538 synthesized, 39,805 placed | `runs/lane_synth_01.rst`, `runs/stage_margins_01.rst`, lane sign-off run 07 |
 | Lane utilization | 54% at placement (design specification, section 6.1) | 52.56% placed, 57.79% after the ECO, over the check's 57% bound at the final database (fail) | `make targets-lane` on the rebuilt lane's ECO round 3 |
