@@ -268,28 +268,35 @@ four-state:
 # ==========================================================================
 
 # Every level from a clean checkout to GDS, then sign-off and the project's
-# own checks of the final databases, in three stages:
-#   1. the lane's build;
-#   2. the top's build, the lane's boundary views and the hand-off views,
-#      with the lane's sign-off and checks and the checks that need no
-#      database beside it;
-#   3. the top's sign-off, then flat timing and the boundary check, which
+# own checks of the final databases, in four stages:
+#   1. the lane's build to its routed base;
+#   2. the lane's ECO rounds, with the top's build to its clock tree beside
+#      them on views of the lane's routed base (the ECO rounds keep the
+#      lane's pins and outline) and the checks that need no database;
+#   3. the lane views written again from the lane's last ECO round, then the
+#      top's global route, detailed route and ECO rounds on them, the lane's
+#      boundary views and the hand-off views, with the lane's sign-off (at
+#      -j 4) and checks beside;
+#   4. the top's sign-off, then flat timing and the boundary check, which
 #      read sign-off's netlist and SPEF, with the top's other checks beside.
-# Each stream writes build/logs/signoff_<stream>.log. A build step that
-# fails stops its stream, a failed check is counted, and the run fails if
-# any step did. Thread counts are pinned: the top's flow 4, its detailed
-# route and ECO rounds 12, the side streams 4 (sign-off at -j 4 beside the
-# top's build).
-SIGNOFF_LANE_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco
-SIGNOFF_TOP_BUILD   = top-views top-synth top-floorplan top-place top-detail top-cts top-route top-final \
-                      top-eco lane-boundary-views handoff
+# The top's global-route step balances the lanes' clock pins again on the
+# insertion delay of the views that it reads, and its ECO rounds, sign-off
+# and every check read the views of the lane's last round. Each stream
+# writes build/logs/signoff_<stream>.log. A build step that fails stops its
+# stream, a failed check is counted, and the run fails if any step did.
+# Thread counts are pinned: the flows 4, the lane's ECO rounds 6, the top's
+# detailed route and ECO rounds 12, the side streams 4.
+SIGNOFF_LANE_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
+SIGNOFF_LANE_ECO    = lane-eco
+SIGNOFF_TOP_EARLY   = top-views top-synth top-floorplan top-place top-detail top-cts
+SIGNOFF_TOP_BUILD   = top-views top-route top-final top-eco lane-boundary-views handoff
 SIGNOFF_LANE_CHECKS = signoff-lane targets-lane scan-lane
 SIGNOFF_FREE_CHECKS = targets-selftest scan-selftest flat-selftest four-state latency latency-selftest \
                       handoff-selftest
 SIGNOFF_TOP_CHECKS  = targets-top scan-top scan-func-inputs scan-func-inputs-selftest handoff-check \
                       boundary-selftest
 SIGNOFF_TOP_SIGNOFF = signoff-top flat-timing boundary-check
-SIGNOFF_BUILD       = $(SIGNOFF_LANE_BUILD) $(SIGNOFF_TOP_BUILD)
+SIGNOFF_BUILD       = $(SIGNOFF_LANE_BUILD) $(SIGNOFF_LANE_ECO) $(SIGNOFF_TOP_EARLY) $(SIGNOFF_TOP_BUILD)
 SIGNOFF_CHECKS      = $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_SIGNOFF) $(SIGNOFF_FREE_CHECKS) $(SIGNOFF_TOP_CHECKS)
 
 # Runs the make steps of one stream in order, logging to its file.
@@ -312,10 +319,15 @@ endef
 signoff: tech
 	@mkdir -p build/logs && rm -f build/logs/signoff_*.failed
 	@$(call signoff_stream,lane_build,$(SIGNOFF_LANE_BUILD),1) || { echo "signoff: the lane's build failed"; exit 1; }
-	@$(call signoff_stream,lane_checks,$(SIGNOFF_LANE_CHECKS),0,SIGNOFF_CORES=4) & side=$$!; \
+	@$(call signoff_stream,lane_eco,$(SIGNOFF_LANE_ECO),1) & eco=$$!; \
 	$(call signoff_stream,free_checks,$(SIGNOFF_FREE_CHECKS),0) & free=$$!; \
-	$(call signoff_stream,top_build,$(SIGNOFF_TOP_BUILD),1); top=$$?; \
-	wait $$side; wait $$free; \
+	$(call signoff_stream,top_early,$(SIGNOFF_TOP_EARLY),1,TOP_LANE_DB=$(LANE_RESULTS)/6_final.odb); top=$$?; \
+	wait $$eco; eco=$$?; wait $$free; \
+	[ $$eco -eq 0 ] || { echo "signoff: the lane's ECO failed"; exit 1; }; \
+	[ $$top -eq 0 ] || { echo "signoff: the top's build failed"; exit 1; }
+	@$(call signoff_stream,lane_checks,$(SIGNOFF_LANE_CHECKS),0,SIGNOFF_CORES=4) & side=$$!; \
+	$(call signoff_stream,top_build,$(SIGNOFF_TOP_BUILD),1,TOP_LANE_DB=$(LANE_WORK)/results/asap7/dedup_lane/eco3/6_final.odb); top=$$?; \
+	wait $$side; \
 	[ $$top -eq 0 ] || { echo "signoff: the top's build failed"; exit 1; }
 	@$(call signoff_stream,top_checks,$(SIGNOFF_TOP_CHECKS),0) & checks=$$!; \
 	$(call signoff_stream,top_signoff,$(SIGNOFF_TOP_SIGNOFF),0); wait $$checks; \

@@ -304,12 +304,19 @@ is the project's sign-off.
 | `make model` | The Murphi models (outside CI, about 6 minutes) |
 | `make images` | The layout pictures under `runs/images/` |
 
-`make signoff` runs in three stages: the lane's build; then the top's build,
-the lane's boundary views and the hand-off views, with the lane's sign-off
-(at -j 4) and checks and the checks that need no database beside it; then
-the top's sign-off followed by flat timing and the boundary check, which
-read sign-off's netlists and SPEF, with the top's other checks beside
-them. Each stream logs to `build/logs/signoff_<stream>.log`.
+`make signoff` runs in four stages: the lane's build to its routed base;
+then the lane's ECO rounds, with the top's build to its clock tree beside
+them on views of the lane's routed base (the ECO rounds keep the lane's
+pins and outline), and the checks that need no database; then the
+lane views written again from the lane's last ECO round, and the top's
+global route, detailed route and ECO rounds, the lane's boundary views and
+the hand-off views on them, with the lane's sign-off (at -j 4) and checks
+beside; then the top's sign-off followed by flat timing and the boundary
+check, which read sign-off's netlists and SPEF, with the top's other checks
+beside them. The top's global-route step balances the lanes' clock pins
+again on the insertion delay of the views that it reads, so only the top's
+placement and clock tree see the base's views. Each stream logs to
+`build/logs/signoff_<stream>.log`.
 It has not been run in one piece. Its steps took, on this machine with 4 to 8
 threads (8 in detailed routing), as last run: lane synthesis to placement
 about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
