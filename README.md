@@ -29,8 +29,9 @@ decrement port along the east edge. The routed levels are in
 **Status: the design is not signed off.** It is signed off when one
 `make signoff` run from a clean checkout gives SIGNOFF PASS at both levels
 and the project's scripts pass, and `make signoff` has never run in one
-piece. `signoff/pending` holds `rc_correlation`, `stage_margins`, `latency`,
-`handoff_views` and `build`.
+piece. `signoff/pending` holds `latency`, `rc_correlation`,
+`stage_margins`, `handoff_views` and `build`. Release 1.0 has not been
+made.
 
 The present sources differ from those of the first build in two ways. The
 top takes a FILL only once the MISS of its tag has been transferred, and
@@ -38,44 +39,36 @@ the shift-mode constraints of both levels leave `scan_en` free, so that
 the kit's clock gates pass the clock (design specification, sections 2.1
 and 12).
 
-The lane of the present sources is signed off. It was built from an empty
-build folder by the committed flow (`make lane-place lane-cts lane-route
-lane-final lane-eco`, commit `cfc9cfd`, whose lane sources and flow equal
-the present ones), and its third ECO round passed lane sign-off run 07
-(SIGNOFF PASS, 28 checks, figures recorded in `runs/signoff.csv`): setup
-+62.6 ps at SS, hold +11.7 ps at FF, port skew 41.8 ps against 55.6 ps,
-IR drop 0.46%, DRC, LVS and routing clean (`runs/lane_rebuild_04.rst`).
-The hand-off read-back check times all 8,100 of its flops in both modes
-with the present shift SDC, and fails on the earlier one, which left
-8,068 without a setup check (`runs/shift_constraints_01.rst`).
-
-The top of the present sources was rebuilt on that lane's views (commit
-`5f2045a`) up to its first ECO round. Its routed base has no router
-marker and reads setup -14.5 ps at SS and hold -218.3 ps at FF in
-sign-off, with 190 slew pins, 45 clock pins over 60 ps and port skew
-70.5 ps; the first ECO round's estimate takes setup to +4.5 ps, hold to
-+12.0 ps and slew to 12 pins, and its marker route had not ended when
-the run stopped (`runs/top_rebuild_05.rst`). The build folder was empty
-at the start of the next run, so that top and its lane are gone. The
-lane was built again from the empty folder and gave lane rebuild 04's
-routed base and first two ECO rounds figure for figure
-(`runs/lane_rebuild_05.rst`); the top waits on its last round. No top
-database of the present sources has been signed off. The top of the first build
-passed top sign-off run 11 on its final database `eco7r` (SIGNOFF PASS, 29
-checks; setup +18.0 ps at SS, hold +7.1 ps at FF, port skew 48.5 ps) and
-flat timing (setup +2.2 ps, hold +6.1 ps, 87.1 ps of skew across the
-hierarchy against 100 ps), but it predates both changes, and its ECO
-rounds were made before the fitted RC table and the stage margins were
-adopted, so the committed flow cannot remake it
-(`runs/top_eco_05.rst` to `runs/top_eco_07.rst`,
-`runs/boundary_views_01.rst`). The last rebuild of the top, on the
-sources before the two changes, ran its whole ECO chain and missed only
-setup, by 9.2 ps on 25 paths from the `im_req_ready` port into the
-request queue's pin registers (`runs/top_rebuild_01.rst` to
-`runs/top_rebuild_04.rst`). The steps of `make signoff` add up to about
-15 hours against the 5 hours that it should take. Release 1.0 has not
-been made. Each item is under Open work below and on its row of
-`signoff/pending`.
+- **Lane: signed off on the present sources.** Built from an empty build
+  folder by `make lane-place lane-cts lane-route lane-final lane-eco` at
+  commit `cfc9cfd`, whose lane sources and flow equal the present ones,
+  its third ECO round passed lane sign-off run 07 (SIGNOFF PASS, 28
+  checks, figures in `runs/signoff.csv`): setup +62.6 ps at SS, hold
+  +11.7 ps at FF, port skew 41.8 ps against 55.6 ps, IR drop 0.46%, DRC,
+  LVS and routing clean (`runs/lane_rebuild_04.rst`). The hand-off
+  read-back check times all 8,100 of its flops in both modes
+  (`runs/shift_constraints_01.rst`).
+- **Top: no top of the present sources is signed off.** The furthest that
+  one has been built is top rebuild 05 (commit `5f2045a`, on the views of
+  the lane above), which reached its first ECO round. Its routed base had
+  no router marker and read, in sign-off, setup -14.5 ps at SS, hold
+  -218.3 ps at FF, 190 slew pins at SS, 45 clock pins over 60 ps at TT
+  and port skew 70.5 ps against 55.6 ps. The first round's estimate took
+  setup to +4.5 ps, hold to +12.0 ps and slew to 12 pins, left port skew
+  at 75.8 ps, and its marker route stopped on a pin without access point
+  (`runs/top_rebuild_05.rst`). Those databases are lost. The top's
+  hand-off views and their read-back check, its shift slacks on the
+  present shift SDC, flat timing, the scan shift of its 20 chains and its
+  target scripts have not been run on the present sources.
+- **The last signed-off top** is the first build's final database
+  `eco7r`, made on the flow of commits `5442c38` and `f577743` and signed
+  off at commit `ab4202c`, whose RTL and shift SDC predate both changes
+  above. It passed top sign-off run 11 (SIGNOFF PASS, 29 checks; setup
+  +18.0 ps at SS, hold +7.1 ps at FF, port skew 48.5 ps) and flat timing
+  (setup +2.2 ps, hold +6.1 ps, 87.1 ps of skew across the hierarchy
+  against 100 ps) (`runs/top_eco_07.rst`, `runs/boundary_views_01.rst`).
+  Its ECO rounds were made before the fitted RC table and the stage
+  margins were adopted, so the committed flow does not remake it.
 
 Figures below come from the runs named beside them: the lane's from its
 rebuild on `cfc9cfd` and lane sign-off run 07 unless named otherwise; the
@@ -133,28 +126,25 @@ it, with its figure.
   first top register, since the record crosses the die through a second
   register before issue (`make latency`). Meeting 5 needs an RTL change of
   the top after the freeze.
-- **RC correlation** (lane 54.4%, top 41.9%). The fitted table is adopted.
+- **RC correlation** (lane 54.70% on the present sources, top 41.9% on
+  `eco7r`). The fitted table is adopted.
   One capacitance a layer cannot follow the spread of coupling between nets
   (55.6% even on routed lengths), and an M2 correction for the estimate's
   pin stubs was worse (`runs/lane_rc_fit_03.rst`).
-- **Stage margins.** The margins were derived from the final databases
-  before the top's fifth to seventh rounds. The lane's rebuild, the first
-  build that used them, lost more than its margins at placement (95th
-  percentile 355.5 ps against 300 ps) and at the clock tree (146.6 ps
-  against 125 ps), and stayed within them at synthesis, floorplan and
-  global route (`runs/lane_rebuild_01.rst`). Against its own final
-  database the lane of the present sources holds 90.9% of the 1,000
-  worst endpoints within the placement margin (95th percentile 348.0 ps)
-  and 88.3% within the clock tree's (139.6 ps), and the other stages
-  within (`runs/lane_rebuild_04.rst`).
-  Against `eco7r`, the top's placement holds 92.9% of the 1,000 worst
-  endpoints within its 300 ps and global route 90.0% within its 80 ps
+- **Stage margins.** Against its final database, the lane of the present
+  sources holds 90.9% of the 1,000 worst endpoints within the placement
+  margin (95th percentile 348.0 ps against 300 ps) and 88.3% within the
+  clock tree's (139.6 ps against 125 ps), and the other stages within
+  (`runs/lane_rebuild_04.rst`). Against `eco7r`, the top's placement
+  holds 92.9% within its 300 ps and global route 90.0% within its 80 ps
   (`make targets-top-margins` with the constraints of top sign-off run
-  11), since the ECO rounds took setup from -35.3 ps after the route to
-  +18.0 ps. With the margins, the top's clock-tree
-  step took 101 minutes on a rebuild against 13 on the first build
-  (`runs/top_rebuild_01.rst`). At the lane's placement they raise the SLVT share from 22.7% to
-  30.9% (`runs/stage_margins_01.rst`).
+  11), as the ECO rounds took setup from -35.3 ps after the route to
+  +18.0 ps. The margins were derived from the final databases before the
+  top's fifth to seventh rounds (`runs/stage_margins_01.rst`). With them
+  the top's clock-tree step takes 82 to 101 minutes, against 13 without
+  (`runs/top_rebuild_05.rst`, `runs/top_rebuild_01.rst`), and the lane's
+  placement's SLVT share rises from 22.7% to 30.9%
+  (`runs/stage_margins_01.rst`).
 - **Flat timing margin and the lane's Liberty views.** Flat timing passes
   with +2.2 ps of setup at SS, on `wr2_data[107]` into `u_lane2`'s ingress
   register, which top sign-off reads at +19.3 ps on the boundary views
@@ -184,67 +174,23 @@ it, with its figure.
 - **Transport groups.** Their registers still spread over 80 um with their
   clock pins up to 165 ps apart. Regions beside each lane were not made;
   skew across the hierarchy meets its target without them.
-- **Build.** `make signoff` has not been run in one piece from a clean
-  checkout. Its steps, as measured on the rebuild, add up to about 15
-  hours against the 5 hours that it should take: the top's ECO chain (six
-  rounds and a marker route, about 6 hours on the rebuild and 11 on the
-  first build) lies after the lane's build and ECO (3.2 hours) and the
-  top's build (4.5 hours, 101 minutes of it in the clock tree). The first build's top, which passed top
-  sign-off run 11, was made before the fitted RC table and the new stage
-  margins were adopted, so a rebuild does not give the same database.
-  From a clean clone, the lane's steps reached a routed lane in 1 h 48 min
-  (`runs/lane_rebuild_01.rst`), and `make lane-eco` runs on it in one
-  piece in 82 min (`runs/lane_rebuild_03.rst`). From an empty build
-  folder, on the present sources, the committed lane steps gave the
-  database of lane rebuild 03 figure for figure, in 406 minutes against
-  about 190 before (the cause was not traced), and it passed lane
-  sign-off run 07 (`runs/lane_rebuild_04.rst`); of the project's targets
-  it misses utilization (57.79% against 57%) beside the RC correlation
-  and the stage margins. The same steps, from an empty build folder
-  again, gave that lane's routed base in 171 minutes and its first two
-  ECO rounds figure for figure (`runs/lane_rebuild_05.rst`). The top of
-  the present sources was rebuilt on that lane's views (commit
-  `5f2045a`), and its databases were lost with the build folder: floorplan 32 min, placement
-  32 min, clock tree 82 min, global route 100 min (no overflow, setup
-  -23.3 ps and hold -49.9 ps on the flow's own metrics), detailed route
-  152 min with no marker, and the first ECO round's edits and route
-  56 min. Its marker route stopped on a pin without access point after
-  84 minutes, which discards the pass, and its second pass was cut by the
-  end of the session (`runs/top_rebuild_05.rst`). On the
-  sources before, the top's flow,
-  rebuilt on the signed-off lane views, reaches global route with no
-  overflow and setup -38.0 ps once its global-route hook takes a lane
-  delay stage out with `remove_buffers`, and its detailed route ends with
-  no marker in 79 min (`runs/top_rebuild_01.rst`). At its base sign-off
-  reads setup -20.9 ps on 5 endpoints, hold -36.8 ps at FF, 215 slew
-  pins, 54 clock pins over 60 ps and port skew 87.1 ps. The first ECO
-  round mends them all on its estimate, and after its route and the
-  marker route sign-off reads setup -69.0 ps on 57 endpoints, hold
-  -10.3 ps at FF and 27 slew pins: its hold cells and a clone on the
-  issue path, which the later rounds take off. Its clock edits hold
-  (port skew 43.2 ps, clock-pin slew 46.9 ps), and routing, DRC, LVS and
-  IR drop pass (`runs/top_rebuild_02.rst`). In rebuild 03 the second and
-  third rounds read setup -80.4 and -206.5 ps at sign-off, as the lane
-  clock balance held `u_lane2`'s clock 106 ps above its pair limit for
-  the setup of the port paths into it (`runs/top_rebuild_03.rst`). Two
-  causes were found (`runs/top_rebuild_04.rst`). The func SDC timed the
-  scan inputs at the core period, though they reach only scan-data pins
-  that `scan_en` holds; the `clk` chains' inputs now take nine cycles
-  there, proven by `make scan-func-inputs`. Hold cells that earlier
-  stages had laid on the write paths into the lanes were no longer needed
-  for hold but set the lanes' setup floor; the second round now takes
-  them out. Every lane then meets its clock target within 9 ps, and flat
-  timing after the third round reads 63.2 ps of skew across the hierarchy
-  at SS and 64.3 ps at FF. Sign-off reads setup -17.3 ps after the second
-  round, -14.5 ps after the third and fourth on the issue path into the
-  L0 select, and -9.2 ps after the sixth, whose SLVT swaps mend the issue
-  path, on 25 paths from the `im_req_ready` port into the request queue's
-  pin registers, whose cells are all SLVT already and whose clock is
-  early. Hold and clocks pass after each round. The `im_req_data`
-  outputs that those registers launch keep 209.8 ps, so a later clock at
-  the queue's head gate would cost nothing there; the hold of the same
-  port paths, which a later clock tightens, was not measured at FF.
-  Release 1.0 has not been made.
+- **Build and the top of the present sources.** `make signoff` has not
+  run in one piece from a clean checkout (its step times are under
+  Building), and no top of the present sources has been built to its final
+  database. What remains for it: the top's build on the views of a lane of
+  the present sources, its ECO rounds, top sign-off, the hand-off views and
+  their read-back check, flat timing, the scan shift of the 20 top chains
+  and the target scripts. A pin without access point stops the router
+  inside an ECO round's route and its marker route (DRT-1231, pins that
+  had their access point before the route) and discards the pass
+  (`runs/top_rebuild_05.rst`, `runs/lane_rebuild_05.rst`). On the sources
+  before the two changes, the rebuilt top ran its whole ECO chain and
+  missed only setup, by 9.2 ps on 25 paths from the `im_req_ready` port
+  into the request queue's pin registers, whose cells are all SLVT and
+  whose clock is early; the `im_req_data` outputs that those registers
+  launch keep 209.8 ps, and the hold of the same port paths, which a later
+  clock at the queue's head gate would tighten, was not measured at FF
+  (`runs/top_rebuild_04.rst`).
 - **Lane utilization on a rebuild.** 5,516 of the rebuilt lane's 6,458
   hold cells (535 um2, 2.3% of the core) are on scan paths, 3,544 of
   them on hops between two clock gates' subtrees. Stitching the chains
@@ -317,45 +263,19 @@ beside them. The top's global-route step balances the lanes' clock pins
 again on the insertion delay of the views that it reads, so only the top's
 placement and clock tree see the base's views. Each stream logs to
 `build/logs/signoff_<stream>.log`.
-It has not been run in one piece. Its steps took, on this machine with 4 to 8
-threads (8 in detailed routing), as last run: lane synthesis to placement
-about 15 min, clock tree 6 min, route 56 min, final 5 min, ECO about 130 min
-in three rounds; top synthesis 4 min, floorplan to placement about 15 min,
-clock tree 12 min, global route with its repair about 70 min, detailed route
-about 45 min (peak 26 GB), final 5 min, ECO about 90 min for its first round,
-75 min for the second, 72 min for the third, 60 min for the fourth,
-70 min for the fifth (each about 20 min of edits, 40 to 47 min of
-detailed route at 25 to 27 GB and 8 min of report and GDS) and 190 min
-for the sixth (95 min of edits, most of it sizing in place and
-hold at the pin, and 95 min of detailed route with one restart) and
-about 120 min for the seventh (58 min of edits, most of it hold
-at the pin, 56 min of detailed route with one restart, 7 min of report
-and GDS), and 55 min for its marker route `eco7r` (44 min of detailed route) with
-6 min for its names step, report and GDS made again; hand-off views
-14 min; sign-off about 25 min at the lane and 46 min at the top (run 08,
--j 8, 2,690 s of it in DRC; run 09 85 min at -j 4, 5,106 s in DRC); the
-project checks about 30 min. With the checks beside the builds, the lane's build, the top's build, its ECO chain
-(the fifth round aside, about 11 hours) and the top's sign-off lie one
-after another: about 19 hours, over the 5 hours that it should take.
-From a clean clone with the present flow, the lane's steps took 1 min of
-synthesis, 10 of floorplan, 5 of placement, 10 of clock tree, 76 of route
-and 6 of final report (`runs/lane_rebuild_01.rst`), its ECO 33, 31 and
-18 min for its three rounds and its sign-off 14 min at -j 6
-(`runs/lane_rebuild_03.rst`); the top's 2 min of synthesis, 14 of
-floorplan, 14 of placement, 101 of clock tree, 58 of global route and 79
-of detailed route (`runs/top_rebuild_01.rst`), and its first ECO round
-52 min of edits, 39 of detailed route, 30 of marker route and 4 of report
-and GDS (`runs/top_rebuild_02.rst`), its second 46 min and its third
-62 min, each with about 28 min of detailed route (`runs/top_rebuild_03.rst`).
-With the rounds of rebuild 04 the second took 46 min, the third 64, the
-fourth 38, the sixth 45 and the seventh 43, each with 26 to 29 min of
-detailed route, and the marker route, names step and report of `eco7r` 4
-min, so the top's ECO chain from the first round's database takes about
-4 h; sign-off's parasitics, slack, clocks and electrical checks of a round
-took 17 min at -j 8 and about 32 min at -j 3 (`runs/top_rebuild_04.rst`).
-Measured on the rebuild, the steps in order add up to about 15 hours.
-Detailed routing of the top needs about 27 GB (29.2 GB at the rebuilt
-top's second round), so no other route runs beside it.
+It has not been run in one piece. Its steps, each measured on the present
+sources from an empty build folder at the thread counts that the run
+records name: the lane
+to its routed base 171 min and its three ECO rounds 73, 78 and about 50
+min (`runs/lane_rebuild_05.rst`); the top's views to its clock tree 153
+min, global route 100 min (71 of them in repair), detailed route 152 min,
+the first ECO round's edits and route 56 min and a marker-route pass 84
+min (`runs/top_rebuild_05.rst`). The top's later rounds to `eco7r` took
+about 4 hours on the sources before (`runs/top_rebuild_04.rst`), and top
+sign-off 85 min at -j 4 (run 09). In the four stages these add up to
+about 19 hours one after another. Detailed routing of the top needs about
+27 GB (29.2 GB at a rebuilt top's second round), so no other route runs
+beside it.
 
 Results go under `build/`, which is not committed.
 
