@@ -273,8 +273,8 @@ four-state:
 #   2. the lane's ECO rounds, with the top's build to its clock tree beside
 #      them on views of the lane's routed base (the ECO rounds keep the
 #      lane's pins and outline) and the checks that need no database;
-#   3. the lane views written again from the lane's last ECO round, then the
-#      top's global route, detailed route and ECO rounds on them, the lane's
+#   3. the lane views written again from the lane's last ECO round (the step
+#      fails if the lane's LEF changed), then the top's global route, detailed route and ECO rounds on them, the lane's
 #      boundary views and the hand-off views, with the lane's sign-off (at
 #      -j 4) and checks beside;
 #   4. the top's sign-off, then flat timing and the boundary check, which
@@ -289,7 +289,7 @@ four-state:
 SIGNOFF_LANE_BUILD  = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
 SIGNOFF_LANE_ECO    = lane-eco
 SIGNOFF_TOP_EARLY   = top-views top-synth top-floorplan top-place top-detail top-cts
-SIGNOFF_TOP_BUILD   = top-views top-route top-final top-eco lane-boundary-views handoff
+SIGNOFF_TOP_BUILD   = top-views-again top-route top-final top-eco lane-boundary-views handoff
 SIGNOFF_LANE_CHECKS = signoff-lane targets-lane scan-lane
 SIGNOFF_FREE_CHECKS = targets-selftest scan-selftest flat-selftest four-state latency latency-selftest \
                       handoff-selftest
@@ -339,7 +339,7 @@ signoff-lane:
 	signoff run signoff/dedup_lane.toml -j $(SIGNOFF_CORES)
 
 signoff-top:
-	signoff run signoff/dedup_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/dedup_top.toml -D top_variant=$(TOP_FINAL_VARIANT) -j $(SIGNOFF_CORES)
 
 # ==========================================================================
 # Layout pictures for runs/

@@ -5,7 +5,6 @@
 .PHONY: handoff handoff-lane handoff-top handoff-check handoff-selftest
 
 LANE_FINAL_VARIANT ?= eco3
-TOP_FINAL_VARIANT  ?= eco7r
 
 HANDOFF_DIR      = build/handoff
 HANDOFF_SCRATCH  = build/handoff_scratch

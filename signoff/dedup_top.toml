@@ -11,10 +11,15 @@ patience = 4
 # Built files
 # ==========================================================================
 
+# The top's final ECO round; make signoff-top passes the flow's
+# TOP_FINAL_VARIANT
+[vars]
+top_variant = "eco7r"
+
 [files]
 synth = "build/flow/dedup_top/results/asap7/dedup_top/base/1_2_yosys.v"
-odb   = "build/flow/dedup_top/results/asap7/dedup_top/eco7r/6_final.odb"
-gds   = "build/flow/dedup_top/results/asap7/dedup_top/eco7r/6_final.gds"
+odb   = "build/flow/dedup_top/results/asap7/dedup_top/$top_variant/6_final.odb"
+gds   = "build/flow/dedup_top/results/asap7/dedup_top/$top_variant/6_final.gds"
 
 # ==========================================================================
 # Modes

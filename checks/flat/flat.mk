@@ -23,7 +23,7 @@ FLAT_FAST_LIBS = $(TECH_FAST_LIBS) $(TECH_SRAM_256X128_LIB) $(TECH_SRAM_256X64_L
 # else the flow's final netlist and SPEF at both corners. FLAT_LANE_SPEF or
 # FLAT_TOP_SPEF sets one file for both corners.
 FLAT_LANE_VARIANT ?= eco3
-FLAT_TOP_VARIANT  ?= eco7r
+FLAT_TOP_VARIANT  ?= $(TOP_FINAL_VARIANT)
 FLAT_LANE_RESULTS  = build/flow/dedup_lane/results/asap7/dedup_lane/$(FLAT_LANE_VARIANT)
 FLAT_TOP_RESULTS   = build/flow/dedup_top/results/asap7/dedup_top/$(FLAT_TOP_VARIANT)
 FLAT_LANE_SIGNOFF  = build/signoff/dedup_lane

@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: scan-lane scan-top scan-selftest scan-func-inputs scan-func-inputs-selftest
 
 SCAN_LANE_NETLIST ?= build/flow/dedup_lane/results/asap7/dedup_lane/eco3/6_final.v
-SCAN_TOP_NETLIST  ?= build/flow/dedup_top/results/asap7/dedup_top/eco7r/6_final.v
+SCAN_TOP_NETLIST  ?= build/flow/dedup_top/results/asap7/dedup_top/$(TOP_FINAL_VARIANT)/6_final.v
 SCAN_WORK         ?= build/scan
 SCAN_JOBS         ?= 2
 SCAN_KIT          ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell

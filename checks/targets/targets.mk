@@ -35,7 +35,7 @@ TOP_TARGET_SLOW     = $(TECH_SLOW_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_l
 TOP_TARGET_TYPICAL  = $(TECH_TYPICAL_LIBS) $(TOP_TARGET_MACROS) build/views/dedup_lane_boundary/dedup_lane_typical.lib
 
 # The top's final database, its ECO on the routed database
-TOP_TARGET_FINAL   ?= build/flow/dedup_top/results/asap7/dedup_top/eco7r
+TOP_TARGET_FINAL   ?= build/flow/dedup_top/results/asap7/dedup_top/$(TOP_FINAL_VARIANT)
 
 # The top channels are measured on the final database unless another is given
 TOP_TARGET_DB      ?= $(TOP_TARGET_FINAL)/6_final.odb

@@ -38,6 +38,19 @@ top-view-%: $(TECH_MK)
 	  > $(TOP_VIEWS)/dedup_lane_$*.log 2>&1 || { tail -20 $(TOP_VIEWS)/dedup_lane_$*.log; exit 1; }
 	@cat $(TOP_VIEWS)/dedup_lane_$*.source
 
+# make signoff places the top on views of the lane's routed base while the
+# lane's ECO rounds run, then writes the views again from the last round
+# before the top's global route. The step fails if the lane's LEF, on which
+# the top was placed, changed in the ECO.
+.PHONY: top-views-again
+top-views-again: $(TECH_MK)
+	@test -f $(TOP_VIEWS)/dedup_lane.lef || { echo "top-views-again: no $(TOP_VIEWS)/dedup_lane.lef to compare with"; exit 1; }
+	cp $(TOP_VIEWS)/dedup_lane.lef $(TOP_VIEWS)/dedup_lane_placed.lef
+	$(MAKE) --no-print-directory top-views
+	@cmp -s $(TOP_VIEWS)/dedup_lane_placed.lef $(TOP_VIEWS)/dedup_lane.lef || \
+	  { echo "top-views-again: the LEF of $(notdir $(TOP_LANE_DB)) differs from the one that the top was placed on ($(TOP_VIEWS)/dedup_lane_placed.lef)"; exit 1; }
+	@echo "top-views-again: the LEF of $(notdir $(TOP_LANE_DB)) equals the one that the top was placed on"
+
 # ==========================================================================
 # Top flow
 # ==========================================================================
@@ -134,8 +147,11 @@ TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco5
 TOP_ECO6_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco6
 TOP_ECO7_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco7
 TOP_ECO7R_RESULTS = $(TOP_WORK)/results/asap7/dedup_top/eco7r
-# The final database of the top, which sign-off and every check read
-TOP_FINAL_RESULTS = $(TOP_ECO7R_RESULTS)
+# The final database of the top, which sign-off and every check read: the
+# ECO round named by TOP_FINAL_VARIANT. make top-eco builds the rounds up
+# to it.
+TOP_FINAL_VARIANT ?= eco7r
+TOP_FINAL_RESULTS  = $(TOP_WORK)/results/asap7/dedup_top/$(TOP_FINAL_VARIANT)
 TOP_ECO_ORFS    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(TOP_ECO_CORES),$(TOP_ORFS))
 
 # One round: extraction of its input in a session of its own, the round's

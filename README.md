@@ -233,9 +233,10 @@ is the project's sign-off.
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at both levels, then every project check below; fails if any check fails |
 | `make lane-place lane-cts lane-route lane-final lane-eco` | Lane synthesis to placement with its checks, clock tree, route, final report and GDS, then the ECO on the routed database in three rounds (variants `eco`, `eco2`, `eco3`) |
 | `make top-views` | The lane's LEF and one Liberty view a corner, each in a session of its own, from its last ECO round or else its most advanced stage |
+| `make top-views-again` | The lane views written again (in `make signoff`, from the lane's last ECO round), failing if the lane's LEF differs from the one that the top was placed on |
 | `make lane-boundary-views` | The transition that the top's final database delivers at each lane input, and the lane's Liberty written again at it, one corner a session (`build/views/dedup_lane_boundary`, read by top sign-off, the hand-off and the target scripts) |
 | `make top-synth top-floorplan top-place top-detail top-cts top-route top-final` | The top through GDS on the lane views |
-| `make top-eco` | The ECO on the routed top, each round with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths and ahead of the lanes, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin); `eco6` on the extraction of the fourth (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin); `eco7` on the extraction of the sixth (marked nets made again, a driver clone for a net over the slew target, channel repeaters, SLVT swaps for setup and for port skew, hold at the pin); and `eco7r`, the final database: the seventh round's marked nets routed again in a session of their own, then a names step |
+| `make top-eco` | The ECO on the routed top, each round with its final report and GDS: `eco` (clock splits, slew, setup and hold repair, then the nets left without wires routed); `eco2` on the extraction of the first (hold cells off setup paths and ahead of the lanes, lane clock pins set from the register pairs across each pin, port skew, slew, setup, hold off the nets near the setup limit); `eco3` and `eco4` on the extraction of the round before (repeaters on long nets and on the nets into the lanes' pins, split stages ahead of late port registers, setup-path buffers, hold cells on setup paths stepped down, hold at the pin); `eco6` on the extraction of the fourth (setup-path loads of hold cells moved ahead of them, setup-path cells swapped to SLVT and sized up in place, repeaters along the channels, hold at the pin); `eco7` on the extraction of the sixth (marked nets made again, a driver clone for a net over the slew target, channel repeaters, SLVT swaps for setup and for port skew, hold at the pin); and `eco7r`: the seventh round's marked nets routed again in a session of their own, then a names step. The final database, which sign-off and every check read, is the round named by `TOP_FINAL_VARIANT` (default `eco7r`), and `make top-eco` builds the rounds up to it |
 | `make top-eco-trial` | The fifth round, a trial not taken into the final database: `eco5` on the extraction of the fourth round (buffers of high fanout on setup paths sized up to BUFx12f, each legalized and judged where it stays) |
 | `make signoff-lane signoff-top` | `signoff run` at one level |
 | `make targets-lane targets-top targets-selftest` | Utilization, channels, gated flops, idle power, SLVT share, RC correlation and stage margins, and their self-test on broken inputs |
