@@ -94,6 +94,9 @@ stage did not produce the figure.
    top_rebuild_5a  top    sign-off         -14.5     -15       -218.3    -          0     -              top_rebuild_05.rst
    lane_rebuild_5a lane   ECO round 1      +37.0     -         +12.0     -          0     -              lane_rebuild_05.rst
    lane_rebuild_5b lane   ECO round 2      +66.8     -         +15.0     -          0     -              lane_rebuild_05.rst
+   lane_rebuild_6a lane   ECO round 1      +37.0     -         +12.0     -          0     -              top_rebuild_06.rst
+   lane_rebuild_6b lane   ECO round 2      +66.8     -         +15.0     -          0     -              top_rebuild_06.rst
+   top_rebuild_6a  top    clock tree       +10.0     0         -70.5     -          -     -              top_rebuild_06.rst
    =============== ====== ================ ========= ========= ========= ========== ===== ============== ==================
 
 The rows of top route 03 and after give sign-off's own figures (func mode,
@@ -154,6 +157,12 @@ Lane rebuild 5a and 5b are the first two ECO rounds of the lane built
 again from an empty build folder, on the rounds' own estimates (``eco.rpt``,
 hold at FF) with the marker route's count. They equal the rounds of lane
 rebuild 04.
+
+Lane rebuild 6a and 6b are the same two rounds of the lane built once
+more from an empty build folder, read as 5a and 5b. Top rebuild 6a is the
+top of the present sources at its clock tree, placed on the views of that
+lane's routed base, on the clock-tree hook's own report (placement
+parasitics, flow SDC, port budgets from the built tree).
 
 Lane sign-off run 03 failed only on the rows of ``signoff/pending`` that the
 ECO had left with nothing to cover. Run 04, after their removal, passed

@@ -56,7 +56,11 @@ and 12).
   and port skew 70.5 ps against 55.6 ps. The first round's estimate took
   setup to +4.5 ps, hold to +12.0 ps and slew to 12 pins, left port skew
   at 75.8 ps, and its marker route stopped on a pin without access point
-  (`runs/top_rebuild_05.rst`). Those databases are lost. The top's
+  (`runs/top_rebuild_05.rst`). Those databases are lost. Top rebuild 06,
+  from an empty build folder, built the lane again to its second ECO
+  round and the top to its clock tree on the lane base's views (setup
+  +10.0 ps and hold -70.5 ps on the clock-tree hook's report), and
+  stopped there (`runs/top_rebuild_06.rst`). The top's
   hand-off views and their read-back check, its shift slacks on the
   present shift SDC, flat timing, the scan shift of its 20 chains and its
   target scripts have not been run on the present sources.
@@ -267,14 +271,18 @@ placement and clock tree see the base's views. Each stream logs to
 It has not been run in one piece. Its steps, each measured on the present
 sources from an empty build folder at the thread counts that the run
 records name: the lane
-to its routed base 171 min and its three ECO rounds 73, 78 and about 50
-min (`runs/lane_rebuild_05.rst`); the top's views to its clock tree 153
-min, global route 100 min (71 of them in repair), detailed route 152 min,
+to its routed base 145 min and its first two ECO rounds 80 and 73 min
+(`runs/top_rebuild_06.rst`), its third about 50 min
+(`runs/lane_rebuild_05.rst`); the top's views to its clock tree 102 min
+on the views of the lane's routed base (`runs/top_rebuild_06.rst`, 153
+min on the views of its last round in top rebuild 05), and, in top
+rebuild 05, global route 100 min (71 of them in repair), detailed route 152 min,
 the first ECO round's edits and route 56 min and a marker-route pass 84
 min (`runs/top_rebuild_05.rst`). The top's later rounds to `eco7r` took
 about 4 hours on the sources before (`runs/top_rebuild_04.rst`), and top
-sign-off 85 min at -j 4 (run 09). In the four stages these add up to
-about 19 hours one after another. Detailed routing of the top needs about
+sign-off 85 min at -j 4 (run 09). In the four stages the top's build to
+its clock tree runs beside the lane's ECO rounds, and the steps add up to
+about 18 hours one after another. Detailed routing of the top needs about
 27 GB (29.2 GB at a rebuilt top's second round), so no other route runs
 beside it.
 
